@@ -1,0 +1,527 @@
+Interface
+=========
+
+cmmb_sync has three clock domains and eight port groups. This page gives every
+port and register of the block, the protocol on each port, and the outcome
+wherever two requests can meet on one register or resource. It is written so
+that a testbench can be built from it alone. The arithmetic behind the
+estimates and the decoder is in :doc:`sync_estimation`, :doc:`pilot_search`
+and :doc:`decoder`.
+
+Conventions
+-----------
+
+All ports are sampled and launched on the rising edge of their clock. Active-low
+signals end in ``_n``. A valid/ready port transfers one item in each cycle in
+which both are high. Once valid is high it stays high, with its data unchanged,
+until the transfer, except where a reset withdraws it (see `Resets`_).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 12 50
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk_sample``
+     - in
+     - \-
+     - west
+     - Sample clock, 80 MHz
+   * - ``rst_sample_n``
+     - in
+     - \-
+     - west
+     - Sample-domain reset
+   * - ``smp_valid``
+     - in
+     - clk_sample
+     - west
+     - One I/Q sample in this cycle
+   * - ``smp_i[9:0]``, ``smp_q[9:0]``
+     - in
+     - clk_sample
+     - west
+     - Sample, two's complement
+   * - ``fft_valid``
+     - in
+     - clk_sample
+     - west
+     - One FFT bin in this cycle
+   * - ``fft_first``
+     - in
+     - clk_sample
+     - west
+     - With ``fft_valid``: this bin is carrier -2048, the first of a symbol
+   * - ``fft_i[11:0]``, ``fft_q[11:0]``
+     - in
+     - clk_sample
+     - west
+     - Bin, two's complement
+   * - ``est_sync_valid``
+     - out
+     - clk_sample
+     - west
+     - One-cycle pulse: timing and fractional offset below are new
+   * - ``est_timing[19:0]``
+     - out
+     - clk_sample
+     - west
+     - Symbol timing, unsigned, 4 fractional bits (see :doc:`sync_estimation`)
+   * - ``est_frac[15:0]``
+     - out
+     - clk_sample
+     - west
+     - Angle of the peak correlation, two's complement, a full turn is 65,536
+   * - ``est_sync_edge``
+     - out
+     - clk_sample
+     - west
+     - Peak on the first or last window position, not interpolated
+   * - ``est_sync_interrupted``
+     - out
+     - clk_sample
+     - west
+     - The search was interrupted by a stop; the estimate is not to be used
+   * - ``est_int_valid``
+     - out
+     - clk_sample
+     - west
+     - One-cycle pulse: integer offset below is new
+   * - ``est_int_offset[6:0]``
+     - out
+     - clk_sample
+     - west
+     - Integer carrier offset in bins, two's complement, -32 to +32
+   * - ``est_int_interrupted``
+     - out
+     - clk_sample
+     - west
+     - The FFT symbol was interrupted by a stop; the offset is not to be used
+   * - ``clk_decoder``
+     - in
+     - \-
+     - notch
+     - Decoder clock, 75 MHz, shared with the slot buffer
+   * - ``rst_decoder_n``
+     - in
+     - \-
+     - notch
+     - Decoder-domain reset
+   * - ``sb_slot_valid``
+     - in
+     - clk_decoder
+     - notch
+     - The slot buffer holds a complete slot
+   * - ``sb_slot_ready``
+     - out
+     - clk_decoder
+     - notch
+     - The decoder has read the whole slot; the slot buffer may reuse it
+   * - ``sb_req_valid``, ``sb_req_ready``
+     - out, in
+     - clk_decoder
+     - notch
+     - Read request handshake
+   * - ``sb_req_addr[14:0]``
+     - out
+     - clk_decoder
+     - notch
+     - Beat number in the slot, 0 to 17,279
+   * - ``sb_rsp_valid``, ``sb_rsp_ready``
+     - in, out
+     - clk_decoder
+     - notch
+     - Read response handshake
+   * - ``sb_rsp_data[31:0]``
+     - in
+     - clk_decoder
+     - notch
+     - Eight soft bits, soft bit j in bits 4j+3 to 4j, two's complement
+   * - ``byte_valid``, ``byte_ready``
+     - out, in
+     - clk_decoder
+     - south
+     - Decoded byte handshake
+   * - ``byte_data[7:0]``
+     - out
+     - clk_decoder
+     - south
+     - Decoded byte, first bit in bit 0
+   * - ``byte_last``
+     - out
+     - clk_decoder
+     - south
+     - With ``byte_valid``: last byte of a codeword
+   * - ``clk_ring``
+     - in
+     - \-
+     - south
+     - Ring clock, 10 MHz
+   * - ``rst_ring_n``
+     - in
+     - \-
+     - south
+     - Ring reset
+   * - ``ring_in_data[7:0]``, ``ring_in_frame``
+     - in
+     - clk_ring
+     - south
+     - Ring byte from the previous node; ``frame`` marks a frame's first byte
+   * - ``ring_out_data[7:0]``, ``ring_out_frame``
+     - out
+     - clk_ring
+     - south
+     - Ring byte to the next node
+   * - ``pm_sample_stop_req``, ``pm_decoder_stop_req``
+     - in
+     - async
+     - south
+     - Stop request from the power manager
+   * - ``pm_sample_stop_ack``, ``pm_decoder_stop_ack``
+     - out
+     - async
+     - south
+     - Stop acknowledge; the domain's clock gate is closed while it is high
+   * - ``scan_mode``
+     - in
+     - static
+     - south
+     - Test mode: root gates open, RAMs deselected, resets from the ports
+   * - ``scan_en``
+     - in
+     - shift
+     - south
+     - Scan shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - shift
+     - south
+     - Scan chains: 0 to 2 sample, 3 to 6 decoder, 7 ring
+
+Samples and FFT bins
+--------------------
+
+Samples arrive at 10 Msps. ``smp_valid`` is high for one cycle in every eight
+cycles of ``clk_sample`` on average, and never in two cycles less than eight
+apart. FFT bins arrive in carrier order, carrier -2,048 first (with
+``fft_first``) and +2,047 last, at most one per cycle, with any gaps. A bin
+with ``fft_first`` starts a new symbol at once, whatever the last symbol's
+count. Samples and bins that arrive while the sample domain is stopped or in
+reset are dropped, and any search or symbol that they belonged to is flagged
+as interrupted.
+
+Estimates
+---------
+
+A beacon search is started by writing 1 to ``SMP_CTRL.SEARCH``. The
+correlator then stores 2,048 new samples before it forms any product, so that
+no sample from before the start is used, and evaluates ``SEARCH_BLOCKS``
+window positions, one every 64 samples. The window ends with the last sample
+of the last position. ``est_sync_valid`` is high for one cycle at most 40
+cycles of ``clk_sample`` after the ``smp_valid`` of that sample, with
+``est_timing``, ``est_frac``, ``est_sync_edge`` and ``est_sync_interrupted``.
+These four outputs hold their values until the next ``est_sync_valid``.
+
+A pilot search is armed by writing 1 to ``SMP_CTRL.PILOT``. It scores the
+next symbol that starts with ``fft_first``. ``est_int_valid`` is high for one
+cycle after the symbol's last bin, with ``est_int_offset`` and
+``est_int_interrupted``, which hold until the next ``est_int_valid``.
+
+A search or a symbol is interrupted when a stop request reaches the sample
+domain between its start and its result, whether or not the domain then
+stops. A sample-domain reset ends a search or a
+pilot search without a result. Writing ``SEARCH`` or ``PILOT`` while that
+search is running starts it again from the beginning.
+
+Slot buffer
+-----------
+
+The slot buffer holds a slot of 15 codewords of 1,152 beats each. Beat b of
+codeword w has the request address ``1152 w + b``. The decoder reads the slot
+as follows.
+
+1. The slot buffer raises ``sb_slot_valid`` when a slot is complete, and holds
+   it until ``sb_slot_ready``.
+2. The decoder requests beats on ``sb_req_*``. The slot buffer answers each
+   accepted request with exactly one response, in request order.
+3. After the response to the slot's last request, the decoder raises
+   ``sb_slot_ready`` for one cycle. The slot is then released, and the slot
+   buffer may overwrite it. The next slot may be offered in the next cycle.
+
+The decoder never has more than 4 requests accepted and not answered, and
+keeps ``sb_rsp_ready`` high while any is outstanding, except in reset.
+The slot buffer must give each response within 8 cycles of its request's
+acceptance, counting only cycles in which ``sb_rsp_ready`` is high. After a
+decoder reset ends, the decoder takes and drops responses for 40 cycles with
+``sb_rsp_ready`` high before its first request, which drains any responses
+still due from before the reset (at most 4, 8 cycles each).
+
+A decoder reset or stop never loses a slot: the slot stays valid until its last
+beat has been read, and after a reset the decoder reads the slot again from
+beat 0.
+
+Decoded bytes
+-------------
+
+Each codeword gives 576 bytes, the 4,608 information bits in order. Byte k
+holds information bits 8k to 8k+7, bit 8k in ``byte_data[0]``. ``byte_last``
+is high with byte 575. Codewords leave in slot order. The port follows the
+valid/ready rule.
+
+Register ring
+-------------
+
+The ring carries one byte in every ``clk_ring`` cycle. cmmb_sync forwards
+every byte from ``ring_in_*`` to ``ring_out_*`` exactly 8 cycles later,
+changing only the bytes of a frame that it serves, so the ring never waits.
+A frame is five bytes, the first marked by ``ring_in_frame``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Byte
+     - Contents
+   * - 0
+     - Command: bit 7 write (1) or read (0), bit 6 done, bits 5 and 4
+       reserved (forwarded), bits 3 to 0 hop count
+   * - 1
+     - Register address: bit 7 selects the decoder domain (1) or the sample
+       domain (0), bits 6 to 0 the register
+   * - 2
+     - Data bits 15 to 8
+   * - 3
+     - Data bits 7 to 0
+   * - 4
+     - Status: the master sends 0, the serving node returns a code below
+
+A node serves a frame whose done bit is 0 and whose hop count is 0, and
+forwards it with the done bit set. It forwards a frame whose done bit is 0 and
+whose hop count is not 0 with the count decreased by one, and a frame whose
+done bit is 1 unchanged. A frame marker within a frame abandons the earlier
+frame, whose remaining bytes are forwarded unchanged; an access that it had
+started still completes. For a read the node replaces bytes 2 and 3 with the
+register's value. It replaces byte 4 with one of these codes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0x01
+     - OK
+     - The access was done
+   * - 0x02
+     - STOPPED
+     - The domain is stopped or stopping; nothing was done
+   * - 0x03
+     - RESET
+     - The domain was in reset, or entered reset during the access; a write
+       may or may not have been done
+   * - 0x04
+     - BUSY
+     - An earlier access to the domain has not ended; nothing was done
+   * - 0x05
+     - NO_REGISTER
+     - No register at this address; nothing was done, reads return 0
+
+With an error code, read data bytes are 0. Every answer, error or not, leaves
+in the frame's own bytes, so the ring's per-byte latency is always 8 cycles.
+
+Registers
+---------
+
+Registers are 16 bits wide. A bit that the table does not name reads 0 and
+ignores writes. Where a ring write and a hardware update meet on one register
+in one cycle, the table gives the outcome.
+
+Sample domain
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 10 56
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - SMP_ID
+     - RO
+     - 0x5301
+     - Identifier
+   * - 0x01
+     - SMP_CTRL
+     - RW
+     - 0
+     - Bit 0 SEARCH: write 1 to start a beacon search; reads 1 while it
+       runs. Bit 1 PILOT: write 1 to arm the pilot search; reads 1 until its
+       result. Writing 0 has no effect.
+   * - 0x02
+     - SEARCH_BLOCKS
+     - RW
+     - 32
+     - Bits 9 to 0: window positions per search, 1 to 1,023 (0 is taken as 1).
+       A write during a search applies to the next one.
+   * - 0x03
+     - SMP_STATUS
+     - R/W1C
+     - 0
+     - Bit 0 SYNC_DONE, bit 1 INT_DONE, bit 2 SYNC_INTERRUPTED, bit 3
+       INT_INTERRUPTED, bit 4 SYNC_EDGE, each set with its result. Writing
+       1 clears a bit; a set in the same cycle wins.
+   * - 0x04
+     - EST_TIMING_HI
+     - RO
+     - 0
+     - Bits 3 to 0: ``est_timing[19:16]`` of the last result
+   * - 0x05
+     - EST_TIMING_LO
+     - RO
+     - 0
+     - ``est_timing[15:0]`` of the last result
+   * - 0x06
+     - EST_FRAC
+     - RO
+     - 0
+     - ``est_frac`` of the last result
+   * - 0x07
+     - EST_INT
+     - RO
+     - 0
+     - ``est_int_offset`` of the last result, sign-extended
+   * - 0x08
+     - SMP_SCRATCH
+     - RW
+     - 0
+     - No function; for ring tests
+
+Decoder domain
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 10 56
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x80
+     - DEC_ID
+     - RO
+     - 0xD301
+     - Identifier
+   * - 0x81
+     - DEC_CTRL
+     - RW
+     - 1
+     - Bit 0 ENABLE: take slots. Cleared, the decoder finishes the slot that
+       it is reading and takes no new one.
+   * - 0x82
+     - DEC_ITER
+     - RW
+     - 12
+     - Bits 3 to 0: iterations per codeword, 1 to 15 (0 is taken as 1). A
+       write applies from the next codeword.
+   * - 0x83
+     - DEC_STATUS
+     - R/W1C
+     - 0
+     - Bit 0 BUSY (read only, a slot is being read or decoded), bit 1
+       SLOT_DONE, bit 2 PARITY_FAIL (a codeword ended with an unsatisfied
+       check). Writing 1 clears bits 1 and 2; a set in the same cycle wins.
+   * - 0x84
+     - DEC_CODEWORDS
+     - RW
+     - 0
+     - Codewords whose last byte has left, modulo 65,536. A ring write sets
+       the count; an increment in the same cycle is lost.
+   * - 0x85
+     - DEC_STALLS
+     - RO
+     - 0
+     - Decoder cycles lost to read-after-write hazards, saturating at 65,535
+   * - 0x86
+     - DEC_SCRATCH
+     - RW
+     - 0
+     - No function; for ring tests
+
+Stop and restart
+----------------
+
+Each fast domain X (``sample``, ``decoder``) stops as follows. Every step
+that crosses between clocks takes two or three cycles of the receiving clock.
+
+1. The power manager raises ``pm_X_stop_req``.
+2. The domain finishes the transfers in flight on its ports: no slot-buffer
+   request outstanding, no byte offered and not taken, no estimate being
+   computed. It starts no new one.
+3. The domain raises its closing flag to the ring node, and keeps serving ring
+   accesses.
+4. The ring node raises its closed flag for the domain once it has no access
+   in flight to it. From then on it answers every access to the domain with
+   STOPPED.
+5. The domain sees closed and raises ``pm_X_stop_ack``. The root clock gate
+   closes on the next cycle.
+
+The domain restarts as follows.
+
+1. The power manager lowers ``pm_X_stop_req``.
+2. The gate opens, and the domain lowers its closing flag and
+   ``pm_X_stop_ack``. It runs again, with all its state intact, within 16
+   cycles of its clock after the request was seen low.
+3. The ring node sees closing low, lowers closed, and sends nothing to the
+   domain for four more ring cycles, answering STOPPED. If closing rises
+   again in those cycles, closed rises again with no access sent.
+
+The power manager must not lower a request before its acknowledge has risen,
+nor raise it before the acknowledge has fallen. The acknowledge stays high
+until the request falls. The clock at ``clk_X`` must run through a stop and
+restart handshake.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a synchronizer in
+its own domain. Each must be held low for at least 500 ns, which covers four
+ring cycles for the ring node to see a fast-domain reset, and every pipeline
+and handshake that it clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_sample_n``
+     - Clears the sample domain and its half of the ring crossing. A search
+       or pilot search in progress ends without a result. The ring node ends
+       an access in flight to the domain with RESET and answers RESET while
+       the reset is seen. A stop handshake in progress ends: the acknowledge
+       falls and, if the request is still high, the domain stops again after
+       the reset.
+   * - ``rst_decoder_n``
+     - Clears the decoder domain and its half of the ring crossing.
+       ``sb_req_valid``, ``sb_rsp_ready``, ``sb_slot_ready`` and
+       ``byte_valid`` fall at once, withdrawing any offered transfer. The
+       slot being read is read again from beat 0 after the drain period.
+       Ring and stop handshake as for the sample domain.
+   * - ``rst_ring_n``
+     - Clears the ring node and the ring halves of both crossings, and, through
+       a synchronizer in each fast domain, the fast halves. ``ring_out_*``
+       is 0 during the reset. Closed and the node's view of closing reset to
+       1, so that a domain can stop while the ring is in reset; after the
+       reset the node sends nothing to a running domain for four ring cycles.

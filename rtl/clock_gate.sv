@@ -1,0 +1,17 @@
+// Root clock gate
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_mode,
+    output logic gated_clk
+);
+
+    sky130_fd_sc_hd__sdlclkp_4 u_cell (
+        .CLK (clk),
+        .GATE(enable),
+        .SCE (scan_mode),
+        .GCLK(gated_clk)
+    );
+
+endmodule
