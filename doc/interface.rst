@@ -304,10 +304,15 @@ A frame is five bytes, the first marked by ``ring_in_frame``.
 A node serves a frame whose done bit is 0 and whose hop count is 0, and
 forwards it with the done bit set. It forwards a frame whose done bit is 0 and
 whose hop count is not 0 with the count decreased by one, and a frame whose
-done bit is 1 unchanged. A frame marker within a frame abandons the earlier
-frame, whose remaining bytes are forwarded unchanged; an access that it had
-started still completes. For a read the node replaces bytes 2 and 3 with the
-register's value. It replaces byte 4 with one of these codes:
+done bit is 1 unchanged. cmmb_sync decides on an access, for reads and writes
+alike, when byte 3 of a served frame arrives, and answers it or starts it
+then. A frame marker within a frame abandons the earlier frame, whose
+remaining bytes are forwarded unchanged. A served frame abandoned before its
+byte 3 starts no access and leaves with only its done bit changed. One
+abandoned at byte 4 has started its access, which still completes, and a read
+still carries the register's value in bytes 2 and 3. For a read the node
+replaces bytes 2 and 3 with the register's value. It replaces byte 4 with one
+of these codes:
 
 .. list-table::
    :header-rows: 1
@@ -324,17 +329,22 @@ register's value. It replaces byte 4 with one of these codes:
      - The domain is stopped or stopping; nothing was done
    * - 0x03
      - RESET
-     - The domain was in reset, or entered reset during the access; a write
-       may or may not have been done
+     - The domain was in reset, or entered reset during the access, or its
+       clock stopped outside a stop handshake; a write may or may not have
+       been done
    * - 0x04
      - BUSY
-     - An earlier access to the domain has not ended; nothing was done
+     - An earlier access to the domain has not ended; nothing was done. An
+       access ends four or five ring cycles after its decision, so this
+       follows only a frame abandoned at byte 4 or a clock stopped outside a
+       handshake
    * - 0x05
      - NO_REGISTER
      - No register at this address; nothing was done, reads return 0
 
 With an error code, read data bytes are 0. Every answer, error or not, leaves
 in the frame's own bytes, so the ring's per-byte latency is always 8 cycles.
+:doc:`stop_and_reset` derives the timing of an access against these 8 cycles.
 
 Registers
 ---------
@@ -440,8 +450,11 @@ Decoder domain
      - R/W1C
      - 0
      - Bit 0 BUSY (read only, a slot is being read or decoded), bit 1
-       SLOT_DONE, bit 2 PARITY_FAIL (a codeword ended with an unsatisfied
-       check). Writing 1 clears bits 1 and 2; a set in the same cycle wins.
+       SLOT_DONE, bit 2 PARITY_FAIL. Writing 1 clears bits 1 and 2; a set in
+       the same cycle wins. PARITY_FAIL is set when a check had odd parity at
+       its own update in the last iteration, or a posterior changed sign in
+       that iteration. A clear flag means that every check is satisfied; a
+       set flag can occasionally come with a valid codeword.
    * - 0x84
      - DEC_CODEWORDS
      - RW
@@ -452,7 +465,8 @@ Decoder domain
      - DEC_STALLS
      - RO
      - 0
-     - Decoder cycles lost to read-after-write hazards, saturating at 65,535
+     - Decoder cycles lost to read-after-write hazards and RAM word clashes,
+       saturating at 65,535
    * - 0x86
      - DEC_SCRATCH
      - RW
@@ -474,18 +488,21 @@ that crosses between clocks takes two or three cycles of the receiving clock.
 4. The ring node raises its closed flag for the domain once it has no access
    in flight to it. From then on it answers every access to the domain with
    STOPPED.
-5. The domain sees closed and raises ``pm_X_stop_ack``. The root clock gate
-   closes on the next cycle.
+5. The domain sees closed and raises ``pm_X_stop_ack``. The gate enable
+   falls on the same edge of ``clk_X``, so that edge is the last one that the
+   domain's gated logic sees. The gate is closed from the next cycle.
 
 The domain restarts as follows.
 
 1. The power manager lowers ``pm_X_stop_req``.
-2. The gate opens, and the domain lowers its closing flag and
-   ``pm_X_stop_ack``. It runs again, with all its state intact, within 16
-   cycles of its clock after the request was seen low.
+2. Two or three cycles of ``clk_X`` later the domain lowers its closing flag
+   and ``pm_X_stop_ack`` and opens the gate, all on one edge. The gated clock
+   returns one cycle later, and the domain runs from that first edge with all
+   its state intact, within 16 cycles of its clock as required.
 3. The ring node sees closing low, lowers closed, and sends nothing to the
    domain for four more ring cycles, answering STOPPED. If closing rises
-   again in those cycles, closed rises again with no access sent.
+   again in those cycles, closed rises again with no access sent. Accesses
+   are served again about 700 ns after the acknowledge falls.
 
 The power manager must not lower a request before its acknowledge has risen,
 nor raise it before the acknowledge has fallen. The acknowledge stays high
@@ -496,9 +513,11 @@ Resets
 ------
 
 Each reset asserts asynchronously and is released through a synchronizer in
-its own domain. Each must be held low for at least 500 ns, which covers four
-ring cycles for the ring node to see a fast-domain reset, and every pipeline
-and handshake that it clears.
+its own domain. Each must be held low for at least 500 ns. Every flop that a
+reset reaches clears asynchronously, and the ring crossings and the stop
+handshake do not need another clock to see the reset, so this minimum is a
+margin rather than a protocol limit (:doc:`stop_and_reset` gives the detail).
+``clk_X`` must run through its own reset.
 
 .. list-table::
    :header-rows: 1
@@ -507,14 +526,17 @@ and handshake that it clears.
    * - Reset
      - Effect
    * - ``rst_sample_n``
-     - Clears the sample domain and its half of the ring crossing. A search
-       or pilot search in progress ends without a result. The ring node ends
-       an access in flight to the domain with RESET and answers RESET while
-       the reset is seen. A stop handshake in progress ends: the acknowledge
+     - Clears the sample domain. A search or pilot search in progress ends
+       without a result. The domain's half of the ring crossing is not
+       cleared. It ends an access in flight with RESET, unless the domain
+       had already answered it, and answers RESET to every access that
+       reaches the domain while it is in reset. An access whose byte 3 is
+       taken at the first ``clk_ring`` edge after the reset rises, or later,
+       is served again. A stop handshake in progress ends: the acknowledge
        falls and, if the request is still high, the domain stops again after
        the reset.
    * - ``rst_decoder_n``
-     - Clears the decoder domain and its half of the ring crossing.
+     - Clears the decoder domain.
        ``sb_req_valid``, ``sb_rsp_ready``, ``sb_slot_ready`` and
        ``byte_valid`` fall at once, withdrawing any offered transfer. The
        slot being read is read again from beat 0 after the drain period.
@@ -522,6 +544,11 @@ and handshake that it clears.
    * - ``rst_ring_n``
      - Clears the ring node and the ring halves of both crossings, and, through
        a synchronizer in each fast domain, the fast halves. ``ring_out_*``
-       is 0 during the reset. Closed and the node's view of closing reset to
-       1, so that a domain can stop while the ring is in reset; after the
-       reset the node sends nothing to a running domain for four ring cycles.
+       is 0 during the reset, and bytes taken at the first two or three
+       ``clk_ring`` edges after it rises are lost. An access in flight may or
+       may not have been done. Closed and the node's view of closing reset to
+       1, so that a domain can stop while the ring is in reset. After the
+       reset the node answers STOPPED until it has seen closing low for a
+       running domain and has waited four more ring cycles. An access whose
+       byte 3 is taken at the tenth edge after the reset rises, or later, is
+       served.

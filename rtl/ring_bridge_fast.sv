@@ -1,0 +1,98 @@
+// Register crossing, fast-domain half
+
+module ring_bridge_fast (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        rst_ring_n,
+    input  logic        scan_mode,
+    input  logic        request_toggle,
+    input  logic        request_write,
+    input  logic [6:0]  request_address,
+    input  logic [15:0] request_data,
+    output logic        acknowledge_toggle,
+    output logic [15:0] response_data,
+    output logic        response_error,
+    output logic        response_reset,
+    output logic        reg_req,
+    output logic        reg_write,
+    output logic [6:0]  reg_addr,
+    output logic [15:0] reg_wdata,
+    input  logic        reg_ack,
+    input  logic [15:0] reg_rdata,
+    input  logic        reg_error
+);
+
+    logic bridge_rst_n;
+    logic request_seen;
+    logic request_taken;
+    logic start;
+    logic issued;
+    logic answer_due;
+
+    // The ring reset clears this half even with the clock stopped
+    reset_sync u_reset_sync (
+        .clk      (clk),
+        .rst_in_n (rst_ring_n),
+        .scan_mode(scan_mode),
+        .rst_out_n(bridge_rst_n)
+    );
+
+    sync_2ff u_request_sync (
+        .clk  (clk),
+        .rst_n(bridge_rst_n),
+        .d    (request_toggle),
+        .q    (request_seen)
+    );
+
+    // Take the held request on a new toggle
+    assign start = request_seen != request_taken;
+
+    always_ff @(posedge clk or negedge bridge_rst_n) begin
+        if (!bridge_rst_n) begin
+            request_taken <= 1'b0;
+            issued        <= 1'b0;
+            answer_due    <= 1'b0;
+        end else begin
+            if (start) begin
+                request_taken <= request_seen;
+            end
+            issued     <= start;
+            answer_due <= issued;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            reg_write <= request_write;
+            reg_addr  <= request_address;
+            reg_wdata <= request_data;
+        end
+    end
+
+    // A domain in reset holds the strobe low, and the missing acknowledge then reports the reset
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg_req <= 1'b0;
+        end else begin
+            reg_req <= start;
+        end
+    end
+
+    // Answer every request exactly two cycles after taking it
+    always_ff @(posedge clk) begin
+        if (answer_due) begin
+            response_data  <= reg_rdata;
+            response_error <= reg_error;
+            response_reset <= !reg_ack;
+        end
+    end
+
+    always_ff @(posedge clk or negedge bridge_rst_n) begin
+        if (!bridge_rst_n) begin
+            acknowledge_toggle <= 1'b0;
+        end else if (answer_due) begin
+            acknowledge_toggle <= request_taken;
+        end
+    end
+
+endmodule
