@@ -1,0 +1,710 @@
+Design plan
+===========
+
+cmmb_sync finds the beacon of each CMMB frame and decodes the control channel
+that follows it. In the sample domain it correlates the two sync copies of the
+beacon to give the symbol timing and the fractional carrier offset, and it
+scores the continual pilots of the first OFDM symbol to give the integer
+offset. In the decoder domain it reads each control-channel slot from the
+chip's slot buffer, decodes its fifteen rate-1/2 LDPC codewords of 9,216 bits,
+and sends the information bytes. A register ring from the host configures
+both domains. The block is built flat in sky130 from sky130_fd_sc_hd cells and
+ten sky130_sram_2kbyte_1rw1r_32x512_8 macros, on an L-shaped outline. You see
+it from outside as :doc:`interface` describes, and that page is the authority
+for the ports, registers and protocols named here.
+
+Data flow
+---------
+
+Samples arrive at 10 Msps on the 80 MHz sample clock. The correlator quantizes
+each one to 4-bit I/Q and writes it into the sync RAM, a circular delay line of
+2,048 samples. It multiplies each new sample by the conjugate of the sample
+2,048 earlier, adds the products in blocks of 64, and keeps a window sum over
+the last 32 blocks, so the window moves one block at a time. The peak unit
+keeps the largest window sum with its two neighbours. When the search window
+ends, it interpolates the timing between blocks and takes the angle of the
+peak sum by CORDIC, and the estimates leave on the ``est_`` port. Later the
+chip's FFT returns the first OFDM symbol in carrier order, and the pilot
+search scores the pilot pattern at the 65 integer offsets from -32 to +32 bins.
+:doc:`sync_estimation` and :doc:`pilot_search` give the arithmetic.
+
+In the decoder domain the slot deinterleaver requests the beats of one
+codeword from the slot buffer, each beat eight 4-bit soft bits, and writes
+them into the posterior RAMs as 1,152 lines. The layered min-sum decoder then
+runs 12 iterations with eight check-node units, and the byte output reads the
+hard decisions back and sends the 576 information bytes. The next codeword's
+load follows this unload column by column. :doc:`slot_io` and :doc:`decoder`
+give the detail.
+
+The ring node forwards each ring byte 8 ring cycles after it arrives. It
+serves the frames addressed to it through a bridge into the sample or decoder
+domain, where the registers live.
+
+Clocks, resets and modes
+------------------------
+
+The three clocks are mutually asynchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 58
+
+   * - Clock
+     - Period
+     - Source
+     - Root enters
+   * - ``clk_sample``
+     - 12.5 ns
+     - tuner reference
+     - west edge, middle of the sample region
+   * - ``clk_decoder``
+     - 13.333 ns
+     - system PLL, shared with the slot buffer
+     - notch edge, at its west end by the inner corner
+   * - ``clk_ring``
+     - 100 ns
+     - host's ring master
+     - south edge
+
+Setup uncertainty is 3% of each period (0.375, 0.4 and 3.0 ns) and hold
+uncertainty 50 ps. Each crossing and asynchronous input is bounded by a
+``set_max_delay`` of 12.5 ns, the shortest period.
+
+Each fast domain has a reset that asserts asynchronously and releases through
+a synchronizer in that domain, and so does the ring. A fast domain also keeps
+a small always-on part on its ungated root clock: the reset synchronizer, the
+stop-request synchronizer and the control of the root clock gate. Everything
+else runs on the gated clock. The power manager stops a domain by a
+request and acknowledge handshake, and the gate closes only after the
+acknowledge. The ring node holds a closed flag for each domain and answers
+accesses to a stopped domain at once with an error, so the ring never waits.
+:doc:`stop_and_reset` states each state of the handshake and what each reset
+does to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Mode
+     - Sample domain
+     - Decoder domain
+     - Clocks
+   * - ``func``
+     - running
+     - running
+     - functional periods
+   * - ``func_sample_stopped``
+     - gate closed
+     - running
+     - functional periods
+   * - ``func_decoder_stopped``
+     - running
+     - gate closed
+     - functional periods
+   * - ``func_both_stopped``
+     - gate closed
+     - gate closed
+     - functional periods
+   * - ``shift``
+     - scan shift
+     - scan shift
+     - all roots at 40 ns from one tester clock, resets held inactive, gates
+       forced open by ``scan_mode``
+
+A stopped mode sets case analysis on the root gate's enable, so that the
+always-on part and the ring's error path are still timed. In ``shift`` the
+eight chains run at 25 MHz: chains 0 to 2 in the sample domain, 3 to 6 in the
+decoder domain and 7 on the ring.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 46 14
+
+   * - Unit
+     - Domain
+     - Function
+     - Cells (plan)
+   * - ``ldpc_decoder``
+     - decoder
+     - 8 check-node units, posterior and check-state access, hazard stall,
+       code ROM, iteration control
+     - 12,000
+   * - ``slot_deinterleaver``
+     - decoder
+     - slot-buffer addresses, request and response handshake, codeword load
+     - 2,500
+   * - ``byte_output``
+     - decoder
+     - hard decisions to bytes, ``byte_`` port
+     - 1,500
+   * - ``correlator``
+     - sample
+     - quantizer, sync RAM delay line, complex multiply, block and window sums
+     - 5,500
+   * - ``peak_unit``
+     - sample
+     - peak tracking, interpolation, CORDIC angle, ``est_`` port
+     - 3,500
+   * - ``pilot_search``
+     - sample
+     - bin power, 65-entry delay line, 65 accumulators, pilot ROM, maximum
+     - 6,500
+   * - ``ring_node`` and two bridges
+     - ring and both fast
+     - forwarding, frame service, crossings, error answers
+     - 2,500
+   * - ``domain_control``, two copies
+     - always-on parts
+     - reset synchronizer, stop handshake, root gate
+     - 300
+   * - registers of each domain
+     - both fast
+     - configuration and status behind the bridges
+     - 2,000
+   * - Total
+     -
+     -
+     - about 36,000
+
+The requirements estimate 38,000 cells, and the outline below is drawn for
+that figure. The measured count of each unit is in the run records (runs/) and
+the README. If the total lands far from 38,000, this table and the outline are
+corrected from the measurement, and no unit is padded or cut to meet a figure.
+
+The number of check-node units, ``NUM_CNU``, sets the size. The requirements
+accept 8 to 12, and it must divide the circulant size of 256, because a
+posterior line holds one LLR for each unit from offsets 256 / ``NUM_CNU``
+apart in a circulant. Only 8 meets both.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 34 20 20
+
+   * - RAM
+     - Count
+     - Contents
+     - Port 0
+     - Port 1
+   * - sync RAM
+     - 1
+     - 2,048 samples of 4-bit I/Q, four to a word
+     - write
+     - read
+   * - posterior RAM
+     - 4
+     - 1,152 lines of eight 7-bit LLRs, byte-packed
+     - write (decode, load)
+     - read (decode, unload)
+   * - check-state RAM
+     - 5
+     - 576 records of eight rows, byte-packed
+     - write
+     - read
+
+The RAMs are reached through the ``sram_512x32`` wrapper, which deselects
+them in ``scan_mode``. RAM inputs are driven from flip-flops and RAM outputs
+are captured by flip-flops with nothing between, because the read data arrives
+after the falling edge and the macro's Liberty is typical only. Timing figures
+that rest on that Liberty are estimates.
+
+Posterior packing
+~~~~~~~~~~~~~~~~~
+
+A posterior line holds the eight LLRs that one group of rows needs from one
+block column, offsets a + 32k (k = 0 to 7) of that column. There are 36 block
+columns and 32 offsets, so 1,152 lines. A line is 8 x 7 = 56 bits, or 7 bytes.
+
+Lines are packed byte after byte, line l starting at byte 7l, and the words are
+interleaved over the four RAMs (word w in RAM w mod 4 at address w div 4). A
+line starting at byte offset 0 or 1 within a word covers two words, and one
+starting at offset 2 or 3 covers three. The words are consecutive, so they lie
+in different RAMs, and one line read on port 1 and one line write on port 0
+with byte masks fit in each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Bytes needed, 1,152 x 7
+     - 8,064
+   * - Bytes available, 4 x 512 x 4
+     - 8,192
+   * - Words used in each RAM
+     - 504 of 512
+
+Neighbouring lines share a word, so a write to line l and a read of line l+1
+can address one word of one RAM in the same cycle. The macro does not define
+that read, so the decoder stalls it (DR11 in :doc:`design_review`).
+
+Check-state packing
+~~~~~~~~~~~~~~~~~~~
+
+A check-state record holds one group of eight rows, each with a minimum (4
+bits), a second minimum (4 bits), the index of the minimum (3 bits) and six
+signs, 17 bits a row. A record is 136 bits, or 17 bytes, and there is one for
+each of the 32 groups of each of the 18 layers, so 576 records. They are
+packed like the posterior lines, over five RAMs. Seventeen bytes starting at
+any offset within a word cover five consecutive words, so a record has
+one word in each RAM and is read or written in one access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Bytes needed, 576 x 17
+     - 9,792
+   * - Bytes available, 5 x 512 x 4
+     - 10,240
+   * - Words used in each RAM
+     - 489 or 490 of 512
+
+A record is read once and written once a group, so this path can take two
+register stages each way. Records share words as lines do, and the same rule
+applies.
+
+The sync RAM holds 2,048 samples of one byte each, which fills its 512 words.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L, a 3:2 rectangle without its north-east quarter, where the
+chip's slot buffer sits. Utilization counts cells, taps and macros over the
+L's core, as the flow's ``CORE_UTILIZATION`` does. The starting utilization
+is 46%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Cells, 38,000 at about 10 um\ :sup:`2`
+     - 0.380 mm\ :sup:`2`
+   * - Macros, 10 x 683.1 x 416.54 um
+     - 2.845 mm\ :sup:`2`
+   * - Core of the L at 46%
+     - 7.01 mm\ :sup:`2`
+   * - Full 3:2 rectangle, 4/3 of the L
+     - 9.35 mm\ :sup:`2`
+   * - Rectangle
+     - about 3,745 x 2,497 um
+   * - Each quarter
+     - about 1,872 x 1,248 um
+
+These figures are the plan's. :doc:`physical` recomputes the outline from the
+first synthesized area, and the measured utilization is in runs/ and the
+README. The die is built as a polygon with no rows, grid or routing in the
+notch.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Holds
+   * - north-west quarter
+     - sample domain, with the sync RAM unturned, port 0's south-west corner
+       towards the west-edge pins and port 1's faces towards the correlator
+   * - south-east quarter
+     - posterior RAMs as a 2 by 2 block, lower row N and upper row FS, so both
+       rows' read data faces a central channel that holds the check-node
+       units. The deinterleaver lies under the notch edge and the byte output
+       by the south edge.
+   * - south-west quarter
+     - four check-state RAMs as a 2 by 2 block, decoder control and code ROM,
+       and the ring node by the south edge near the middle
+   * - between the two blocks
+     - the fifth check-state RAM, in the upper row
+
+Each 2 by 2 block is 1,426 um wide with a 60 um channel, which leaves about
+890 um between the blocks for the fifth RAM (683 um) and its channels. In the
+south-east quarter the two posterior rows take 833 um of the 1,248 um height,
+which leaves about 415 um for the central channel and the strips along the
+south edge and under the notch. RAMs are placed only in N, S, FN or FS,
+because their met4 supply bars run north to south and would not meet the
+horizontal met5 straps if turned. Channels between RAMs are at least 60 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 42 10
+
+   * - Edge
+     - Length
+     - Ports
+     - Pins
+   * - west, sample arm
+     - 1,248 um
+     - ``clk_sample``, ``rst_sample_n``, ``smp_``, ``fft_``, ``est_``
+     - 97
+   * - notch, from below
+     - 1,872 um
+     - ``clk_decoder``, ``rst_decoder_n``, ``sb_``
+     - 55
+   * - south
+     - 3,745 um
+     - ``byte_``, ``clk_ring``, ``rst_ring_n``, ``ring_``, ``pm_``, ``scan_``
+     - 53
+
+The densest edge averages one pin in 13 um, against routing pitches under
+1 um, so pins are placed to shorten wires. The west pins stay on the
+sample arm, since the south-west quarter holds decoder RAMs.
+
+Clock and reset trees
+~~~~~~~~~~~~~~~~~~~~~
+
+Each fast domain's root gate sits near the centre of its region, with the
+always-on part and the reset synchronizer beside it. Each domain must keep
+its skew within 0.6 ns and its insertion delay within 3.5 ns, RAM clock pins
+included, and reset release must reach each flop within 6 ns of its
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Domain
+     - Root
+     - Farthest sink from the pin
+     - Insertion delay (plan)
+   * - sample
+     - west edge, gate at the centre of the north-west quarter
+     - about 2,500 um
+     - within 3.5 ns
+   * - decoder
+     - notch's inner corner, gate below it at the centre of the south arm
+     - about 3,100 um
+     - about 2.9 ns (estimate)
+   * - ring
+     - south edge, near the ring node
+     - short, ring node and bridge halves
+     - within 3.5 ns
+
+The decoder domain spans the whole south arm, about 3,745 by 1,248 um. Its
+trunk runs along the arm from the inner corner, because a pin at mid-notch
+would add about 0.5 ns of insertion delay. The reset synchronizer reaches the
+far ends of the arm over about 2,500 um, so the reset net is a buffered tree
+like the clock. A release within 6 ns leaves about 4 ns for recovery at the
+slow corner after skew and uncertainty. The project's own scripts measure
+skew, insertion delay and release time on the final layout, and the results
+are in runs/.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses met1 rails, vertical met4 straps and horizontal met5 straps, and
+met5 carries power only. Each RAM's met4 ring bars connect to the met5 straps
+that cross it. The static drop must stay within 3% of each rail, 48 mV at
+1.60 V, with 5 mW for each active RAM. The ten RAMs alone draw 50 mW, or about
+31 mA, and the cells add their share from the workload run.
+
+Met5 is the top layer, so the chip can reach the straps only at the block
+edges. For a uniform load on straps fed at both ends, the drop at the middle
+of an arm is I R L / (8 W f), where I is the arm's current, R the met5 sheet
+resistance (about 0.029 ohm per square), L and W the arm's length and width, and f the
+share of the arm that each rail's straps cover. The south arm has L/W = 3, so
+at f = 2% its middle sits about 5 mV lower for each 10 mA that the arm draws.
+The nine RAMs in that arm account for about 28 mA, so the straps leave room
+for the cells and for the local drop in met4 and met1. :doc:`physical` gives
+the strap widths and pitches, and the measured drop is in runs/.
+
+Sizes and margins
+-----------------
+
+Decoder cycle budget
+~~~~~~~~~~~~~~~~~~~~
+
+Slot 0 must be decoded within 9.5 ms of its last soft bit, which is 712,500
+decoder cycles for fifteen codewords, or 47,500 a codeword.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item, at 12 iterations
+     - Decoder cycles
+   * - Group of eight rows, six edges, one edge per unit per cycle
+     - 6
+   * - Layer, 32 groups
+     - 192
+   * - Iteration, 18 layers
+     - 3,456
+   * - Twelve iterations
+     - 41,472
+   * - Pipeline start and drain
+     - 18
+   * - Hazard stalls, from the code table's schedule
+     - 0
+   * - Unload, with the load of block columns 0 to 17 following it
+     - about 610
+   * - Load of block columns 18 to 35, one beat a cycle
+     - 576
+   * - Codeword
+     - about 42,680, against 47,500
+   * - Slot of fifteen codewords
+     - about 640,700 (8.54 ms), against 712,500
+
+The stall count and the exact decode time come from the schedule of the
+project's code table, as :doc:`decoder` describes in its Cycle budget section.
+A product code table will give another stall count, and each stall costs one
+cycle, so the 4,800 cycles of margin a codeword also cover that. The slot
+buffer may take up to 8 cycles for each response while the decoder keeps at
+most 4 requests outstanding, so the slowest slot buffer that the protocol
+allows delivers a beat every other cycle. The loads then take 1,152 more
+cycles a codeword and a slot about 656,800 cycles (8.76 ms), still inside
+the limit. The remaining margin also covers cycles in which ``sb_req_ready``
+or ``byte_ready`` holds the decoder back. The measured figure is the bench's
+``FIGURE codeword_cycles``, in runs/ and the README.
+
+Estimate latency
+~~~~~~~~~~~~~~~~
+
+The timing and fractional-offset estimates must leave within 40 sample cycles
+of the last sample of the search window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step after the last sample
+     - Sample cycles (plan)
+   * - Product, block sum and window sum
+     - about 4
+   * - Peak comparison
+     - 1
+   * - CORDIC angle, one step a cycle, with the timing interpolation alongside
+     - about 14
+   * - Output register
+     - 1
+   * - Total
+     - about 20, against 40
+
+A peak on the window's first or last position is reported without
+interpolation and flagged, because its outer neighbour would come 512 cycles
+later. The integer offset follows the FFT symbol and is not held to 40
+cycles. The measured figure is ``FIGURE estimate_latency``.
+
+Restart latency
+~~~~~~~~~~~~~~~
+
+A domain must run again within 16 of its own cycles after its clock returns,
+with its state intact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step after the stop request falls
+     - Domain cycles (plan)
+   * - Request seen through the synchronizer
+     - 2 to 3
+   * - Gate enable registered
+     - 1
+   * - First edge of the gated clock
+     - 1
+   * - Domain leaves its stopped state and lowers closing and the
+       acknowledge
+     - 1
+   * - Total
+     - at most 6, against 16
+
+Nothing is reloaded on a restart, because the gate has only frozen the state.
+The ring node lowers its closed flag only after it sees closing low and then
+waits four ring cycles, so ring accesses to the domain are answered STOPPED
+for up to about 700 ns after the acknowledge falls. The measured figure is
+``FIGURE restart_cycles``.
+
+Stop latency
+~~~~~~~~~~~~
+
+With prompt neighbours a stop takes about 1 us from the request to the
+acknowledge. The request crosses in 3 domain cycles, the slot buffer answers
+any accepted requests within 8 cycles, closing takes up to 3 ring cycles
+to reach the ring node, an access in flight ends within about 4 more, and
+closed crosses back in 3 domain cycles. A byte that ``byte_ready`` holds back
+or a request that ``sb_req_ready`` does not accept delays the stop without
+limit.
+
+Ring round trip
+~~~~~~~~~~~~~~~
+
+A ring byte leaves 8 ring cycles after it arrives, whatever the access
+does, so an access must finish before the byte that carries its answer
+leaves. Counting from a frame's first byte in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Access
+     - Request crosses
+     - Answer in the node
+     - Answer leaves
+   * - Read
+     - cycle 2 (address in cycle 1)
+     - by cycle 6
+     - cycle 10 (byte 2)
+   * - Write
+     - cycle 4 (data in cycle 3)
+     - by cycle 8
+     - cycle 12 (byte 4)
+
+Each crossing takes two or three cycles of the receiving clock. The fast side
+needs about five of its cycles (under 70 ns) to synchronize, access and
+answer, and the answer takes up to three ring cycles to be seen, so either
+access keeps about 4 ring cycles of margin. A fast-domain reset or a stop
+does not lengthen this, because the node answers RESET or STOPPED at once.
+
+Reset length
+~~~~~~~~~~~~
+
+Each reset must be held low for at least 500 ns. The fast resets set the
+figure, because the ring node must see them and withdraw its request before
+the domain leaves reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step after a fast reset asserts
+     - Ring cycles
+   * - First ring edge that samples it, with one more for metastability
+     - up to 2
+   * - Second synchronizer stage
+     - 1
+   * - Node ends the access with RESET and withdraws its request
+     - 1
+   * - Total
+     - 4 (400 ns)
+
+The domain leaves reset two or three of its own cycles after the pin rises,
+so a 500 ns reset leaves about 100 ns between the withdrawal and the domain's
+first sampling edge. Everything inside a domain clears asynchronously. The
+ring reset needs less, but one minimum serves all three resets. The ring clock
+must run through a fast reset, or the node cannot see it.
+
+I/O budgets
+~~~~~~~~~~~
+
+The budgets below are outside the block and measured from the clock edge at
+the block's own clock pin. The share left inside is the period less the
+outside budget and the setup uncertainty. For an output, that share must also
+hold the launch clock's insertion delay, up to 3.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 12 14 16 16
+
+   * - Interface
+     - Dir
+     - Period (ns)
+     - Outside (ns)
+     - Inside (ns)
+     - Less insertion (ns)
+     - Edge
+   * - ``smp_``
+     - in
+     - 12.5
+     - 5.6
+     - 6.53
+     -
+     - west
+   * - ``fft_``
+     - in
+     - 12.5
+     - 5.0
+     - 7.13
+     -
+     - west
+   * - ``est_``
+     - out
+     - 12.5
+     - 6.3
+     - 5.83
+     - 2.33
+     - west
+   * - ``sb_``
+     - in
+     - 13.333
+     - 5.6
+     - 7.33
+     -
+     - notch
+   * - ``sb_``
+     - out
+     - 13.333
+     - 5.6
+     - 7.33
+     - 3.83
+     - notch
+   * - ``byte_ready``
+     - in
+     - 13.333
+     - 6.9
+     - 6.03
+     -
+     - south
+   * - ``byte_``
+     - out
+     - 13.333
+     - 6.9
+     - 6.03
+     - 2.53
+     - south
+   * - ``ring_``
+     - in
+     - 100
+     - 50
+     - 47.0
+     -
+     - south
+   * - ``ring_``
+     - out
+     - 100
+     - 50
+     - 47.0
+     - 43.5
+     - south
+
+The ``pm_`` ports are asynchronous and bounded by the 12.5 ns
+``set_max_delay``, and the scan ports have no fixed budget at the 40 ns shift
+period. In the constraints the inputs are driven by a
+``sky130_fd_sc_hd__buf_2`` and the outputs carry 10 fF.
+
+The estimate and byte outputs have the least room, so their port flops sit
+by the pins and on short branches of the clock tree. The minimum input and
+output delays are 0, so each input path needs hold delay about equal to the
+capture clock's insertion delay at the fast corner. That delay costs little at
+setup, since the same insertion delay adds to the input's share at the slow
+corner.
+
+Reset withdrawal
+~~~~~~~~~~~~~~~~
+
+A decoder reset drops ``sb_req_valid``, ``sb_rsp_ready``, ``sb_slot_ready``
+and ``byte_valid`` at once. The chip asserts ``rst_decoder_n`` synchronously
+to ``clk_decoder``, so the drop must reach the pins before the neighbours'
+setup window closes. The chip's launch and the block's path from
+``rst_decoder_n`` to the pin must together fit in 7.33 ns for the ``sb_``
+outputs and 6.03 ns for ``byte_valid``. The block's path runs through the
+synchronizer's asynchronous clear and the reset tree, so the port flops take
+their reset from an early branch of it. The split between chip and block is
+still open (DR12 in :doc:`design_review`).
