@@ -212,9 +212,11 @@ cycles of ``clk_sample`` on average, and never in two cycles less than eight
 apart. FFT bins arrive in carrier order, carrier -2,048 first (with
 ``fft_first``) and +2,047 last, at most one per cycle, with any gaps. A bin
 with ``fft_first`` starts a new symbol at once, whatever the last symbol's
-count. Samples and bins that arrive while the sample domain is stopped or in
-reset are dropped, and any search or symbol that they belonged to is flagged
-as interrupted.
+count. Samples and bins that arrive while a stop request is seen by the
+sample domain, while it is stopped, or while it is in reset are dropped. A
+search or symbol that loses samples or bins to a stop is flagged as
+interrupted. A pilot symbol that loses bins gets no result of its own, and the
+armed pilot search scores the next symbol that starts with ``fft_first``.
 
 Estimates
 ---------
@@ -230,8 +232,9 @@ These four outputs hold their values until the next ``est_sync_valid``.
 
 A pilot search is armed by writing 1 to ``SMP_CTRL.PILOT``. It scores the
 next symbol that starts with ``fft_first``. ``est_int_valid`` is high for one
-cycle after the symbol's last bin, with ``est_int_offset`` and
-``est_int_interrupted``, which hold until the next ``est_int_valid``.
+cycle, 72 cycles of ``clk_sample`` after the cycle of the symbol's last bin
+(carrier +2,047), with ``est_int_offset`` and ``est_int_interrupted``, which
+hold until the next ``est_int_valid``.
 
 A search or a symbol is interrupted when a stop request reaches the sample
 domain between its start and its result, whether or not the domain then
@@ -482,7 +485,11 @@ that crosses between clocks takes two or three cycles of the receiving clock.
 1. The power manager raises ``pm_X_stop_req``.
 2. The domain finishes the transfers in flight on its ports: no slot-buffer
    request outstanding, no byte offered and not taken, no estimate being
-   computed. It starts no new one.
+   computed, and no one-cycle output (``sb_slot_ready``, ``est_sync_valid``,
+   ``est_int_valid``) high or about to rise. It starts no new one, and the
+   sample domain drops samples and bins from here on. Because the gated
+   logic keeps its outputs while the gate is closed, this keeps every
+   one-cycle output low for the whole stop.
 3. The domain raises its closing flag to the ring node, and keeps serving ring
    accesses.
 4. The ring node raises its closed flag for the domain once it has no access

@@ -45,6 +45,13 @@ module sample_domain (
     logic [9:0]         window_position;
     logic               window_last;
     logic               peak_busy;
+    logic               sample_valid;
+    logic               bin_valid;
+
+    // Drop samples and bins while a stop is requested
+    // Nothing can then start a result that the closing gate would freeze on the port.
+    assign sample_valid = smp_valid && !stop_request;
+    assign bin_valid = fft_valid && !stop_request;
 
     sample_regs u_regs (
         .clk                 (clk),
@@ -79,7 +86,7 @@ module sample_domain (
         .scan_mode      (scan_mode),
         .search_start   (search_start),
         .search_blocks  (search_blocks),
-        .smp_valid      (smp_valid),
+        .smp_valid      (sample_valid),
         .smp_i          (smp_i),
         .smp_q          (smp_q),
         .final_sample   (final_sample),
@@ -115,7 +122,7 @@ module sample_domain (
         .scan_mode         (scan_mode),
         .arm               (pilot_arm),
         .stop_seen         (stop_request),
-        .fft_valid         (fft_valid),
+        .fft_valid         (bin_valid),
         .fft_first         (fft_first),
         .fft_i             (fft_i),
         .fft_q             (fft_q),
@@ -126,6 +133,13 @@ module sample_domain (
         .idle              (pilot_idle)
     );
 
-    assign idle = pilot_idle && !peak_busy;
+    // Report idle one cycle late, with no result pending and no pulse on the port
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle <= 1'b0;
+        end else begin
+            idle <= pilot_idle && !peak_busy && !pilot_valid && !est_sync_valid && !est_int_valid;
+        end
+    end
 
 endmodule
