@@ -253,9 +253,12 @@ as follows.
    it until ``sb_slot_ready``.
 2. The decoder requests beats on ``sb_req_*``. The slot buffer answers each
    accepted request with exactly one response, in request order.
-3. After the response to the slot's last request, the decoder raises
-   ``sb_slot_ready`` for one cycle. The slot is then released, and the slot
-   buffer may overwrite it. The next slot may be offered in the next cycle.
+3. After the last byte of the slot's fifteenth codeword has been taken on
+   the byte port, the decoder raises ``sb_slot_ready`` for one cycle. The
+   slot is then released, and the slot buffer may overwrite it. The next slot
+   may be offered in the next cycle. The slot is held about 0.6 ms after its
+   last response, while its last codeword is decoded, so that a decoder reset
+   in that time can still read it again.
 
 The decoder never has more than 4 requests accepted and not answered, and
 keeps ``sb_rsp_ready`` high while any is outstanding, except in reset.
@@ -265,9 +268,9 @@ decoder reset ends, the decoder takes and drops responses for 40 cycles with
 ``sb_rsp_ready`` high before its first request, which drains any responses
 still due from before the reset (at most 4, 8 cycles each).
 
-A decoder reset or stop never loses a slot: the slot stays valid until its last
-beat has been read, and after a reset the decoder reads the slot again from
-beat 0.
+A decoder reset or stop never loses a slot: the slot stays valid until its
+last byte has left, and after a reset the decoder reads the slot again from
+beat 0 of codeword 0, so the codewords already sent are sent again.
 
 Decoded bytes
 -------------
@@ -452,11 +455,12 @@ Decoder domain
      - DEC_STATUS
      - R/W1C
      - 0
-     - Bit 0 BUSY (read only, a slot is being read or decoded), bit 1
-       SLOT_DONE, bit 2 PARITY_FAIL. Writing 1 clears bits 1 and 2; a set in
-       the same cycle wins. PARITY_FAIL is set when a check had odd parity at
-       its own update in the last iteration, or a posterior changed sign in
-       that iteration. A clear flag means that every check is satisfied; a
+     - Bit 0 BUSY (read only, a slot is being read, decoded or sent), bit 1
+       SLOT_DONE (set when byte 575 of a slot's 15th codeword has left), bit 2
+       PARITY_FAIL. Writing 1 clears bits 1 and 2; a set in the same cycle
+       wins. PARITY_FAIL is set when a check had odd parity at its own
+       update in the last iteration, or a posterior changed sign in that
+       iteration. A clear flag means that every check is satisfied; a
        set flag can occasionally come with a valid codeword.
    * - 0x84
      - DEC_CODEWORDS
