@@ -1,0 +1,341 @@
+Project checks
+==============
+
+Sign-off times every mode and corner and checks the netlist, the layout and
+the testbench, but three things that the specification asks for lie outside
+it: outputs that stay unknown after reset, the clock and reset trees of each
+domain, and the scan chains, which sign-off does not trace. The project checks
+these with short scripts of its own in ``checks/``, run from the make fragment
+``flow/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 36 16
+
+   * - Make target
+     - Files
+     - What it holds the design to
+     - Tool
+   * - ``check-xprop``
+     - ``checks/xprop.sv``, ``checks/xprop.sh``
+     - No control output unknown after reset
+     - Icarus
+   * - ``check-tree``
+     - ``checks/clock_tree.tcl``
+     - Skew, insertion delay and reset release of each domain
+       (:doc:`plan`, Clock and reset trees), and clock-path slew against the
+       SDC's ``set_max_transition -clock_path``
+     - OpenROAD
+   * - ``check-scan``
+     - ``checks/scan_shift.sv``, ``checks/scan_shift.sh``,
+       ``checks/sky130_fd_sc_hd__sdlclkp_4.v``
+     - Every chain shifts a pattern through and gives it back unchanged
+     - Verilator
+
+Each target prints its progress and ends with a PASS or FAIL line. It exits
+with a non-zero status when a figure misses its target, when an input file is
+missing, when a report lacks a section or holds a line that the script cannot
+read, and when a tool stops. A check that cannot run therefore fails. Working
+files go to ``build/checks/``.
+
+You set the inputs on the make command line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``CHECK_DIR``
+     - ``build/checks``
+     - Working folder
+   * - ``CHECK_ODB``
+     - ``build/cmmb_sync/final.odb``
+     - Database with a built clock tree
+   * - ``CHECK_SDC``
+     - ``constraints/func.sdc``
+     - Constraints of the functional mode
+   * - ``CHECK_SPEF_SS``, ``CHECK_SPEF_TT``, ``CHECK_SPEF_FF``
+     - empty
+     - Extracted parasitics for each corner
+   * - ``CHECK_NETLIST``
+     - ``build/cmmb_sync/final.v``
+     - Netlist with stitched chains
+
+To measure another database, give its path, for example
+``make check-tree CHECK_ODB=path/to/cts.odb``.
+
+Four-state reset run
+--------------------
+
+``check-xprop`` simulates the RTL of ``cmmb_sync`` in Icarus
+(``iverilog -g2012``) with the SRAM model from the testbench and the kit's own
+model of ``sky130_fd_sc_hd__sdlclkp_4``, which Icarus reads from the kit's
+Verilog library as it lies. Icarus parses the RTL as written, so no lowered
+netlist is needed. Two of its limits apply:
+
+* It cannot run concurrent assertions. ``-gsupported-assertions`` skips the
+  one in ``pilot_search``, and the immediate assertions still run.
+* For a constant part-select inside an ``always_comb`` it makes the process
+  sensitive to the whole vector. That costs time, not accuracy.
+
+The run starts with every input unknown and follows this schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Time
+     - Inputs
+   * - 0 ns
+     - All inputs unknown. The clocks start at 5, 7 and 11 ns at 80, 75 and
+       10 MHz.
+   * - 20 ns
+     - All three resets asserted. Other inputs stay unknown.
+   * - 300 ns
+     - ``scan_mode`` and ``scan_en`` low, as a chip sets its test pins long
+       before it releases reset.
+   * - 620 to 655 ns
+     - ``rst_sample_n``, ``rst_decoder_n`` and ``rst_ring_n`` released in turn,
+       after 600 to 635 ns of reset. The other inputs take idle values 1 ns
+       after the last release (valids and requests low, ``byte_ready`` high).
+   * - 1.5 us
+     - Samples (one in eight cycles), FFT bins from carrier -2,048, a slot on
+       offer with every request answered, and seven ring frames: writes and
+       reads to both domains and one frame for another node.
+   * - 4.5 us
+     - The sample domain stops and restarts, then the decoder domain.
+   * - 8 us
+     - End of the run.
+
+From each reset's release, the bench samples the outputs of that domain on
+every falling edge of its clock. These outputs must never be unknown:
+``est_sync_valid``, ``est_int_valid``, ``sb_slot_ready``, ``sb_req_valid``,
+``sb_rsp_ready``, ``byte_valid``, ``byte_last``, ``ring_out_frame``,
+``ring_out_data``, ``pm_sample_stop_ack``, ``pm_decoder_stop_ack`` and
+``scan_out``. Data outputs may be unknown only while their valid is low:
+``est_timing``, ``est_frac``, ``est_sync_edge`` and ``est_sync_interrupted``
+under ``est_sync_valid``, ``est_int_offset`` and ``est_int_interrupted`` under
+``est_int_valid``, ``sb_req_addr`` under ``sb_req_valid`` and ``byte_data``
+under ``byte_valid``. The bench lists the first 20 unknowns with their times
+and then a table of checks and unknowns for each output.
+
+Note that the RTL's ``if`` statements take an unknown condition as false, so
+this run can miss an unknown that a four-state netlist simulation would show.
+The run also produces no estimate and no decoded byte in 8 us, so the data
+outputs are held to this rule only where a valid rises.
+
+On the RTL the run passes in under a second. Every ring frame leaves with a
+status: OK for the five frames that the node serves while the domains run,
+unchanged for the frame to the next node, and STOPPED for the last read, which
+reaches the decoder as it stops. Both stops are acknowledged, after 290 ns
+and 410 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Outputs
+     - Checks each
+     - Unknown
+     - Result
+   * - Sample domain
+     - 590
+     - 0
+     - pass
+   * - Decoder domain
+     - 553
+     - 0
+     - pass
+   * - Ring and scan
+     - 73
+     - 0
+     - pass
+
+``check-xprop-bad`` runs the same bench on a copy of the RTL in
+``build/checks/xprop_bad/`` in which the ring node's ``slot_next`` register
+has lost its reset. That target must fail. On it the run reports
+``ring_out_data`` unknown in 6 of 73 ring cycles, each the status byte of a
+served frame (``status 0x0X``), and ends with XPROP FAIL. If it ever passes,
+the bench has stopped seeing unknowns. If the reset line is no longer in
+``rtl/ring_node.sv``, the target stops before the run and says so.
+
+Clock trees and reset release
+-----------------------------
+
+``check-tree`` runs ``checks/clock_tree.tcl`` in OpenROAD on a database whose
+clock tree is built. The script reads the functional SDC with
+``::clock_tree_built`` set, propagates every clock, and measures each corner
+in an OpenROAD session of its own, so that no figure mixes corners. It uses
+the kit's ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 Liberty and the SRAM's
+typical Liberty at all three. Without SPEF for a corner the wires are
+estimated from placement (met2 for signals, met3 for clocks). The figures
+describe the tree itself, so the SDC's OCV derates are left out.
+
+Each domain is found by the clock that the SDC creates on its port
+(``clk_sample``, ``clk_decoder``, ``clk_ring``), and its sinks are the
+register and RAM clock pins that the clock reaches
+(``all_registers -clock -clock_pins``), through the root gate or not. The
+script measures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Figure
+     - Corner
+     - How
+   * - Insertion delay
+     - ss
+     - Latest rising arrival at any sink, counted from the clock port
+       (``report_clock_latency``)
+   * - Skew
+     - ss
+     - Latest minus earliest rising arrival over the same sinks
+   * - Reset release
+     - ss
+     - For each register that starts a recovery path (the output stage of each
+       reset synchronizer), the latest arrival at any asynchronous reset pin
+       that it drives, less the clock arrival at that register's own clock pin
+   * - Clock-path slew
+     - ss, tt, ff
+     - Worst slew at any pin of the tree, found by walking it from the port
+       through buffers and gates: buffer and gate pins and every sink. The
+       limit is the SDC's ``set_max_transition -clock_path`` for that clock,
+       and with none the figure is only reported
+
+A figure whose earliest or latest sink is a RAM clock pin is marked as an
+estimate, since the SRAM has a typical view only. The script also fails when a
+port carries no clock, when a domain has no registers, and when any register
+clock pin carries none of the three clocks (for example behind a gate whose
+output is cut). You can tighten a target for a trial with ``SKEW_NS``,
+``INSERTION_NS`` or ``RELEASE_NS`` in the environment. A value above the
+specification's stops the script.
+
+For each domain the script prints a table of these figures with their
+targets, the pin that sets each one and, for reset release, the synchronizer
+register and the number of reset pins that it drives. The last line is CLOCK
+TREE PASS or CLOCK TREE FAIL. Each session's log and results stay in
+``build/checks/tree/``. At 39,000 cells the three sessions take about
+3 minutes.
+
+The script was run on two databases made for the purpose. The first is a
+small design with the three reset synchronizers, both root gates, a RAM and 30
+registers, which passes every figure. The second is the full RTL, synthesized
+flat with Yosys, placed in a plain 3,750 by 2,500 um rectangle with the RAMs
+on a grid, repaired, and given a tree by ``clock_tree_synthesis``. It is not
+the project's floorplan, so its figures only show that the script measures
+the whole design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 22 30
+
+   * - Domain
+     - Sinks
+     - Insertion (ss)
+     - Skew (ss)
+     - Reset release (ss)
+   * - sample
+     - 4,529, 2 on RAMs
+     - 5.18 ns (estimate)
+     - 0.53 ns (estimate)
+     - 3.49 ns (302 pins), 1.37 ns (6 pins)
+   * - decoder
+     - 4,553, 18 on RAMs
+     - 7.26 ns (estimate)
+     - 2.38 ns (estimate)
+     - 3.63 ns (328 pins), 1.63 ns (6 pins)
+   * - ring
+     - 227
+     - 2.69 ns
+     - 0.01 ns
+     - 0.86 ns (177 pins)
+
+The worst clock-path slews were 0.42, 0.52 and 0.95 ns at ss. The two
+synchronizers of each fast domain are those of the always-on part and of its
+ring bridge half. An earlier copy of this database, before repair and before
+the wires from the clock pins to the tree roots were buffered, showed slews of
+2.8 ns at the root buffers and releases of 15.3 and 17.8 ns on unbuffered
+reset nets, and the script failed on both.
+
+The script was seen to fail on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Outcome
+   * - Small design, ``SKEW_NS=0.05``
+     - Skew of 0.068 and 0.118 ns over the tightened target, CLOCK TREE FAIL
+   * - Small design, SDC limit of 0.5 ns on the ``clk_decoder`` clock path
+     - Slew of 0.737 ns at ss over the limit, CLOCK TREE FAIL
+   * - Small design, decoder gate output cut
+     - 10 register clock pins carry none of the three clocks, CLOCK TREE FAIL
+   * - Full design, decoder gate output cut
+     - 4,544 register clock pins carry none of the three clocks, CLOCK TREE
+       FAIL
+   * - SDC without ``clk_ring``
+     - No clock on port ``clk_ring``, CLOCK TREE FAIL
+   * - ``SKEW_NS=1``
+     - Refused, since it would relax the target
+   * - Missing database
+     - Cannot read it, CLOCK TREE FAIL
+
+Scan shift
+----------
+
+``check-scan`` takes a netlist with stitched chains and shifts through all
+eight of them at once, with ``scan_mode`` and ``scan_en`` high, the resets
+inactive, the other inputs low, and one 40 ns tester clock on
+``clk_sample``, ``clk_decoder`` and ``clk_ring``. The bench connects the
+netlist's ports as the netlist declares them, as buses or bit by bit. Verilator
+builds it with cell models that Yosys writes from the kit's Liberty functions.
+Liberty gives the clock gate no function, so
+``checks/sky130_fd_sc_hd__sdlclkp_4.v`` models it. The RAMs use the
+testbench's model. Every flip-flop starts at a random value.
+
+The run has three phases:
+
+1. Zeros are shifted in for as many cycles as the netlist has flip-flops,
+   which flushes any chain.
+2. A single 1 is shifted in, and the cycle in which it appears at each
+   ``scan_out`` gives that chain's length. A chain that gives back no 1, or
+   more than one, fails.
+3. Each chain gets its own pseudo-random pattern, longer than the longest
+   chain by 64 bits, and every bit must come back after that chain's length.
+   Since the patterns differ, a ``scan_out`` wired to the wrong chain fails
+   too.
+
+The bench prints each length and a table of lengths, bits compared, mismatches
+and results, then SCAN PASS or SCAN FAIL. The script adds how many of the
+netlist's flip-flops lie on the chains. The run has no delays, so it checks
+the order and connection of each chain, not its timing, which sign-off times
+in the shift mode. It does not check which domain each chain belongs to.
+
+The flow stitches the real chains later, so the check was run on netlists
+made for the purpose:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Netlist
+     - Outcome
+   * - 80 scan flip-flops by hand, chains of 3 to 17, behind both root gates
+       and a clock buffer, two chains mixing root and gated clocks
+     - Lengths 3 to 17 measured, 81 bits compared on each chain, SCAN PASS
+   * - The same with the third flip-flop of chain 5 shifting a constant 0
+     - Chain 5 gives no 1 back, SCAN FAIL
+   * - The same with the second flip-flop of chain 2 out of shift
+     - Chain 2 gives no 1 back, SCAN FAIL
+   * - The same with ``scan_out[6]`` taken from chain 3
+     - Chain 6 measures 9 long and 36 of 81 bits differ, SCAN FAIL
+   * - The full synthesized netlist, all 9,289 flip-flops swapped for scan
+       flip-flops and stitched into eight chains in instance order
+     - Lengths 1,161 and 1,162, SCAN PASS. Building took 2 minutes 40 s and
+       the run under a second.
+   * - A missing netlist
+     - Cannot read it, SCAN FAIL

@@ -1,0 +1,37 @@
+# Project checks outside sign-off
+
+CHECK_DIR     ?= build/checks
+CHECK_RTL     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_ODB     ?= build/cmmb_sync/final.odb
+CHECK_SDC     ?= constraints/func.sdc
+CHECK_SPEF_SS ?=
+CHECK_SPEF_TT ?=
+CHECK_SPEF_FF ?=
+CHECK_NETLIST ?= build/cmmb_sync/final.v
+
+.PHONY: check-xprop check-xprop-bad check-tree check-scan
+
+# Four-state run of the RTL
+check-xprop:
+	CHECK_DIR=$(CHECK_DIR) checks/xprop.sh
+
+# Same run on a copy of the RTL whose ring node leaves slot_next without a reset
+# This target must fail: a pass means that the check has stopped seeing unknowns.
+check-xprop-bad:
+	rm -rf $(CHECK_DIR)/xprop_bad
+	mkdir -p $(CHECK_DIR)/xprop_bad
+	cp $(CHECK_RTL) $(CHECK_DIR)/xprop_bad/
+	sed -i "/slot_next <= 1'b0;/d" $(CHECK_DIR)/xprop_bad/ring_node.sv
+	if cmp -s rtl/ring_node.sv $(CHECK_DIR)/xprop_bad/ring_node.sv; then \
+	    echo "check-xprop-bad: no reset of slot_next found in rtl/ring_node.sv"; exit 1; fi
+	XPROP_RTL="$(addprefix $(CHECK_DIR)/xprop_bad/,$(notdir $(CHECK_RTL)))" \
+	    CHECK_DIR=$(CHECK_DIR)/xprop_bad checks/xprop.sh
+
+# Skew, insertion delay, reset release and clock-path slew on a database with a built tree
+check-tree:
+	ODB=$(CHECK_ODB) SDC=$(CHECK_SDC) SPEF_SS=$(CHECK_SPEF_SS) SPEF_TT=$(CHECK_SPEF_TT) SPEF_FF=$(CHECK_SPEF_FF) \
+	    CHECK_DIR=$(CHECK_DIR)/tree openroad -no_init -exit checks/clock_tree.tcl
+
+# Shift through every chain of a stitched netlist
+check-scan:
+	CHECK_DIR=$(CHECK_DIR) checks/scan_shift.sh $(CHECK_NETLIST)
