@@ -1,0 +1,258 @@
+Verification
+============
+
+The top-level testbench ``cmmb_sync_tb`` (``tb/cmmb_sync_tb.sv``) drives
+cmmb_sync through its ports only, from models of the chip around it, and
+checks every answer against :doc:`interface` and the bit-exact models in
+``model/``. It is built once with Verilator (``--binary --timing``) and run
+from the repository root once for each entry of the bench's ``plusargs`` in
+``design.json``, with ``+period_ns`` of ``clk_sample`` added last. A run
+passes when its last line is ``BENCH PASS``. Every failed check prints a line
+that starts with ``BENCH FAIL``, the simulation time and what was expected.
+
+Models around the design
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Model
+     - What it does and checks
+   * - ``ring_master``
+     - Sends frames (served, for other nodes, cut short) and random idle
+       bytes on ``ring_in_*``. Checks every byte on ``ring_out_*`` against
+       the byte sent exactly 8 ring cycles earlier, the done bit and hop
+       count, read data, and that ``ring_out_*`` is 0 during the ring reset.
+       Judges every status against the domain's stop, reset and ring-reset
+       history over the frame, and keeps a model of both ``SCRATCH``
+       registers that every read is compared with.
+   * - ``power_manager``
+     - One for each fast domain. Raises and lowers ``pm_X_stop_req`` under
+       the rules of the integration notes, counts restarts and the domain's
+       own cycles from the request falling to the acknowledge falling, and
+       checks that the acknowledge rises only on a request and falls only on
+       a restart or a reset.
+   * - ``slot_buffer_model``
+     - Holds a slot of 15 codewords and keeps ``sb_slot_valid`` until
+       ``sb_slot_ready``. Answers in request order within 8 counted cycles,
+       with a random latency, and keeps its responses across a decoder reset.
+       Checks the request order of Slot reader in :doc:`slot_io`, at most four
+       requests outstanding, ``sb_rsp_ready`` while any is, the 40-cycle drain
+       after a reset, and that the release comes after every beat was answered
+       and the slot's last byte was taken. Overwrites the slot after release.
+   * - ``byte_sink``
+     - Takes bytes with random ``byte_ready`` and long stalls, compares each
+       with the model's bytes of the planned codeword, and checks
+       ``byte_last``, the valid/ready rule, and that no byte is offered in reset
+       or while stopped. After a decoder reset it expects the held slot again
+       from codeword 0.
+   * - ``sample_source``, ``fft_source``
+     - Send samples at least 8 cycles apart and FFT bins in carrier order with
+       random gaps, from the case files.
+
+The top checks the estimate ports: one-cycle strobes, values held between
+strobes, the model's values, the interrupted flags, no strobe while stopped or
+in reset, and at most 40 sample cycles from the ``smp_valid`` of the window's
+last sample to ``est_sync_valid``. Each run has a watchdog of 2,500 us of
+simulated time and a time limit on every wait.
+
+Cases
+-----
+
+``python3 tests/gen_cases.py`` writes the files in ``tests/cases`` from
+``model/ldpc.py``, ``model/slot.py``, ``model/sync.py`` and
+``model/pilot.py``. Run it again whenever a model or its tables change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``codeword_beats.hex``, ``codeword_bytes.hex``, ``codeword_flags.hex``
+     - Seven codewords as slot-buffer beats, their decoded bytes and their
+       ``PARITY_FAIL``: two noiseless, one noisy at 12 iterations (the
+       workload, 233 bytes differ from one iteration), three noisy and one with
+       saturated soft bits at 1 iteration
+   * - ``beacon_samples.hex``, ``beacon_results.hex``
+     - Three beacons with their timing, angle and edge flag: an interior peak
+       at 8 window positions, and peaks on the last and the first of 4
+   * - ``symbol_bins.hex``, ``symbol_results.hex``
+     - Eight FFT symbols with their offset and runner-up: pilots near DC only
+       at -5, +7 and -29, full symbols at -32, +32 and +1, the tie at -5 and
+       +5, and full-scale bins
+
+Runs
+----
+
+Times are wall-clock seconds for one run on the project machine, run one
+after another with 3 to 4 other jobs loaded (22.7 s for all ten).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 47 14 14 8
+
+   * - Run
+     - What it covers
+     - Review
+     - Prints
+     - Time
+   * - ``workload``
+     - One beacon (8 positions) and one codeword at 12 iterations while each
+       fast domain is stopped and restarted at random points, at least 50
+       times (87 and 99 with seed 1). The decoder's stops run from the
+       codeword's first request to its last byte, and no sample stop falls
+       inside the search. Ring reads and writes of ``SCRATCH`` and ``ID``,
+       unnamed addresses and frames for other nodes run throughout, with
+       85% request ready and 90% byte ready.
+     - DR6
+     - ``FIGURE codeword_cycles``, ``estimate_latency``, ``restart_cycles``,
+       ``sample_restarts``, ``decoder_restarts``
+     - 2.1
+   * - ``resets``
+     - Each reset alone in traffic (sample reset in a search and a pilot
+       symbol, decoder reset in a slot, ring reset with frames in flight), an
+       access in the first ring cycle after each, all three together, three
+       rounds of overlapping random resets, resets of stopped domains, reset
+       values of every register, then a pilot symbol and codewords.
+     - DR18
+     - progress
+     - 1.5
+   * - ``reset_sweep``
+     - A 500 ns reset across every ring cycle of an access: sample reset in
+       30 ns steps with random phase, decoder reset at each of 40 decoder
+       edges, ring reset and all three together at each of 13 ring cycles,
+       each followed by an access in the next ring cycle and a read-back.
+     - 
+     - progress
+     - 0.9
+   * - ``restop``
+     - A new stop in each of the first 40 domain cycles and 12 ring cycles
+       after a restart, in each of the first 40 ring cycles after a ring
+       reset, and after a domain reset in place of the restart, with writes
+       to ``SCRATCH`` arriving back to back. A write answered OK while the
+       acknowledge was high for the whole frame fails, and the read-back
+       after each restart catches a write that landed after its error.
+     - DR1, DR18
+     - answer counts
+     - 2.0
+   * - ``slot_complete``
+     - Slot offered while the decoder is stopped, while it is in reset, and
+       in each of 24 cycles around the restart. Every such slot must be read,
+       and the first codeword's bytes are checked in five of them.
+     - DR2
+     - progress
+     - 1.3
+   * - ``reset_in_request``
+     - Decoder reset in each of 13 cycles of a request and its response (held
+       2 cycles, answered at the latest), the slot buffer keeping its
+       response, then twice with four responses due at the longest latency.
+       Seven of these resets are followed by a whole codeword, all by the
+       drain and order checks.
+     - DR3, DR13
+     - stale responses
+     - 1.9
+   * - ``pilot``
+     - Eight symbols, half with gaps between bins, each compared with the
+       model's offset, ``EST_INT``, ``SMP_CTRL.PILOT`` and the ``INT_DONE``
+       bit. A partial symbol cut by ``fft_first``, re-arming during a symbol,
+       a symbol with nothing armed, and a stop during a symbol (interrupted).
+     - DR4, DR10
+     - offsets
+     - 2.3
+   * - ``edge``
+     - Peak on the last window position (edge flag, latency), a search
+       started again while it runs with the peak on the first position and
+       gaps between samples, a stop during a search (interrupted), and the
+       ``EST_`` and ``SMP_STATUS`` registers after each.
+     - DR8, DR10
+     - latencies
+     - 3.8
+   * - ``registers``
+     - Reset values, unnamed bits, read-only registers, W1C, every unnamed
+       address (NO_REGISTER), back-to-back frames to one domain and to both,
+       frames for other nodes and frames cut after 1 to 4 bytes, accesses to
+       stopped domains with their clock running and halted, accesses to
+       domains held in reset.
+     - DR17
+     - progress
+     - 0.7
+   * - ``slot``
+     - A whole slot at one iteration with back-pressure on both decoder
+       ports, ``DEC_CTRL.ENABLE`` clear before and during the slot,
+       ``PARITY_FAIL``, ``BUSY``, ``DEC_CODEWORDS`` and ``DEC_STALLS`` after
+       each codeword, writes of ``DEC_CODEWORDS`` at a codeword's end, a
+       decoder reset after the slot's last response and before its last byte,
+       the whole slot again, its release, ``SLOT_DONE`` and the next slot
+       offered in the cycle after the release.
+     - DR9, DR16
+     - request counts
+     - 4.6
+
+Figures
+-------
+
+The workload run prints the figures that the locked goals read. With seed 1
+on the RTL of the current commit it gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 12 12
+
+   * - Line
+     - Counted as
+     - Result
+     - Goal
+   * - ``FIGURE codeword_cycles``
+     - ``clk_decoder`` cycles with ``pm_decoder_stop_ack`` low, from the
+       codeword's first ``sb_req_valid`` to the transfer of its byte 575, at
+       12 iterations
+     - 44,727
+     - 47,500 (9.5 ms a slot)
+   * - ``FIGURE estimate_latency``
+     - ``clk_sample`` cycles from the ``smp_valid`` of the window's last
+       sample to ``est_sync_valid``, largest over the run
+     - 33
+     - 40
+   * - ``FIGURE restart_cycles``
+     - Rising edges of the domain's clock after ``pm_X_stop_req`` falls, up
+       to the edge at which ``pm_X_stop_ack`` falls, largest over both domains
+     - 3
+     - 16
+   * - ``FIGURE sample_restarts``, ``FIGURE decoder_restarts``
+     - Completed stop and restart cycles
+     - 87, 99
+     - 50 each
+
+Known misses
+------------
+
+* A set of ``SMP_STATUS`` or ``DEC_STATUS`` and a ring write of 1 in the same
+  cycle, and an increment of ``DEC_CODEWORDS`` and a ring write in the same
+  cycle, cannot be placed from the ports, because the bench cannot tell in
+  which domain cycle a write lands. The runs accept either order, so a
+  clear that wins over a set is not caught.
+* The 65 pilot scores are internal. Only the offset is compared, over symbols
+  whose runner-ups differ, and the tie symbol checks the tie rule.
+* The ring-status judge allows STOPPED from 10 ring cycles before any stop
+  activity to 10 after it, and RESET in the same window around a domain reset.
+  It demands OK only away from both, STOPPED only with the acknowledge high
+  through the whole frame, and RESET only with the reset held through it.
+  An answer that comes a few cycles too early or too late is not caught.
+* BUSY is accepted only after a frame cut after byte 3 to the same domain,
+  as Ring timing in :doc:`stop_and_reset` states. The interface itself is
+  looser.
+* ``rst_decoder_n`` and ``rst_ring_n`` are asserted just after an edge of
+  their own clock, as the integration notes require, and never in the rest
+  of the cycle. ``rst_sample_n`` is asserted at any time.
+* No clock is halted while a reset is low or outside a stop (DR14), and no
+  stop is requested in each cycle around a slot's last response (DR15). The
+  bench checks at every edge that the one-cycle outputs are low while an
+  acknowledge is high.
+* The integer-offset latency, the pilot search's ``idle`` behaviour and the
+  decoder's hazard stalls (none with the stand-in code table) are not timed.
+  ``DEC_STALLS`` is only compared with 0.
+* Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
+* Each run has one seed. A random start state is judged only after the
+  resets have reached every flop at a clock edge, 300 ns into the run.
