@@ -82,7 +82,7 @@ module ldpc_edge_buffer (
 
     // The buffer never fills: at most 15 edges are in flight
     always_ff @(posedge clk) begin
-        if (allocate) begin
+        if (rst_n && allocate) begin
             assert (!pending[allocate_slot] || (retire && retire_slot == allocate_slot))
                 else $error("ldpc_edge_buffer: slot %0d allocated while in flight", allocate_slot);
         end

@@ -226,7 +226,7 @@ module peak_unit (
     assign busy = final_sample || computing;
 
     always_ff @(posedge clk) begin
-        if (emit) begin
+        if (rst_n && emit) begin
             assert (!divider_busy)
                 else $error("peak_unit: result emitted while the interpolation runs");
         end
