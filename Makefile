@@ -1,0 +1,89 @@
+# cmmb_sync
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+include flow/config.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+B := $(BUILD_DIR)
+OPENROAD := openroad -no_init -exit
+SCRIPTS := flow/scripts
+SETUP := flow/config.mk $(SCRIPTS)/setup.tcl
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: all synth libs floorplan pdn place-global place place-report ci-place \
+        floorplan-check floorplan-check-bad early clean
+all: place place-report
+
+# Run a stage only when the content of its inputs changed
+# $(1) output, $(2) inputs, $(3) command; the log goes to logs/ under the output's name.
+define stage
+	@mkdir -p $(B)/logs $(B)/reports
+	@hash=$$({ cat $(2); echo "$(RTL_FILES)"; } | sha256sum | cut -c1-32); \
+	log=$(B)/logs/$(basename $(notdir $(1))).log; \
+	if [ -f $(1) ] && [ "$$hash" = "$$(cat $(1).hash 2>/dev/null)" ]; then \
+		echo "$(notdir $(1)): inputs unchanged"; \
+	else \
+		echo "$(notdir $(1)): running, log in $$log"; \
+		rm -f $(1).hash; \
+		start=$$(date +%s); \
+		if ! $(3) > $$log 2>&1; then tail -n 30 $$log; echo "$(notdir $(1)): FAILED"; exit 1; fi; \
+		echo $$hash > $(1).hash; \
+		echo "$(notdir $(1)): done in $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/stage_times.txt; \
+	fi
+endef
+
+# Synthesis
+synth:
+	$(call stage,$(B)/1_synth.v,$(RTL_FILES) $(SCRIPTS)/synth.tcl flow/config.mk flow/synth.mk,yosys -c $(SCRIPTS)/synth.tcl)
+
+# Run-time copies of the SRAM view without its 0.04 ns pin slew limit, one library name per corner
+libs: $(SRAM_LIB_RUN_SLOW) $(SRAM_LIB_RUN_FAST)
+$(B)/lib/$(SRAM_NAME)_%.lib: $(SRAM_LIB)
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' -e 's/^library *(\([A-Za-z0-9_]*\))/library (\1_$*)/' $< > $@
+
+# Floorplan, power grid and placement
+floorplan: synth libs
+	$(call stage,$(B)/2_floorplan.odb,$(B)/1_synth.v $(SCRIPTS)/floorplan.tcl flow/floorplan.mk $(SETUP),$(OPENROAD) $(SCRIPTS)/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,$(B)/3_pdn.odb,$(B)/2_floorplan.odb $(SCRIPTS)/pdn.tcl flow/pdn.mk $(SETUP),$(OPENROAD) $(SCRIPTS)/pdn.tcl)
+
+place-global: pdn
+	$(call stage,$(B)/4_1_global.odb,$(B)/3_pdn.odb $(SCRIPTS)/place_global.tcl $(SCRIPTS)/reports.tcl flow/place.mk $(SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/place_global.tcl)
+
+place: place-global
+	$(call stage,$(B)/4_place.odb,$(B)/4_1_global.odb $(SCRIPTS)/place_detail.tcl $(SCRIPTS)/reports.tcl flow/place.mk $(SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/place_detail.tcl)
+
+# Congestion at global route, and the layout pictures
+place-report: place
+	$(call stage,$(B)/reports/4_place_congestion.rpt,$(B)/4_place.odb $(SCRIPTS)/place_report.tcl flow/place.mk $(SETUP),env QT_QPA_PLATFORM=offscreen $(OPENROAD) $(SCRIPTS)/place_report.tcl)
+
+# Floorplan targets held against the placed database
+CHECK_DB ?= $(B)/4_place.odb
+floorplan-check:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(B)/logs/floorplan_check.log checks/floorplan_check.tcl
+
+# The same check on a deliberately wrong database must fail
+floorplan-check-bad: place-global
+	GOOD_DB=$(B)/4_1_global.odb BAD_DB=$(B)/bad_floorplan.odb $(OPENROAD) checks/make_bad_floorplan.tcl > $(B)/logs/bad_floorplan.log 2>&1
+	@if CHECK_DB=$(B)/bad_floorplan.odb $(OPENROAD) -log $(B)/logs/floorplan_check_bad.log checks/floorplan_check.tcl > /dev/null 2>&1; then \
+		echo "floorplan check passed a wrong database"; exit 1; \
+	else \
+		grep FAIL $(B)/logs/floorplan_check_bad.log; echo "floorplan check rejects the wrong database, as it must"; \
+	fi
+
+# CI: the flow through global placement, then the floorplan check on its database
+ci-place: place-global
+	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(B)/4_1_global.odb
+
+# Sign-off's early check of constraints and taps on the placed database
+early: place-global
+	signoff run signoff/$(DESIGN).toml --early $(B)/4_1_global.odb
+
+clean:
+	rm -rf $(B)

@@ -1,0 +1,331 @@
+Physical design
+===============
+
+cmmb_sync is placed and routed flat on an L-shaped die, a 3:2 rectangle less
+its north-east quarter, where the chip's slot buffer sits. Ten SRAM macros
+take most of the core: the sync RAM in the sample arm to the north-west, and
+the nine decoder RAMs in two rows along the south arm. The cells fill the
+channels and the strips around the RAMs. This page gives the floorplan, the
+power grid and the clock plan as the flow builds them, and the use of the flow
+up to placement. :doc:`plan` gives the reasoning behind the regions.
+
+Outline
+-------
+
+The flow sizes the outline from the synthesized netlist, after every flop has
+been swapped for its scan twin, so that cells, taps and RAMs fill 46% of the
+L's core. Taps are estimated at one per 28 um of row (1.64% of the row area)
+before the rows exist, and counted afterwards. The die height steps by two
+rows and the width by two sites, so that both arms hold whole rows, and the
+core is the die inset by 11.04 um at the sides and 10.88 um at the top and
+bottom, notch edges included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Cells after the scan swap (57,685, scan-enable tree included)
+     - 0.478 mm\ :sup:`2`
+   * - RAMs, 10 x 683.1 x 416.54 um
+     - 2.845 mm\ :sup:`2`
+   * - Taps, 60,430 of 1.25 um\ :sup:`2`
+     - 0.076 mm\ :sup:`2`
+   * - Core of the L
+     - 7.402 mm\ :sup:`2`
+   * - Utilization at the start
+     - 45.91%
+   * - Die, outer box
+     - 3,884.24 x 2,589.44 um
+   * - Notch, north-east quarter
+     - 1,942.12 x 1,294.72 um
+   * - South arm of the core, height
+     - 1,272.96 um
+   * - West arm of the core, width
+     - 1,920.04 um
+
+Because the RAMs take 2.85 mm\ :sup:`2` of the core, the cells themselves sit
+at about 12% of the area left to them, and the outline is set by the RAMs and
+their channels rather than by the logic. The plan's 38,000 cells came in at
+37,800 after synthesis with the stock ABC script and at 57,300 with the
+delay-driven script that the flow uses, for the same cell area (see
+`Synthesis`_). Each unit's count is in ``reports/units.txt`` of the build.
+
+Die and core are drawn as polygons, so the notch holds no rows and no grid.
+The flow also puts routing obstructions on met1 to met5 and a placement
+blockage over the notch.
+
+RAM placement
+-------------
+
+The RAMs are found by master name and sorted by their hierarchical names:
+``*sync_ram*`` (1), ``*posterior*`` (4) and ``*check*`` (5). Each is placed in
+N, S, FN or FS only, because its met4 supply bars run north to south and must
+cross the horizontal met5 straps. In the LEF, port 0's data, mask and
+``addr0[1:0]`` are on the south face and its clock, selects and
+``addr0[8:2]`` on the lower west face. Port 1's data, clock and
+``addr1[1:0]`` are on the north face, ``csb1`` and ``addr1[6:2]`` on the east
+face, and ``addr1[8:7]`` on the south face near its east end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 18 46
+
+   * - RAM
+     - Orient.
+     - Lower-left (um)
+     - Reason
+   * - check-state 0
+     - S
+     - 11.04, 736.56
+     - upper row, west edge; port 0's west face turned to the channel
+   * - check-state 1
+     - FS
+     - 805.80, 736.56
+     - upper row; read face down to the middle channel
+   * - check-state 2
+     - FN
+     - 11.04, 143.16
+     - lower row, west edge; port 0's west face turned to the channel
+   * - check-state 3
+     - N
+     - 805.80, 143.16
+     - lower row; read face up to the middle channel
+   * - check-state 4
+     - FS
+     - 1,600.57, 736.56
+     - upper row, between the two blocks
+   * - posterior 0, 1
+     - N
+     - 2,395.34 and 3,190.10, 143.16
+     - lower row; read faces up to the middle channel
+   * - posterior 2, 3
+     - FS
+     - 2,395.34 and 3,190.10, 736.56
+     - upper row; read faces down to the middle channel
+   * - sync
+     - N
+     - 164.65, 1,474.86
+     - north-west quarter; port 0's south-west corner towards the west pins
+
+The upper row holds five RAMs and spans the core's full width, so the outer
+RAMs sit flush with the west and east core edges and the four channels
+between the columns share what is left: 111.7 um each. Flush placement leaves
+no row under 14 um, which would get no tap. The west column of the
+check-state block is mirrored, so that both columns of that block turn their
+port 0 address faces to the channel between them and only the five port 1
+address pins face the edge.
+
+The south arm's height is shared among a bottom strip (132.3 um), the lower
+row, the middle channel (176.9 um), the upper row and a top strip under the
+notch edge (130.7 um). The middle channel takes both rows' read data and holds
+the check-node units. The bottom strip carries the lower row's port 0 pins and
+the byte output, and the top strip the upper row's port 0 pins and the
+deinterleaver. Every RAM's top edge lies 0.8 um above a multiple of 6.9 um,
+where global routing reaches its pins.
+
+Cells keep 2 um from every RAM. Soft placement blockages cover the channels
+between side-by-side RAMs, so that global placement leaves them to the RAM
+pins' wires, while repair buffers may still go there.
+
+Pins
+----
+
+Pins are placed by the flow, group by group, at even spacing on the routing
+tracks: met3 on the west edge, met2 on the south and notch edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Edge
+     - Ports, in order
+     - Position
+   * - west
+     - ``smp_``, ``fft_``, ``rst_sample_n``, ``clk_sample``, ``est_``
+     - the sample arm only, ``clk_sample`` at its middle (y = 1,942 um)
+   * - notch, from below
+     - ``clk_decoder``, ``rst_decoder_n``
+     - 10 to 30 um east of the inner corner
+   * - notch, from below
+     - ``sb_``
+     - from 40 um east of posterior 2's west edge, one pin in 10 um
+   * - south
+     - ``scan_``, then ``clk_ring``, ``pm_``, ``ring_``, ``rst_ring_n``
+     - either side of the middle, under the gap in the lower row
+   * - south
+     - ``byte_``
+     - from 40 um east of posterior 0's west edge
+
+Power grid
+----------
+
+The block has one supply pair, ``vccd1`` and ``vssd1``, which the cells reach
+through VPWR and VGND and the RAMs through their own pins of those names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Layer
+     - Width, pitch (um)
+     - Direction
+     - Use
+   * - met1
+     - 0.48, row pitch
+     - east to west
+     - rails on every row boundary
+   * - met4
+     - 1.6, 27.14
+     - north to south
+     - straps over the cells, cut around the RAMs
+   * - met5
+     - 1.6, 27.2
+     - east to west
+     - straps over everything, and the block's supply pins
+
+Met5 carries nothing but these straps. Over each RAM, a macro grid joins the
+RAM's met4 ring bars (at both its west and east edges) to every met5 strap
+that crosses them. The power stage ends with ``check_power_grid`` on both
+nets, which fails on any supply pin that the grid does not reach.
+
+Clock and reset plan
+--------------------
+
+Each clock enters with its interface, and each fast domain's root clock gate
+(the ``sky130_fd_sc_hd__sdlclkp_4`` inside ``clock_gate``) is to sit near the
+centre of its region with the domain's always-on part. The tree is built in
+the clock-tree stage, which follows placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Clock
+     - Root pin
+     - Tree
+   * - ``clk_sample``
+     - west edge, middle of the sample arm
+     - gate near the centre of the north-west quarter; sync RAM clock pins
+       balanced with the flops
+   * - ``clk_decoder``
+     - notch edge, 10 um from the inner corner
+     - trunk along the south arm through the channel between check-state 4
+       and posterior 2, gate at the centre of the arm
+   * - ``clk_ring``
+     - south edge, middle
+     - ring node and the ring halves of both bridges, near the pin
+
+Each domain must keep its skew within 0.6 ns and its insertion delay within
+3.5 ns, RAM clock pins included. Each domain's reset leaves its reset
+synchronizer on a buffered tree that must reach every flop within 6 ns; at
+placement that tree is the one repair builds.
+
+Scan
+----
+
+Synthesis maps plain flops. The floorplan stage swaps each for its scan twin
+(``dfxtp`` to ``sdfxtp``, ``dfrtp`` to ``sdfrtp``, and so on) before it sizes
+the outline, so the scan area counts in the 46%. Until the chains are
+stitched, each scan input loops back to its own flop's output. The scan
+enables hang on a two-level tree of ``buf_4`` from ``scan_en``: 388 leaves of
+at most 24 flops, taken in name order so that each leaf serves one module,
+under 17 branches. The root clock gates are the RTL's own ``sdlclkp`` cells.
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang``, keeps the hierarchy through mapping,
+and flattens before writing, so every cell name starts with its unit's
+instance path. Adders are built as Kogge-Stone trees, and ABC maps with its
+delay-driven ``map`` and gate sizing against the sample period at the slow
+corner. The stock ABC script gave 37,800 cells and left the sample clock 2.1 ns
+short after placement on the ripple carries of the CORDIC and the window
+sums. The delay-driven script gives about 57,300 cells in the same area. The
+SRAM and the clock-gate cell are black boxes from Liberty.
+
+Using the flow
+--------------
+
+Run the stages with make from the project's root. Each stage reruns only when
+the content of one of its inputs changes: a hash of the inputs is kept beside
+each output (``1_synth.v.hash``) and compared, so touching a file changes
+nothing. Build output goes to ``build/cmmb_sync/``, with logs in ``logs/``,
+reports in ``reports/`` and each stage's time in ``logs/stage_times.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Target
+     - Output
+     - Does
+   * - ``synth``
+     - ``1_synth.v``
+     - Yosys synthesis of the files that design.json lists
+   * - ``floorplan``
+     - ``2_floorplan.odb``
+     - scan swap, outline, RAMs, taps, pins, blockages
+   * - ``pdn``
+     - ``3_pdn.odb``
+     - power grid and its connection check
+   * - ``place-global``
+     - ``4_1_global.odb``
+     - port buffers, fanout repair, timing-driven global placement
+   * - ``place``
+     - ``4_place.odb``
+     - repair of slew, load and long wires, detailed placement, timing
+   * - ``place-report``
+     - ``reports/4_place_*``
+     - global route for congestion, layout pictures
+   * - ``ci-place``
+     - ``4_1_global.odb``
+     - the flow through global placement, then the floorplan check
+   * - ``floorplan-check``
+     - log
+     - holds ``CHECK_DB`` (default ``4_place.odb``) to the floorplan targets
+   * - ``floorplan-check-bad``
+     - ``bad_floorplan.odb``
+     - breaks a placed database on purpose and shows that the check fails
+   * - ``early``
+     - ``build/signoff/``
+     - sign-off's early check of constraints and taps on ``4_1_global.odb``
+
+Settings are by stage: ``flow/synth.mk``, ``flow/floorplan.mk``,
+``flow/pdn.mk`` and ``flow/place.mk``, under ``flow/config.mk``, which holds
+the kit's and the RAM's views. Each OpenROAD run uses ``THREADS`` (6) threads.
+The SRAM has only a typical Liberty view; the flow reads a run-time copy of it
+at both corners, without its 0.04 ns pin slew limit, which no cell meets, and
+the constraints derate the RAM by 10%.
+
+The global placement stage stops on any warning while the constraints are
+read (an object that matches nothing, for one) and on any unconstrained
+endpoint that ``check_setup`` finds. The power stage stops on an unconnected
+supply pin. The floorplan check fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Rule
+   * - outline
+     - the die is an L whose box is 3:2
+   * - utilization
+     - netlist cells, taps and RAMs over the L's core within 1.5 points of
+       ``CORE_UTILIZATION``; repair buffers are reported apart
+   * - macros
+     - ten, each N, S, FN or FS, fixed, on the 5 nm grid, inside the core and
+       clear of the notch
+   * - channels
+     - at least ``MACRO_CHANNEL`` (60 um) between any two RAMs
+   * - pins
+     - each interface on its edge, ``clk_sample`` within 50 um of the middle
+       of the sample arm, ``clk_decoder`` within 50 um of the inner corner
+   * - notch
+     - no row and no pin in it
+   * - routing layers
+     - signals on met1 to met4 in the settings, no signal pin above met4
+   * - scan
+     - no flop without scan

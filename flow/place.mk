@@ -1,0 +1,16 @@
+# Placement settings
+
+export SDC_FILE       := constraints/func.sdc
+export PLACE_DENSITY  := 0.60
+export CELL_PAD       := 1
+export MAX_FANOUT     := 24
+export PORT_BUFFER_PLACE := sky130_fd_sc_hd__buf_4
+
+# No probes, low-power or delay cells; hold repair after the tree may free the delay cells
+export DONT_USE_PLACE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+                         sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+
+# signal layers, and the global router's derating of each
+export MIN_ROUTING_LAYER := met1
+export MAX_ROUTING_LAYER := met4
+export ROUTE_ADJUSTMENT  := met1 0.45 met2 0.35 met3 0.1 met4 0.1

@@ -1,0 +1,27 @@
+# Repair and detailed placement of cmmb_sync
+
+read_db $::env(BUILD_DIR)/4_1_global.odb
+source flow/scripts/setup.tcl
+source flow/scripts/reports.tcl
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_PLACE)
+
+# Repair slew, capacitance, fanout and long wires
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+# Tie cells get a site of room on each side, since conb_1 beside some cells breaks npc.2
+set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing 4_place
+report_design_area
+write_db $::env(BUILD_DIR)/4_place.odb

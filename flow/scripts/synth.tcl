@@ -1,0 +1,62 @@
+# Synthesis of cmmb_sync
+
+yosys -import
+set design $::env(DESIGN)
+set out $::env(BUILD_DIR)
+set lib $::env(LIB_SLOW)
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) { lappend dont_use -dont_use $pattern }
+
+# Read the macro and kit cells as black boxes
+read_liberty -lib $::env(SRAM_LIB)
+read_liberty -lib $lib
+
+# Elaborate
+read_slang --keep-hierarchy --ignore-assertions --top $design {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+chformal -remove
+
+# Generic synthesis, unit by unit
+synth -top $design -noabc -run begin:fine
+
+# Build adders as parallel-prefix trees, since a ripple carry is too slow at the slow corner
+techmap -map +/techmap.v -map +/choices/$::env(ADDER_TREE).v
+synth -top $design -noabc -run fine:
+opt_clean -purge
+
+# Name every register after the signal that it drives, so equivalence can pair them
+yosys rename -wire t:\$_*DFF* t:\$_*DFFE* t:\$_SDFF* t:\$_ALDFF* t:\$_DLATCH*
+
+# Map registers at the slow corner
+dfflibmap -liberty $lib {*}$dont_use
+
+# Map logic with ABC's delay-driven mapper and gate sizing
+# The stock script keeps the adders' carry chains and left the sample clock 2 ns short
+# after placement; this one meets it in the same area, with more and smaller gates.
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell $::env(ABC_DRIVER)"
+puts $constraints "set_load $::env(ABC_LOAD_FF)"
+close $constraints
+abc -script "+strash;dch;map {D};topo;stime -c;upsize -c {D};dnsize -c {D}" -constr $out/abc.constr \
+    -D $::env(CLOCK_PERIOD_PS) -liberty $lib {*}$dont_use
+opt_clean -purge
+
+# Tie constants and buffer feedthroughs
+hilomap -singleton -hicell $::env(TIE_CELL) HI -locell $::env(TIE_CELL) LO
+insbuf -buf $::env(PORT_BUFFER) A X
+setundef -zero
+opt_clean -purge
+
+# Count cells per module before the hierarchy goes
+tee -q -o $out/reports/synth_stat.txt stat -liberty $lib -liberty $::env(SRAM_LIB) -top $design
+
+# Name each gate inside its module, so the flat netlist still shows its unit
+yosys rename -enumerate -pattern g% t:sky130*
+
+# Flatten and write
+flatten
+opt_clean -purge
+splitnets -ports
+check -assert
+tee -q -o $out/reports/synth_flat_stat.txt stat -liberty $lib -liberty $::env(SRAM_LIB)
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
