@@ -24,9 +24,10 @@ Models around the design
        bytes on ``ring_in_*``. Checks every byte on ``ring_out_*`` against
        the byte sent exactly 8 ring cycles earlier, the done bit and hop
        count, read data, and that ``ring_out_*`` is 0 during the ring reset.
-       Judges every status against the domain's stop, reset and ring-reset
-       history over the frame, and keeps a model of both ``SCRATCH``
-       registers that every read is compared with.
+       Judges every status against the domain's stop, reset, ring-reset and
+       clock-halt history over the frame, and keeps a model of both
+       ``SCRATCH`` registers that every read is compared with. A halt counts
+       only while the acknowledge is low, and then allows RESET and BUSY.
    * - ``power_manager``
      - One for each fast domain. Raises and lowers ``pm_X_stop_req`` under
        the rules of the integration notes, counts restarts and the domain's
@@ -54,8 +55,12 @@ Models around the design
 The top checks the estimate ports: one-cycle strobes, values held between
 strobes, the model's values, the interrupted flags, no strobe while stopped or
 in reset, and at most 40 sample cycles from the ``smp_valid`` of the window's
-last sample to ``est_sync_valid``. Each run has a watchdog of 2,500 us of
-simulated time and a time limit on every wait.
+last sample to ``est_sync_valid``. It also checks the launch edge of every
+clocked output. The ``est_`` outputs, the decoder's ``sb_`` and ``byte_``
+outputs and ``ring_out_*`` may change only within 1 ns of a rising edge of
+their own clock and never while that clock is low, except while their
+domain's reset is asserted. Each run has a watchdog of 2,500 us of simulated
+time and a time limit on every wait.
 
 Cases
 -----
@@ -71,10 +76,12 @@ Cases
    * - File
      - Contents
    * - ``codeword_beats.hex``, ``codeword_bytes.hex``, ``codeword_flags.hex``
-     - Seven codewords as slot-buffer beats, their decoded bytes and their
+     - Eight codewords as slot-buffer beats, their decoded bytes and their
        ``PARITY_FAIL``: two noiseless, one noisy at 12 iterations (the
        workload, 233 bytes differ from one iteration), three noisy and one with
-       saturated soft bits at 1 iteration
+       saturated soft bits at 1 iteration, and one noisy at 3 iterations that
+       has not converged (179 bytes differ from one iteration, 102 from the
+       bytes sent)
    * - ``beacon_samples.hex``, ``beacon_results.hex``
      - Three beacons with their timing, angle and edge flag: an interior peak
        at 8 window positions, and peaks on the last and the first of 4
@@ -87,7 +94,9 @@ Runs
 ----
 
 Times are wall-clock seconds for one run on the project machine, run one
-after another with 3 to 4 other jobs loaded (22.7 s for all ten).
+after another by the sign-off bench check with other jobs loaded (26.5 s for
+all ten). Repeated runs vary by up to 2 s with the load, the slot run from
+5.1 to 7.2 s.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +118,7 @@ after another with 3 to 4 other jobs loaded (22.7 s for all ten).
      - DR6
      - ``FIGURE codeword_cycles``, ``estimate_latency``, ``restart_cycles``,
        ``sample_restarts``, ``decoder_restarts``
-     - 2.1
+     - 2.2
    * - ``resets``
      - Each reset alone in traffic (sample reset in a search and a pilot
        symbol, decoder reset in a slot, ring reset with frames in flight), an
@@ -118,7 +127,7 @@ after another with 3 to 4 other jobs loaded (22.7 s for all ten).
        values of every register, then a pilot symbol and codewords.
      - DR18
      - progress
-     - 1.5
+     - 1.8
    * - ``reset_sweep``
      - A 500 ns reset across every ring cycle of an access: sample reset in
        30 ns steps with random phase, decoder reset at each of 40 decoder
@@ -126,7 +135,7 @@ after another with 3 to 4 other jobs loaded (22.7 s for all ten).
        each followed by an access in the next ring cycle and a read-back.
      - 
      - progress
-     - 0.9
+     - 1.2
    * - ``restop``
      - A new stop in each of the first 40 domain cycles and 12 ring cycles
        after a restart, in each of the first 40 ring cycles after a ring
@@ -136,14 +145,14 @@ after another with 3 to 4 other jobs loaded (22.7 s for all ten).
        after each restart catches a write that landed after its error.
      - DR1, DR18
      - answer counts
-     - 2.0
+     - 2.6
    * - ``slot_complete``
      - Slot offered while the decoder is stopped, while it is in reset, and
        in each of 24 cycles around the restart. Every such slot must be read,
        and the first codeword's bytes are checked in five of them.
      - DR2
      - progress
-     - 1.3
+     - 1.4
    * - ``reset_in_request``
      - Decoder reset in each of 13 cycles of a request and its response (held
        2 cycles, answered at the latest), the slot buffer keeping its
@@ -152,7 +161,7 @@ after another with 3 to 4 other jobs loaded (22.7 s for all ten).
        drain and order checks.
      - DR3, DR13
      - stale responses
-     - 1.9
+     - 1.8
    * - ``pilot``
      - Eight symbols, half with gaps between bins, each compared with the
        model's offset, ``EST_INT``, ``SMP_CTRL.PILOT`` and the ``INT_DONE``
@@ -160,7 +169,7 @@ after another with 3 to 4 other jobs loaded (22.7 s for all ten).
        a symbol with nothing armed, and a stop during a symbol (interrupted).
      - DR4, DR10
      - offsets
-     - 2.3
+     - 2.7
    * - ``edge``
      - Peak on the last window position (edge flag, latency), a search
        started again while it runs with the peak on the first position and
@@ -168,27 +177,34 @@ after another with 3 to 4 other jobs loaded (22.7 s for all ten).
        ``EST_`` and ``SMP_STATUS`` registers after each.
      - DR8, DR10
      - latencies
-     - 3.8
+     - 3.7
    * - ``registers``
      - Reset values, unnamed bits, read-only registers, W1C, every unnamed
        address (NO_REGISTER), back-to-back frames to one domain and to both,
        frames for other nodes and frames cut after 1 to 4 bytes, accesses to
        stopped domains with their clock running and halted, accesses to
-       domains held in reset.
+       domains held in reset. Reads of ``SMP_ID`` and ``SMP_SCRATCH`` with
+       the sample clock halted outside a stop and started again at 22 points
+       in ring cycles 2 to 7.2 and 8.7 to 10.1 of the read, each answered OK
+       with the register's value or RESET with zero data bytes. A noisy
+       codeword at 3 iterations, its bytes and ``PARITY_FAIL``.
      - DR17
      - progress
-     - 0.7
+     - 1.9
    * - ``slot``
      - A whole slot at one iteration with back-pressure on both decoder
        ports, ``DEC_CTRL.ENABLE`` clear before and during the slot,
        ``PARITY_FAIL``, ``BUSY``, ``DEC_CODEWORDS`` and ``DEC_STALLS`` after
-       each codeword, writes of ``DEC_CODEWORDS`` at a codeword's end, a
+       each codeword, writes of ``DEC_CODEWORDS`` at a codeword's end, writes
+       of 0x7FFE and 0xFFFF early in a codeword and the count after it and
+       the next (0x7FFF, 0x8000, 0x0000, 0x0001), a
        decoder reset after the slot's last response and before its last byte,
-       the whole slot again, its release, ``SLOT_DONE`` and the next slot
-       offered in the cycle after the release.
+       the whole slot again, its release, ``SLOT_DONE``, the next slot
+       offered in the cycle after the release, and ``DEC_CODEWORDS`` at 16
+       after its first codeword.
      - DR9, DR16
      - request counts
-     - 4.6
+     - 7.2
 
 Figures
 -------
@@ -241,18 +257,35 @@ Known misses
   through the whole frame, and RESET only with the reset held through it.
   An answer that comes a few cycles too early or too late is not caught.
 * BUSY is accepted only after a frame cut after byte 3 to the same domain,
-  as Ring timing in :doc:`stop_and_reset` states. The interface itself is
-  looser.
+  or within 20 ring cycles of a clock halted outside a stop, as Ring timing
+  in :doc:`stop_and_reset` states. The interface itself is looser. RESET and
+  BUSY are both accepted in that window around a halt.
 * ``rst_decoder_n`` and ``rst_ring_n`` are asserted just after an edge of
   their own clock, as the integration notes require, and never in the rest
   of the cycle. ``rst_sample_n`` is asserted at any time.
-* No clock is halted while a reset is low or outside a stop (DR14), and no
-  stop is requested in each cycle around a slot's last response (DR15). The
-  bench checks at every edge that the one-cycle outputs are low while an
-  acknowledge is high.
+* No clock is halted while a reset is low (DR14), and only the registers run
+  halts one outside a stop. No stop is requested in each cycle around a
+  slot's last response (DR15). The bench checks at every edge that the
+  one-cycle outputs are low while an acknowledge is high.
 * The integer-offset latency, the pilot search's ``idle`` behaviour and the
   decoder's hazard stalls (none with the stand-in code table) are not timed.
   ``DEC_STALLS`` is only compared with 0.
+* The hazard logic never acts with the stand-in code table, as
+  :doc:`decoder` notes. A line is read again 18 edges after its last read at
+  the soonest, and the edge order follows from the table alone, whatever the
+  data, back-pressure, stops or ``DEC_ITER``. A fault that only weakens the read-after-write
+  check, such as an edge-buffer entry that clears early or a write that
+  retires the wrong entry, changes nothing at the ports until a product
+  table with stalls is used.
+* The interpolation divider shifts in all ten quotient bits in its ten
+  steps, and the estimate waits for the CORDIC, which ends about 15 cycles
+  later (Latency in :doc:`sync_estimation`). A fault in the quotient's value
+  at the start of a division is therefore shifted out before any port can
+  show it.
 * Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
+  With ``scan_mode`` high the RAMs are deselected and the functional outputs
+  have no defined value, and the chains exist only in the netlist, so a
+  fault that shows only in scan mode (a RAM port left selected, for example)
+  is not caught.
 * Each run has one seed. A random start state is judged only after the
   resets have reached every flop at a clock edge, 300 ns into the run.

@@ -173,7 +173,13 @@ module ring_node (
                     slot_domain[s]  <= domain;
                     slot_code[s]    <= decision_code;
                 end else if (slot_waiting[s]) begin
-                    if (complete[slot_domain[s]]) begin
+                    if (answer_due && (out_slot == s[0])) begin
+                        // The clock of the domain stopped outside the handshake, so report it as a reset.
+                        // This wins over a completion in the same cycle, whose first answer byte has
+                        // already left as RESET.
+                        slot_waiting[s] <= 1'b0;
+                        slot_code[s]    <= CODE_RESET;
+                    end else if (complete[slot_domain[s]]) begin
                         slot_waiting[s] <= 1'b0;
                         if (response_reset[slot_domain[s]]) begin
                             slot_code[s] <= CODE_RESET;
@@ -183,10 +189,6 @@ module ring_node (
                             slot_code[s] <= CODE_OK;
                             slot_data[s] <= response_data[slot_domain[s]];
                         end
-                    end else if (answer_due && (out_slot == s[0])) begin
-                        // The clock of the domain stopped outside the handshake, so report it as a reset
-                        slot_waiting[s] <= 1'b0;
-                        slot_code[s]    <= CODE_RESET;
                     end
                 end
             end

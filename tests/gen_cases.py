@@ -28,6 +28,7 @@ CODEWORD_CASES = [
     ("noisy at 1 iteration, third", "noisy", 15, 1),
     ("saturated soft bits at 1 iteration", "extreme", 16, 1),
     ("clean, second", "clean", 17, 1),
+    ("noisy at 3 iterations", "noisy", 18, 3),
 ]
 NOISE_SIGMA = 0.75
 NOISE_SCALE = 2.5
