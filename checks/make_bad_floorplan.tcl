@@ -5,10 +5,13 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 
-# Find the RAMs by master
+# Find the RAMs by master, and free them to move
 set rams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { dict set rams [$inst getName] $inst }
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        dict set rams [$inst getName] $inst
+    }
 }
 set names [lsort -dictionary [dict keys $rams]]
 puts "breaking the floorplan of [llength $names] RAMs"
@@ -28,6 +31,9 @@ puts "moved [$pushed getName] 60 um west"
 set dropped [dict get $rams [lindex $names end]]
 $dropped setLocation [expr {[$die xMax] - 800 * $dbu}] [expr {[$die yMax] - 600 * $dbu}]
 puts "moved [$dropped getName] into the notch"
+
+# Fix the RAMs again, so that only the faults above show
+dict for {name inst} $rams { $inst setPlacementStatus FIRM }
 
 # Move a sample port to the south edge
 place_pin -pin_name smp_valid -layer met2 -location {600.23 1.0} -pin_size {0.28 2.0}

@@ -184,8 +184,8 @@ all ten). Repeated runs vary by up to 2 s with the load, the slot run from
        frames for other nodes and frames cut after 1 to 4 bytes, accesses to
        stopped domains with their clock running and halted, accesses to
        domains held in reset. Reads of ``SMP_ID`` and ``SMP_SCRATCH`` with
-       the sample clock halted outside a stop and started again at 22 points
-       in ring cycles 2 to 7.2 and 8.7 to 10.1 of the read, each answered OK
+       the sample clock halted outside a stop and started again at 28 points
+       in ring cycles 2 to 10.1 of the read, each answered OK
        with the register's value or RESET with zero data bytes. A noisy
        codeword at 3 iterations, its bytes and ``PARITY_FAIL``.
      - DR17
