@@ -87,3 +87,11 @@ early: place-global
 
 clean:
 	rm -rf $(B)
+
+# Back end, own checks and CI
+-include flow/backend.mk
+include flow/checks.mk
+
+.PHONY: ci
+ci:
+	flow/ci.sh

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Continuous-integration steps
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+config=signoff/cmmb_sync.toml
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: $name: $*"
+    local start=$(date +%s)
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name: passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAILED after $(( $(date +%s) - start )) s"
+    fi
+}
+
+# Expect a step to fail, for the checks shown failing on a bad input
+step_fails() {
+    local name=$1
+    shift
+    step "$name" bash -c '! "$@"' _ "$@"
+}
+
+# Self-tests of the reference models
+for model in ldpc slot sync pilot ring; do
+    step "model-$model" python3 -m "model.$model" --selftest
+done
+
+# Lock, design, testbench, coverage and mutants
+step function signoff run "$config" --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-function
+
+# Four-state run, and the same run on an RTL copy with a reset removed
+step xprop make --no-print-directory check-xprop
+step_fails xprop-bad make --no-print-directory check-xprop-bad
+
+# Flow through global placement, and the floorplan check on its database
+step place make --no-print-directory ci-place
+step floorplan-bad make --no-print-directory floorplan-check-bad
+
+# Constraints and taps on the placed database
+step early signoff run "$config" --early build/cmmb_sync/4_1_global.odb --out build/signoff/ci-early
+
+if [ $failed -gt 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
