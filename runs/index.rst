@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at ss_100C_1v60 with 5%
+derates and 3% setup uncertainty, hold at ff_n40C_1v95, with ideal clocks
+before the tree. Figures that include the SRAM paths rest on the SRAMs'
+typical-only Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 12 16 16 8 8 8 12
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01
+     - :doc:`01-first-synthesis`
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 466,231
+   * - 02
+     - :doc:`02-first-placement`
+     - global placement
+     - sample -2.138, decoder +0.294
+     - sample -2.138
+     - +0.052
+     - \-
+     - \-
+     - 466,231
+   * - 03
+     - :doc:`02-first-placement`
+     - detailed placement
+     - sample +2.170, decoder +1.587, ring +38.890
+     - 0
+     - +0.149
+     - 1-track hot spots at the check-state RAMs
+     - \-
+     - 477,609
+   * - 04
+     - :doc:`03-function`
+     - RTL bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
