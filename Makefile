@@ -51,7 +51,7 @@ floorplan: synth libs
 	$(call stage,$(B)/2_floorplan.odb,$(B)/1_synth.v $(SCRIPTS)/floorplan.tcl flow/floorplan.mk $(SETUP),$(OPENROAD) $(SCRIPTS)/floorplan.tcl)
 
 pdn: floorplan
-	$(call stage,$(B)/3_pdn.odb,$(B)/2_floorplan.odb $(SCRIPTS)/pdn.tcl flow/pdn.mk $(SETUP),$(OPENROAD) $(SCRIPTS)/pdn.tcl)
+	$(call stage,$(B)/3_pdn.odb,$(B)/2_floorplan.odb $(SCRIPTS)/pdn.tcl $(SCRIPTS)/reports.tcl flow/pdn.mk $(SETUP),$(OPENROAD) $(SCRIPTS)/pdn.tcl)
 
 place-global: pdn
 	$(call stage,$(B)/4_1_global.odb,$(B)/3_pdn.odb $(SCRIPTS)/place_global.tcl $(SCRIPTS)/reports.tcl flow/place.mk $(SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/place_global.tcl)
@@ -95,3 +95,8 @@ include flow/checks.mk
 .PHONY: ci
 ci:
 	flow/ci.sh
+
+# The README's picture, from the placed design's picture
+.PHONY: readme-picture
+readme-picture: place-report
+	convert $(B)/reports/4_place.png -resize 640x -colors 64 PNG8:doc/images/placed.png

@@ -3,11 +3,13 @@ Design review
 
 Before design work the plan was reviewed by readers who had no part in it.
 They worked concrete cases through it and reported only faults that they could
-show with a failing case. DR1 to DR8 come from that first review and DR9 to
-DR13 from a second review after the first fixes. DR14 to DR21 come from a
-review of the plan as it now stands, against :doc:`interface` and
-:doc:`plan`. Their fixes are proposals until the specification takes them
-up, and the table says so.
+show with a failing case. DR1 to DR8 come from that first review, DR9 to DR13
+from a second review after the first fixes, and DR14 to DR21 from a review of
+the plan against :doc:`interface` once both were written. DR22 is the case
+that changed the ring crossing and the resets after those reviews, and DR23 a
+fault that the testbench found in the ring node. The runs named below are the
+top-level testbench's runs, which the Runs section of :doc:`verification`
+describes.
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +32,10 @@ up, and the table says so.
        it, the node sends nothing to the domain for four ring cycles and
        raises it again if closing rises in that time. Closed and the node's
        closing synchronizer reset to 1.
-     - Bench run with a new stop in each of the first 40 cycles after a
-       restart and after a ring reset, with a write waiting. Assertions that
-       no request reaches an acknowledged domain, that ring latency never
-       changes, and that no write lands after its error.
+     - The ``restop`` run: a new stop in each of the first 40 cycles after a
+       restart and after a ring reset, with writes waiting. The ring master
+       checks that ring latency never changes and the read-back after each
+       restart that no write lands after its error.
    * - DR2
      - The slot buffer signals a complete slot with a one-cycle strobe while
        the decoder is stopped or in reset. No running flop samples it, so the
@@ -41,8 +43,9 @@ up, and the table says so.
      - serious
      - Slot complete is a valid/ready pair. The slot buffer holds
        ``sb_slot_valid`` until ``sb_slot_ready``.
-     - Bench cases with ``sb_slot_valid`` rising while the decoder is stopped,
-       in reset, and in the cycle its gate opens. All bytes must arrive.
+     - The ``slot_complete`` run: ``sb_slot_valid`` rising while the decoder
+       is stopped, in reset, and in each of 24 cycles around the restart.
+       Every such slot must be read.
    * - DR3
      - The slot buffer accepts a request for beat k, then ``rst_decoder_n``
        asserts. The slot buffer keeps the response, and after the reset the
@@ -52,17 +55,18 @@ up, and the table says so.
      - The interface bounds the response latency, and after a decoder reset
        the deinterleaver takes and drops responses for a drain period before
        its first request (40 cycles, DR13).
-     - Bench case with a reset in each cycle of a request and its response,
-       the slot-buffer model keeping its response. The codeword decoded
-       afterwards must be right.
+     - The ``reset_in_request`` run: a reset in each cycle of a request and
+       its response, the slot-buffer model keeping its response, with the
+       codeword decoded afterwards checked.
    * - DR4
      - In natural FFT order DC comes first and the negative carriers last. A
        pilot at carrier +5 is scored before carriers -27 to -1 have arrived,
        and one at carrier -16 is never scored.
      - serious
      - Bins arrive in carrier order, -2,048 first, marked by ``fft_first``.
-     - Model and bench cases with pilots within 32 carriers of DC and offsets
-       of both signs, all 65 scores compared with the model.
+     - Model cases and the ``pilot`` run: pilots within 32 carriers of DC and
+       offsets of both signs. The bench compares the offset only, because the
+       65 scores are internal.
    * - DR5
      - Four RAMs were turned to fit the first floorplan. A turned RAM's met4
        supply bars run east to west beside the met5 straps, so no via joins
@@ -82,8 +86,9 @@ up, and the table says so.
      - minor
      - Two 256-bit buffers used in turn, about 610 cycles, with the next load
        following the unload column by column.
-     - ``FIGURE codeword_cycles`` in the workload run, held by the locked
-       goal.
+     - ``FIGURE codeword_cycles`` in the ``workload`` run, held by the
+       locked goal: 44,727 cycles against 47,500 (run 04 in the run
+       records).
    * - DR7
      - The plan put all RAM pins on the north and south faces. The LEF has
        port 0's clock, selects and ``addr0[8:2]`` on the west face,
@@ -93,7 +98,9 @@ up, and the table says so.
      - minor
      - The memory table follows the LEF, and the channels beside the
        posterior block are sized for these nets.
-     - Congestion map at global route of the first placed run, in runs/.
+     - The congestion estimate of run 03 in the run records: hot spots of one
+       track over capacity between the check-state RAMs, left for the global
+       route stage to judge.
    * - DR8
      - When the largest window sum is on the window's last position, its
        later neighbour forms 512 cycles after the window ends, against 40
@@ -102,50 +109,58 @@ up, and the table says so.
      - A peak on the first or last position is reported without
        interpolation and flagged by ``est_sync_edge``. The 40 cycles cover
        the timing and fractional offset only.
-     - Bench case with the beacon on the last position, within 40 cycles.
+     - The ``edge`` run: the beacon on the last position, within 40 cycles.
+       The largest latency measured is 33 cycles (run 04).
    * - DR9
      - Nothing told the slot buffer when it could reuse a slot's storage. A
        slot buffer that reused it at the slot handshake overwrote beats the
        decoder had not yet read.
      - serious
-     - ``sb_slot_ready`` now rises only after the response to the slot's last
-       request (Slot buffer in :doc:`interface`).
-     - Bench check that ``sb_slot_ready`` comes only after the last response.
+     - ``sb_slot_ready`` rises only after the last byte of the slot's
+       fifteenth codeword has been taken (DR16, Slot buffer in
+       :doc:`interface`).
+     - The ``slot`` run. The slot-buffer model checks that the release
+       follows every response and the slot's last byte, and overwrites the
+       slot after it.
    * - DR10
      - A stop during a beacon search or the FFT symbol gave a wrong estimate
        that looked valid. A new search also correlated against samples left
        in the sync RAM from the previous frame.
      - serious
      - Every search first stores 2,048 new samples before it forms any
-       product. ``est_sync_interrupted`` and ``est_int_interrupted`` mark a
-       search or symbol that a stop request reached.
-     - Bench cases with a stop request in a search and in a symbol, expecting
-       the flag, and a search started on stale RAM contents, compared with the
-       model.
+       product, and every pilot symbol starts with cleared scores, so nothing
+       from an earlier search is used. The sample domain drops samples and
+       bins while a stop is requested, and ``est_sync_interrupted`` and
+       ``est_int_interrupted`` mark a search or symbol that a stop request
+       reached.
+     - The ``edge`` and ``pilot`` runs: a stop in a search and in a symbol,
+       expecting the flag, and a search started again while it runs.
    * - DR11
      - Lines and records are byte-packed and share words, so a line write and
        a read of the next line can address one word of one RAM in the same
        cycle. The hazard check compares line addresses and misses it, and the
        macro leaves such a read undefined.
      - serious
-     - The decoder stalls a read whose line or record shares a word with the
-       write that reaches the RAM pins in the same cycle (:doc:`decoder`).
-       The RAM wrapper asserts on any read and write of one word in one
-       cycle.
-     - The wrapper's assertion in all bench runs, and ``DEC_STALLS`` against
-       the model's schedule.
+     - The decoder compares the line and RAM word addresses in the issue
+       cycle and stalls a read of the word whose write reaches the RAM pins
+       in the same cycle (Hazards in :doc:`decoder`). The RAM wrapper asserts
+       on a read and a write of one word in one cycle.
+     - The wrapper's assertion in every run, and ``DEC_STALLS`` against the
+       model's schedule. The stand-in code table gives no stalls, so the
+       stall logic itself is not reached (Known misses in
+       :doc:`verification`).
    * - DR12
      - An asynchronous ``rst_decoder_n`` drops the ``sb_`` and ``byte_``
        handshake outputs at any point in the cycle, including the slot
        buffer's and byte receiver's sampling edge, which can leave them
        metastable.
      - serious
-     - Partly fixed. The integration notes require the chip to assert
-       ``rst_decoder_n`` synchronously to ``clk_decoder`` while the clock
-       runs. Timing the reset-to-output paths against the port budgets is
-       open (Reset withdrawal in :doc:`plan`).
-     - Open. The paths from ``rst_decoder_n`` to the four outputs are to be
-       timed against the ``sb_`` and ``byte_`` budgets.
+     - Partly fixed. The integration notes ask the chip to assert
+       ``rst_decoder_n`` and ``rst_sample_n`` synchronously to their clocks
+       while the clocks run. Timing the paths from the reset pins to the
+       outputs against the port budgets is open (Reset withdrawal in
+       :doc:`plan`).
+     - Open, listed as pending under ``reset_to_output`` in the sign-off.
    * - DR13
      - After a reset, dropping responses for one response latency does not
        empty the slot buffer when back-pressure held responses back, because
@@ -155,25 +170,25 @@ up, and the table says so.
        ``sb_rsp_ready`` high while any is. It drops responses for 40 cycles
        after a reset (4 x 8), and the slot buffer must answer within 8 cycles
        in which ``sb_rsp_ready`` is high.
-     - DR3's bench case with four requests outstanding and the slot-buffer
-       model at its longest latency.
+     - The ``reset_in_request`` run, twice with four responses due at the
+       longest latency.
    * - DR14
      - The decoder is stopped and the chip halts ``clk_decoder`` at its
-       source, which nothing forbids while the acknowledge is high. A 500 ns
+       source, which nothing forbade while the acknowledge was high. A 500 ns
        ``rst_decoder_n`` clears ``pm_decoder_stop_ack`` with the request still
        high, and with no clock the domain never leaves reset or stops again.
-       If the ring node follows the reset pin, it ends its RESET answers when
-       the pin rises, finds closing cleared, lowers closed and then sends a
+       The ring node, which sees closing cleared, lowers closed and sends a
        waiting access into the unclocked domain. The access never ends, its
        status byte has no defined code, and later accesses get BUSY.
      - serious
-     - Proposed, not decided. The chip keeps ``clk_X`` running while ``rst_X_n`` is
-       low and afterwards until the domain acknowledges again (integration
-       notes), the ring node follows the domain's own
-       synchronized reset, and the interface names the status of an access
-       left unanswered when its status byte leaves.
-     - Open. Bench case that resets a stopped domain with its clock halted,
-       then resumes the clock with a ring access waiting.
+     - Fixed. The interface requires ``clk_X`` to run through its own reset
+       (Resets in :doc:`interface`). If a domain clock halts outside a stop
+       handshake all the same, the node answers RESET for the access when its
+       answer is due, BUSY to later ones, and lets the access end when the
+       clock returns.
+     - The ``registers`` run: reads with the sample clock halted outside a
+       stop and started again at 28 points of the read. The bench halts no
+       clock while a reset is low, since the interface forbids it.
    * - DR15
      - The stop steps make the domain finish requests, bytes and estimates,
        but not the one-cycle outputs ``sb_slot_ready``, ``est_sync_valid`` and
@@ -183,13 +198,14 @@ up, and the table says so.
        high through the stop. The slot buffer offers the next slot and takes
        that level as its release, so fifteen codewords are dropped unread.
      - serious
-     - Proposed, not decided. The domain acknowledges only with these pulses low,
-       and holds ``sb_req_valid``, ``sb_slot_ready``, ``byte_valid`` and both
-       estimate strobes low while the acknowledge is high. The stop steps in
-       the interface say so.
-     - Open. Assertion that these outputs are low whenever
-       ``pm_X_stop_ack`` is high, and a bench case with a stop request in
-       each cycle around a slot's last response.
+     - Fixed. Step 2 of the stop in :doc:`interface` requires no one-cycle
+       output high or about to rise. The sample domain drops samples and bins
+       while a stop is requested and reports idle one cycle late, with no
+       pulse on the port. The decoder's idle includes no slot release
+       pending.
+     - The bench checks at every edge that the one-cycle outputs are low
+       while an acknowledge is high, over every stop of every run. No run
+       places a stop in each cycle around a slot's last response.
    * - DR16
      - ``sb_slot_ready`` rises after the response for codeword 14's last
        beat, while codeword 14 still has about 42,000 cycles of decoding and
@@ -198,11 +214,11 @@ up, and the table says so.
        released, so it cannot be read again. Those bytes are lost, although
        the interface says that a decoder reset never loses a slot.
      - serious
-     - Proposed, not decided. Raise ``sb_slot_ready`` after the slot's last byte has
-       left, which holds the slot about 0.56 ms longer, or state the loss in
-       the interface. The integration notes state it meanwhile.
-     - Open. Bench case with a decoder reset between ``sb_slot_ready`` and
-       the slot's last byte.
+     - Fixed. ``sb_slot_ready`` rises only after the last byte of the slot's
+       fifteenth codeword has been taken, and a decoder reset before that
+       reads the slot again from codeword 0.
+     - The ``slot`` run resets the decoder after the slot's last response and
+       before its last byte, and expects the whole slot read again.
    * - DR17
      - A write to ``DEC_SCRATCH`` is followed at once by a frame that reads
        it. The write crosses only after its last data byte (ring cycle 3)
@@ -211,11 +227,12 @@ up, and the table says so.
        interface allows either BUSY or OK here, so the testbench cannot
        predict the answer and the host sees BUSY at random.
      - minor
-     - Proposed, not decided. The node holds a new access until the earlier one
-       ends, since a read's answer is due only in cycle 10 of its frame, and
-       the interface states when BUSY can occur.
-     - Open. Bench case with back-to-back frames to one domain at each
-       phase of the fast clock.
+     - Fixed. Reads and writes both start when byte 3 arrives, and an access
+       ends before the next frame's decision. BUSY can follow only a frame
+       cut at byte 4 or a clock stopped outside the handshake (Ring timing
+       in :doc:`stop_and_reset`).
+     - The ``registers`` run with back-to-back frames to one domain. The
+       ring master accepts BUSY only in those two cases, in every run.
    * - DR18
      - The plan does not say what a domain reset does to the domain's own
        view of closed. If it resets to 1, like the node's flags, a domain
@@ -224,11 +241,12 @@ up, and the table says so.
        cleared closing, can send a waiting access in the ring cycle in which
        it sees the reset end but not yet closing high.
      - minor
-     - Proposed, not decided. The domain's view of closed resets to 0, so after a
-       reset the domain waits for a closed that the node raises anew
-       (:doc:`stop_and_reset`).
-     - Open. DR1's bench run with a minimum-length domain reset in place of
-       the restart.
+     - Fixed. The domain's closed synchronizer resets to 0, so after a reset
+       the domain waits for a closed that the node raises after the domain's
+       own closing, or for a stale one inside the guard (Resets in
+       :doc:`stop_and_reset`).
+     - The ``restop`` run with a minimum-length domain reset in place of the
+       restart, and the ``resets`` run with resets of stopped domains.
    * - DR19
      - The reset synchronizer runs on the ungated root, while the flops it
        resets are clocked through the root gate. With 0.6 ns of allowed
@@ -238,10 +256,11 @@ up, and the table says so.
        about 0.2 ns, so removal fails by about 0.5 ns. The plan budgets only
        the latest release.
      - minor
-     - Proposed, not decided. Repair the reset nets for removal at the fast corner
-       after clock-tree synthesis, and have the release measurement report
-       the earliest arrival with the latest.
-     - Sign-off recovery and removal checks at both corners.
+     - Open until the clock and reset trees are built. The reset nets are to
+       be repaired for removal at the fast corner after clock-tree synthesis.
+       With ideal clocks, recovery and removal are met at placement.
+     - Sign-off recovery and removal checks at both corners, after the trees
+       are built.
    * - DR20
      - The decoder's stop waits until the slot buffer has accepted any
        offered request and answered the accepted ones, and until the byte
@@ -256,12 +275,43 @@ up, and the table says so.
      - Integration notes. The bench's neighbour models keep that order.
    * - DR21
      - The die is an L, but a LEF macro has a rectangular size. A LEF that
-       gives only the 3,745 by 2,497 um box, or covers it with obstructions,
-       makes the chip's tools treat the notch as part of the block, so the
-       slot buffer cannot be placed where the requirements put it.
+       gives only the bounding box, or covers it with obstructions, makes the
+       chip's tools treat the notch as part of the block, so the slot buffer
+       cannot be placed where the requirements put it.
      - minor
-     - Proposed, not decided. The LEF obstructs only the L and marks the outline
-       with an overlap shape where the tools read one, and the integration
-       notes say how the notch is described.
+     - Open. The LEF is to obstruct only the L and mark the outline with an
+       overlap shape where the tools read one, and the integration notes are
+       to say how the notch is described.
      - Open. A chip-level floorplan that reads the LEF and places an
        instance in the notch.
+   * - DR22
+     - A decoder reset arrives while a write is in flight. With the planned
+       scheme it cleared the crossing's fast half, and the ring node followed
+       the reset through its own synchronizer and withdrew its request. If
+       the node's acknowledge synchronizer takes the cleared toggle one ring
+       cycle before its reset synchronizer takes the reset, the node reads
+       the toggle as the write's acknowledge and reports OK for a write that
+       never landed. A bench model in which a synchronizer may take a change
+       one edge late showed the case.
+     - serious
+     - A domain reset no longer clears the fast half, which only the ring
+       reset does, through a reset synchronizer in each fast domain. The fast
+       half answers every request exactly two cycles after taking it, and
+       answers RESET if the registers gave no acknowledge in that cycle. The
+       ring node needs no domain-reset synchronizer and withdraws nothing
+       (Resets in :doc:`stop_and_reset`).
+     - The ``reset_sweep`` run: a 500 ns reset across every ring cycle of an
+       access, each followed by an access and a read-back. The bench's
+       synchronizers never take a change one edge late, and the model with
+       late-resolving synchronizers is not in the repository, so the failing
+       case itself is not rerun.
+   * - DR23
+     - A domain clock halts outside a stop during a read and comes back in
+       the ring cycle in which the read's byte 2 leaves. The access completes
+       in that cycle, and the completion wins over the RESET answer already
+       due, so the frame leaves as OK with byte 2 cleared.
+     - serious
+     - Fixed in the ring node: the due RESET answer wins over a completion
+       in the same cycle.
+     - The ``registers`` run's halted-clock sweep, at 28 return points
+       (run 04 in the run records).

@@ -83,8 +83,9 @@ of :doc:`interface` describes. Your slot buffer must meet these obligations:
   outstanding and keeps ``sb_rsp_ready`` high while any is, so a 4-entry
   response path is enough.
 * Keep the slot's storage until ``sb_slot_ready``. It is a one-cycle pulse
-  after the response to the slot's last request, and you may offer the next
-  slot in the following cycle.
+  after the last byte of the slot's fifteenth codeword has been taken on the
+  byte port, about 0.6 ms after the slot's last response, and you may offer
+  the next slot in the following cycle.
 * Accept ``sb_req_valid``, ``sb_rsp_ready`` and ``sb_slot_ready`` falling
   without a transfer when the decoder is reset.
 * Deliver responses that were still due at a decoder reset as usual. For 40
@@ -114,9 +115,8 @@ A decoder reset drops ``byte_valid`` at once, and your receiver must accept a
 valid that falls without a transfer. After the reset the decoder reads the
 offered slot again from beat 0, so codewords that you have already received
 can arrive again. When you reset the decoder, discard what you have received
-of the slot in progress.
-A reset after that slot's ``sb_slot_ready`` loses its remaining bytes, because
-the slot buffer has released it (DR16 in :doc:`design_review`).
+of the slot in progress. The slot is held until its last byte has been taken,
+so a decoder reset never loses it.
 
 Register ring
 -------------
@@ -125,8 +125,11 @@ cmmb_sync is one node of the host's register ring. It forwards each byte from
 ``ring_in_*`` to ``ring_out_*`` exactly 8 ``clk_ring`` cycles later and
 changes only the bytes of frames that it serves. The frame format, the status
 codes and the register map are in the Register ring and Registers sections of
-:doc:`interface`. An access to a stopped domain or one in reset is answered at
-once with STOPPED or RESET, so the ring never waits.
+:doc:`interface`. An access to a stopped domain is answered STOPPED at once,
+and one to a domain in reset is answered RESET in the usual time, so the ring
+never waits. If a domain clock halts outside a stop handshake, accesses to
+that domain are answered RESET, and a write may still land when the clock
+returns.
 
 After a domain restarts, the ring node keeps answering STOPPED until it has
 seen the domain's closing flag fall and waited four more ring cycles. That can
@@ -153,27 +156,29 @@ inside the block, so you may release it at any time. The Resets section of
      - What you must provide
    * - ``rst_sample_n``
      - 500 ns
-     - ``clk_sample`` and ``clk_ring`` running
+     - ``clk_sample`` running, assertion synchronous to ``clk_sample``
    * - ``rst_decoder_n``
      - 500 ns
-     - ``clk_decoder`` and ``clk_ring`` running, assertion synchronous to
-       ``clk_decoder``
+     - ``clk_decoder`` running, assertion synchronous to ``clk_decoder``
    * - ``rst_ring_n``
      - 500 ns
      - ``clk_ring`` running, assertion synchronous to ``clk_ring`` unless
        the next node is reset with it
 
-The 500 ns covers four ring cycles, which the ring node needs to see a
-fast-domain reset and to withdraw an access before the domain leaves reset.
-Keep a domain's clock running while its reset is low and until the domain has
-left reset, or has stopped again if its stop request is still high.
+Every flop that a reset reaches clears asynchronously, and no other clock
+has to see the reset, so the 500 ns is a margin rather than a protocol
+limit. Keep a domain's clock running while its reset is low and until the
+domain has left reset, or has stopped again if its stop request is still
+high, because the domain answers ring accesses and leaves reset only on that
+clock.
 
 A decoder reset withdraws ``sb_req_valid``, ``sb_rsp_ready``,
-``sb_slot_ready`` and ``byte_valid`` at once. Assert ``rst_decoder_n``
-synchronously to ``clk_decoder`` while the clock runs, from a flip-flop on
-that clock, so that the withdrawal cannot land inside the setup window of the
-slot buffer or the byte receiver. How much of the cycle the chip's launch may
-take is still open (Reset withdrawal in :doc:`plan`).
+``sb_slot_ready`` and ``byte_valid`` at once, and a sample reset clears the
+``est_`` outputs. Assert each fast reset synchronously to its clock while the
+clock runs, from a flip-flop on that clock, so that the change cannot land
+inside the setup window of the slot buffer, the byte receiver or the
+estimate receiver. How much of the cycle the chip's launch may take is still
+open (Reset withdrawal in :doc:`plan`).
 
 Stop and restart
 ----------------
@@ -189,7 +194,8 @@ keep these rules:
   again before the acknowledge has fallen.
 * Keep ``clk_X`` running from raising the request until the acknowledge
   rises, and from lowering the request until the acknowledge falls. While
-  the acknowledge is high you may halt the clock at its source.
+  the acknowledge is high you may halt the clock at its source, and at no
+  other time.
 * A reset of the domain drops the acknowledge even with the request high.
   Keep the request high and the clock running until the acknowledge rises
   again.
@@ -200,7 +206,9 @@ keep these rules:
 With prompt neighbours a stop takes about 1 us and a restart at most 16 of
 the domain's cycles (Stop latency and Restart latency in :doc:`plan`). A stop
 during a beacon search or the first FFT symbol marks the result as
-interrupted, and the host should start the search again. The 9.5 ms limit for
+interrupted, and the host should start the search again. Samples and FFT bins
+are dropped from the moment the sample domain sees a stop request until it
+runs again. The 9.5 ms limit for
 a slot is counted in time, not in decoder cycles, so a stop while a slot is
 being decoded delays its bytes by the length of the stop.
 
@@ -224,8 +232,8 @@ Scan
 
 Shift at 40 ns (25 MHz) with one tester clock on ``clk_sample``,
 ``clk_decoder`` and ``clk_ring``, and hold the three resets high. The RAMs are
-deselected in ``scan_mode`` and are not tested through the chains. The chain
-lengths are recorded in runs/.
+deselected in ``scan_mode`` and are not tested through the chains. Scan chains
+in :doc:`backend` describes how the chains are built.
 
 Power
 -----

@@ -48,7 +48,7 @@ bottom, notch edges included.
 Because the RAMs take 2.85 mm\ :sup:`2` of the core, the cells themselves sit
 at about 12% of the area left to them, and the outline is set by the RAMs and
 their channels rather than by the logic. The plan's 38,000 cells came in at
-37,800 after synthesis with the stock ABC script and at 57,300 with the
+38,209 after synthesis with the stock ABC script and at 57,685 with the
 delay-driven script that the flow uses, for the same cell area (see
 `Synthesis`_). Each unit's count is in ``reports/units.txt`` of the build.
 
@@ -240,9 +240,9 @@ Yosys reads the RTL with ``read_slang``, keeps the hierarchy through mapping,
 and flattens before writing, so every cell name starts with its unit's
 instance path. Adders are built as Kogge-Stone trees, and ABC maps with its
 delay-driven ``map`` and gate sizing against the sample period at the slow
-corner. The stock ABC script gave 37,800 cells and left the sample clock 2.1 ns
+corner. The stock ABC script gave 38,209 cells and left the sample clock 2.1 ns
 short after placement on the ripple carries of the CORDIC and the window
-sums. The delay-driven script gives about 57,300 cells in the same area. The
+sums. The delay-driven script gives 57,685 cells in the same area. The
 SRAM and the clock-gate cell are black boxes from Liberty.
 
 Using the flow

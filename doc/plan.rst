@@ -78,8 +78,13 @@ else runs on the gated clock. The power manager stops a domain by a
 request and acknowledge handshake, and the gate closes only after the
 acknowledge. The ring node holds a closed flag for each domain and answers
 accesses to a stopped domain at once with an error, so the ring never waits.
-:doc:`stop_and_reset` states each state of the handshake and what each reset
-does to it.
+
+Each register access crosses between the ring node and a fast half on the
+domain's gated clock. A domain reset leaves the fast half alone and only
+holds the registers' request and acknowledge low, so the fast half answers
+RESET. The ring reset clears the fast halves through a reset synchronizer in
+each fast domain. :doc:`stop_and_reset` states each state of the handshake
+and what each reset does to it.
 
 .. list-table::
    :header-rows: 1
@@ -119,65 +124,97 @@ decoder domain and 7 on the ring.
 Units
 -----
 
+The first plan estimated each unit from its function. The first synthesis of
+the full RTL (run 01 in the run records) counted each unit with ABC's stock
+script, and the second column below is that count.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 46 14
+   :widths: 24 12 38 13 13
 
    * - Unit
      - Domain
      - Function
-     - Cells (plan)
+     - First plan
+     - Run 01
    * - ``ldpc_decoder``
      - decoder
      - 8 check-node units, posterior and check-state access, hazard stall,
        code ROM, iteration control
      - 12,000
+     - 13,698
    * - ``slot_deinterleaver``
      - decoder
      - slot-buffer addresses, request and response handshake, codeword load
      - 2,500
+     - 637
    * - ``byte_output``
      - decoder
      - hard decisions to bytes, ``byte_`` port
      - 1,500
+     - 1,487
    * - ``correlator``
      - sample
      - quantizer, sync RAM delay line, complex multiply, block and window sums
      - 5,500
+     - 3,631
    * - ``peak_unit``
      - sample
      - peak tracking, interpolation, CORDIC angle, ``est_`` port
      - 3,500
+     - 2,862
    * - ``pilot_search``
      - sample
      - bin power, 65-entry delay line, 65 accumulators, pilot ROM, maximum
      - 6,500
+     - 14,227
    * - ``ring_node`` and two bridges
      - ring and both fast
      - forwarding, frame service, crossings, error answers
      - 2,500
+     - 740
    * - ``domain_control``, two copies
      - always-on parts
      - reset synchronizer, stop handshake, root gate
      - 300
+     - 30
    * - registers of each domain
      - both fast
      - configuration and status behind the bridges
      - 2,000
+     - 471
+   * - top
+     -
+     - logic outside the units
+     -
+     - 426
    * - Total
      -
      -
      - about 36,000
+     - 38,209
 
-The requirements estimate 38,000 cells, and the outline below is drawn for
-that figure. The measured count of each unit is in the run records (runs/) and
-the README. If the total lands far from 38,000, this table and the outline are
-corrected from the measurement, and no unit is padded or cut to meet a figure.
+The total came close to the 38,000 cells of the requirements, but the units
+did not. The pilot search is more than twice its estimate, because it holds
+65 accumulators of 22 bits and a 65-entry window of 16-bit powers, which
+run 01 counts as 2,754 flip-flops, and each accumulator adds in two parts to
+meet the sample period. The control units came out far smaller than
+estimated. Nothing was cut or padded to reach either figure.
+
+The flow now maps with a delay-driven ABC script, because the stock script
+rebuilt the CORDIC's adder as a ripple carry and missed the sample clock by
+2.138 ns at placement (run 02). The same RTL then maps to 57,685 cells in
+477,609 um\ :sup:`2` (run 03), against 38,209 cells in 466,231 um\ :sup:`2`
+before. The gates are more and smaller, and the area grows by 2.4%. The
+planned size of cmmb_sync is therefore 57,685 cells in 477,609 um\ :sup:`2`.
+The outline depends on the area rather than the count, so the change of script
+moved it little (`Outline`_).
 
 The number of check-node units, ``NUM_CNU``, sets the size. The requirements
 accept 8 to 12, and it must divide the circulant size of 256, because a
 posterior line holds one LLR for each unit from offsets 256 / ``NUM_CNU``
-apart in a circulant. Only 8 meets both.
+apart in a circulant. Only 8 meets both, so the size cannot be tuned through
+it.
 
 Memories
 --------
@@ -242,7 +279,8 @@ with byte masks fit in each cycle.
 
 Neighbouring lines share a word, so a write to line l and a read of line l+1
 can address one word of one RAM in the same cycle. The macro does not define
-that read, so the decoder stalls it (DR11 in :doc:`design_review`).
+that read, so the decoder compares the RAM word addresses in the issue cycle
+and stalls it (DR11 in :doc:`design_review`).
 
 Check-state packing
 ~~~~~~~~~~~~~~~~~~~
@@ -281,9 +319,13 @@ Outline
 ~~~~~~~
 
 The outline is an L, a 3:2 rectangle without its north-east quarter, where the
-chip's slot buffer sits. Utilization counts cells, taps and macros over the
-L's core, as the flow's ``CORE_UTILIZATION`` does. The starting utilization
-is 46%.
+chip's slot buffer sits. Utilization counts cells, taps and RAMs over the
+L's core, as the flow's ``CORE_UTILIZATION`` does, and starts at 46%. The
+first plan drew the L for 38,000 cells of about 10 um\ :sup:`2`, which gave a
+core of about 7.0 mm\ :sup:`2` in a box of about 3,745 by 2,497 um. The flow
+now sizes the outline from the synthesized area, after the scan swap, as the
+Outline section of :doc:`physical` describes. With the netlist of run 03 it
+gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -291,23 +333,24 @@ is 46%.
 
    * - Quantity
      - Value
-   * - Cells, 38,000 at about 10 um\ :sup:`2`
-     - 0.380 mm\ :sup:`2`
-   * - Macros, 10 x 683.1 x 416.54 um
+   * - Cells, 57,685 (run 03)
+     - 0.478 mm\ :sup:`2`
+   * - RAMs, 10 x 683.1 x 416.54 um
      - 2.845 mm\ :sup:`2`
-   * - Core of the L at 46%
-     - 7.01 mm\ :sup:`2`
-   * - Full 3:2 rectangle, 4/3 of the L
-     - 9.35 mm\ :sup:`2`
-   * - Rectangle
-     - about 3,745 x 2,497 um
-   * - Each quarter
-     - about 1,872 x 1,248 um
+   * - Taps
+     - 0.076 mm\ :sup:`2`
+   * - Core of the L
+     - 7.402 mm\ :sup:`2`
+   * - Utilization at the start
+     - 45.91%
+   * - Die, outer box
+     - 3,884.24 x 2,589.44 um
+   * - Notch, the north-east quarter
+     - 1,942.12 x 1,294.72 um
 
-These figures are the plan's. :doc:`physical` recomputes the outline from the
-first synthesized area, and the measured utilization is in runs/ and the
-README. The die is built as a polygon with no rows, grid or routing in the
-notch.
+The RAMs take most of the core, so the outline is set by the RAMs and their
+channels more than by the logic. The die is built as a polygon with no rows,
+grid or routing in the notch.
 
 Regions
 ~~~~~~~
@@ -332,11 +375,12 @@ Regions
    * - between the two blocks
      - the fifth check-state RAM, in the upper row
 
-Each 2 by 2 block is 1,426 um wide with a 60 um channel, which leaves about
-890 um between the blocks for the fifth RAM (683 um) and its channels. In the
-south-east quarter the two posterior rows take 833 um of the 1,248 um height,
-which leaves about 415 um for the central channel and the strips along the
-south edge and under the notch. RAMs are placed only in N, S, FN or FS,
+The upper row of RAMs holds five across the whole width of the core, so the
+outer ones sit flush with the core edges and the four channels between them are
+111.7 um wide. In the south arm the two rows take 833 um of the core's
+height, and the rest is shared among the strip along the south edge, the
+central channel and the strip under the notch edge. The RAM placement section
+of :doc:`physical` gives the positions. RAMs are placed only in N, S, FN or FS,
 because their met4 supply bars run north to south and would not meet the
 horizontal met5 straps if turned. Channels between RAMs are at least 60 um.
 
@@ -352,15 +396,15 @@ Pins
      - Ports
      - Pins
    * - west, sample arm
-     - 1,248 um
+     - 1,295 um
      - ``clk_sample``, ``rst_sample_n``, ``smp_``, ``fft_``, ``est_``
      - 97
    * - notch, from below
-     - 1,872 um
+     - 1,942 um
      - ``clk_decoder``, ``rst_decoder_n``, ``sb_``
      - 55
    * - south
-     - 3,745 um
+     - 3,884 um
      - ``byte_``, ``clk_ring``, ``rst_ring_n``, ``ring_``, ``pm_``, ``scan_``
      - 53
 
@@ -398,14 +442,17 @@ synchronizer.
      - short, ring node and bridge halves
      - within 3.5 ns
 
-The decoder domain spans the whole south arm, about 3,745 by 1,248 um. Its
+The decoder domain spans the whole south arm, about 3,884 by 1,295 um. Its
 trunk runs along the arm from the inner corner, because a pin at mid-notch
 would add about 0.5 ns of insertion delay. The reset synchronizer reaches the
 far ends of the arm over about 2,500 um, so the reset net is a buffered tree
 like the clock. A release within 6 ns leaves about 4 ns for recovery at the
-slow corner after skew and uncertainty. The project's own scripts measure
-skew, insertion delay and release time on the final layout, and the results
-are in runs/.
+slow corner after skew and uncertainty. The earliest release matters too.
+The synchronizer runs on the ungated root, and a flop behind the root gate
+may see its edge up to the allowed skew later, so removal at the fast corner
+must be repaired once the trees are built (DR19 in :doc:`design_review`). The
+project's own scripts measure skew, insertion delay and release time on the
+final layout. They have not yet run on the flow's own trees.
 
 Power grid
 ~~~~~~~~~~
@@ -419,12 +466,12 @@ that cross it. The static drop must stay within 3% of each rail, 48 mV at
 Met5 is the top layer, so the chip can reach the straps only at the block
 edges. For a uniform load on straps fed at both ends, the drop at the middle
 of an arm is I R L / (8 W f), where I is the arm's current, R the met5 sheet
-resistance (about 0.029 ohm per square), L and W the arm's length and width, and f the
-share of the arm that each rail's straps cover. The south arm has L/W = 3, so
-at f = 2% its middle sits about 5 mV lower for each 10 mA that the arm draws.
-The nine RAMs in that arm account for about 28 mA, so the straps leave room
+resistance (about 0.029 ohm per square), L and W the arm's length and
+width, and f the share of the arm that each rail's straps cover. The south
+arm has L/W = 3, so at f = 2% its middle sits about 5 mV lower for each
+10 mA that the arm draws. The nine RAMs in that arm account for about 28 mA, so the straps leave room
 for the cells and for the local drop in met4 and met1. :doc:`physical` gives
-the strap widths and pitches, and the measured drop is in runs/.
+the strap widths and pitches. The drop has not yet been measured.
 
 Sizes and margins
 -----------------
@@ -451,28 +498,37 @@ decoder cycles for fifteen codewords, or 47,500 a codeword.
      - 41,472
    * - Pipeline start and drain
      - 18
-   * - Hazard stalls, from the code table's schedule
+   * - Hazard stalls with the project's code table
      - 0
-   * - Unload, with the load of block columns 0 to 17 following it
-     - about 610
-   * - Load of block columns 18 to 35, one beat a cycle
-     - 576
-   * - Codeword
-     - about 42,680, against 47,500
-   * - Slot of fifteen codewords
-     - about 640,700 (8.54 ms), against 712,500
+   * - Decode
+     - 41,490
+   * - Unload, following load of the information columns, load of the
+       parity columns, start
+     - 1,184
+   * - Codeword in a slot
+     - 42,674, against 47,500
+   * - Slot of fifteen codewords, first load and last unload included
+     - 640,660 (8.54 ms), against 712,500
 
-The stall count and the exact decode time come from the schedule of the
-project's code table, as :doc:`decoder` describes in its Cycle budget section.
-A product code table will give another stall count, and each stall costs one
-cycle, so the 4,800 cycles of margin a codeword also cover that. The slot
-buffer may take up to 8 cycles for each response while the decoder keeps at
-most 4 requests outstanding, so the slowest slot buffer that the protocol
-allows delivers a beat every other cycle. The loads then take 1,152 more
-cycles a codeword and a slot about 656,800 cycles (8.76 ms), still inside
-the limit. The remaining margin also covers cycles in which ``sb_req_ready``
-or ``byte_ready`` holds the decoder back. The measured figure is the bench's
-``FIGURE codeword_cycles``, in runs/ and the README.
+The decode and unload figures were measured on the RTL, as the Cycle budget
+section of :doc:`decoder` gives them. Each hazard stall costs one cycle, so
+a product code table with stalls eats into the margin of 4,826 cycles a
+codeword.
+
+The testbench's workload run measures a whole codeword as
+``FIGURE codeword_cycles``, from its first slot-buffer request to the
+transfer of its last byte, with random back-pressure on both decoder ports
+(85% request ready and 90% byte ready). It gives 44,727 cycles (run 04 in the
+run records). Fifteen such codewords take 670,905 cycles, or 8.95 ms against
+9.5 ms, although a codeword alone carries its whole load, which in a slot
+overlaps the unload of the codeword before it.
+
+The slot buffer may take up to 8 cycles for each response while the decoder
+keeps at most 4 requests outstanding, so the slowest slot buffer that the
+protocol allows delivers a beat every other cycle. The loads then take 1,152
+more cycles a codeword and a slot about 658,000 cycles (8.77 ms), still inside
+the limit. Cycles in which ``sb_req_ready`` or ``byte_ready`` holds the
+decoder back come out of the remaining margin.
 
 Estimate latency
 ~~~~~~~~~~~~~~~~
@@ -484,23 +540,24 @@ of the last sample of the search window.
    :header-rows: 1
    :widths: 70 30
 
-   * - Step after the last sample
-     - Sample cycles (plan)
-   * - Product, block sum and window sum
-     - about 4
-   * - Peak comparison
-     - 1
-   * - CORDIC angle, one step a cycle, with the timing interpolation alongside
-     - about 14
-   * - Output register
+   * - Step after the cycle of the last sample
+     - Sample cycles
+   * - Sample registered, codes, product, block sum and window sum
+     - 5
+   * - CORDIC load and 13 iterations of 2 cycles, with the magnitude, the
+       peak decision and the interpolation divider alongside
+     - 27
+   * - ``est_sync_valid`` and the estimates
      - 1
    * - Total
-     - about 20, against 40
+     - 33, against 40
 
-A peak on the window's first or last position is reported without
-interpolation and flagged, because its outer neighbour would come 512 cycles
-later. The integer offset follows the FFT symbol and is not held to 40
-cycles. The measured figure is ``FIGURE estimate_latency``.
+The Latency section of :doc:`sync_estimation` gives the steps cycle by cycle.
+The workload run measures 33 cycles as ``FIGURE estimate_latency`` (run 04
+in the run records). A peak on the window's first or last position is
+reported without interpolation and flagged, because its outer neighbour would
+come 512 cycles later. The integer offset follows the FFT symbol and is not
+held to 40 cycles.
 
 Restart latency
 ~~~~~~~~~~~~~~~
@@ -513,24 +570,28 @@ with its state intact.
    :widths: 70 30
 
    * - Step after the stop request falls
-     - Domain cycles (plan)
+     - Domain cycles
    * - Request seen through the synchronizer
      - 2 to 3
-   * - Gate enable registered
+   * - Closing and the acknowledge low, gate enable high
      - 1
-   * - First edge of the gated clock
+   * - First edge of the gated clock, at which the domain runs
      - 1
-   * - Domain leaves its stopped state and lowers closing and the
-       acknowledge
-     - 1
-   * - Total
-     - at most 6, against 16
+   * - Total from the request, at most
+     - 5
+   * - From the clock's return to running
+     - 1, against 16
 
 Nothing is reloaded on a restart, because the gate has only frozen the state.
+The workload run measures at most 3 cycles from the request falling to the
+acknowledge falling as ``FIGURE restart_cycles`` (run 04 in the run records).
 The ring node lowers its closed flag only after it sees closing low and then
 waits four ring cycles, so ring accesses to the domain are answered STOPPED
-for up to about 700 ns after the acknowledge falls. The measured figure is
-``FIGURE restart_cycles``.
+for up to about 700 ns after the acknowledge falls.
+
+A domain reset needs no restart on the ring side. The node keeps no view of
+the domain's reset, and an access whose byte 3 is taken at the first
+``clk_ring`` edge after the reset pin rises, or later, is served as usual.
 
 Stop latency
 ~~~~~~~~~~~~
@@ -538,7 +599,7 @@ Stop latency
 With prompt neighbours a stop takes about 1 us from the request to the
 acknowledge. The request crosses in 3 domain cycles, the slot buffer answers
 any accepted requests within 8 cycles, closing takes up to 3 ring cycles
-to reach the ring node, an access in flight ends within about 4 more, and
+to reach the ring node, an access in flight ends within 5 more, and
 closed crosses back in 3 domain cycles. A byte that ``byte_ready`` holds back
 or a request that ``sb_req_ready`` does not accept delays the stop without
 limit.
@@ -548,58 +609,68 @@ Ring round trip
 
 A ring byte leaves 8 ring cycles after it arrives, whatever the access
 does, so an access must finish before the byte that carries its answer
-leaves. Counting from a frame's first byte in cycle 0:
+leaves. Reads and writes both start when byte 3 of the frame arrives, and
+the fast half of the crossing answers every request exactly two of its own
+cycles after it takes it. Counting from a frame's first byte in cycle 0:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 36
 
    * - Access
-     - Request crosses
+     - Node decides
      - Answer in the node
      - Answer leaves
    * - Read
-     - cycle 2 (address in cycle 1)
-     - by cycle 6
-     - cycle 10 (byte 2)
+     - cycle 4
+     - start of cycle 8
+     - cycles 10 and 11 (data), 12 (status)
    * - Write
-     - cycle 4 (data in cycle 3)
-     - by cycle 8
-     - cycle 12 (byte 4)
+     - cycle 4
+     - start of cycle 8
+     - cycle 12 (status)
 
-Each crossing takes two or three cycles of the receiving clock. The fast side
-needs about five of its cycles (under 70 ns) to synchronize, access and
-answer, and the answer takes up to three ring cycles to be seen, so either
-access keeps about 4 ring cycles of margin. A fast-domain reset or a stop
-does not lengthen this, because the node answers RESET or STOPPED at once.
+The request crosses, is synchronized, answered and sent back within about
+92 ns, under one ring period less its uncertainty, and the answer then
+takes two ring cycles to be seen. Reads keep two ring cycles of margin and
+writes four, and one less if the node's first acknowledge flop resolves late.
+The Ring timing section of :doc:`stop_and_reset` derives these figures.
+
+A stop does not lengthen the round trip, because the node answers STOPPED at
+once. Neither does a domain reset. The fast half is not cleared by it and
+still answers in two cycles, with RESET when the domain's registers gave no
+acknowledge in that cycle. If a domain clock halts outside a stop handshake,
+the node answers RESET when the answer is due.
+
+An earlier scheme cleared the fast half on a domain reset and had the node
+follow the reset through its own synchronizer and withdraw its request. The
+node could then see the cleared acknowledge toggle one ring cycle before it
+saw the reset, and report OK for a write that never landed (DR22 in
+:doc:`design_review`). The fast half is therefore cleared only by the ring
+reset, through a reset synchronizer in each fast domain, and the node needs
+no synchronizer for the domain resets.
 
 Reset length
 ~~~~~~~~~~~~
 
-Each reset must be held low for at least 500 ns. The fast resets set the
-figure, because the ring node must see them and withdraw its request before
-the domain leaves reset.
+Each reset must be held low for at least 500 ns. Every flop that a reset
+reaches clears asynchronously, and no part of the stop handshake or of the
+ring crossing relies on another clock seeing the reset. The fast half learns
+of a domain reset from the missing acknowledge, which any pulse that reaches
+the domain's flops produces, and the node learns of it from the fast half's
+answer. A domain reset also lowers closing. If the node sees that, it lowers
+closed and runs its guard, and if it misses a short pulse, closed stays high.
+Either way a domain that stops again after the reset is covered by the guard.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
+The protocol therefore needs no more than the reset pulse to reach every flop
+through the reset tree, the same tree that must release them within 6 ns. The
+500 ns minimum is a margin over that, and one figure serves all three resets.
+The testbench applies the resets at that length in every cycle of an access.
 
-   * - Step after a fast reset asserts
-     - Ring cycles
-   * - First ring edge that samples it, with one more for metastability
-     - up to 2
-   * - Second synchronizer stage
-     - 1
-   * - Node ends the access with RESET and withdraws its request
-     - 1
-   * - Total
-     - 4 (400 ns)
-
-The domain leaves reset two or three of its own cycles after the pin rises,
-so a 500 ns reset leaves about 100 ns between the withdrawal and the domain's
-first sampling edge. Everything inside a domain clears asynchronously. The
-ring reset needs less, but one minimum serves all three resets. The ring clock
-must run through a fast reset, or the node cannot see it.
+``clk_X`` must run through its own reset, because the fast half answers an
+access only on that clock and the domain leaves reset only on it. The root
+gate opens during a domain reset for the same reason. The ring clock need
+not run through a fast-domain reset.
 
 I/O budgets
 ~~~~~~~~~~~
@@ -700,11 +771,14 @@ Reset withdrawal
 ~~~~~~~~~~~~~~~~
 
 A decoder reset drops ``sb_req_valid``, ``sb_rsp_ready``, ``sb_slot_ready``
-and ``byte_valid`` at once. The chip asserts ``rst_decoder_n`` synchronously
-to ``clk_decoder``, so the drop must reach the pins before the neighbours'
-setup window closes. The chip's launch and the block's path from
-``rst_decoder_n`` to the pin must together fit in 7.33 ns for the ``sb_``
-outputs and 6.03 ns for ``byte_valid``. The block's path runs through the
-synchronizer's asynchronous clear and the reset tree, so the port flops take
-their reset from an early branch of it. The split between chip and block is
-still open (DR12 in :doc:`design_review`).
+and ``byte_valid`` at once, and a sample reset clears the ``est_`` outputs.
+The chip is asked to assert ``rst_decoder_n`` and ``rst_sample_n``
+synchronously to their clocks, so the drop must reach the pins before the
+neighbours' setup window closes. The chip's launch and the block's path from
+the reset pin to the output must together fit in 7.33 ns for the ``sb_``
+outputs, 6.03 ns for ``byte_valid`` and 5.83 ns for the ``est_`` outputs.
+The block's path runs through the synchronizer's asynchronous clear and the
+reset tree, so the port flops take their reset from an early branch of it.
+These paths are not yet timed against the budgets, and the split between
+chip and block is open (DR12 in :doc:`design_review`). The sign-off lists
+them as pending under ``reset_to_output``.

@@ -198,12 +198,13 @@ That leaves 7 cycles of the 40 allowed.
 Stops, restarts and resets
 --------------------------
 
-``idle`` is low from the cycle after the window's last sample up to the cycle
-before ``est_sync_valid``, or while the pilot search is busy. While
-``stop_request`` is high the domain keeps running, so a computation in
-progress finishes and ``idle`` then rises. Samples that arrive while the
-clock is stopped are not seen at all, so a stop during a search shifts the
-sample numbering. Such a result carries ``est_sync_interrupted``.
+The domain drops samples and FFT bins from the cycle in which it sees a stop
+request, so that nothing can start a result that the closing gate would
+freeze on the port. A computation already in progress finishes, and ``idle``
+rises one cycle after the peak unit and the pilot search are quiet and no
+result pulse is on the port. Samples that arrive while a stop is requested or
+while the clock is stopped are not seen at all, so a stop during a search
+shifts the sample numbering. Such a result carries ``est_sync_interrupted``.
 
 Writing ``SEARCH`` during a search or during the computation after it starts
 a new search and drops everything in flight, so the earlier search gives no
