@@ -22,8 +22,6 @@ set_timing_derate -late -net_delay 1.05
 # Derate the SRAM by 10%, since it has a typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late -cell_check 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
