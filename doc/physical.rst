@@ -26,7 +26,7 @@ bottom, notch edges included.
 
    * - Quantity
      - Value
-   * - Cells after the scan swap (57,685, scan-enable tree included)
+   * - Cells after the scan swap (57,740, scan-enable tree included)
      - 0.478 mm\ :sup:`2`
    * - RAMs, 10 x 683.1 x 416.54 um
      - 2.845 mm\ :sup:`2`
@@ -35,7 +35,7 @@ bottom, notch edges included.
    * - Core of the L
      - 7.402 mm\ :sup:`2`
    * - Utilization at the start
-     - 45.91%
+     - 45.92%
    * - Die, outer box
      - 3,884.24 x 2,589.44 um
    * - Notch, north-east quarter
@@ -48,9 +48,62 @@ bottom, notch edges included.
 Because the RAMs take 2.85 mm\ :sup:`2` of the core, the cells themselves sit
 at about 12% of the area left to them, and the outline is set by the RAMs and
 their channels rather than by the logic. The plan's 38,000 cells came in at
-38,209 after synthesis with the stock ABC script and at 57,685 with the
+38,209 after synthesis with the stock ABC script and at 57,345 with the
 delay-driven script that the flow uses, for the same cell area (see
-`Synthesis`_). Each unit's count is in ``reports/units.txt`` of the build.
+`Synthesis`_). The floorplan stage counts the cells of each unit by their
+hierarchical names into ``reports/units.txt`` of the build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit (instance)
+     - Cells
+     - Area (um\ :sup:`2`)
+     - Plan
+   * - pilot_search (``u_sample.u_pilot``)
+     - 20,304
+     - 156,478
+     - 6,500
+   * - ldpc_decoder (``u_decoder.u_decoder``)
+     - 20,854
+     - 178,444
+     - 12,000
+   * - correlator (``u_sample.u_correlator``)
+     - 6,445
+     - 54,833
+     - 5,500
+   * - peak_unit (``u_sample.u_peak``)
+     - 4,624
+     - 31,363
+     - 3,500
+   * - byte_output (``u_decoder.u_bytes``)
+     - 2,535
+     - 23,629
+     - 1,500
+   * - slot_deinterleaver (``u_decoder.u_reader``)
+     - 1,023
+     - 9,325
+     - 2,500
+   * - ring_node (``u_ring``) and two bridges
+     - 897
+     - 13,208
+     - 2,500
+   * - registers of both domains
+     - 590
+     - 6,652
+     - 2,000
+   * - domain_control (two), wrappers and scan-enable tree
+     - 468
+     - 3,884
+     - 300
+   * - Total
+     - 57,740
+     - 477,816
+     - 36,000
+
+The counts are after the scan swap and with ABC's delay-driven mapping, which
+uses about 1.5 times as many, smaller gates as the stock script.
 
 Die and core are drawn as polygons, so the notch holds no rows and no grid.
 The flow also puts routing obstructions on met1 to met5 and a placement
@@ -242,8 +295,70 @@ instance path. Adders are built as Kogge-Stone trees, and ABC maps with its
 delay-driven ``map`` and gate sizing against the sample period at the slow
 corner. The stock ABC script gave 38,209 cells and left the sample clock 2.1 ns
 short after placement on the ripple carries of the CORDIC and the window
-sums. The delay-driven script gives 57,685 cells in the same area. The
+sums. The delay-driven script gives 57,345 cells in the same area. The
 SRAM and the clock-gate cell are black boxes from Liberty.
+
+Placement results
+-----------------
+
+The placed design is timed with ideal clocks, estimated wires (the kit's
+met1 figures for every signal wire), 5% derates and 3% setup uncertainty, in
+the functional mode. Paths into and out of the RAMs rest on their typical-only
+Liberty view, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - clk_sample
+     - clk_decoder
+     - clk_ring
+   * - Setup WNS at ss_100C_1v60
+     - +2.389 ns
+     - +1.864 ns
+     - +38.894 ns
+   * - Setup TNS at ss_100C_1v60
+     - 0
+     - 0
+     - 0
+   * - Recovery WNS at ss_100C_1v60
+     - +7.222 ns
+     - +7.065 ns
+     - +93.603 ns
+   * - Hold WNS at ff_n40C_1v95
+     - +0.119 ns
+     - +0.170 ns
+     - +0.178 ns
+
+Crossings and asynchronous inputs, bounded at 12.5 ns, have at least 8.09 ns
+to spare. The global router's estimate, on met1 to met4 with the derating of
+``ROUTE_ADJUSTMENT``, uses 14.8% of the resources and leaves 176 G-cell edges
+one or two tracks over capacity. Most lie in the middle channel of the
+check-state block and along the top of its upper row (x from 750 to 1,500 um),
+where placement put much of the decoder's core. The channels beside the
+posterior block carry their RAMs' west, east and south-face pins with a few
+edges over at most. The pictures are ``reports/4_place.png``,
+``reports/4_place_rudy.png`` and ``reports/4_place_congestion.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Stage, 6 threads
+     - Time
+   * - synthesis
+     - 137 to 200 s
+   * - floorplan
+     - 10 s
+   * - power grid
+     - 29 s
+   * - global placement
+     - 505 s
+   * - repair and detailed placement
+     - 85 s
+   * - congestion and pictures
+     - 100 s
 
 Using the flow
 --------------
@@ -301,8 +416,12 @@ the constraints derate the RAM by 10%.
 
 The global placement stage stops on any warning while the constraints are
 read (an object that matches nothing, for one) and on any unconstrained
-endpoint that ``check_setup`` finds. The power stage stops on an unconnected
-supply pin. The floorplan check fails on any of these:
+endpoint that ``check_setup`` finds. Cells that a stage adds (port, fanout and
+repair buffers) come without supply connections, so the power stage and both
+placement stages connect every supply pin by the grid's rules and stop on any
+pin left open. The power stage and detailed placement also run
+``check_power_grid`` on both nets, which stops on any pin that the grid does
+not reach. The floorplan check fails on any of these:
 
 .. list-table::
    :header-rows: 1

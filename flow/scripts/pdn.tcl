@@ -2,6 +2,7 @@
 
 read_db $::env(BUILD_DIR)/2_floorplan.odb
 source flow/scripts/setup.tcl
+source flow/scripts/reports.tcl
 set power $::env(POWER_NET)
 set ground $::env(GROUND_NET)
 
@@ -27,9 +28,7 @@ add_pdn_connect -grid ram -layers {met4 met5}
 
 pdngen
 
-# Stop on any supply pin that the grid misses
-foreach net [list $power $ground] {
-    check_power_grid -net $net
-}
+# Stop on any supply pin that is open or that the grid misses
+connect_supplies
 
 write_db $::env(BUILD_DIR)/3_pdn.odb

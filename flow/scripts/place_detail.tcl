@@ -20,6 +20,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+connect_supplies
 
 estimate_parasitics -placement
 report_stage_timing 4_place

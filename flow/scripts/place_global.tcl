@@ -23,6 +23,9 @@ repair_design -pre_placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
     -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
+# Connect the new buffers' supplies; the grid is checked once the cells are legal
+connect_supplies 0
+
 estimate_parasitics -placement
 report_stage_timing 4_1_global
 write_db $::env(BUILD_DIR)/4_1_global.odb

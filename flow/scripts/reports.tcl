@@ -14,6 +14,24 @@ proc read_constraints {file} {
     }
 }
 
+# Tie every supply pin to its net, and stop on any pin left open or any part of the grid that misses
+# Cells that a stage adds come without supply connections, so each stage that adds cells calls this.
+proc connect_supplies {{check_grid 1}} {
+    global_connect
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} { error "[llength $open] supply pins are unconnected, such as [lindex $open 0]" }
+    if {$check_grid} {
+        foreach net [list $::env(POWER_NET) $::env(GROUND_NET)] { check_power_grid -net $net }
+    }
+}
+
 # Worst and total negative slack by capturing clock, asynchronous checks and bounded paths apart
 proc slack_by_group {corner min_max} {
     set worst {}
