@@ -55,3 +55,12 @@ typical-only Liberty and are estimates.
      - \-
      - \-
      - \-
+   * - 05
+     - :doc:`04-supplies`
+     - detailed placement
+     - sample +2.389, decoder +1.864, ring +38.894
+     - 0
+     - +0.119
+     - 176 edges one or two tracks over, 10-iteration estimate
+     - \-
+     - 477,609

@@ -28,21 +28,21 @@ Figures marked *estimate* rest on the SRAMs' typical-only Liberty.
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sample clock, setup at ss with OCV | 12.5 ns | +2.170 ns WNS, placed, ideal clocks | runs 03, 3843cb9 |
-| Decoder clock, setup at ss with OCV | 13.333 ns | +1.587 ns WNS, placed, ideal clocks (estimate) | runs 03, 3843cb9 |
-| Ring clock, setup at ss | 100 ns | +38.890 ns WNS, placed | runs 03, 3843cb9 |
-| Hold at ff | 0 ns, 50 ps uncertainty | +0.149 ns, placed, ideal clocks | runs 03, 3843cb9 |
-| Starting utilization on the L | 46% | 45.91% | runs 03, 3843cb9 |
-| Cells | planned 38,000, ceiling 76,000 | 57,685 | runs 01, 3843cb9 |
+| Sample clock, setup at ss with OCV | 12.5 ns | +2.389 ns WNS, placed, ideal clocks | run 05, ae66aa5 |
+| Decoder clock, setup at ss with OCV | 13.333 ns | +1.864 ns WNS, placed, ideal clocks (estimate) | run 05, ae66aa5 |
+| Ring clock, setup at ss | 100 ns | +38.894 ns WNS, placed | run 05, ae66aa5 |
+| Hold at ff | 0 ns, 50 ps uncertainty | +0.119 ns, placed, ideal clocks | run 05, ae66aa5 |
+| Starting utilization on the L | 46% | 45.92% (46.66% with repair buffers) | run 05, ae66aa5 |
+| Cells | planned 38,000, ceiling 76,000 | 57,685 after synthesis | runs 01 and 03, 3843cb9 |
 | Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | bench workload, adc782c |
 | Estimate latency | 40 sample cycles | 33 | bench workload and edge, adc782c |
 | Restart after the clock returns | 16 cycles | 3 | bench workload, adc782c |
 | Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
-| Line and branch coverage | 90% each | 99.26% and 98.45% | runs 04, 6d52abb |
-| Mutants, all and control | 85% and 70% | 86.7% and 100% | runs 04, adc782c |
+| Line and branch coverage | 90% each | 99.26% and 98.45% | run 04, 6d52abb |
+| Mutants, all and control | 85% and 70% | 86.7% and 100% | run 04, adc782c |
 | Clock skew and insertion delay per domain | 0.6 ns, 3.5 ns | open: no committed tree yet | |
 | Reset release at every flop | 6 ns | open | |
-| Recovery and removal at both corners | met | placed, ideal clocks: met | runs 03 |
+| Recovery and removal at both corners | met | placed, ideal clocks: +7.07 ns recovery, +0.08 ns removal | run 05, ae66aa5 |
 | Static IR drop per rail | 3% | open | |
 | Setup and hold with extracted parasitics, DRC, LVS, antennas | clean | open: no routed database yet | |
 
