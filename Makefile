@@ -89,7 +89,7 @@ clean:
 	rm -rf $(B)
 
 # Back end, own checks and CI
--include flow/backend.mk
+include flow/backend.mk
 include flow/checks.mk
 
 .PHONY: ci

@@ -64,3 +64,12 @@ typical-only Liberty and are estimates.
      - 176 edges one or two tracks over, 10-iteration estimate
      - \-
      - 477,609
+   * - 06
+     - :doc:`05-first-tree`
+     - clock tree, global route stopped
+     - sample -2.413, decoder -1.067 (global route estimate)
+     - sample -38.845, decoder -7.510
+     - -0.357
+     - not converged after 849 s
+     - \-
+     - 550,591

@@ -1,0 +1,284 @@
+Back end
+========
+
+The back end of cmmb_sync takes the placed database of the front end
+(``4_place.odb``) to a routed, filled layout with its GDS and its hand-off
+views. Each stage is one OpenROAD script in ``flow/scripts/`` and one make
+target in ``flow/backend.mk``, and each writes a checkpoint under
+``build/cmmb_sync/``. A stage runs again only when the content of its inputs
+changes: its script, the settings in ``flow/backend.mk`` and
+``flow/config.mk``, the constraints, or the checkpoint before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Target
+     - Script
+     - Checkpoint
+     - Work
+   * - ``scan``
+     - ``scan_stitch.tcl``
+     - ``5_scan.odb``
+     - eight scan chains, port buffers, legalization
+   * - ``cts``
+     - ``cts.tcl``, ``backend_shift_hold.tcl``
+     - ``6_cts.odb``
+     - clock trees, RAM clock pins, repair after the tree
+   * - ``route-global``
+     - ``route_global.tcl``
+     - ``7_grt.odb``
+     - global route, repair, antenna repair
+   * - ``route-detail``
+     - ``route_detail.tcl``
+     - ``8_route.odb``
+     - decap and fill, detailed route, antenna rounds
+   * - ``finish``
+     - ``finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+     - supply connections, GDS, extracted timing
+   * - ``eco``
+     - ``eco.tcl``
+     - ``final.odb`` again
+     - last setup, hold and slew misses on the routed database
+   * - ``views``
+     - ``views.tcl``
+     - ``views/``
+     - abstract, netlist, SPEF and Liberty per corner, SDC per mode
+   * - ``picture``
+     - ``backend_picture.tcl``
+     - ``reports/layout.png``
+     - picture of the routed layout
+
+``make backend`` runs every stage through the views. Every OpenROAD session
+runs on the thread count of ``THREADS`` in ``flow/config.mk``, which
+``setup.tcl`` sets. The detailed router gives the same result again only at
+the same count, so keep it fixed when you compare runs. Each session appends
+its run time, peak memory, cell count and utilization to
+``reports/backend_stages.txt``, and writes its slack by clock to
+``reports/STAGE_timing.txt``.
+
+Scan chains
+-----------
+
+Synthesis leaves plain flip-flops, and the floorplan swaps each for its scan
+twin (``sdfrtp``, ``sdfstp`` or ``sdfxtp``) with its scan input looped back to
+its own output and its scan enable on a buffer tree from ``scan_en``.
+``scan_stitch.tcl`` finds the domain of each flip-flop by tracing its clock pin
+back to a clock port, through buffers and through the root clock gate
+(``sdlclkp``), and builds the chains below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chains
+     - Clock
+     - Ports
+   * - 0 to 2
+     - ``clk_sample``
+     - ``scan_in[0:2]`` to ``scan_out[0:2]``
+   * - 3 to 6
+     - ``clk_decoder``
+     - ``scan_in[3:6]`` to ``scan_out[3:6]``
+   * - 7
+     - ``clk_ring``
+     - ``scan_in[7]`` to ``scan_out[7]``
+
+Within a domain the flip-flops are sorted along a serpentine of horizontal
+bands ``SCAN_ROW_BAND`` (40 um) high and cut into chains of even length, so
+each scan connection runs to a near neighbour. The always-on flip-flops of a
+fast domain sit on the ungated root beside the root gate. They close the chain
+whose end lies nearest them. In shift both kinds see the same root clock,
+because ``scan_mode`` holds the gate open, so the change needs no lockup latch.
+A gated flip-flop then launches into an always-on one, which is the direction
+that favours hold. A chain that changes clock gets a ``dlxtn`` lockup latch on
+the launching clock, and the report counts them. The present chains never
+change clock.
+
+No chain ends on the first stage of a synchronizer (``stage1`` of
+``sync_2ff`` and ``reset_sync``), since that stage must feed only its second
+stage. The netlist ties ``scan_out`` to a constant; the script moves the input
+of that port's buffer to the last flip-flop of the chain and removes the tie
+cell when nothing else uses it. ``scan_in`` ports that have no buffer get one
+of ``PORT_BUFFER``. The script then buffers the long chain ends
+(``repair_design``), legalizes and connects the supplies of the new cells.
+``reports/5_scan_chains.txt`` lists each chain's clock, length and first and
+last flip-flop.
+
+Clock and reset trees
+---------------------
+
+Each clock port roots a tree over its always-on flip-flops and its root gate,
+and each root gate roots the tree of its domain. The ring clock has no gate.
+The specification asks, for each domain at ``ss_100C_1v60``, a skew of at most
+0.6 ns and an insertion delay of at most 3.5 ns, with the RAM clock pins
+included, and clock-pin slew within 150 ps at the typical corner.
+
+Before the tree is built, ``cts.tcl`` puts a ``clkbuf_16`` beside each clock
+port and beside the output of each root gate. The constraints drive the ports
+from a ``buf_2``, and the gate is weak too, so without these buffers the long
+wire to the root of each tree had a slew of 1 to 4 ns at the slow corner. The
+tree builder traces through them and roots each tree at their outputs, and it
+balances the always-on flip-flops against the gated tree with delay buffers.
+
+Left on their nets, the RAM clock pins would get a macro tree of their own,
+clocked well before the registers that feed and capture them. The script
+therefore takes the twenty RAM clock pins off their nets before the tree is
+built. Afterwards it finds the leaf buffer nearest each pin and drives the pin
+from a copy of that buffer on the same parent net, placed just outside the
+RAM's face, so the RAM sits at the depth of its registers. The builder also
+leaves a few registers on branch nets, a buffer stage ahead of the rest, and
+the script moves each to the nearest leaf of its branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``CTS_BUFFERS``
+     - ``clkbuf_4/8/16``
+     - clock buffers only, so that rise and fall stay even
+   * - ``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``
+     - 24, 70 um
+     - leaf nets light enough for the clock-pin slew, and fewer levels than
+       with 16 and 50 um
+   * - ``-apply_ndr none``
+     - no wider rule on clock nets
+     - when congested, the global router drops such rules one net at a time
+       and reruns its extra iterations for each
+   * - ``CTS_MAX_SLEW``
+     - 0.25 ns
+     - slew at ``ss`` that leaves the typical corner under 150 ps
+   * - ``HOLD_MARGIN``
+     - 0.05 ns
+     - covers the difference from extracted parasitics
+   * - ``RESET_RELEASE_NS``
+     - 4.5 ns
+     - bound on reset release during repair, leaving 1.5 ns of the 6 ns for
+       routed wires
+
+Once the tree is built, the script sets ``::clock_tree_built``, reads
+``constraints/func.sdc`` again, so that clocks are propagated and port budgets
+count from the tree's mean arrival, and repairs setup at ``ss_100C_1v60`` and
+hold at ``ff_n40C_1v95``, both corners with the kit Liberty and the SRAM's
+run-time copies. The functional mode holds ``scan_en`` low, so its repair never
+sees a shift path. ``backend_shift_hold.tcl`` therefore reads
+``constraints/shift.sdc`` in a session of its own and repairs hold on the
+chains.
+
+The reset of each domain leaves its synchronizer through the ``scan_mode``
+multiplexer and reaches the flip-flops with asynchronous reset through the
+buffer tree that placement built. Release must reach every flip-flop within
+6 ns of the synchronizer's clock edge, and recovery and removal must be met at
+both corners. The placed tree took 5 ns from the clock edge at the slow corner.
+During repair the script therefore bounds every path from a reset
+synchronizer's second stage to an asynchronous pin by ``RESET_RELEASE_NS`` with
+``set_max_delay``. The bound lives only in that session, so the constraints
+keep their recovery checks, and repair upsizes and splits the reset trees to
+meet it. ``make check-tree CHECK_ODB=build/cmmb_sync/6_cts.odb`` measures
+the trees, the reset release and the clock-path slew at every corner.
+
+Routing
+-------
+
+Signals route on met1 to met4, and met5 carries only the grid.
+``route_global.tcl`` derates the layers with ``ROUTE_ADJUSTMENT`` of
+``flow/place.mk`` (0.45, 0.35, 0.1 and 0.1 on met1 to met4), routes, repairs
+design and timing on the routed wires with incremental rerouting, and repairs
+antennas (``repair_antennas -iterations 5 -ratio_margin 30``). The kit's SRAM
+LEF gives no antenna gate area, so a net into a RAM could break the antenna
+rule in the GDS while the checker passes it. The make target writes a run-time
+copy, ``build/cmmb_sync/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef``, with
+``ANTENNAGATEAREA 0.06`` on each input pin, and the script gives the database's
+RAM master those values before routing. The stage stops with an error when
+overflow is left after repair, and keeps the database as
+``7_grt_overflow.odb`` so that you can inspect the congestion map and
+``reports/7_grt_congestion_repaired.rpt``. Go on to detailed routing only
+with no overflow and with setup nearly met.
+
+``route_detail.tcl`` fills the free rows with decap and fill cells first,
+because decap placed after routing can break spacing to the wires. It then
+routes, checks antennas, and for up to three rounds clears the rows, repairs
+the antennas, fills the rows again and routes again. The router's markers are
+in ``reports/8_route_drc.rpt``.
+
+Finishing and GDS
+-----------------
+
+``finish.tcl`` connects every supply pin and writes ``final.odb``, ``final.def`` and ``final.v`` before it extracts
+parasitics, since extraction drops the router's patches. It streams
+``final.gds`` from the DEF with KLayout (``backend_stream.py``), using the
+kit's ``sky130hd.lyt`` layer map with the LEF files named by absolute path; the
+``.lyt`` names them relative to the DEF's folder, and a DEF streamed from
+elsewhere loses its vias with only a warning. The script replaces each cell
+and the SRAM by its layout, copies the pin shapes onto the drawing purpose of
+their metal and stops when any via layer is empty. It then extracts each
+corner with the PDK's OpenRCX rules (max at ``ss``, min at ``ff``) and
+reports timing, antennas and electrical violations.
+
+ECO
+---
+
+``eco.tcl`` is a round on the routed database for the last setup, hold and
+slew misses. With ``ECO_SPEF_DIR`` set to sign-off's ``parasitics`` folder it
+reads ``ss_100C_1v60.spef`` and ``ff_n40C_1v95.spef`` from there, and
+otherwise extracts its own. When nothing is left to fix it leaves
+``final.odb`` as it was. Otherwise it clears the rows of fill and decap, starts an
+incremental global route, repairs design, setup and hold, legalizes only the
+new and resized cells (the others are locked meanwhile), drops the wires of
+every net whose pins changed or moved, ends the incremental route, routes with
+the fill and antenna rounds above, connects the supplies and writes
+``final.*`` and the GDS again. ``reports/eco.txt`` gives the figures before and
+after. The target reruns only when ``finish`` has run again or the SPEF files
+change:
+
+.. code-block:: sh
+
+   make eco ECO_SPEF_DIR=build/signoff/cmmb_sync/parasitics
+
+Hand-off views
+--------------
+
+``make views`` writes into ``build/cmmb_sync/views/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``cmmb_sync.lef``
+     - abstract (``write_abstract_lef -bloat_occupied_layers``)
+   * - ``cmmb_sync.v``
+     - netlist of the final database
+   * - ``cmmb_sync_CORNER.lib``
+     - timing model, one session for each corner
+   * - ``cmmb_sync_CORNER.spef``
+     - parasitics of that corner
+   * - ``cmmb_sync_MODE.sdc``
+     - constraints of each mode, as read on the built tree
+
+Each timing model is written in a session that holds only its own corner.
+With several corners loaded, the fast model would take the slow corner's
+clock-to-output and hide hold misses at the chip. The model reads the
+functional constraints without ``set_driving_cell``, since the chip gives its
+own drivers.
+
+Restarting from a checkpoint
+----------------------------
+
+Every target rebuilds what it depends on, so ``make route-detail`` after a
+change to ``cts.tcl`` runs the tree, global route and detailed route again.
+To run one stage alone on its existing checkpoint, call its script with the
+settings that make exports, for example:
+
+.. code-block:: sh
+
+   make -n route-detail        # shows the command and its environment
+   make route-detail           # reruns from 7_grt.odb if only route_detail.tcl changed
+
+Each stage's log is ``build/cmmb_sync/logs/STAGE.log``. A failed stage leaves
+no hash beside its output, so the next make runs it again.

@@ -1,0 +1,76 @@
+# Back-end settings and stages
+
+# scan chains
+export SCAN_ROW_BAND := 40
+
+# clock tree
+export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE     := 24
+export CTS_CLUSTER_DIAMETER := 70
+export CTS_MAX_SLEW         := 0.25
+export HOLD_MARGIN          := 0.05
+export RESET_RELEASE_NS     := 4.5
+
+# routing
+export SRAM_LEF_RUN := $(BUILD_DIR)/lef/$(SRAM_NAME).lef
+export DIODE_CELL   := sky130_fd_sc_hd__diode_2
+export DECAP_CELLS  := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+                       sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+export FILL_CELLS   := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# finishing, ECO and views
+export RCX_RULES    := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+export SC_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS     := $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+export ECO_SPEF_DIR ?=
+VIEW_MODES   := func func_sample_stopped func_decoder_stopped func_both_stopped shift
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+BACKEND_SETUP := flow/backend.mk $(SCRIPTS)/backend_common.tcl $(SCRIPTS)/reports.tcl $(SETUP)
+
+.PHONY: scan cts route-global route-detail finish eco gds views picture backend
+backend: eco views picture
+gds: eco
+
+# Run-time copy of the SRAM LEF with a gate area on every input pin
+$(SRAM_LEF_RUN): $(SRAM_LEF)
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# Scan chains, clock and reset trees
+scan: place
+	$(call stage,$(B)/5_scan.odb,$(B)/4_place.odb $(SCRIPTS)/scan_stitch.tcl $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl)
+
+cts: scan
+	$(call stage,$(B)/6_cts.odb,$(B)/5_scan.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/backend_shift_hold.tcl $(BACKEND_SETUP) $(SDC_FILES),{ $(OPENROAD) $(SCRIPTS)/cts.tcl && $(OPENROAD) $(SCRIPTS)/backend_shift_hold.tcl; })
+
+# Routing
+route-global: cts $(SRAM_LEF_RUN)
+	$(call stage,$(B)/7_grt.odb,$(B)/6_cts.odb $(SRAM_LEF_RUN) $(SCRIPTS)/route_global.tcl $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/route_global.tcl)
+
+route-detail: route-global
+	$(call stage,$(B)/8_route.odb,$(B)/7_grt.odb $(SCRIPTS)/route_detail.tcl $(BACKEND_SETUP),$(OPENROAD) $(SCRIPTS)/route_detail.tcl)
+
+# Fill, final database, DEF, netlist and GDS
+finish: route-detail
+	$(call stage,$(B)/final.odb,$(B)/8_route.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/backend_stream.py $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/finish.tcl)
+
+# ECO round on the finished database; it rewrites final.odb, final.def, final.v and final.gds
+# It runs again only when finish has run again, or with new parasitics.
+eco: finish
+	$(call stage,$(B)/reports/eco.txt,$(B)/final.odb.hash $(wildcard $(ECO_SPEF_DIR)/*.spef) $(SCRIPTS)/eco.tcl $(SCRIPTS)/backend_stream.py $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/eco.tcl)
+
+# Hand-off views: abstract and netlist, then constraints one mode a session and Liberty and SPEF one corner a session
+views: eco $(foreach mode,$(VIEW_MODES),$(B)/views/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib)
+	$(call stage,$(B)/views/$(DESIGN).lef,$(B)/final.odb $(SCRIPTS)/views.tcl $(SETUP),$(OPENROAD) $(SCRIPTS)/views.tcl)
+
+$(B)/views/$(DESIGN)_%.sdc: eco
+	$(call stage,$@,$(B)/final.odb $(SCRIPTS)/views.tcl $(SETUP) $(SDC_FILES),env VIEW_MODE=$* $(OPENROAD) $(SCRIPTS)/views.tcl)
+
+$(B)/views/$(DESIGN)_%.lib: eco
+	$(call stage,$@,$(B)/final.odb $(SCRIPTS)/views.tcl $(SETUP) $(SDC_FILES),env VIEW_CORNER=$* $(OPENROAD) $(SCRIPTS)/views.tcl)
+
+# Picture of the routed layout
+picture: eco
+	$(call stage,$(B)/reports/layout.png,$(B)/final.odb $(SCRIPTS)/backend_picture.tcl,env QT_QPA_PLATFORM=offscreen $(OPENROAD) $(SCRIPTS)/backend_picture.tcl)

@@ -1,0 +1,143 @@
+# Shared steps of the back-end stages
+
+set ::stage_start [clock seconds]
+
+# Find the output pin that drives a net
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Set the wire models, layers and cell choices of the signal stages
+proc load_settings {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+    set_dont_use $::env(DONT_USE_PLACE)
+}
+
+# Read the mode's constraints with the clocks propagated through the built tree
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FILE)
+}
+
+# Legalize with the padding of placement
+# Tie cells get a site on each side, since conb_1 beside some cells breaks npc.2.
+proc legalize {} {
+    set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+    detailed_placement
+    optimize_mirroring
+    check_placement
+}
+
+# Count the cells and their area as sign-off does: no fill, decap or tap
+proc cell_summary {} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set cells 0
+    set counted 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER} \
+                || [string match *decap* [$master getName]]} continue
+        if {[$master isBlock]} continue
+        incr cells
+        set counted [expr {$counted + $size}]
+    }
+    return [list $cells $counted]
+}
+
+# Log the stage's run time, peak memory, cells and utilization on the L
+# Utilization counts cells, taps and macros over the L's core, as the floorplan does.
+proc stage_summary {stage} {
+    set peak 0
+    set status [open /proc/[pid]/status]
+    while {[gets $status line] >= 0} {
+        if {[regexp {^VmHWM:\s+(\d+)} $line -> peak]} break
+    }
+    close $status
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set notch_x [expr {[$die xMin] + [$die dx] / 2 - ([$core xMin] - [$die xMin])}]
+    set notch_y [expr {[$die yMin] + [$die dy] / 2 - ([$core yMin] - [$die yMin])}]
+    set core_area [expr {([$core dx] * double([$core dy]) - ([$core xMax] - $notch_x) * double([$core yMax] - $notch_y)) / ($dbu * $dbu)}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [string match *decap* [$master getName]]} continue
+        set used [expr {$used + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    }
+    lassign [cell_summary] cells cell_area
+    set line [format "%-10s %6d s  peak %6.0f MB  cells %6d  cell area %8.0f um2  utilization %5.2f%%" \
+        $stage [expr {[clock seconds] - $::stage_start}] [expr {$peak / 1024.0}] $cells $cell_area [expr {100.0 * $used / $core_area}]]
+    puts $line
+    set file [open $::env(BUILD_DIR)/reports/backend_stages.txt a]
+    puts $file $line
+    close $file
+}
+
+# Write the database, DEF and netlist, and stream the GDS from that DEF
+# The netlist leaves out taps, decap and fill, which have no function.
+proc write_final {} {
+    set base $::env(BUILD_DIR)/final
+    write_db $base.odb
+    write_def $base.def
+    write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(DECAP_CELLS) $::env(FILL_CELLS)] $base.v
+    puts [exec klayout -zz -rd def_file=$base.def -rd gds_file=$base.gds -r flow/scripts/backend_stream.py 2>@1]
+}
+
+# Extract the routed wires for each corner, max RC at the slow corner and min RC at the fast one
+proc extract_corners {prefix} {
+    foreach {corner rules} {ss_100C_1v60 max ff_n40C_1v95 min} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES).$rules.calibre
+        write_spef ${prefix}_$corner.spef
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
+# Count the setup, hold, slew and capacitance misses left
+# The constraints set no fanout limit, and the fanout count then crashes.
+proc misses {} {
+    return [list setup [expr {[sta::worst_slack_cmd max] * 1e9}] hold [expr {[sta::worst_slack_cmd min] * 1e9}] \
+        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+}
+
+# Take out the fill and decap placed ahead of routing
+proc remove_fill {} {
+    remove_fillers
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::env(DECAP_CELLS)} { odb::dbInst_destroy $inst }
+    }
+}
+
+# Fill the free rows with decap and fill, route on the layers of load_settings and repair the antennas that the wires break
+# Decap placed after routing can break spacing to the wires, so it goes in first. The rows come clear
+# again to leave room for the diodes, and are filled again before the router runs again.
+proc route_with_antennas {name} {
+    set reports $::env(BUILD_DIR)/reports
+    filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+    global_connect
+    for {set round 1} {1} {incr round} {
+        detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+        set violations [check_antennas -report_file $reports/${name}_antennas.txt]
+        puts "$name: $violations antenna violations after routing round $round"
+        if {$violations == 0 || $round == 3} break
+        remove_fill
+        repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+        filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+        global_connect
+    }
+    set markers 0
+    if {[file exists $reports/${name}_drc.rpt]} {
+        set drc [open $reports/${name}_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type} [read $drc]]
+        close $drc
+    }
+    puts "$name: $markers router violations, $violations antenna violations"
+}

@@ -1,0 +1,188 @@
+# Clock tree of cmmb_sync
+
+read_db $::env(BUILD_DIR)/5_scan.odb
+source flow/scripts/setup.tcl
+source flow/scripts/reports.tcl
+source flow/scripts/backend_common.tcl
+read_constraints $::env(SDC_FILE)
+load_settings
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Take the RAM clock pins off their nets
+# Left on, the builder gives the RAMs a macro tree of their own, clocked well ahead of their registers.
+set ram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        lappend ram_clocks $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $ram_clocks] / 2}] RAM clock pins taken off"
+
+# Put a clock buffer between a driver and all of its loads, at the given place
+# The tree builder traces through it and roots the tree at its output.
+proc drive_loads {net name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Buffer each clock port beside its pin
+# The SDC drives the ports from a buf_2, which gave the long wire to the tree's root a slew of 1 to 4 ns.
+set core [$block getCoreArea]
+foreach port {clk_sample clk_decoder clk_ring} {
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    drive_loads [[$block findBTerm $port] getNet] ${port}_root \
+        [expr {max([$pin xMin], [$core xMin])}] [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+}
+
+# Buffer each root gate's output beside the gate
+# The gate alone drove the long wire to the tree's root, at a cost of about 1 ns at the slow corner.
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    drive_loads $output [$output getName]_root {*}[$inst getLocation]
+}
+legalize
+
+# Build the trees
+# Each clock port roots a tree over its always-on flops and its root gate; each gate roots the tree of
+# its domain. The tighter clock-path slew keeps the clock pins within 150 ps at the typical corner.
+# The builder's dummy loads are left out: it finds no layout for them (CTS-0118). The clock nets get no
+# wider rule, since the global router drops such rules one net at a time when congested, rerunning
+# its extra iterations for each.
+set_max_transition $::env(CTS_MAX_SLEW) -clock_path [all_clocks]
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# Find the leaf buffers of a tree: those that drive register clock pins and no other buffer
+proc tree_leaves {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set sinks 0
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__clkbuf} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+                incr buffers
+            } else {
+                incr sinks
+            }
+        }
+        set driver [[driver_of $net] getInst]
+        if {$sinks && !$buffers && [regexp {__clkbuf} [[$driver getMaster] getName]]} { lappend leaves $driver }
+    }
+    return $leaves
+}
+
+# Move the registers that the builder left on branch nets down to the nearest leaf of that branch
+# A register on a branch net is clocked a buffer stage, about 0.4 ns, ahead of the rest of its domain.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {__clkbuf} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set sinks {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![regexp {__clkbuf} [[$load getMaster] getName]]} {
+            lappend sinks $iterm
+        } elseif {[lsearch [tree_leaves [[$load findITerm X] getNet]] $load] >= 0} {
+            lappend leaves $load
+        }
+    }
+    if {![llength $sinks] || ![llength $leaves]} continue
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] - x y
+        set nearest ""
+        set best Inf
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best} { set nearest $leaf; set best $distance }
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm X] getNet]
+        incr moved
+    }
+}
+puts "cts: $moved registers moved from branch nets to leaves"
+
+# Hang each RAM clock pin on the register tree, one level below the nearest leaf buffer's input
+# A copy of that leaf buffer, just outside the RAM's face, drives the pin alone, so the RAM is clocked
+# at the depth of its own registers.
+set hung 0
+foreach {iterm net_name} $ram_clocks {
+    set leaves [tree_leaves [$block findNet $net_name]]
+    if {![llength $leaves]} { error "no leaf buffers under $net_name" }
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set nearest ""
+    set best Inf
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} { set nearest $leaf; set best $distance }
+    }
+    set name "ram_clock_[incr hung]"
+    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+    set box [$inst getBBox]
+    set gap [expr {3 * [$block getDefUnits]}]
+    set faces [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+    switch [lsearch $faces [tcl::mathfunc::min {*}$faces]] {
+        0 { set pin_x [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth]}] }
+        1 { set pin_x [expr {[$box xMax] + $gap}] }
+        2 { set pin_y [expr {[$box yMin] - $gap - [[$buffer getMaster] getHeight]}] }
+        3 { set pin_y [expr {[$box yMax] + $gap}] }
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] on $name beside [$nearest getName]"
+}
+legalize
+
+# Time the built tree, with the port budgets counted from it
+estimate_parasitics -placement
+read_built_constraints
+report_stage_timing 6_cts_tree
+
+# Hold reset release to RESET_RELEASE_NS in this session only, so that repair sizes the reset trees
+# The specification allows 6 ns from the synchronizer's clock edge to every flop; the rest is left
+# for routed wires. The recovery check that this bound replaces is looser.
+set reset_synchronizers [get_cells {*u_reset_sync.stage2*}]
+set_max_delay $::env(RESET_RELEASE_NS) -from $reset_synchronizers -to [all_registers -async_pins]
+
+# Repair setup at the slow corner and hold at the fast one
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+legalize
+
+estimate_parasitics -placement
+report_stage_timing 6_cts
+stage_summary 6_cts
+write_db $::env(BUILD_DIR)/6_cts.odb

@@ -1,0 +1,75 @@
+# Global route of cmmb_sync
+
+read_db $::env(BUILD_DIR)/6_cts.odb
+source flow/scripts/setup.tcl
+source flow/scripts/reports.tcl
+source flow/scripts/backend_common.tcl
+read_built_constraints
+load_settings
+set reports $::env(BUILD_DIR)/reports
+
+# Give the RAM inputs the antenna gate area of the run-time LEF
+# The kit LEF has none, so the database took none, and check_antennas would pass nets that break the rule.
+set lef [open $::env(SRAM_LEF_RUN)]
+set master ""
+set pin ""
+set added 0
+while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+        set master [[ord::get_db] findMaster $name]
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        continue
+    } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([\d.]+)} $line -> area] && $master ne "NULL"} {
+        set mterm [$master findMTerm $pin]
+        if {![$mterm hasDefaultAntennaModel]} {
+            [$mterm createDefaultAntennaModel] addGateAreaEntry $area NULL
+            incr added
+        }
+    }
+}
+close $lef
+puts "global route: antenna gate area added to $added RAM pins"
+
+# Derate the layers' capacity: met1 holds the rails and pins, and the RAMs' pin rows crowd met2
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+# Route, keeping the router's report to read the overflow from
+proc overflow {log} {
+    if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> total]} { error "no congestion total in the router's report" }
+    return $total
+}
+utl::teeStringBegin
+global_route -congestion_report_file $reports/7_grt_congestion.rpt -allow_congestion -verbose
+set routed_overflow [overflow [utl::teeStringEnd]]
+puts "global route: overflow $routed_overflow"
+estimate_parasitics -global_routing
+report_stage_timing 7_grt_routed
+
+# Repair on the routed wires, rerouting only the nets that change
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+legalize
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repaired.rpt -allow_congestion -verbose
+set repaired_overflow [overflow [utl::teeStringEnd]]
+puts "global route: overflow $repaired_overflow after repair"
+
+# Repair antennas with diodes and jumpers, then count what is left
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/7_grt_antennas.txt
+
+estimate_parasitics -global_routing
+report_stage_timing 7_grt
+stage_summary 7_grt
+
+# Stop on overflow, since detailed routing would not close it; the database is kept for a look
+if {$repaired_overflow > 0} {
+    write_db $::env(BUILD_DIR)/7_grt_overflow.odb
+    error "global route: $repaired_overflow overflow left, see $reports/7_grt_congestion_repaired.rpt"
+}
+write_db $::env(BUILD_DIR)/7_grt.odb
