@@ -66,10 +66,10 @@ typical-only Liberty and are estimates.
      - 477,609
    * - 06
      - :doc:`05-first-tree`
-     - clock tree, global route stopped
-     - sample -2.413, decoder -1.067 (global route estimate)
-     - sample -38.845, decoder -7.510
-     - -0.357
-     - not converged after 849 s
+     - clock tree, global route
+     - after the tree: sample +1.28, decoder +1.32
+     - 0
+     - +0.05
+     - 42,886
      - \-
-     - 550,591
+     - \-

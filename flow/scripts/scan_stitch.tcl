@@ -5,7 +5,6 @@ source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/backend_common.tcl
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDefUnits]
 
 # Chains of each domain, by clock port
@@ -268,6 +267,7 @@ close $report
 legalize
 global_connect
 
+# Time the stitched design
 read_constraints $::env(SDC_FILE)
 load_settings
 estimate_parasitics -placement

@@ -20,8 +20,8 @@ The picture is the placed design of run 03 (`make place-report`, reduced by
 **Status: not signed off.** The RTL, testbench, constraints and the flow
 through placement are in place and pass CI. Scan stitching, clock trees,
 routing, GDS and the full sign-off run are being brought up: their scripts
-are in `flow/` (`make backend`), but the first clock tree missed its targets
-(run 06) and no routed database exists yet. The RTL is not frozen.
+are in `flow/` (`make backend`), but the first clock tree missed its insertion-delay target
+and global route overflowed (run 06), so no routed database exists yet. The RTL is not frozen.
 
 ## Targets and results
 
@@ -41,8 +41,8 @@ Figures marked *estimate* rest on the SRAMs' typical-only Liberty.
 | Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
 | Line and branch coverage | 90% each | 99.26% and 98.45% | run 04, 6d52abb |
 | Mutants, all and control | 85% and 70% | 86.7% and 100% | run 04, adc782c |
-| Clock skew and insertion delay per domain | 0.6 ns, 3.5 ns | missed: decoder 3.7 ns skew, 5.25 ns insertion on the first tree (estimate) | run 06 |
-| Reset release at every flop | 6 ns | open | |
+| Clock skew and insertion delay per domain | 0.6 ns, 3.5 ns | missed on the first tree: insertion 4.23 ns sample, 4.54 ns decoder; skew 0.455 and 0.612 ns (estimate) | run 06 |
+| Reset release at every flop | 6 ns | 3.39 ns sample, 3.34 ns decoder, first tree (estimate) | run 06 |
 | Recovery and removal at both corners | met | placed, ideal clocks: +7.07 ns recovery, +0.08 ns removal | run 05, ae66aa5 |
 | Static IR drop per rail | 3% | open | |
 | Setup and hold with extracted parasitics, DRC, LVS, antennas | clean | open: no routed database yet | |
