@@ -46,9 +46,14 @@ $(B)/lib/$(SRAM_NAME)_%.lib: $(SRAM_LIB)
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' -e 's/^library *(\([A-Za-z0-9_]*\))/library (\1_$*)/' $< > $@
 
+# Run-time copy of the SRAM LEF with a gate area on every input pin
+$(SRAM_LEF_RUN): $(SRAM_LEF)
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
 # Floorplan, power grid and placement
-floorplan: synth libs
-	$(call stage,$(B)/2_floorplan.odb,$(B)/1_synth.v $(SCRIPTS)/floorplan.tcl flow/floorplan.mk $(SETUP),$(OPENROAD) $(SCRIPTS)/floorplan.tcl)
+floorplan: synth libs $(SRAM_LEF_RUN)
+	$(call stage,$(B)/2_floorplan.odb,$(B)/1_synth.v $(SRAM_LEF_RUN) $(SCRIPTS)/floorplan.tcl flow/floorplan.mk $(SETUP),$(OPENROAD) $(SCRIPTS)/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,$(B)/3_pdn.odb,$(B)/2_floorplan.odb $(SCRIPTS)/pdn.tcl $(SCRIPTS)/reports.tcl flow/pdn.mk $(SETUP),$(OPENROAD) $(SCRIPTS)/pdn.tcl)
@@ -100,3 +105,28 @@ ci:
 .PHONY: readme-picture
 readme-picture: place-report
 	convert $(B)/reports/4_place.png -resize 640x -colors 64 PNG8:doc/images/placed.png
+
+# Sign-off: the flow to GDS and the views, the sign-off command, then the project's own checks
+# Every part runs; the target fails when any of them fails. It runs outside CI, for about two hours.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+.PHONY: signoff own-checks
+signoff: backend
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; exit 1; fi; \
+	echo "make signoff: every part passed"
+
+# The project's own checks on the final database and netlist
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(B)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-xprop || status=1; \
+	$(MAKE) --no-print-directory check-tree CHECK_ODB=$(B)/final.odb \
+	    CHECK_SPEF_SS=$(B)/final_ss_100C_1v60.spef CHECK_SPEF_FF=$(B)/final_ff_n40C_1v95.spef || status=1; \
+	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(B)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan-bad CHECK_NETLIST=$(B)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-xprop-bad || status=1; \
+	$(MAKE) --no-print-directory check-tree-bad CHECK_ODB=$(B)/final.odb \
+	    CHECK_SPEF_SS=$(B)/final_ss_100C_1v60.spef CHECK_SPEF_FF=$(B)/final_ff_n40C_1v95.spef || status=1; \
+	exit $$status

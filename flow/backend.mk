@@ -13,7 +13,6 @@ export HOLD_MARGIN          := 0.05
 export RESET_RELEASE_NS     := 4.5
 
 # routing
-export SRAM_LEF_RUN := $(BUILD_DIR)/lef/$(SRAM_NAME).lef
 export DIODE_CELL   := sky130_fd_sc_hd__diode_2
 export DECAP_CELLS  := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
@@ -33,11 +32,6 @@ BACKEND_SETUP := flow/backend.mk $(SCRIPTS)/backend_common.tcl $(SCRIPTS)/report
 backend: eco views picture
 gds: eco
 
-# Run-time copy of the SRAM LEF with a gate area on every input pin
-$(SRAM_LEF_RUN): $(SRAM_LEF)
-	@mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
-
 # Scan chains, clock and reset trees
 scan: place
 	$(call stage,$(B)/5_scan.odb,$(B)/4_place.odb $(SCRIPTS)/scan_stitch.tcl $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl)
@@ -46,7 +40,7 @@ cts: scan
 	$(call stage,$(B)/6_cts.odb,$(B)/5_scan.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/backend_shift_hold.tcl $(BACKEND_SETUP) $(SDC_FILES),{ $(OPENROAD) $(SCRIPTS)/cts.tcl && $(OPENROAD) $(SCRIPTS)/backend_shift_hold.tcl; })
 
 # Routing
-route-global: cts $(SRAM_LEF_RUN)
+route-global: cts
 	$(call stage,$(B)/7_grt.odb,$(B)/6_cts.odb $(SRAM_LEF_RUN) $(SCRIPTS)/route_global.tcl $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/route_global.tcl)
 
 route-detail: route-global

@@ -35,3 +35,25 @@ check-tree:
 # Shift through every chain of a stitched netlist
 check-scan:
 	CHECK_DIR=$(CHECK_DIR) checks/scan_shift.sh $(CHECK_NETLIST)
+
+# Same shift on a copy of the netlist whose first scan input is tied low
+# This target must fail: a pass means that the shift no longer sees a broken chain.
+.PHONY: check-scan-bad check-tree-bad
+check-scan-bad:
+	rm -rf $(CHECK_DIR)/scan_bad
+	mkdir -p $(CHECK_DIR)/scan_bad
+	sed -E "0,/\.SCD\([^)]*\)/s//.SCD(1'b0)/" $(CHECK_NETLIST) > $(CHECK_DIR)/scan_bad/broken.v
+	@if cmp -s $(CHECK_NETLIST) $(CHECK_DIR)/scan_bad/broken.v; then echo "check-scan-bad: no scan input found to break"; exit 1; fi
+	@if CHECK_DIR=$(CHECK_DIR)/scan_bad checks/scan_shift.sh $(CHECK_DIR)/scan_bad/broken.v > $(CHECK_DIR)/scan_bad/run.log 2>&1; then \
+	    echo "check-scan-bad: the shift passed a broken chain"; exit 1; fi
+	@grep -E "SCAN FAIL|fail" $(CHECK_DIR)/scan_bad/run.log | head -n 5
+	@echo "check-scan-bad: the broken chain fails, as it must"
+
+# Same measurement with targets that no tree meets (50 ps of skew and 0.5 ns of insertion delay)
+# This target must fail: a pass means that the measurement no longer compares.
+check-tree-bad:
+	@if SKEW_NS=0.05 INSERTION_NS=0.5 ODB=$(CHECK_ODB) SDC=$(CHECK_SDC) SPEF_SS=$(CHECK_SPEF_SS) SPEF_TT=$(CHECK_SPEF_TT) \
+	    SPEF_FF=$(CHECK_SPEF_FF) CHECK_DIR=$(CHECK_DIR)/tree_bad openroad -no_init -exit checks/clock_tree.tcl \
+	    > $(CHECK_DIR)/tree_bad.log 2>&1; then echo "check-tree-bad: the tree passed targets that it cannot meet"; exit 1; fi
+	@grep -E "FAIL" $(CHECK_DIR)/tree_bad.log | head -n 5
+	@echo "check-tree-bad: the tightened targets fail, as they must"

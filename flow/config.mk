@@ -19,6 +19,7 @@ export TIE_CELL     := sky130_fd_sc_hd__conb_1
 export SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 export SRAM_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export SRAM_LEF  := $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export SRAM_LEF_RUN := $(BUILD_DIR)/lef/$(SRAM_NAME).lef
 export SRAM_LIB  := $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 export SRAM_LIB_RUN_SLOW := $(BUILD_DIR)/lib/$(SRAM_NAME)_slow.lib
 export SRAM_LIB_RUN_FAST := $(BUILD_DIR)/lib/$(SRAM_NAME)_fast.lib

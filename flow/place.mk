@@ -1,7 +1,10 @@
 # Placement settings
 
 export SDC_FILE       := constraints/func.sdc
-export PLACE_DENSITY  := 0.60
+# The L holds the cells at about an eighth of the area that the RAMs leave free, so the placer can
+# spread them: at 0.60 the decoder packed into the middle channel and global routing overflowed.
+export PLACE_DENSITY  ?= 0.45
+export PLACE_ROUTABILITY ?= 0
 export CELL_PAD       := 1
 export MAX_FANOUT     := 24
 export PORT_BUFFER_PLACE := sky130_fd_sc_hd__buf_4

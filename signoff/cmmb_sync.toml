@@ -38,3 +38,50 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Scan is stitched after placement: the chains replace the RTL's constant scan_out
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains, their lockup latches and the scan-enable tree are added by the flow after synthesis"
+
+# The SRAM view asks 0.04 ns at every input, which no cell meets at the slow corner
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/din0*", "*u_macro/wmask0*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0", "*u_macro/clk0", "*u_macro/clk1"]
+reason = "the SRAM's typical-only view limits its input slew to 0.04 ns, which no sky130_fd_sc_hd driver reaches; the pins are held to the constraints' 1.0 ns limit"
+
+# Clock-domain crossings, as the specification's section on stopping and resetting describes them
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_sample_stop_req", "pm_decoder_stop_req"]
+to = ["u_sample_control.u_stop_sync.stage1", "u_decoder_control.u_stop_sync.stage1"]
+reason = "the power manager's stop requests are asynchronous levels, held until the domain reports idle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_decoder_control.closing", "u_sample_control.closing", "u_ring.g_port[*].u_port.closed", "u_ring.g_port[*].u_port.request_toggle", "u_decoder_bridge.acknowledge_toggle", "u_sample_bridge.acknowledge_toggle"]
+reason = "closing/closed interlock and the register request and acknowledge toggles: each is a level held until the far side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n", "rst_decoder_n", "rst_ring_n"]
+reason = "resets are asserted asynchronously and released through each domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_decoder_bridge.response_data", "u_decoder_bridge.response_error", "u_decoder_bridge.response_reset", "u_sample_bridge.response_data", "u_sample_bridge.response_error", "u_sample_bridge.response_reset"]
+to = ["u_ring.slot_data", "u_ring.slot_code"]
+reason = "a bridge holds its response from the acknowledge toggle until the next request; the ring node reads it only after u_acknowledge_sync has passed the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_port[*].u_port.request_data", "u_ring.g_port[*].u_port.request_address", "u_ring.g_port[*].u_port.request_write"]
+to = ["u_decoder_bridge.reg_wdata", "u_decoder_bridge.reg_addr", "u_decoder_bridge.reg_write", "u_sample_bridge.reg_wdata", "u_sample_bridge.reg_addr", "u_sample_bridge.reg_write"]
+reason = "a ring port holds its request from the request toggle until acknowledged; a bridge loads it only after u_request_sync has passed the toggle"
+
+# The quantizer keeps bits 9 to 5 of each sample component for the correlation
+[[allow]]
+what = "unread_input"
+names = ["smp_i[0]", "smp_i[1]", "smp_i[2]", "smp_i[3]", "smp_i[4]", "smp_q[0]", "smp_q[1]", "smp_q[2]", "smp_q[3]", "smp_q[4]"]
+reason = "the specification's quantizer (Sync estimation, Quantizer) discards bits 4 to 0 of each 10-bit sample component"

@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 # Drive the scan enables through a two-level buffer tree
+# Buffers and nets take different names, so that netlists and parasitics keep them apart.
 # Flops are grouped in name order, so each leaf buffer serves registers of one module,
 # which placement keeps together. A single net of one pin per flop would stall repair.
 set buffer [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
@@ -45,7 +46,7 @@ set names [lsort -dictionary [dict keys $scan_flops]]
 foreach name $names {
     lappend group [dict get $scan_flops $name]
     if {[llength $group] == $::env(SCAN_ENABLE_FANOUT) || $name eq [lindex $names end]} {
-        set leaf [odb::dbInst_create $block $buffer "scan_enable_leaf[llength $leaves]"]
+        set leaf [odb::dbInst_create $block $buffer "scan_enable_leaf_buffer[llength $leaves]"]
         set net [odb::dbNet_create $block "scan_enable_leaf[llength $leaves]"]
         [$leaf findITerm X] connect $net
         foreach flop $group { [$flop findITerm SCE] connect $net }
@@ -56,7 +57,7 @@ foreach name $names {
 set scan_enable [$block findNet scan_en]
 set branches 0
 for {set first 0} {$first < [llength $leaves]} {incr first $::env(SCAN_ENABLE_FANOUT)} {
-    set branch [odb::dbInst_create $block $buffer "scan_enable_branch$branches"]
+    set branch [odb::dbInst_create $block $buffer "scan_enable_branch_buffer$branches"]
     set net [odb::dbNet_create $block "scan_enable_branch$branches"]
     [$branch findITerm A] connect $scan_enable
     [$branch findITerm X] connect $net
@@ -212,6 +213,29 @@ foreach inst $macros {
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
+
+# Put each fast domain's root gate at the centre of its region, fixed through global placement
+# Detailed placement legalizes them beside the taps. The sample region is the west arm above the south arm; the decoder region is the south arm, whose
+# middle channel between the RAM rows holds its centre. Left to placement, the gates went to the
+# edges of their regions, and the trees grew by up to a millisecond of wire. Each gate's always-on
+# part and reset synchronizer follow it through placement.
+proc place_gate {pattern x y} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *sdlclkp* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "expected one root gate matching $pattern, found [llength $found]" }
+    set inst [lindex $found 0]
+    set x [expr {$::x0 + 0.46 * round(($x - $::x0) / 0.46)}]
+    set y [expr {$::y0 + 2.72 * round(($y - $::y0) / 2.72)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    return [$inst getName]
+}
+set sample_gate [place_gate *sample* [expr {($x0 + $notch_x) / 2}] [expr {($notch_y + $y1) / 2}]]
+set decoder_gate [place_gate *decoder* $half_width [expr {$lower_y + $ram_height + $middle_channel / 2}]]
+puts $report "root gates: $sample_gate and $decoder_gate at their regions' centres"
 
 # Cut rows around the RAMs and add taps
 tapcell -tapcell_master $::env(TAP_CELL) -distance $::env(TAP_DISTANCE) \

@@ -13,7 +13,10 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design
 
-# Legalize
+# Legalize, the root gates too, which global placement held at their regions' centres
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} { $inst setPlacementStatus PLACED }
+}
 # Tie cells get a site of room on each side, since conb_1 beside some cells breaks npc.2
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1

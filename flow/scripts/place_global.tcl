@@ -20,7 +20,9 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -pre_placement
 
 # Place, with the worst nets weighted by slack at the slow corner
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+# With PLACE_ROUTABILITY set, the placer also inflates cells where its routing estimate is crowded.
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) \
     -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
 # Connect the new buffers' supplies; the grid is checked once the cells are legal

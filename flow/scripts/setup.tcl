@@ -3,10 +3,11 @@
 set_thread_count $::env(THREADS)
 
 # Read the kit and macro views unless a database brought them
+# The SRAM view is the run-time copy with a gate area on each input pin, for antenna repair.
 if {[[ord::get_db] getTech] eq "NULL"} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)
-    read_lef $::env(SRAM_LEF)
+    read_lef $::env(SRAM_LEF_RUN)
 }
 
 # Slow and fast corners
