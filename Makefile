@@ -101,10 +101,10 @@ include flow/checks.mk
 ci:
 	flow/ci.sh
 
-# The README's picture, from the placed design's picture
+# The README's picture, from the routed design's picture
 .PHONY: readme-picture
-readme-picture: place-report
-	convert $(B)/reports/4_place.png -resize 640x -colors 64 PNG8:doc/images/placed.png
+readme-picture:
+	convert $(B)/reports/layout.png -resize 640x -colors 64 PNG8:doc/images/routed.png
 
 # Sign-off: the flow to GDS and the views, the sign-off command, then the project's own checks
 # Every part runs; the target fails when any of them fails. It runs outside CI, for about two hours.

@@ -192,12 +192,20 @@ antennas (``repair_antennas -iterations 5 -ratio_margin 30``). The kit's SRAM
 LEF gives no antenna gate area, so a net into a RAM could break the antenna
 rule in the GDS while the checker passes it. The make target writes a run-time
 copy, ``build/cmmb_sync/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef``, with
-``ANTENNAGATEAREA 0.06`` on each input pin, and the script gives the database's
-RAM master those values before routing. The stage stops with an error when
+``ANTENNAGATEAREA 0.06`` on each input pin, which ``setup.tcl`` reads from the
+floorplan on. The stage stops with an error when
 overflow is left after repair, and keeps the database as
 ``7_grt_overflow.odb`` so that you can inspect the congestion map and
 ``reports/7_grt_congestion_repaired.rpt``. Go on to detailed routing only
 with no overflow and with setup nearly met.
+
+While global route still overflows, ``make route-trial`` gives sign-off a
+routed layout to judge: ``route_trial.tcl`` routes globally with three
+congestion rounds and the overflow allowed, fills the rows, runs the detailed
+router's first ``TRIAL_ROUTE_ITERATIONS`` + 1 passes, and writes the final
+database, DEF, netlist and GDS with their parasitics. It repairs nothing, so
+its layout breaks the rules wherever the router was short of tracks. It is
+not part of ``make backend``.
 
 ``route_detail.tcl`` fills the free rows with decap and fill cells first,
 because decap placed after routing can break spacing to the wires. It then

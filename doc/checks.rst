@@ -38,6 +38,14 @@ missing, when a report lacks a section or holds a line that the script cannot
 read, and when a tool stops. A check that cannot run therefore fails. Working
 files go to ``build/checks/``.
 
+Each check has a target that feeds it a bad input and must fail:
+``check-xprop-bad`` (a reset removed from the RTL), ``check-scan-bad`` (the
+netlist's first scan input tied low) and ``check-tree-bad`` (targets of 50 ps
+of skew and 0.5 ns of insertion delay, which no tree meets). ``make signoff``
+runs the flow to the views, ``signoff run signoff/cmmb_sync.toml``, all three
+checks on the final database and netlist, the floorplan check, and the three
+bad-input targets, and fails where any part fails.
+
 You set the inputs on the make command line:
 
 .. list-table::

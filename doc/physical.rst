@@ -146,9 +146,9 @@ face, and ``addr1[8:7]`` on the south face near its east end.
      - 805.80, 143.16
      - lower row; read face up to the middle channel
    * - check-state 4
-     - FS
-     - 1,600.57, 736.56
-     - upper row, between the two blocks
+     - N
+     - 1,600.57, 143.16
+     - lower row, between the two blocks; read face up to the middle channel
    * - posterior 0, 1
      - N
      - 2,395.34 and 3,190.10, 143.16
@@ -162,9 +162,13 @@ face, and ``addr1[8:7]`` on the south face near its east end.
      - 164.65, 1,474.86
      - north-west quarter; port 0's south-west corner towards the west pins
 
-The upper row holds five RAMs and spans the core's full width, so the outer
+The lower row holds five RAMs and spans the core's full width, so the outer
 RAMs sit flush with the west and east core edges and the four channels
-between the columns share what is left: 111.7 um each. Flush placement leaves
+between the columns share what is left: 111.7 um each. The upper row leaves
+its middle column free (905 um between check-state 1 and posterior 2). Every
+net between the decoder and the notch edge, the west arm or the upper row's
+write faces crosses that row, and with five RAMs in it as well, global route
+overflowed by 42,325 over the upper row's RAMs (run 07). Flush placement leaves
 no row under 14 um, which would get no tap. The west column of the
 check-state block is mirrored, so that both columns of that block turn their
 port 0 address faces to the channel between them and only the five port 1
@@ -203,10 +207,14 @@ tracks: met3 on the west edge, met2 on the south and notch edges.
      - 10 to 30 um east of the inner corner
    * - notch, from below
      - ``sb_``
-     - from 40 um east of posterior 2's west edge, one pin in 10 um
+     - from 40 um east of the inner corner, one pin in 6 um, over the upper
+       row's free column
    * - south
-     - ``scan_``, then ``clk_ring``, ``pm_``, ``ring_``, ``rst_ring_n``
-     - either side of the middle, under the gap in the lower row
+     - ``scan_``
+     - under the channel west of check-state 4
+   * - south
+     - ``clk_ring``, ``pm_``, ``ring_``, ``rst_ring_n``
+     - under the channel east of check-state 4
    * - south
      - ``byte_``
      - from 40 um east of posterior 0's west edge
@@ -247,9 +255,12 @@ Clock and reset plan
 --------------------
 
 Each clock enters with its interface, and each fast domain's root clock gate
-(the ``sky130_fd_sc_hd__sdlclkp_4`` inside ``clock_gate``) is to sit near the
-centre of its region with the domain's always-on part. The tree is built in
-the clock-tree stage, which follows placement.
+(the ``sky130_fd_sc_hd__sdlclkp_4`` inside ``clock_gate``) is placed by the
+floorplan at the centre of its region and held there through global
+placement: the sample gate at the centre of the west arm, the decoder gate in
+the middle channel below the notch's inner corner. The domain's always-on part
+follows it. The tree is built in the clock-tree stage, which follows
+placement, and the gate drives the first buffer of its tree directly.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +275,8 @@ the clock-tree stage, which follows placement.
        balanced with the flops
    * - ``clk_decoder``
      - notch edge, 10 um from the inner corner
-     - trunk along the south arm through the channel between check-state 4
-       and posterior 2, gate at the centre of the arm
+     - down the free column of the upper row to the gate in the middle
+       channel, then along the south arm
    * - ``clk_ring``
      - south edge, middle
      - ring node and the ring halves of both bridges, near the pin

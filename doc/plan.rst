@@ -373,9 +373,11 @@ Regions
      - four check-state RAMs as a 2 by 2 block, decoder control and code ROM,
        and the ring node by the south edge near the middle
    * - between the two blocks
-     - the fifth check-state RAM, in the upper row
+     - the fifth check-state RAM, in the lower row, and a free column in the
+       upper row, through which the decoder reaches the notch edge and the
+       west arm
 
-The upper row of RAMs holds five across the whole width of the core, so the
+The lower row of RAMs holds five across the whole width of the core, so the
 outer ones sit flush with the core edges and the four channels between them are
 111.7 um wide. In the south arm the two rows take 833 um of the core's
 height, and the rest is shared among the strip along the south edge, the

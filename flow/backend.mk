@@ -68,3 +68,10 @@ $(B)/views/$(DESIGN)_%.lib: eco
 # Picture of the routed layout
 picture: eco
 	$(call stage,$(B)/reports/layout.png,$(B)/final.odb $(SCRIPTS)/backend_picture.tcl,env QT_QPA_PLATFORM=offscreen $(OPENROAD) $(SCRIPTS)/backend_picture.tcl)
+
+# Trial route through overflow, for a first sign-off run on a routed database
+# It writes final.odb, final.gds and the rest in place of finish, and is not part of make backend.
+export TRIAL_ROUTE_ITERATIONS ?= 1
+.PHONY: route-trial
+route-trial: cts
+	$(call stage,$(B)/reports/trial.txt,$(B)/6_cts.odb $(SCRIPTS)/route_trial.tcl $(BACKEND_SETUP) $(SDC_FILES),{ $(OPENROAD) $(SCRIPTS)/route_trial.tcl && date > $(B)/reports/trial.txt; })

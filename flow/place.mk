@@ -1,9 +1,10 @@
 # Placement settings
 
 export SDC_FILE       := constraints/func.sdc
-# The L holds the cells at about an eighth of the area that the RAMs leave free, so the placer can
-# spread them: at 0.60 the decoder packed into the middle channel and global routing overflowed.
-export PLACE_DENSITY  ?= 0.45
+# Spreading the cells further did not relieve global routing, whose overflow lies where nets cross the
+# RAM rows: 0.45 gave 7% more wire and overflow than 0.60, and 0.40 with routability-driven placement
+# 8% and 21% more again (run 07).
+export PLACE_DENSITY  ?= 0.60
 export PLACE_ROUTABILITY ?= 0
 export CELL_PAD       := 1
 export MAX_FANOUT     := 24

@@ -73,3 +73,21 @@ typical-only Liberty and are estimates.
      - 42,886
      - \-
      - \-
+   * - 07
+     - :doc:`07-routing-floorplan`
+     - clock tree, global route probe (variants A to E)
+     - after the tree: A sample +1.568, decoder +1.293; E sample +1.113, decoder +1.225
+     - 0
+     - +0.036
+     - A 42,325; C 31,537; E 29,372
+     - \-
+     - E 576,081 (65,698 cells)
+   * - 08
+     - :doc:`08-trial-route-signoff`
+     - trial route (variant C), full sign-off run
+     - extracted: sample -0.168, decoder -0.844, ring +38.301
+     - sample -0.168, decoder -18.316
+     - +0.002
+     - trial route through about 31,500
+     - 40,973 router violations
+     - 588,683 (66,457 cells)

@@ -49,13 +49,8 @@ foreach port {clk_sample clk_decoder clk_ring} {
         [expr {max([$pin xMin], [$core xMin])}] [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
 }
 
-# Buffer each root gate's output beside the gate
-# The gate alone drove the long wire to the tree's root, at a cost of about 1 ns at the slow corner.
-foreach inst [$block getInsts] {
-    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm GCLK] getNet]
-    drive_loads $output [$output getName]_root {*}[$inst getLocation]
-}
+# The root gates sit at their regions' centres, where the builder roots their trees, so they drive
+# the tree's first buffer directly and take no buffer of their own.
 legalize
 
 # Build the trees

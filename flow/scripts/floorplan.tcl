@@ -192,8 +192,11 @@ place_ram $check1 [expr {$x0 + $pitch}] $upper_y FS
 place_ram $check2 $x0 $lower_y FN
 place_ram $check3 [expr {$x0 + $pitch}] $lower_y N
 
-# Fifth check-state RAM in the upper row, between the blocks
-place_ram $check4 [expr {$x0 + 2 * $pitch}] $upper_y FS
+# Fifth check-state RAM in the lower row, between the blocks
+# The upper row keeps its middle column free: every net between the decoder and the notch edge, the
+# west arm or the upper row's write faces crosses that row, and four channels of one column's width
+# overflowed at global route.
+place_ram $check4 [expr {$x0 + 2 * $pitch}] $lower_y N
 
 # Posterior block in the south-east quarter, read faces towards the middle channel
 lassign $posterior posterior0 posterior1 posterior2 posterior3
@@ -285,18 +288,22 @@ place_pin_group $west_low west [expr {$sample_middle - $step * ([llength $west_l
 place_pin_group clk_sample west [expr {$sample_middle - $step / 2}] [expr {$sample_middle + $step / 2}]
 place_pin_group $west_high west [expr {$sample_middle + $step / 2}] [expr {$sample_middle + $step * ([llength $west_high] + 0.5)}]
 
-# Notch edge: clk_decoder and rst_decoder_n by the inner corner, then the slot buffer above the posterior block
+# Notch edge: clk_decoder and rst_decoder_n by the inner corner, then the slot buffer
 place_pin_group {clk_decoder rst_decoder_n} notch [expr {$half_width + 10}] [expr {$half_width + 30}]
-set slot_ports [ports sb_*]
-set slot_start [expr {$x0 + 3 * $pitch + 40}]
-place_pin_group $slot_ports notch $slot_start [expr {$slot_start + 10 * [llength $slot_ports]}]
 
-# South edge: scan and ring by the middle, bytes under the posterior block
+# Place the slot-buffer pins over the upper row's free column, so their nets run straight down to the middle channel
+set slot_ports [ports sb_*]
+set slot_start [expr {$half_width + 40}]
+place_pin_group $slot_ports notch $slot_start [expr {$slot_start + 6 * [llength $slot_ports]}]
+
+# South edge: scan and ring pins under the channels either side of check-state 4, bytes under the posterior block
+# Their nets then rise through those channels rather than over the lower row.
 set ring_ports [ports pm_* rst_ring_n clk_ring ring_*]
 set scan_ports [ports scan_*]
-set middle_start [expr {$half_width - 10 * [llength $scan_ports]}]
-place_pin_group $scan_ports south $middle_start $half_width
-place_pin_group $ring_ports south $half_width [expr {$half_width + 10 * [llength $ring_ports]}]
+set scan_channel [expr {$x0 + 2 * $pitch - $column_channel}]
+set ring_channel [expr {$x0 + 3 * $pitch - $column_channel}]
+place_pin_group $scan_ports south [expr {$scan_channel + 5}] [expr {$scan_channel + $column_channel - 5}]
+place_pin_group $ring_ports south [expr {$ring_channel + 5}] [expr {$ring_channel + $column_channel - 5}]
 set byte_ports [ports byte_*]
 set byte_start [expr {$x0 + 3 * $pitch + 40}]
 place_pin_group $byte_ports south $byte_start [expr {$byte_start + 10 * [llength $byte_ports]}]
@@ -310,7 +317,7 @@ foreach layer {met1 met2 met3 met4 met5} {
 odb::dbBlockage_create $block {*}$notch
 
 # Keep logic out of the channels between side-by-side RAMs; repair buffers may still go there
-foreach {y columns} [list $lower_y {0 3} $upper_y {0 1 2 3}] {
+foreach {y columns} [list $lower_y {0 1 2 3} $upper_y {0 3}] {
     foreach column $columns {
         set left [expr {$x0 + $column * $pitch + $ram_width}]
         set blockage [odb::dbBlockage_create $block \

@@ -9,9 +9,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_dont_use $::env(DONT_USE_PLACE)
 
 # Repair slew, capacitance, fanout and long wires
+# The functional mode holds scan_mode and scan_en by case analysis, which hides their nets' slew from
+# repair; sign-off still measures it (16.6 ns on scan_mode, run 08), so they are repaired unheld.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # Legalize, the root gates too, which global placement held at their regions' centres
 foreach inst [[ord::get_db_block] getInsts] {

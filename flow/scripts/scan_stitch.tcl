@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $scan_flops flops"
 
-# Check that every scan enable comes from scan_en through buffers
+# Check that every scan enable comes from scan_en through buffers, which repair may have resized to clock buffers
 set enable_nets {scan_en 1}
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
@@ -92,7 +92,7 @@ foreach inst [$block getInsts] {
     while {$net ne "NULL" && ![dict exists $enable_nets [$net getName]]} {
         lappend path [$net getName]
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![string match *__buf* [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
+        if {$driver eq "NULL" || ![regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
         set net [[[$driver getInst] findITerm A] getNet]
     }
     if {$net eq "NULL"} { error "[$inst getName]: SCE is not driven from scan_en" }

@@ -54,9 +54,10 @@ tee -q -o $out/reports/synth_stat.txt stat -liberty $lib -liberty $::env(SRAM_LI
 yosys rename -enumerate -pattern g% t:sky130*
 
 # Flatten and write
+# Split the inner buses bit by bit, but keep the ports as buses, so that the netlist binds to the RTL's bench
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 check -assert
 tee -q -o $out/reports/synth_flat_stat.txt stat -liberty $lib -liberty $::env(SRAM_LIB)
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

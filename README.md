@@ -12,16 +12,21 @@ units. A 10 MHz register ring configures both. Both fast domains stop and
 restart through a clock-gate handshake with the power manager. The outline
 is an L, a 3:2 rectangle less its north-east quarter.
 
-![Placed design](doc/images/placed.png)
+![Trial-routed design](doc/images/routed.png)
 
-The picture is the placed design of run 03 (`make place-report`, reduced by
-`make readme-picture`). The RAMs are pink, the notch is blue.
+The picture is the trial route of run 08 (`make route-trial`, then the
+picture script of `make picture` and `make readme-picture`). The RAMs are
+pink and the notch is blue. The layout still holds 40,973 router violations.
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement are in place and pass CI. Scan stitching, clock trees,
-routing, GDS and the full sign-off run are being brought up: their scripts
-are in `flow/` (`make backend`), but the first clock tree missed its insertion-delay target
-and global route overflowed (run 06), so no routed database exists yet. The RTL is not frozen.
+through placement are in place and pass CI. The back-end stages (scan, clock
+trees, routing, finish, ECO, views) run from `make backend`, and `make
+signoff` runs them, the sign-off command and the project's own checks. Global
+route still overflows (29,372 in run 07, from nets that cross the RAM rows),
+so no clean routed database exists, and the clock trees miss their
+insertion-delay target. The RTL is not frozen. Figures below are from the
+commits named in the table; the back-end figures are from run 07 (commit of
+this README).
 
 ## Targets and results
 
@@ -41,8 +46,10 @@ Figures marked *estimate* rest on the SRAMs' typical-only Liberty.
 | Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
 | Line and branch coverage | 90% each | 99.26% and 98.45% | run 04, 6d52abb |
 | Mutants, all and control | 85% and 70% | 86.7% and 100% | run 04, adc782c |
-| Clock skew and insertion delay per domain | 0.6 ns, 3.5 ns | missed on the first tree: insertion 4.23 ns sample, 4.54 ns decoder; skew 0.455 and 0.612 ns (estimate) | run 06 |
-| Reset release at every flop | 6 ns | 3.39 ns sample, 3.34 ns decoder, first tree (estimate) | run 06 |
+| Clock skew and insertion delay per domain | 0.6 ns, 3.5 ns | missed: insertion 4.10 ns sample, 4.63 ns decoder; skew 0.443 and 0.745 ns (estimate, placement parasitics) | run 07, variant C |
+| Reset release at every flop | 6 ns | 3.48 ns sample, 3.55 ns decoder (estimate, placement parasitics) | run 07, variant C |
+| Setup after the clock tree, ss with OCV | 12.5 and 13.333 ns | sample +1.113 ns, decoder +1.225 ns (estimate) | run 07, variant E |
+| Global route overflow | 0 | 29,372 (met2 23,452) | run 07, variant E |
 | Recovery and removal at both corners | met | placed, ideal clocks: +7.07 ns recovery, +0.08 ns removal | run 05, ae66aa5 |
 | Static IR drop per rail | 3% | open | |
 | Setup and hold with extracted parasitics, DRC, LVS, antennas | clean | open: no routed database yet | |
@@ -62,8 +69,13 @@ database. It ends with a line `ci: N passed, M failed`.
 
 Other targets: `make place` (synthesis to detailed placement, each stage
 restarting from its own checkpoint when the content of its inputs changes),
-`make place-report` (congestion and pictures), `make check-xprop`,
-`make check-tree`, `make check-scan`.
+`make place-report` (congestion and pictures), `make backend` (scan, clock
+trees, routing, finish, ECO, views and the layout picture), `make signoff`
+(all of that, then `signoff run signoff/cmmb_sync.toml` and the project's own
+checks; it fails where any part fails and runs outside CI), `make
+check-xprop`, `make check-tree`, `make check-scan`, and the bad-input targets
+`make check-xprop-bad`, `make check-scan-bad` and `make check-tree-bad`, each
+of which must fail.
 
 ## Tools
 
@@ -90,8 +102,11 @@ under `$PDK_ROOT`. `.ci/run` installs what Debian packages it needs.
 
 ## What is open
 
-The pending list (`signoff/pending`) names each open item. The clock trees,
-reset trees, scan chains, routing and the full sign-off run are not on main
-yet. Timing of reset assertion to the slot-buffer, byte and estimate outputs
-(second review, case 4) is open. The LEF of an L-shaped block cannot show the
-notch as free (design review DR21).
+The pending list (`signoff/pending`) names each open item. Global route
+overflows, so there is no clean routed database, GDS or full sign-off run on
+the committed flow. The clock trees miss the 3.5 ns insertion delay in both
+fast domains and the decoder misses the 0.6 ns skew. Timing of reset assertion
+to the slot-buffer, byte and estimate outputs (second review, case 4) is open.
+The LEF of an L-shaped block cannot show the notch as free (design review
+DR21). The hand-off netlist keeps Yosys's escaped bit names for bus ports
+(`splitnets -ports`). The RTL is not frozen.
