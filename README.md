@@ -22,15 +22,20 @@ pink and the notch is blue. The layout still holds 40,973 router violations.
 through placement are in place and pass CI. The back-end stages (scan, clock
 trees, routing, finish, ECO, views) run from `make backend`, and `make
 signoff` runs them, the sign-off command and the project's own checks. Global
-route still overflows (29,372 in run 07, from nets that cross the RAM rows),
-so no clean routed database exists, and the clock trees miss their
-insertion-delay target. The RTL is not frozen. Figures below are from the
-commits named in the table; the back-end figures are from run 07 (commit of
-this README).
+route still overflows (29,372 in run 07, where nets cross the RAM rows), so
+no clean routed database exists and `make signoff` stops at global route. A
+trial route through the overflow (run 08) gave the first full sign-off run:
+the function, crossing, equivalence with the synthesized netlist, grid,
+macro and placement checks pass, and timing, electrical, routing, antenna,
+DRC and LVS checks fail on that layout. The clock trees miss their
+insertion-delay target. The RTL is not frozen.
 
 ## Targets and results
 
-Figures marked *estimate* rest on the SRAMs' typical-only Liberty.
+Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Runs 07
+and 08 ran the flow of commit 05f90ec with each variant's changes, which
+e6d178b and its successors commit; run 08 is the trial route of run 07's
+variant C.
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -46,13 +51,15 @@ Figures marked *estimate* rest on the SRAMs' typical-only Liberty.
 | Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
 | Line and branch coverage | 90% each | 99.26% and 98.45% | run 04, 6d52abb |
 | Mutants, all and control | 85% and 70% | 86.7% and 100% | run 04, adc782c |
-| Clock skew and insertion delay per domain | 0.6 ns, 3.5 ns | missed: insertion 4.10 ns sample, 4.63 ns decoder; skew 0.443 and 0.745 ns (estimate, placement parasitics) | run 07, variant C |
-| Reset release at every flop | 6 ns | 3.48 ns sample, 3.55 ns decoder (estimate, placement parasitics) | run 07, variant C |
+| Clock skew and insertion delay per domain | 0.6 ns, 3.5 ns | missed: insertion 4.43 ns sample, 4.99 ns decoder, 2.10 ns ring; skew 0.738, 0.802 and 0.151 ns (estimate, extracted trial route) | run 08 |
+| Reset release at every flop | 6 ns | 3.84 ns sample, 4.05 ns decoder, 0.73 ns ring (estimate, extracted trial route) | run 08 |
+| Scan chains shift | every flop | 9,296 of 9,296 flops on 8 chains, shift passes | run 08 |
 | Setup after the clock tree, ss with OCV | 12.5 and 13.333 ns | sample +1.113 ns, decoder +1.225 ns (estimate) | run 07, variant E |
 | Global route overflow | 0 | 29,372 (met2 23,452) | run 07, variant E |
+| Setup and hold, extracted, every mode | 0 ns | trial route: setup -0.846 ns decoder, -0.170 ns sample; hold -4 ps at ff; removal -13 ps (estimate) | run 08 |
 | Recovery and removal at both corners | met | placed, ideal clocks: +7.07 ns recovery, +0.08 ns removal | run 05, ae66aa5 |
-| Static IR drop per rail | 3% | open | |
-| Setup and hold with extracted parasitics, DRC, LVS, antennas | clean | open: no routed database yet | |
+| Static IR drop per rail | 3% | not run: the netlist's bus ports were escaped bits | run 08 |
+| DRC, LVS, antennas | clean | trial route: 40,973 router violations, 2,324 antenna nets | run 08 |
 
 ## Using the repository
 
@@ -102,11 +109,16 @@ under `$PDK_ROOT`. `.ci/run` installs what Debian packages it needs.
 
 ## What is open
 
-The pending list (`signoff/pending`) names each open item. Global route
-overflows, so there is no clean routed database, GDS or full sign-off run on
-the committed flow. The clock trees miss the 3.5 ns insertion delay in both
-fast domains and the decoder misses the 0.6 ns skew. Timing of reset assertion
-to the slot-buffer, byte and estimate outputs (second review, case 4) is open.
-The LEF of an L-shaped block cannot show the notch as free (design review
-DR21). The hand-off netlist keeps Yosys's escaped bit names for bus ports
-(`splitnets -ports`). The RTL is not frozen.
+The pending list (`signoff/pending`) names each open item with its figure.
+Global route overflows, so there is no clean routed database, GDS or full
+sign-off run on the committed flow; the first full run (run 08) was on a
+trial route. The clock trees miss the 3.5 ns insertion delay in both fast
+domains and the 0.6 ns skew. The rtl check finds registers that synthesis
+merged, and next states that differ in its random runs, which are not yet
+explained. Shift mode misses the port skew, and the scan ports lack minimum
+delays in the functional modes. Gate simulation, power and IR drop have not
+run, since the netlists of run 08 still carried escaped bit ports (synthesis
+now keeps bus ports). Timing of reset assertion to the slot-buffer, byte and
+estimate outputs (second review, case 4) is open. The LEF of an L-shaped
+block cannot show the notch as free (design review DR21). The RTL is not
+frozen.
