@@ -112,7 +112,7 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 .PHONY: signoff own-checks
 signoff: backend
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; exit 1; fi; \
 	echo "make signoff: every part passed"

@@ -60,8 +60,8 @@ Sign-off
 ``signoff run`` with ``signoff/cmmb_sync.toml``, its files pointed at this
 build, ``-j 6``:
 
-At the time of this record the run had reached these checks; drc, lvs and
-the last summary checks were still running and are not reported here.
+The run took 90 minutes (drc alone 5,426 s) and ended with
+``SIGNOFF FAIL dirty (not signed off): 17 passed``:
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +124,12 @@ the last summary checks were still running and are not reported here.
    * - ir
      - ERROR
      - 0 of 1 items passed, 761 s. run: the final netlist lacks the RTL's ports smp_i, smp_q, fft_i, fft_q, est_timing and 9 more
+   * - drc
+     - FAIL
+     - 3 of 21 items passed, 5426 s. rule/ct.2: 14 of 'ct.2 : min. mcon spacing : 0.19um' at (2680.31, 1190.00) in cmmb_sync, (1337.45, 1614.32) in cmmb_sync, (890.79, 1973.02) in ...
+   * - lvs
+     - FAIL
+     - 8 of 10 items passed, 2670 s. macro/sky130_sram_2kbyte_1rw1r_32x512_8: 49902 faults at the macro's edge: a wire touches its inner met1 at (1742.32, 348.50), a wire touches its ...
    * - corners
      - PASS
      - 21 of 21 items passed, 1236 s
@@ -148,12 +154,29 @@ the last summary checks were still running and are not reported here.
    * - exceptions
      - PASS
      - 3 of 3 items passed, 1737 s
+   * - levels
+     - N/A
+     - no macro is a hardened block with a gds and no netlist
+   * - goals
+     - PASS
+     - 5 of 5 items passed, 0 s
+   * - faults
+     - N/A
+     - no [[fault]] is listed for this run
+   * - record
+     - ERROR
+     - 0 of 1 items passed, 0 s. run: runs/signoff.csv has no row for dirty: run once with --record, and commit it
    * - frozen
      - N/A
      - the configuration freezes nothing
    * - rebuilt
      - N/A
      - no [[rebuilt]] view is listed
+
+The run was made without ``--record``, so the record check has no row in
+``runs/signoff.csv``; the next full run must add one. Its figures include
+setup slack -0.846 ns, hold slack -0.120 ns (the shift mode's scan output),
+cell area 588,680 um2 and 6.10 m of wire.
 
 Two faults of the flow showed up here. Gate simulation, power and IR drop
 could not start, because the netlists carried each bus port as escaped
@@ -180,3 +203,8 @@ pilot-search path (-0.170 ns); a removal miss of 13 ps and a hold miss of
 4 ps at ff are left from the unrepaired route. Shift mode misses the port
 skew at its port registers (2.35 ns against 1.2 at ss), and the functional
 modes lack minimum delays on the scan ports.
+
+LVS finds 1,380 shorts and 49,902 faults where wires touch a RAM's inner
+met1: the trial route followed global-route guides laid over the RAMs, where
+the detailed router then left wires. Both belong to the trial route and go
+with the overflow.

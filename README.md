@@ -59,7 +59,8 @@ variant C.
 | Setup and hold, extracted, every mode | 0 ns | trial route: setup -0.846 ns decoder, -0.170 ns sample; hold -4 ps at ff; removal -13 ps (estimate) | run 08 |
 | Recovery and removal at both corners | met | placed, ideal clocks: +7.07 ns recovery, +0.08 ns removal | run 05, ae66aa5 |
 | Static IR drop per rail | 3% | not run: the netlist's bus ports were escaped bits | run 08 |
-| DRC, LVS, antennas | clean | trial route: 40,973 router violations, 2,324 antenna nets | run 08 |
+| DRC, LVS, antennas | clean | trial route: 40,973 router violations, DRC fails 18 of 21 rules (9,069 m1.2), LVS 1,380 shorts, 2,324 antenna nets | run 08 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL on the trial route, 17 checks passed | run 08 |
 
 ## Using the repository
 
