@@ -85,9 +85,14 @@ back to a clock port, through buffers and through the root clock gate
      - ``clk_ring``
      - ``scan_in[7]`` to ``scan_out[7]``
 
-Within a domain the flip-flops are sorted along a serpentine of horizontal
-bands ``SCAN_ROW_BAND`` (40 um) high and cut into chains of even length, so
-each scan connection runs to a near neighbour. The always-on flip-flops of a
+Within a domain the flip-flops are ordered by nearest neighbour, starting at
+the scan-in pins, and cut into chains of even length. The search runs over
+square bins ``SCAN_BIN`` (30 um) wide, and a link whose two L-shaped routes
+would both run over a RAM costs ``SCAN_RAM_PENALTY`` (1,000 um) more, since
+no signal layer crosses a RAM. An earlier serpentine of 40 um bands across
+each arm linked flip-flops from one channel to the next over the RAM rows: its
+links came to 1.73 m, two thirds of the global-route overflow, against 0.16 m
+now (run 09). The always-on flip-flops of a
 fast domain sit on the ungated root beside the root gate. They close the chain
 whose end lies nearest them. In shift both kinds see the same root clock,
 because ``scan_mode`` holds the gate open, so the change needs no lockup latch.

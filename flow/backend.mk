@@ -1,7 +1,8 @@
 # Back-end settings and stages
 
 # scan chains
-export SCAN_ROW_BAND := 40
+export SCAN_BIN         := 30
+export SCAN_RAM_PENALTY := 1000
 
 # clock tree
 export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16

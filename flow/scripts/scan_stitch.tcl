@@ -9,7 +9,6 @@ set dbu [$block getDefUnits]
 
 # Chains of each domain, by clock port
 set chain_plan {clk_sample {0 1 2} clk_decoder {3 4 5 6} clk_ring {7}}
-set row_band [expr {round($::env(SCAN_ROW_BAND) * $dbu)}]
 
 # Find the clock port behind a clock pin, through buffers and the root gates
 # Returns the port and whether a root gate lies on the way; each net is traced once.
@@ -37,17 +36,83 @@ proc clock_root {iterm} {
     return $root
 }
 
-# Sort flops along a serpentine of horizontal bands, so neighbours in a chain sit close
-proc serpentine {flops band} {
-    set keyed {}
-    foreach flop $flops {
-        lassign [$flop getLocation] x y
-        set row [expr {$y / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+# Find one bit of a scan port; the netlist writes its name with escaped brackets
+proc port_bit {base index} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string map {\\ ""} [$bterm getName]] eq "$base\[$index\]"} { return $bterm }
     }
-    set sorted {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lappend sorted [lindex $item 2] }
-    return $sorted
+    error "no port $base\[$index\]"
+}
+
+# Collect the RAMs' outlines, which no signal layer crosses
+set ram_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Tell whether both L-shaped routes between two points run over a RAM
+proc crosses_ram {x1 y1 x2 y2} {
+    set lower_x [expr {min($x1, $x2)}]
+    set upper_x [expr {max($x1, $x2)}]
+    set lower_y [expr {min($y1, $y2)}]
+    set upper_y [expr {max($y1, $y2)}]
+    set first 0
+    set second 0
+    foreach box $::ram_boxes {
+        lassign $box bx0 by0 bx1 by1
+        set across_x [expr {$lower_x < $bx1 && $upper_x > $bx0}]
+        set across_y [expr {$lower_y < $by1 && $upper_y > $by0}]
+        if {($across_x && $y1 > $by0 && $y1 < $by1) || ($across_y && $x2 > $bx0 && $x2 < $bx1)} { set first 1 }
+        if {($across_y && $x1 > $bx0 && $x1 < $bx1) || ($across_x && $y2 > $by0 && $y2 < $by1)} { set second 1 }
+    }
+    return [expr {$first && $second}]
+}
+
+# Order flops by nearest neighbour from a starting point, searching square rings of bins
+# A link that can only run over a RAM costs SCAN_RAM_PENALTY more, since global routing then
+# puts it over the RAM and counts it as overflow along the RAM's whole height. A serpentine of
+# bands across the arm linked flops from one channel to the next over the RAM rows, and such
+# links were two thirds of the overflow at global route.
+proc chain_order {flops x y} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set bin [expr {round($::env(SCAN_BIN) * $dbu)}]
+    set penalty [expr {$::env(SCAN_RAM_PENALTY) * $dbu}]
+    set bins {}
+    foreach flop $flops {
+        lassign [$flop getLocation] fx fy
+        dict lappend bins "[expr {$fx / $bin}] [expr {$fy / $bin}]" [list $flop $fx $fy]
+    }
+    set rings [expr {[[[ord::get_db_block] getDieArea] dx] / $bin + 2}]
+    set path {}
+    while {[dict size $bins]} {
+        set bin_x [expr {$x / $bin}]
+        set bin_y [expr {$y / $bin}]
+        set best_cost Inf
+        for {set ring 0} {$ring <= $rings && ($ring - 1) * $bin <= $best_cost} {incr ring} {
+            for {set i -$ring} {$i <= $ring} {incr i} {
+                set step [expr {abs($i) == $ring ? 1 : 2 * $ring}]
+                for {set j -$ring} {$j <= $ring} {incr j [expr {max($step, 1)}]} {
+                    set key "[expr {$bin_x + $i}] [expr {$bin_y + $j}]"
+                    if {![dict exists $bins $key]} continue
+                    set index 0
+                    foreach item [dict get $bins $key] {
+                        lassign $item flop fx fy
+                        set cost [expr {abs($fx - $x) + abs($fy - $y)}]
+                        if {$cost < $best_cost && [crosses_ram $x $y $fx $fy]} { set cost [expr {$cost + $penalty}] }
+                        if {$cost < $best_cost} { set best_cost $cost; set best_key $key; set best_index $index }
+                        incr index
+                    }
+                }
+            }
+        }
+        lassign [lindex [dict get $bins $best_key] $best_index] flop x y
+        set rest [lreplace [dict get $bins $best_key] $best_index $best_index]
+        if {[llength $rest]} { dict set bins $best_key $rest } else { dict unset bins $best_key }
+        lappend path $flop
+    }
+    return $path
 }
 
 # Order a small group by nearest neighbour from a starting point
@@ -100,7 +165,7 @@ foreach inst [$block getInsts] {
 }
 
 # Build the chains of each domain
-# Gated flops come first along the serpentine; the always-on flops of a fast domain close the chain whose
+# Gated flops come first, in nearest-neighbour order from the scan-in pins; the always-on flops of a fast domain close the chain whose
 # end lies nearest them. Gated and always-on flops share the root clock in shift, with the gates forced open,
 # so that crossing needs no lockup, and a late gated launch into an early root capture favours hold.
 set chains {}
@@ -111,7 +176,8 @@ dict for {port indices} $chain_plan {
         set gated_flops $root_flops
         set root_flops {}
     }
-    set ordered [serpentine $gated_flops $row_band]
+    set start_box [lindex [[lindex [[port_bit scan_in [lindex $indices 0]] getBPins] 0] getBoxes] 0]
+    set ordered [chain_order $gated_flops [$start_box xMin] [$start_box yMin]]
     set count [llength $indices]
     set total [expr {[llength $ordered] + [llength $root_flops]}]
 
@@ -150,14 +216,6 @@ dict for {port indices} $chain_plan {
         set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
         dict set chains [lindex $indices $k] $chain
     }
-}
-
-# Find one bit of a scan port; the netlist writes its name with escaped brackets
-proc port_bit {base index} {
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[string map {\\ ""} [$bterm getName]] eq "$base\[$index\]"} { return $bterm }
-    }
-    error "no port $base\[$index\]"
 }
 
 # Find or make the net that feeds a chain from its scan_in port
