@@ -12,6 +12,8 @@ export CTS_CLUSTER_DIAMETER := 70
 export CTS_MAX_SLEW         := 0.25
 export HOLD_MARGIN          := 0.05
 export RESET_RELEASE_NS     := 4.5
+export RING_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_4
+export RING_TREE_LAG        := 0.4
 
 # routing
 export DIODE_CELL   := sky130_fd_sc_hd__diode_2

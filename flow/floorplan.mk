@@ -11,6 +11,7 @@ export POSTERIOR_RAMS := *posterior*
 export CHECK_RAMS     := *check*
 export MACRO_CHANNEL  := 60
 export MACRO_HALO     := 2
+export MACRO_HALO_Y   := 7
 
 # taps
 export TAP_CELL     := sky130_fd_sc_hd__tapvpwrvgnd_1

@@ -241,8 +241,10 @@ set decoder_gate [place_gate *decoder* $half_width [expr {$lower_y + $ram_height
 puts $report "root gates: $sample_gate and $decoder_gate at their regions' centres"
 
 # Cut rows around the RAMs and add taps
+# Rows stop a gcell short of the RAMs' pin faces: the router gives the gcell row that holds a RAM's edge
+# no vertical capacity, and cells placed in it overflowed global route by one track each.
 tapcell -tapcell_master $::env(TAP_CELL) -distance $::env(TAP_DISTANCE) \
-    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 14
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO_Y) -row_min_width 14
 
 # Spread a group of pins evenly along one edge
 # West-edge pins are met3; south and notch-edge pins are met2.

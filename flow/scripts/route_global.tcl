@@ -48,9 +48,10 @@ puts "global route: overflow $routed_overflow"
 estimate_parasitics -global_routing
 report_stage_timing 7_grt_routed
 
-# Repair on the routed wires, rerouting only the nets that change
+# Repair timing on the routed wires, rerouting only the nets that change
+# Slew and load were repaired after the tree. repair_design here, with the router updating after each
+# change, had not finished its first pass over 65,000 nets in 45 minutes.
 global_route -start_incremental
-repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalize

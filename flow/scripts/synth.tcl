@@ -17,7 +17,13 @@ hierarchy -check -top $design
 chformal -remove
 
 # Generic synthesis, unit by unit
-synth -top $design -noabc -run begin:fine
+# Registers are kept through the generic passes so that none is merged with an equal one. A merged
+# register leaves the RTL's state without a match in the netlist, and the rtl check's random runs
+# then find next states that differ in every register that reads it.
+synth -top $design -noabc -run begin:coarse
+yosys proc
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$aldff} {t:$dffsr} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce}
+synth -top $design -noabc -run coarse:fine
 
 # Build adders as parallel-prefix trees, since a ripple carry is too slow at the slow corner
 techmap -map +/techmap.v -map +/choices/$::env(ADDER_TREE).v
@@ -39,6 +45,10 @@ puts $constraints "set_load $::env(ABC_LOAD_FF)"
 close $constraints
 abc -script "+strash;dch;map {D};topo;stime -c;upsize -c {D};dnsize -c {D}" -constr $out/abc.constr \
     -D $::env(CLOCK_PERIOD_PS) -liberty $lib {*}$dont_use
+opt_clean -purge
+
+# Release the registers, and drop those whose outputs nothing reads
+setattr -unset keep
 opt_clean -purge
 
 # Tie constants and buffer feedthroughs
