@@ -121,11 +121,25 @@ The specification asks, for each domain at ``ss_100C_1v60``, a skew of at most
 included, and clock-pin slew within 150 ps at the typical corner.
 
 Before the tree is built, ``cts.tcl`` puts a ``clkbuf_16`` beside each clock
-port and beside the output of each root gate. The constraints drive the ports
-from a ``buf_2``, and the gate is weak too, so without these buffers the long
+port. The constraints drive the ports from a ``buf_2``, so without it the long
 wire to the root of each tree had a slew of 1 to 4 ns at the slow corner. The
-tree builder traces through them and roots each tree at their outputs, and it
-balances the always-on flip-flops against the gated tree with delay buffers.
+root gates sit at their regions' centres and drive the first buffers of their
+trees directly. The tree builder traces through the port buffers and roots
+each tree at their outputs. It takes each root gate for one more sink of its
+port's tree, puts two buffers ahead of it, and delays the always-on
+flip-flops with a chain of buffers to the gated tree's depth. Once the tree is
+built, the script hangs each gate straight on its port buffer's output, which
+takes about 0.5 ns off every path of the domain, and bypasses stages of the
+always-on chain while those flip-flops stand more than 0.15 ns later than the
+mean of the gated ones.
+
+In shift all three roots carry the tester clock, and sign-off holds the
+registers on the scan and ring ports within 1.2 ns of their mean arrival. The
+ring's tree is much shallower than the fast domains' (2.3 ns apart in run
+08), so the script adds ``RING_DELAY_BUFFER`` stages between ``clk_ring`` and
+its port buffer until the ring's registers arrive within ``RING_TREE_LAG`` of
+the fast domains' mean. The ring's own budgets (50 ns each way) and its
+crossings, which ignore clock latency, are not affected.
 
 Left on their nets, the RAM clock pins would get a macro tree of their own,
 clocked well before the registers that feed and capture them. The script
@@ -160,6 +174,9 @@ the script moves each to the nearest leaf of its branch.
    * - ``HOLD_MARGIN``
      - 0.05 ns
      - covers the difference from extracted parasitics
+   * - ``RING_DELAY_BUFFER``, ``RING_TREE_LAG``
+     - ``clkbuf_4``, 0.4 ns
+     - about 0.2 ns a stage; the ring may stay a little early
    * - ``RESET_RELEASE_NS``
      - 4.5 ns
      - bound on reset release during repair, leaving 1.5 ns of the 6 ns for
@@ -192,8 +209,11 @@ Routing
 Signals route on met1 to met4, and met5 carries only the grid.
 ``route_global.tcl`` derates the layers with ``ROUTE_ADJUSTMENT`` of
 ``flow/place.mk`` (0.45, 0.35, 0.1 and 0.1 on met1 to met4), routes, repairs
-design and timing on the routed wires with incremental rerouting, and repairs
-antennas (``repair_antennas -iterations 5 -ratio_margin 30``). The kit's SRAM
+timing on the routed wires with incremental rerouting, and repairs
+antennas (``repair_antennas -iterations 5 -ratio_margin 30``). Slew and load are
+repaired after the tree and again in the ECO round, not here: with the router
+updating after each change, ``repair_design`` had not finished its first pass
+over 65,000 nets in 45 minutes (run 09). The kit's SRAM
 LEF gives no antenna gate area, so a net into a RAM could break the antenna
 rule in the GDS while the checker passes it. The make target writes a run-time
 copy, ``build/cmmb_sync/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef``, with

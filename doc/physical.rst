@@ -168,7 +168,9 @@ between the columns share what is left: 111.7 um each. The upper row leaves
 its middle column free (905 um between check-state 1 and posterior 2). Every
 net between the decoder and the notch edge, the west arm or the upper row's
 write faces crosses that row, and with five RAMs in it as well, global route
-overflowed by 42,325 over the upper row's RAMs (run 07). Flush placement leaves
+overflowed by 42,325 over the upper row's RAMs (run 07). Most of that
+overflow turned out to be scan links laid across the RAM rows, which run 09
+removed; the free column has stayed. Flush placement leaves
 no row under 14 um, which would get no tap. The west column of the
 check-state block is mirrored, so that both columns of that block turn their
 port 0 address faces to the channel between them and only the five port 1
@@ -182,7 +184,11 @@ the byte output, and the top strip the upper row's port 0 pins and the
 deinterleaver. Every RAM's top edge lies 0.8 um above a multiple of 6.9 um,
 where global routing reaches its pins.
 
-Cells keep 2 um from every RAM. Soft placement blockages cover the channels
+Cells keep 2 um from every RAM's sides and 7 um from its top and bottom
+faces (``MACRO_HALO``, ``MACRO_HALO_Y``). The global router gives the gcell
+row that holds a RAM's top edge no vertical capacity, and cells placed in it
+left 92 gcells overflowed by one track over posterior 2 and the sync RAM
+(run 09). Soft placement blockages cover the channels
 between side-by-side RAMs, so that global placement leaves them to the RAM
 pins' wires, while repair buffers may still go there.
 

@@ -10,6 +10,7 @@ export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf
 export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 70
 export CTS_MAX_SLEW         := 0.25
+export CTS_SPLIT_SLEW       := 0.35
 export HOLD_MARGIN          := 0.05
 export RESET_RELEASE_NS     := 4.5
 export RING_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_4
@@ -40,7 +41,7 @@ scan: place
 	$(call stage,$(B)/5_scan.odb,$(B)/4_place.odb $(SCRIPTS)/scan_stitch.tcl $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl)
 
 cts: scan
-	$(call stage,$(B)/6_cts.odb,$(B)/5_scan.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/backend_shift_hold.tcl $(BACKEND_SETUP) $(SDC_FILES),{ $(OPENROAD) $(SCRIPTS)/cts.tcl && $(OPENROAD) $(SCRIPTS)/backend_shift_hold.tcl; })
+	$(call stage,$(B)/6_cts.odb,$(B)/5_scan.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/backend_shift_hold.tcl $(BACKEND_SETUP) $(SDC_FILES),{ $(OPENROAD) $(SCRIPTS)/cts.tcl && $(OPENROAD) $(SCRIPTS)/cts_repair.tcl && $(OPENROAD) $(SCRIPTS)/backend_shift_hold.tcl; })
 
 # Routing
 route-global: cts

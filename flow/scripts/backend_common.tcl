@@ -141,3 +141,22 @@ proc route_with_antennas {name} {
     }
     puts "$name: $markers router violations, $violations antenna violations"
 }
+
+# Put a clock buffer between a driver and all of its loads, at the given place
+# The tree builder traces through it and roots the tree at its output.
+proc drive_loads {net name x y {master ""}} {
+    set block [ord::get_db_block]
+    if {$master eq ""} { set master $::env(CTS_ROOT_BUFFER) }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}

@@ -1,0 +1,200 @@
+# Clock tree tuning and repair of cmmb_sync
+
+# This runs in a session of its own: in the tree builder's session, which read the constraints with
+# ideal clocks first, the timer kept ideal slews on the clock network after they were read again.
+read_db $::env(BUILD_DIR)/6_1_tree.odb
+source flow/scripts/setup.tcl
+source flow/scripts/reports.tcl
+source flow/scripts/backend_common.tcl
+load_settings
+set block [ord::get_db_block]
+estimate_parasitics -placement
+read_built_constraints
+
+# Split the gated trees' overloaded buffers in two
+# The builder leaves some upper-level buffers driving a dozen leaves across a few hundred microns, at
+# up to 0.85 ns of slew and 0.75 ns of delay, which set the decoder's latest registers. Each half of
+# such a buffer's loads gets its own copy of the buffer, placed at that half's centre.
+set split 0
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_\d+_\d+_\d+_(sample|decoder)_clk$} [$inst getName]]} continue
+    if {[get_property [get_pins [$inst getName]/X] slew_max] <= $::env(CTS_SPLIT_SLEW)} continue
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2} continue
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    set net [odb::dbNet_create $block "[$output getName]_split"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $net
+    foreach load [lrange $loads $half end] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach buffer [list $inst $copy] group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    incr split
+}
+puts "cts: $split overloaded tree buffers split in two"
+estimate_parasitics -placement
+
+# Drive each root gate straight from its port's root buffer
+# The builder takes the gate for one more sink of the port's tree and puts two buffers ahead of it,
+# about 0.5 ns on every path of the domain. The constraints are read ahead of these edits: read after
+# them, the timer left out the path ahead of the gate until the next edit.
+set gate_trees {}
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set port ""
+    foreach candidate {clk_sample clk_decoder} {
+        if {[string match "*[string map {clk_ {}} $candidate]_control*" [$inst getName]]} { set port $candidate }
+    }
+    if {$port eq ""} { error "root gate [$inst getName] belongs to no fast domain" }
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet ${port}_root]
+    while {[llength [$net getITerms]] == 1} {
+        set driver [[driver_of $net] getInst]
+        if {![regexp {__clkbuf} [[$driver getMaster] getName]]} break
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+    dict set gate_trees $port [[$inst findITerm GCLK] getNet]
+}
+
+# Find the registers that a clock net reaches through buffers
+proc tree_registers {net} {
+    set registers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__clkbuf} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {![[$inst getMaster] isBlock] && ![string match *sdlclkp* [[$inst getMaster] getName]]} {
+                lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $registers
+}
+
+# Take every n-th of a list, for about count items
+proc spread_sample {items count} {
+    set step [expr {max(1, [llength $items] / $count)}]
+    set sample {}
+    for {set i 0} {$i < [llength $items]} {incr i $step} { lappend sample [lindex $items $i] }
+    return $sample
+}
+
+# Take the mean rising arrival at the slow corner over some clock pins
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Bring each domain's always-on registers back level with its gated ones
+# The builder delayed them by a chain of buffers to the gated tree's depth, which is now shorter:
+# bypass stages of that chain while they stand more than about half a stage late.
+estimate_parasitics -placement
+dict for {port gated_net} $gate_trees {
+    set root_net [$block findNet ${port}_root]
+    set gated_sample [spread_sample [tree_registers $gated_net] 400]
+    set target [mean_arrival $gated_sample]
+    set always_on [tree_registers $root_net]
+    set removed 0
+    while 1 {
+        set error [expr {[mean_arrival $always_on] - $target}]
+        set stage ""
+        set nets [list $root_net]
+        while {[llength $nets] && $stage eq ""} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {__clkbuf} [[$inst getMaster] getName]]} continue
+                set output [[$inst findITerm X] getNet]
+                set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+                if {[llength $loads] == 1 && [regexp {__clkbuf} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                    set stage $inst
+                    break
+                }
+                lappend nets $output
+            }
+        }
+        if {$stage eq "" || $error < 0.15} break
+        set input [[$stage findITerm A] getNet]
+        set output [[$stage findITerm X] getNet]
+        set load [lindex [lmap load [$output getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }] 0]
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+        $load connect $input
+        estimate_parasitics -placement
+        incr removed
+    }
+    puts [format "cts: %s gated mean %.3f ns, always-on mean %.3f ns, %d delay stages taken off" \
+        $port [mean_arrival $gated_sample] [mean_arrival $always_on] $removed]
+}
+
+# Delay the ring's tree to the fast domains' depth
+# In shift all three roots carry one clock, and the scan and ring ports' registers must lie within
+# 1.2 ns of their mean arrival; the ring's shallow tree put its registers 2.3 ns early. The stages
+# go between the port and its root buffer, where each drives only the next.
+set fast_pins {}
+dict for {port gated_net} $gate_trees { lappend fast_pins {*}[spread_sample [tree_registers $gated_net] 200] }
+set fast_mean [mean_arrival $fast_pins]
+set ring_root [[$block findBTerm clk_ring] getNet]
+set ring_pins [tree_registers $ring_root]
+set ring_box [[$block findInst clk_ring_root_buffer] getBBox]
+set stages 0
+while {[mean_arrival $ring_pins] < $fast_mean - $::env(RING_TREE_LAG)} {
+    drive_loads $ring_root clk_ring_delay[incr stages] [$ring_box xMin] [$ring_box yMax] $::env(RING_DELAY_BUFFER)
+    set ring_root [$block findNet clk_ring_delay$stages]
+    estimate_parasitics -placement
+    if {$stages > 20} { error "the ring's tree does not reach the fast domains' depth" }
+}
+puts [format "cts: ring registers at %.3f ns after %d delay stages, fast domains' mean %.3f ns" \
+    [mean_arrival $ring_pins] $stages $fast_mean]
+legalize
+
+# Time the built tree, with the port budgets counted from it
+estimate_parasitics -placement
+report_stage_timing 6_cts_tree
+
+# Hold reset release to RESET_RELEASE_NS in this session only, so that repair sizes the reset trees
+# The specification allows 6 ns from the synchronizer's clock edge to every flop; the rest is left
+# for routed wires. The recovery check that this bound replaces is looser.
+set reset_synchronizers [get_cells {*u_reset_sync.stage2*}]
+set_max_delay $::env(RESET_RELEASE_NS) -from $reset_synchronizers -to [all_registers -async_pins]
+
+# Repair setup at the slow corner and hold at the fast one
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+legalize
+
+estimate_parasitics -placement
+report_stage_timing 6_cts
+stage_summary 6_cts
+write_db $::env(BUILD_DIR)/6_cts.odb
