@@ -209,11 +209,12 @@ Routing
 Signals route on met1 to met4, and met5 carries only the grid.
 ``route_global.tcl`` derates the layers with ``ROUTE_ADJUSTMENT`` of
 ``flow/place.mk`` (0.45, 0.35, 0.1 and 0.1 on met1 to met4), routes, repairs
-timing on the routed wires with incremental rerouting, and repairs
-antennas (``repair_antennas -iterations 5 -ratio_margin 30``). Slew and load are
-repaired after the tree and again in the ECO round, not here: with the router
-updating after each change, ``repair_design`` had not finished its first pass
-over 65,000 nets in 45 minutes (run 09). The kit's SRAM
+timing on the routed wires, routes again, and repairs antennas (``repair_antennas -iterations 5 -ratio_margin 30``). Slew and load are
+repaired after the tree and again in the ECO round, not here. With the router
+following each change (``global_route -start_incremental``),
+``repair_design`` had not finished its first pass over 65,000 nets in 45
+minutes, and hold repair its first iteration in 25 (run 09), so the stage
+routes the whole design again after repair. The kit's SRAM
 LEF gives no antenna gate area, so a net into a RAM could break the antenna
 rule in the GDS while the checker passes it. The make target writes a run-time
 copy, ``build/cmmb_sync/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef``, with

@@ -48,15 +48,15 @@ puts "global route: overflow $routed_overflow"
 estimate_parasitics -global_routing
 report_stage_timing 7_grt_routed
 
-# Repair timing on the routed wires, rerouting only the nets that change
-# Slew and load were repaired after the tree. repair_design here, with the router updating after each
-# change, had not finished its first pass over 65,000 nets in 45 minutes.
-global_route -start_incremental
+# Repair timing on the routed wires, then route again
+# Slew and load were repaired after the tree. With the router following each change
+# (global_route -start_incremental), repair_design had not finished its first pass over 65,000 nets
+# in 45 minutes, and hold repair its first iteration over 23 endpoints in 25.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalize
 utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repaired.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/7_grt_congestion_repaired.rpt -allow_congestion -verbose
 set repaired_overflow [overflow [utl::teeStringEnd]]
 puts "global route: overflow $repaired_overflow after repair"
 
