@@ -127,7 +127,7 @@ proc route_with_antennas {name} {
         detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
         set violations [check_antennas -report_file $reports/${name}_antennas.txt]
         puts "$name: $violations antenna violations after routing round $round"
-        if {$violations == 0 || $round == 3} break
+        if {$violations == 0 || $round == $::env(ANTENNA_ROUNDS)} break
         remove_fill
         repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
         filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
