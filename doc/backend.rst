@@ -235,8 +235,11 @@ not part of ``make backend``.
 
 ``route_detail.tcl`` fills the free rows with decap and fill cells first,
 because decap placed after routing can break spacing to the wires. It then
-routes, checks antennas, and for up to three rounds clears the rows, repairs
-the antennas, fills the rows again and routes again. The router's markers are
+routes, checks antennas, and for up to ``ANTENNA_ROUNDS`` (2) rounds clears
+the rows, repairs the antennas, fills the rows again and routes again. Each
+round takes longer than its routing, because removing the fill with the router
+loaded updates the router's copy of the design for every cell: 10 to 31
+minutes in run 10. The router's markers are
 in ``reports/8_route_drc.rpt``.
 
 Finishing and GDS

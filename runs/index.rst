@@ -91,3 +91,21 @@ typical-only Liberty and are estimates.
      - trial route through about 31,500
      - 40,973 router violations
      - 588,683 (66,457 cells)
+   * - 09
+     - :doc:`09-scan-order-and-trees`
+     - global route (variants I to M), clock-tree variants
+     - after the tree: sample +1.147, decoder +1.427 (I)
+     - 0
+     - -0.356 ns at global route before repair (M)
+     - I probe 315, M 92
+     - \-
+     - I 555,953 (64,717 cells)
+   * - 10
+     - :doc:`10-routed-signoff`
+     - GDS; sign-off running
+     - extracted: sample +1.212, decoder +0.511, ring +38.730
+     - 0
+     - +0.005
+     - 0
+     - 0 router violations, 29 antenna nets
+     - 581,057 (74,533 cells)

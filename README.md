@@ -12,55 +12,43 @@ units. A 10 MHz register ring configures both. Both fast domains stop and
 restart through a clock-gate handshake with the power manager. The outline
 is an L, a 3:2 rectangle less its north-east quarter.
 
-![Trial-routed design](doc/images/routed.png)
+![Routed design](doc/images/routed.png)
 
-The picture is the trial route of run 08 (`make route-trial`, then the
-picture script of `make picture` and `make readme-picture`). The RAMs are
-pink and the notch is blue. The layout still holds 40,973 router violations.
+The picture is the routed layout of run 10 (`make picture`, then `make
+readme-picture`). The RAMs are pink and the notch is blue.
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement are in place and pass CI. The back-end stages (scan, clock
-trees, routing, finish, ECO, views) run from `make backend`, and `make
-signoff` runs them, the sign-off command and the project's own checks. Global
-route still overflows (29,372 in run 07, where nets cross the RAM rows), so
-no clean routed database exists and `make signoff` stops at global route. A
-trial route through the overflow (run 08) gave the first full sign-off run:
-the function, crossing, equivalence with the synthesized netlist, grid,
-macro and placement checks pass, and timing, electrical, routing, antenna,
-DRC and LVS checks fail on that layout. The clock trees miss their
-insertion-delay target. The RTL is not frozen.
+**Status: not signed off.** The RTL is frozen at adc782c. The committed flow
+now runs from synthesis to a routed GDS with no global-route overflow and no
+detailed-router violation (run 10), and `make signoff` runs it, the sign-off
+command and the project's own checks. A full sign-off run on run 10's layout was running at this commit; until it is recorded, the pending list keeps run 08's figures where run 10 has none.
 
 ## Targets and results
 
-Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Runs 07
-and 08 ran the flow of commit 05f90ec with each variant's changes, which
-e6d178b and its successors commit; run 08 is the trial route of run 07's
-variant C.
+Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 10 is
+the committed flow of e00ffe7 from synthesis to global route, and of 2134316
+for detailed route and finishing; RTL-level figures come from the bench on
+the frozen RTL.
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sample clock, setup at ss with OCV | 12.5 ns | +2.389 ns WNS, placed, ideal clocks | run 05, ae66aa5 |
-| Decoder clock, setup at ss with OCV | 13.333 ns | +1.864 ns WNS, placed, ideal clocks (estimate) | run 05, ae66aa5 |
-| Ring clock, setup at ss | 100 ns | +38.894 ns WNS, placed | run 05, ae66aa5 |
-| Hold at ff | 0 ns, 50 ps uncertainty | +0.119 ns, placed, ideal clocks | run 05, ae66aa5 |
-| Starting utilization on the L | 46% | 45.92% (46.66% with repair buffers) | run 05, ae66aa5 |
-| Cells | planned 38,000, ceiling 76,000 | 57,685 after synthesis | runs 01 and 03, 3843cb9 |
+| Starting utilization on the L | 46% | 45.93% at the floorplan, 47.24% after global route | run 10 |
+| Cells | planned 38,000, ceiling 76,000 | 57,636 after synthesis, 58,033 after the scan swap | run 10 |
 | Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | bench workload, adc782c |
 | Estimate latency | 40 sample cycles | 33 | bench workload and edge, adc782c |
 | Restart after the clock returns | 16 cycles | 3 | bench workload, adc782c |
 | Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
 | Line and branch coverage | 90% each | 99.26% and 98.45% | run 04, 6d52abb |
 | Mutants, all and control | 85% and 70% | 86.7% and 100% | run 04, adc782c |
-| Clock skew and insertion delay per domain | 0.6 ns, 3.5 ns | missed: insertion 4.43 ns sample, 4.99 ns decoder, 2.10 ns ring; skew 0.738, 0.802 and 0.151 ns (estimate, extracted trial route) | run 08 |
-| Reset release at every flop | 6 ns | 3.84 ns sample, 4.05 ns decoder, 0.73 ns ring (estimate, extracted trial route) | run 08 |
-| Scan chains shift | every flop | 9,296 of 9,296 flops on 8 chains, shift passes | run 08 |
-| Setup after the clock tree, ss with OCV | 12.5 and 13.333 ns | sample +1.113 ns, decoder +1.225 ns (estimate) | run 07, variant E |
-| Global route overflow | 0 | 29,372 (met2 23,452) | run 07, variant E |
-| Setup and hold, extracted, every mode | 0 ns | trial route: setup -0.846 ns decoder, -0.170 ns sample; hold -4 ps at ff; removal -13 ps (estimate) | run 08 |
-| Recovery and removal at both corners | met | placed, ideal clocks: +7.07 ns recovery, +0.08 ns removal | run 05, ae66aa5 |
-| Static IR drop per rail | 3% | not run: the netlist's bus ports were escaped bits | run 08 |
-| DRC, LVS, antennas | clean | trial route: 40,973 router violations, DRC fails 18 of 21 rules (9,069 m1.2), LVS 1,380 shorts, 2,324 antenna nets | run 08 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL on the trial route, 17 checks passed | run 08 |
+| Global route overflow | 0 | 0 | run 10 |
+| Setup at ss with OCV, global route | 12.5, 13.333 and 100 ns | +0.400 ns sample, +0.185 ns decoder, +38.187 ns ring (estimate) | run 10 |
+| Setup at ss, extracted by the flow (OpenRCX), 5% OCV | 12.5, 13.333 and 100 ns | +1.212 ns sample, +0.511 ns decoder, +38.730 ns ring (estimate) | run 10 |
+| Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.005 ns sample, +0.026 ns decoder, +0.173 ns ring (estimate) | run 10 |
+| Clock insertion delay per domain, RAM pins included | 3.5 ns | after the tree, placement parasitics: 3.455 ns sample, 4.234 ns decoder (missed), 3.275 ns ring (estimate) | run 10 |
+| Clock skew per domain | 0.6 ns | after the tree, placement parasitics: 0.511 ns sample, 0.729 ns decoder (missed), 0.081 ns ring (estimate) | run 10 |
+| Reset release at every flop | 6 ns | after the tree: 3.414 ns sample, 3.551 ns decoder, 0.673 ns ring | run 10 |
+| Detailed route | no violation | 0 router violations, 29 antenna nets | run 10 |
+| Slew and capacitance | Liberty and SDC | 3,901 pins over the 1.0 ns slew limit, most of them antenna diodes on a few nets, and 56 over capacitance; the ECO round that repairs them did not run | run 10 |
+| Full sign-off run | SIGNOFF PASS | running at this commit | run 10 |
 
 ## Using the repository
 
@@ -111,15 +99,13 @@ under `$PDK_ROOT`. `.ci/run` installs what Debian packages it needs.
 ## What is open
 
 The pending list (`signoff/pending`) names each open item with its figure.
-Global route overflows, so there is no clean routed database, GDS or full
-sign-off run on the committed flow; the first full run (run 08) was on a
-trial route. The clock trees miss the 3.5 ns insertion delay in both fast
-domains and the 0.6 ns skew. The rtl check finds registers that synthesis
-merged, and next states that differ in its random runs, which are not yet
-explained. Shift mode misses the port skew, and the scan ports lack minimum
-delays in the functional modes. Gate simulation, power and IR drop have not
-run, since the netlists of run 08 still carried escaped bit ports (synthesis
-now keeps bus ports). Timing of reset assertion to the slot-buffer, byte and
-estimate outputs (second review, case 4) is open. The LEF of an L-shaped
-block cannot show the notch as free (design review DR21). The RTL is not
-frozen.
+The decoder's clock tree misses the 3.5 ns insertion delay and
+the 0.6 ns skew, after four attempts (runs 05 to 10). The ECO round and the
+hand-off views did not run on run 10's layout, so its slew and capacitance
+misses, mostly at antenna diodes on a few long nets, are still in it. Timing of
+reset assertion to the slot-buffer, byte and estimate outputs (second review,
+case 4) is open. The LEF of an L-shaped block cannot show the notch as free
+(design review DR21).
+
+The RTL is frozen at adc782c. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
