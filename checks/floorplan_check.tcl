@@ -50,6 +50,9 @@ set macros {}
 set plain_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Skip the fill and decap cells of a routed database
+    if {[$master isFiller] || [string match *decap* [$master getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     set placed_area [expr {$placed_area + $area}]
     if {[$inst getSourceType] ne "TIMING"} { set start_area [expr {$start_area + $area}] }
