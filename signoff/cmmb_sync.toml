@@ -39,6 +39,18 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Scan ports outside shift: the chip holds them quiet, and the constraints give them a nominal 2 ns
+# against their chains' domains, so that paths from and to them stay timed
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "func_sample_stopped", "func_decoder_stopped", "func_both_stopped"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "func_sample_stopped", "func_decoder_stopped", "func_both_stopped"]
+output_ns = [0.0, 2.0]
+
 # Scan is stitched after placement: the chains replace the RTL's constant scan_out
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
