@@ -118,3 +118,166 @@ than thirty), and each diode's pin reads 1.89 ns against the 1.0 ns limit.
 The ECO round, whose ``repair_design`` would buffer those nets, and the
 hand-off views did not run on this layout for lack of time; the sign-off run
 judged ``final.odb`` and ``final.gds`` as ``finish.tcl`` wrote them.
+
+The project's own checks
+------------------------
+
+``make own-checks`` on the final database, netlist and the finishing
+stage's SPEF (ss and ff; the typical corner from placement parasitics):
+
+- ``check-scan``: 9,345 of 9,345 flops on eight chains (1,522 to 1,523,
+  1,137 to 1,138 and 227 long); every chain shifts 1,587 pattern bits with no
+  mismatch.
+- ``check-xprop``: passes; ``check-xprop-bad`` fails as it must.
+- ``check-tree``, ss, extracted:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Domain
+       - Insertion (3.5 ns)
+       - Skew (0.6 ns)
+       - Reset release (6 ns)
+     * - sample
+       - 3.437 ns
+       - 0.585 ns
+       - 3.597 ns
+     * - decoder
+       - 4.082 ns, missed
+       - 0.731 ns, missed
+       - 3.707 ns
+     * - ring
+       - 2.982 ns
+       - 0.094 ns
+       - 0.679 ns
+
+- ``floorplan-check`` on ``final.odb`` failed at first: it counted the fill
+  and decap cells and read 97.52%. Without them (05839ae) it reads 46.50%
+  at the start and 47.30% with repair buffers, and passes.
+- ``check-scan-bad`` and ``check-tree-bad`` fail as they must. own-checks
+  counted ``check-xprop-bad``'s expected failure as a failure; 05839ae
+  inverts it.
+
+The ECO round, tried on a copy of the final database, stopped at its
+legalization::
+
+    [WARNING DPL-0011] Padding check failed (1696).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The cells that it locks were placed before global route's diodes and hold
+buffers, which took no padding, so the padded check fails on them. The round
+needs its check without padding, or the padding cleared, before it can run.
+
+Sign-off
+--------
+
+``signoff run signoff/cmmb_sync.toml --record`` on ``final.odb`` and
+``final.gds`` as ``finish.tcl`` wrote them (started 23:51). Its verdict line::
+
+    no verdict line: the run had not ended when this record was written
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Check
+     - Result
+     - Items, and the first miss
+   * - lock
+     - PASS
+     - 2 of 2 items passed, 0 s
+   * - design
+     - PASS
+     - 14 of 14 items passed, 4 s
+   * - size
+     - PASS
+     - 2 of 2 items passed, 22 s
+   * - structure
+     - PASS
+     - 7 of 7 items passed, 50 s
+   * - crossings
+     - PASS
+     - 13 of 13 items passed, 416 s
+   * - equiv
+     - PASS
+     - 6 of 6 items passed, 85 s
+   * - rtl
+     - FAIL
+     - 4 of 6 items passed, 1766 s. registers: 327 of 8645 registers' next states differ from the RTL: u_sample.u_pilot.score_high[1][0], u_sample.u_pilot.score_high[1][1], ...
+   * - gatesim
+     - PASS
+     - 20 of 20 items passed, 553 s
+   * - bench
+     - PASS
+     - 15 of 15 items passed, 80 s
+   * - coverage
+     - PASS
+     - 3 of 3 items passed, 147 s
+   * - mutants
+     - PASS
+     - 2 of 2 items passed, 588 s
+   * - placement
+     - PASS
+     - 4 of 4 items passed, 705 s
+   * - macros
+     - PASS
+     - 7 of 7 items passed, 1050 s
+   * - grid
+     - PASS
+     - 7 of 7 items passed, 898 s
+   * - routing
+     - PASS
+     - 6 of 6 items passed, 1474 s
+   * - antenna
+     - FAIL
+     - 0 of 1 items passed, 550 s. nets: 29 nets break an antenna rule: net22189 on met4 at u_sample.u_correlator.u_sync_ram.u_macro/addr1[8] (ratio 12120.80, at most 4869.08), ...
+   * - power
+     - PASS
+     - 5 of 5 items passed, 1084 s
+   * - ir
+     - PASS
+     - 2 of 2 items passed, 1396 s
+   * - lvs
+     - PASS
+     - 10 of 10 items passed, 2640 s
+   * - corners
+     - PASS
+     - 21 of 21 items passed, 1210 s
+   * - parasitics
+     - PASS
+     - 3 of 3 items passed, 927 s
+   * - slack
+     - PASS
+     - 111 of 111 items passed, 1067 s
+   * - clocks
+     - FAIL
+     - 46 of 49 items passed, 1212 s. slew/func/tt_025C_1v80: 352.76 ps (at most 150), u_decoder.u_decoder.u_posterior.write_data[0][31]$_DFF_P_/CLK; 7 of 9345 pins over
+   * - electrical
+     - FAIL
+     - 21 of 46 items passed, 984 s. slew/func/ss_100C_1v60: 3850 pins over; worst u_decoder.u_decoder.u_posterior.g_ram[3].u_ram.u_macro/addr1[6] 2.143 ns (at most 1), ...
+   * - sdc
+     - FAIL
+     - 46 of 54 items passed, 1218 s. input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: no [[timing.port]] gives input_ns (the SDC has [0, 0] ns against the mean clock ...
+   * - constrained
+     - PASS
+     - 40 of 40 items passed, 1213 s
+   * - exceptions
+     - PASS
+     - 3 of 3 items passed, 1211 s
+   * - frozen
+     - N/A
+     - the configuration freezes nothing
+   * - rebuilt
+     - N/A
+     - no [[rebuilt]] view is listed
+
+The sdc check failed the functional modes' ``scan_in`` and ``scan_out`` for
+want of a ``[[timing.port]]`` entry; a zero budget is refused (max above 0).
+d318c44 gives them a nominal 2 ns in the constraints and the configuration,
+and ``signoff run --only sdc`` on the same layout then passed 54 of 54 items.
+
+Passing for the first time: routing, LVS, slack (111 items: setup, hold,
+recovery and removal in every mode at both corners, SRAM paths as estimates),
+gatesim, power and IR drop. The clocks check now passes the shift-mode port
+skew that run 08 missed. The rtl check still finds differences after
+synthesis keeps equal registers apart, so merging was not their only cause.

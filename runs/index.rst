@@ -102,7 +102,7 @@ typical-only Liberty and are estimates.
      - I 555,953 (64,717 cells)
    * - 10
      - :doc:`10-routed-signoff`
-     - GDS; sign-off running
+     - GDS, full sign-off run
      - extracted: sample +1.212, decoder +0.511, ring +38.730
      - 0
      - +0.005

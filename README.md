@@ -20,7 +20,7 @@ readme-picture`). The RAMs are pink and the notch is blue.
 **Status: not signed off.** The RTL is frozen at adc782c. The committed flow
 now runs from synthesis to a routed GDS with no global-route overflow and no
 detailed-router violation (run 10), and `make signoff` runs it, the sign-off
-command and the project's own checks. A full sign-off run on run 10's layout was running at this commit; until it is recorded, the pending list keeps run 08's figures where run 10 has none.
+command and the project's own checks. The full sign-off run on run 10's layout (runs/10) gives SIGNOFF FAIL. Routing, LVS, slack in every mode and corner, gate simulation, crossings, equivalence, power and IR drop pass. It fails on antennas (29 nets), slew and capacitance, the clock-pin slew of seven registers, the rtl check, and, at first, the scan ports' budgets in the functional modes, which a second sdc run on the same layout passes. DRC_SUMMARY The decoder's clock tree misses its insertion delay and skew targets.
 
 ## Targets and results
 
@@ -43,12 +43,18 @@ the frozen RTL.
 | Setup at ss with OCV, global route | 12.5, 13.333 and 100 ns | +0.400 ns sample, +0.185 ns decoder, +38.187 ns ring (estimate) | run 10 |
 | Setup at ss, extracted by the flow (OpenRCX), 5% OCV | 12.5, 13.333 and 100 ns | +1.212 ns sample, +0.511 ns decoder, +38.730 ns ring (estimate) | run 10 |
 | Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.005 ns sample, +0.026 ns decoder, +0.173 ns ring (estimate) | run 10 |
-| Clock insertion delay per domain, RAM pins included | 3.5 ns | after the tree, placement parasitics: 3.455 ns sample, 4.234 ns decoder (missed), 3.275 ns ring (estimate) | run 10 |
-| Clock skew per domain | 0.6 ns | after the tree, placement parasitics: 0.511 ns sample, 0.729 ns decoder (missed), 0.081 ns ring (estimate) | run 10 |
-| Reset release at every flop | 6 ns | after the tree: 3.414 ns sample, 3.551 ns decoder, 0.673 ns ring | run 10 |
-| Detailed route | no violation | 0 router violations, 29 antenna nets | run 10 |
+| Clock insertion delay per domain, RAM pins included | 3.5 ns | final layout, extracted: 3.437 ns sample, 4.082 ns decoder (missed), 2.982 ns ring (estimate) | run 10 |
+| Clock skew per domain | 0.6 ns | final layout, extracted: 0.585 ns sample, 0.731 ns decoder (missed), 0.094 ns ring (estimate) | run 10 |
+| Reset release at every flop | 6 ns | final layout, extracted: 3.597 ns sample, 3.707 ns decoder, 0.679 ns ring (estimate) | run 10 |
+| Scan chains shift | every flop | 9,345 of 9,345 flops on 8 chains, shift passes | run 10 |
+| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | slack check passes, 111 of 111 items (estimate) | run 10 |
+| Static IR drop per rail | 3% | ir check passes (ideal supplies on the met5 pins) | run 10 |
+| LVS, routing | clean | both pass | run 10 |
+| DRC | clean | DRC_CELL | run 10 |
+| Antennas | none | 29 nets over the ratio | run 10 |
+| Detailed route | no violation | 0 router violations | run 10 |
 | Slew and capacitance | Liberty and SDC | 3,901 pins over the 1.0 ns slew limit, most of them antenna diodes on a few nets, and 56 over capacitance; the ECO round that repairs them did not run | run 10 |
-| Full sign-off run | SIGNOFF PASS | running at this commit | run 10 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL; see runs/10 | run 10 |
 
 ## Using the repository
 
