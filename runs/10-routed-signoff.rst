@@ -171,10 +171,10 @@ needs its check without padding, or the padding cleared, before it can run.
 Sign-off
 --------
 
-``signoff run signoff/cmmb_sync.toml --record`` on ``final.odb`` and
+``signoff run signoff/cmmb_sync.toml --record`` (88 minutes, DRC the longest check) on ``final.odb`` and
 ``final.gds`` as ``finish.tcl`` wrote them (started 23:51). Its verdict line::
 
-    no verdict line: the run had not ended when this record was written
+    SIGNOFF FAIL cmmb_sync (not signed off): 24 passed; failed: rtl, antenna, clocks, electrical, sdc; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,9 @@ Sign-off
    * - ir
      - PASS
      - 2 of 2 items passed, 1396 s
+   * - drc
+     - PASS
+     - 3 of 3 items passed, 5247 s
    * - lvs
      - PASS
      - 10 of 10 items passed, 2640 s
@@ -264,6 +267,18 @@ Sign-off
    * - exceptions
      - PASS
      - 3 of 3 items passed, 1211 s
+   * - levels
+     - N/A
+     - no macro is a hardened block with a gds and no netlist
+   * - goals
+     - PASS
+     - 5 of 5 items passed, 0 s
+   * - faults
+     - N/A
+     - no [[fault]] is listed for this run
+   * - record
+     - N/A
+     - 19 figures were written to runs/signoff.csv, not compared
    * - frozen
      - N/A
      - the configuration freezes nothing
@@ -276,7 +291,7 @@ want of a ``[[timing.port]]`` entry; a zero budget is refused (max above 0).
 d318c44 gives them a nominal 2 ns in the constraints and the configuration,
 and ``signoff run --only sdc`` on the same layout then passed 54 of 54 items.
 
-Passing for the first time: routing, LVS, slack (111 items: setup, hold,
+Passing for the first time: routing, DRC, LVS, slack (111 items: setup, hold,
 recovery and removal in every mode at both corners, SRAM paths as estimates),
 gatesim, power and IR drop. The clocks check now passes the shift-mode port
 skew that run 08 missed. The rtl check still finds differences after

@@ -6,6 +6,10 @@ derates and 3% setup uncertainty, hold at ff_n40C_1v95, with ideal clocks
 before the tree. Figures that include the SRAM paths rest on the SRAMs'
 typical-only Liberty and are estimates.
 
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
+holds run 10's main figures; sign-off's record check compares later runs with
+it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 14 12 16 16 8 8 8 12
@@ -107,5 +111,5 @@ typical-only Liberty and are estimates.
      - 0
      - +0.005
      - 0
-     - 0 router violations, 29 antenna nets
+     - 0 router violations; sign-off DRC and LVS pass; 29 antenna nets
      - 581,057 (74,533 cells)

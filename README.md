@@ -20,7 +20,7 @@ readme-picture`). The RAMs are pink and the notch is blue.
 **Status: not signed off.** The RTL is frozen at adc782c. The committed flow
 now runs from synthesis to a routed GDS with no global-route overflow and no
 detailed-router violation (run 10), and `make signoff` runs it, the sign-off
-command and the project's own checks. The full sign-off run on run 10's layout (runs/10) gives SIGNOFF FAIL. Routing, LVS, slack in every mode and corner, gate simulation, crossings, equivalence, power and IR drop pass. It fails on antennas (29 nets), slew and capacitance, the clock-pin slew of seven registers, the rtl check, and, at first, the scan ports' budgets in the functional modes, which a second sdc run on the same layout passes. The DRC check had not ended when this was written. The decoder's clock tree misses its insertion delay and skew targets.
+command and the project's own checks. The full sign-off run on run 10's layout (runs/10) gives SIGNOFF FAIL. Routing, DRC, LVS, slack in every mode and corner, gate simulation, crossings, equivalence, power and IR drop pass. It fails on antennas (29 nets), slew and capacitance, the clock-pin slew of seven registers, the rtl check, and, at first, the scan ports' budgets in the functional modes, which a second sdc run on the same layout passes. The decoder's clock tree misses its insertion delay and skew targets.
 
 ## Targets and results
 
@@ -50,11 +50,11 @@ the frozen RTL.
 | Setup, hold, recovery and removal, every mode and corner (sign-off) | met | slack check passes, 111 of 111 items (estimate) | run 10 |
 | Static IR drop per rail | 3% | ir check passes (ideal supplies on the met5 pins) | run 10 |
 | LVS, routing | clean | both pass | run 10 |
-| DRC | clean | not recorded: the check had not ended | run 10 |
+| DRC | clean | drc check passes, 3 of 3 items | run 10 |
 | Antennas | none | 29 nets over the ratio | run 10 |
 | Detailed route | no violation | 0 router violations | run 10 |
 | Slew and capacitance | Liberty and SDC | 3,901 pins over the 1.0 ns slew limit, most of them antenna diodes on a few nets, and 56 over capacitance; the ECO round that repairs them did not run | run 10 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL; see runs/10 | run 10 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; failed rtl, antenna, clocks, electrical and sdc (sdc passes in a second run) | run 10 |
 
 ## Using the repository
 
