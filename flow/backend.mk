@@ -10,8 +10,11 @@ export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf
 export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 70
 export CTS_MAX_SLEW         := 0.25
-export CTS_SPLIT_SLEW       := 0.35
 export HOLD_MARGIN          := 0.05
+# Repair after placement aims below the limits, which routed wires and diodes pass (run 10: 3,850 slew
+# misses at ss after routing, from a repair without margin)
+export REPAIR_SLEW_MARGIN   := 25
+export REPAIR_CAP_MARGIN    := 20
 export RESET_RELEASE_NS     := 4.5
 export RING_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_4
 export RING_TREE_LAG        := 0.4

@@ -24,13 +24,29 @@ proc read_built_constraints {} {
 }
 
 # Legalize with the padding of placement
-# Tie cells get a site on each side, since conb_1 beside some cells breaks npc.2.
-proc legalize {} {
+# Tie cells get a site on each side, since conb_1 beside some cells breaks npc.2. On a routed database
+# (padded_check 0) the diodes of antenna repair stand without padding, so the check counts overlaps and sites
+# only (padded: DPL-0033 on 1,696 cells in run 10), and no cell is mirrored, since that moves the pins
+# of routed cells (559 in a trial ECO round on run 10).
+proc legalize {{padded_check 1}} {
     set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
     set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
     detailed_placement
-    optimize_mirroring
+    if {$padded_check} { optimize_mirroring }
+    if {!$padded_check} {
+        set_placement_padding -global -left 0 -right 0
+        set_placement_padding -masters $::env(TIE_CELL) -left 0 -right 0
+    }
     check_placement
+}
+
+# Repair slew, capacitance and long wires with a margin for the routed wires, scan nets included
+# The functional mode holds scan_mode and scan_en by case analysis, which hides their nets from
+# repair; sign-off still measures them (417 scan enable pins over 1 ns at ss in run 10).
+proc repair_design_margin {} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
 # Count the cells and their area as sign-off does: no fill, decap or tap

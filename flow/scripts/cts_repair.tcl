@@ -11,48 +11,6 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 read_built_constraints
 
-# Split the gated trees' overloaded buffers in two
-# The builder leaves some upper-level buffers driving a dozen leaves across a few hundred microns, at
-# up to 0.85 ns of slew and 0.75 ns of delay, which set the decoder's latest registers. Each half of
-# such a buffer's loads gets its own copy of the buffer, placed at that half's centre.
-set split 0
-foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_\d+_\d+_\d+_(sample|decoder)_clk$} [$inst getName]]} continue
-    if {[get_property [get_pins [$inst getName]/X] slew_max] <= $::env(CTS_SPLIT_SLEW)} continue
-    set output [[$inst findITerm X] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list $iterm $x $y]
-    }
-    if {[llength $loads] < 2} continue
-    set xs [lmap load $loads { lindex $load 1 }]
-    set ys [lmap load $loads { lindex $load 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set loads [lsort -integer -index $axis $loads]
-    set half [expr {[llength $loads] / 2}]
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
-    set net [odb::dbNet_create $block "[$output getName]_split"]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm X] connect $net
-    foreach load [lrange $loads $half end] {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    foreach buffer [list $inst $copy] group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-    }
-    incr split
-}
-puts "cts: $split overloaded tree buffers split in two"
-estimate_parasitics -placement
-
 # Drive each root gate straight from its port's root buffer
 # The builder takes the gate for one more sink of the port's tree and puts two buffers ahead of it,
 # about 0.5 ns on every path of the domain. The constraints are read ahead of these edits: read after
@@ -189,7 +147,7 @@ set reset_synchronizers [get_cells {*u_reset_sync.stage2*}]
 set_max_delay $::env(RESET_RELEASE_NS) -from $reset_synchronizers -to [all_registers -async_pins]
 
 # Repair setup at the slow corner and hold at the fast one
-repair_design
+repair_design_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalize

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] { dict set start_cells [$inst getName] [[$inst ge
 
 # Repair on the routed wires
 global_route -start_incremental
-repair_design
+repair_design_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-legalize
+legalize 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Drop the wires of every net whose pins changed or moved, and route them again

@@ -48,10 +48,11 @@ puts "global route: overflow $routed_overflow"
 estimate_parasitics -global_routing
 report_stage_timing 7_grt_routed
 
-# Repair timing on the routed wires, then route again
-# Slew and load were repaired after the tree. With the router following each change
-# (global_route -start_incremental), repair_design had not finished its first pass over 65,000 nets
-# in 45 minutes, and hold repair its first iteration over 23 endpoints in 25.
+# Repair slew, load and timing on the routed wires, then route again
+# With the router following each change (global_route -start_incremental), repair_design had not
+# finished its first pass over 65,000 nets in 45 minutes, and hold repair its first iteration over 23
+# endpoints in 25; so the repair sees the first route's wires and the whole design is routed again.
+repair_design_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalize
