@@ -8,7 +8,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_PLACE)
 
-# Put a buffer beside every signal pin of the RAMs
+# Put a buffer beside every RAM pin but the clocks
 # A RAM input has a gate area of 0.06 um2, so a long wire into it breaks the antenna ratio however many
 # diodes stand on it (run 10: 42,802 diodes on 313 RAM nets, 29 nets still over the ratio, and the
 # diodes' load put RAM address pins at 2.1 ns of slew); a RAM output may drive 27.56 fF (run 10: up to
@@ -28,6 +28,7 @@ proc buffer_ram_pins {} {
         foreach iterm [$ram getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[string match clk* [[$iterm getMTerm] getName]]} continue
             if {[$iterm isOutputSignal]} {
                 set master [[ord::get_db] findMaster $::env(RAM_OUTPUT_BUFFER)]
                 if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
