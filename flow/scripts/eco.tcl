@@ -34,59 +34,58 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
     exit
 }
 
-# Note each net's pins and their places, to find the nets that the repair touches
-proc net_signatures {} {
-    set signatures {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
 # Clear the rows of fill and decap so that repair has room
 remove_fill
-set start_nets [net_signatures]
 set start_cells {}
 foreach inst [$block getInsts] { dict set start_cells [$inst getName] [[$inst getMaster] getName] }
 
-# Repair on the routed wires
-global_route -start_incremental
+# Repair on the extracted wires, the RAM pins' short nets held
+foreach net [$block getNets] {
+    if {[string match *_ramnet [$net getName]]} { $net setDoNotTouch 1 }
+}
 repair_design_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+foreach net [$block getNets] {
+    if {[string match *_ramnet [$net getName]]} { $net setDoNotTouch 0 }
+}
 
 # Legalize only the new and resized cells: lock the rest while the placer runs
 set locked {}
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells $name]
             && [dict get $start_cells $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } elseif {![[$inst getMaster] isFiller]} {
+        incr changed
     }
 }
 legalize 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
+puts $report "cells new or resized: $changed"
 
-# Drop the wires of every net whose pins changed or moved, and route them again
-set touched 0
-dict for {name pins} [net_signatures] {
-    if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq $pins} continue
-    set net [$block findNet $name]
+# Route every signal net again from a new global route
+# The router reroutes the whole block after any change anyway; on wires kept from the routed database
+# it stopped with DRT-1010 (non-orthogonal wire) on 54 nets in a trial round on run 10, with wires of
+# only the changed nets dropped and an incremental global route.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
 }
-puts $report "nets rerouted: $touched"
-global_route -end_incremental
-
-# Route the touched nets again
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+utl::teeStringBegin
+global_route -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} [utl::teeStringEnd] -> overflow]} { error "eco: no congestion total in the router's report" }
+puts $report "global route overflow: $overflow"
+if {$overflow > 0} { error "eco: global route left $overflow overflow" }
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
 route_with_antennas eco
 
 # Tie the supplies and write everything again

@@ -61,6 +61,13 @@ global_route -congestion_report_file $reports/7_grt_congestion_repaired.rpt -all
 set repaired_overflow [overflow [utl::teeStringEnd]]
 puts "global route: overflow $repaired_overflow after repair"
 
+# Free the RAM pins' short nets for antenna repair
+# A short net that runs round a RAM corner to a pin on the core's edge can still need a diode, which
+# cannot join a dont_touch net (ODB-0373). Timing repair is over by now.
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match *_ramnet [$net getName]]} { $net setDoNotTouch 0 }
+}
+
 # Repair antennas with diodes and jumpers, then count what is left
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/7_grt_antennas.txt
