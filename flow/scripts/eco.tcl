@@ -89,7 +89,7 @@ puts $report "global route overflow: $overflow"
 # The new global route left 18 on run 10's layout with its diodes, after 0 at the global-route stage.
 set overflow_limit 100
 if {$overflow > $overflow_limit} { error "eco: global route left $overflow overflow" }
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30 -allow_congestion
 route_with_antennas eco
 
 # Tie the supplies and write everything again
