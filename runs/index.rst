@@ -7,7 +7,7 @@ before the tree. Figures that include the SRAM paths rest on the SRAMs'
 typical-only Liberty and are estimates.
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
-holds run 10's main figures; sign-off's record check compares later runs with
+holds the main figures of the last full sign-off run; sign-off's record check compares later runs with
 it.
 
 .. list-table::
@@ -113,3 +113,12 @@ it.
      - 0
      - 0 router violations; sign-off DRC and LVS pass; 29 antenna nets
      - 581,057 (74,533 cells)
+   * - 11
+     - :doc:`11-ram-pin-buffers`
+     - GDS, ECO round stopped, full sign-off run
+     - extracted: sample +1.642, decoder +0.422, ring +38.500
+     - 0
+     - +0.005
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass; 2 antenna nets
+     - 584,133 (75,685 cells)
