@@ -22,12 +22,35 @@ chformal -remove
 # then find next states that differ in every register that reads it.
 synth -top $design -noabc -run begin:coarse
 yosys proc
+
+# Map every array to one register per word before a memory pass can widen it
+# opt_mem_widen otherwise joins adjacent words (history_re[16w+j][b] becomes history_re[w][16j+b]),
+# and the netlist names then collide with different registers of the RTL.
+memory_collect
+memory_map
 setattr -set keep 1 {t:$dff} {t:$adff} {t:$aldff} {t:$dffsr} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce}
-synth -top $design -noabc -run coarse:fine
+
+# Optimize without dropping constant or repeated register bits
+# The keep attribute does not stop opt_dff from tying a register with a constant input and no reset
+# to that constant, nor wreduce from folding repeated bits into one, so opt keeps don't-care bits
+# and wreduce leaves registers alone.
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc t:*dff* %n
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
 
 # Build adders as parallel-prefix trees, since a ripple carry is too slow at the slow corner
 techmap -map +/techmap.v -map +/choices/$::env(ADDER_TREE).v
-synth -top $design -noabc -run fine:
+opt -fast -full -keepdc
+techmap
+opt -fast -keepdc
 opt_clean -purge
 
 # Name every register after the signal that it drives, so equivalence can pair them
