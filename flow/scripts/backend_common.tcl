@@ -41,11 +41,13 @@ proc legalize {{padded_check 1}} {
 }
 
 # Repair slew, capacitance and long wires with a margin for the routed wires, scan nets included
+# Wires over MAX_WIRE_LENGTH get buffers, so that antenna repair needs few diodes on them.
 # The functional mode holds scan_mode and scan_en by case analysis, which hides their nets from
 # repair; sign-off still measures them (417 scan enable pins over 1 ns at ss in run 10).
 proc repair_design_margin {} {
     unset_case_analysis [get_ports {scan_mode scan_en}]
-    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+        -max_wire_length $::env(MAX_WIRE_LENGTH)
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
@@ -133,17 +135,19 @@ proc remove_fill {} {
 }
 
 # Fill the free rows with decap and fill, route on the layers of load_settings and repair the antennas that the wires break
+# The routing rounds are ANTENNA_ROUNDS unless given.
 # Decap placed after routing can break spacing to the wires, so it goes in first. The rows come clear
 # again to leave room for the diodes, and are filled again before the router runs again.
-proc route_with_antennas {name} {
+proc route_with_antennas {name {rounds ""}} {
     set reports $::env(BUILD_DIR)/reports
+    if {$rounds eq ""} { set rounds $::env(ANTENNA_ROUNDS) }
     filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
     global_connect
     for {set round 1} {1} {incr round} {
         detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
         set violations [check_antennas -report_file $reports/${name}_antennas.txt]
         puts "$name: $violations antenna violations after routing round $round"
-        if {$violations == 0 || $round == $::env(ANTENNA_ROUNDS)} break
+        if {$violations == 0 || $round == $rounds} break
         remove_fill
         repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
         filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
