@@ -9,6 +9,8 @@ export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 70
+# Registers that the builder leaves on a branch net join the nearest leaf within this reach (um), else a leaf of their own
+export CTS_LEAF_REACH       := 150
 export CTS_MAX_SLEW         := 0.25
 export HOLD_MARGIN          := 0.05
 # Repair after placement aims below the limits, which routed wires and diodes pass (run 10: 3,850 slew
@@ -24,6 +26,8 @@ export DIODE_CELL   := sky130_fd_sc_hd__diode_2
 # Routing rounds with antenna repair between them. After the second round, clearing the fill with the
 # router loaded ran for over 25 minutes (run 10), since each removed cell updates the router.
 export ANTENNA_ROUNDS := 2
+# The ECO round's new global route: its overflow decides whether a second routing round runs
+export ECO_CONGESTION_ITERATIONS := 100
 export DECAP_CELLS  := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 export FILL_CELLS   := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -64,30 +64,53 @@ proc tree_leaves {net} {
                 incr sinks
             }
         }
-        set driver [[driver_of $net] getInst]
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set driver [$driver getInst]
         if {$sinks && !$buffers && [regexp {__clkbuf} [[$driver getMaster] getName]]} { lappend leaves $driver }
     }
     return $leaves
 }
 
-# Move the registers that the builder left on branch nets down to the nearest leaf of that branch
+# Find the net at the top of the tree that a net belongs to: climb while a clock buffer drives it
+proc tree_root {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {__clkbuf} [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Move the registers that the builder left on branch nets down to the nearest leaf of their tree
 # A register on a branch net is clocked a buffer stage, about 0.4 ns, ahead of the rest of its domain.
+# Registers with no leaf within LEAF_REACH get a leaf of their own: a copy of the nearest leaf, fed
+# from that leaf's input. Moved to the nearest leaf of its branch, a register 480 um from that leaf,
+# across a RAM, had a clock slew of 299 ps at the typical corner (run 11).
+set leaf_reach [expr {$::env(CTS_LEAF_REACH) * [$block getDefUnits]}]
 set moved 0
+set own 0
+set tree_leaf_cache {}
 foreach inst [$block getInsts] {
     if {![regexp {__clkbuf} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm X] getNet]
     set sinks {}
-    set leaves {}
+    set branch 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        if {![regexp {__clkbuf} [[$load getMaster] getName]]} {
+        if {[regexp {__clkbuf} [[[$iterm getInst] getMaster] getName]]} {
+            set branch 1
+        } else {
             lappend sinks $iterm
-        } elseif {[lsearch [tree_leaves [[$load findITerm X] getNet]] $load] >= 0} {
-            lappend leaves $load
         }
     }
-    if {![llength $sinks] || ![llength $leaves]} continue
+    if {![llength $sinks] || !$branch} continue
+    set root [[tree_root $net] getName]
+    if {![dict exists $tree_leaf_cache $root]} {
+        dict set tree_leaf_cache $root [tree_leaves [$block findNet $root]]
+    }
+    set leaves [dict get $tree_leaf_cache $root]
+    if {![llength $leaves]} continue
+    set far {}
     foreach iterm $sinks {
         lassign [$iterm getAvgXY] - x y
         set nearest ""
@@ -98,11 +121,36 @@ foreach inst [$block getInsts] {
             if {$distance < $best} { set nearest $leaf; set best $distance }
         }
         $iterm disconnect
-        $iterm connect [[$nearest findITerm X] getNet]
-        incr moved
+        if {$best <= $leaf_reach} {
+            $iterm connect [[$nearest findITerm X] getNet]
+            incr moved
+        } else {
+            lappend far $iterm $nearest
+        }
     }
+    if {![llength $far]} continue
+    # One new leaf at the far registers' centre, at the depth of the leaf nearest to the first of them
+    set sum_x 0
+    set sum_y 0
+    foreach {iterm nearest} $far {
+        lassign [$iterm getAvgXY] - x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[llength $far] / 2}]
+    set nearest [lindex $far 1]
+    set name "own_leaf_[incr own]"
+    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block $name]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm X] connect $leaf_net
+    foreach {iterm -} $far { $iterm connect $leaf_net }
+    puts "cts: $count registers of [$net getName] on $name, fed beside [$nearest getName]"
 }
-puts "cts: $moved registers moved from branch nets to leaves"
+puts "cts: $moved registers moved from branch nets to leaves, $own leaves added"
 
 # Hang each RAM clock pin on the register tree, one level below the nearest leaf buffer's input
 # A copy of that leaf buffer, just outside the RAM's face, drives the pin alone, so the RAM is clocked

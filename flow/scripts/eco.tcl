@@ -81,7 +81,8 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 }
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 utl::teeStringBegin
-global_route -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose \
+    -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} [utl::teeStringEnd] -> overflow]} { error "eco: no congestion total in the router's report" }
 puts $report "global route overflow: $overflow"
 
@@ -90,7 +91,16 @@ puts $report "global route overflow: $overflow"
 set overflow_limit 100
 if {$overflow > $overflow_limit} { error "eco: global route left $overflow overflow" }
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30 -allow_congestion
-route_with_antennas eco
+
+# A second routing round only on a global route without overflow
+# In run 11's round, repair_antennas rerouted 73 nets through the overflowed gcells between the rounds, and
+# the detailed router then stopped at once with DRT-0352 (input route guides are congested).
+if {$overflow > 0} {
+    puts $report "one routing round, since the global route overflowed"
+    route_with_antennas eco 1
+} else {
+    route_with_antennas eco
+}
 
 # Tie the supplies and write everything again
 global_connect
