@@ -26,8 +26,6 @@ export DIODE_CELL   := sky130_fd_sc_hd__diode_2
 # Routing rounds with antenna repair between them. After the second round, clearing the fill with the
 # router loaded ran for over 25 minutes (run 10), since each removed cell updates the router.
 export ANTENNA_ROUNDS := 2
-# The ECO round's new global route: its overflow decides whether a second routing round runs
-export ECO_CONGESTION_ITERATIONS := 100
 export DECAP_CELLS  := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 export FILL_CELLS   := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

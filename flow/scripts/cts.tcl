@@ -82,6 +82,8 @@ proc tree_root {net} {
 }
 
 # Move the registers that the builder left on branch nets down to the nearest leaf of their tree
+# Only clock nets count, and clock gates stay where they are: repair puts clock buffers on long signal
+# wires too, and a domain's root gate hangs on the root buffer's net beside the always-on tree.
 # A register on a branch net is clocked a buffer stage, about 0.4 ns, ahead of the rest of its domain.
 # Registers with no leaf within LEAF_REACH get a leaf of their own: a copy of the nearest leaf, fed
 # from that leaf's input. Moved to the nearest leaf of its branch, a register 480 um from that leaf,
@@ -93,13 +95,15 @@ set tree_leaf_cache {}
 foreach inst [$block getInsts] {
     if {![regexp {__clkbuf} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     set sinks {}
     set branch 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[regexp {__clkbuf} [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {__clkbuf} $master]} {
             set branch 1
-        } else {
+        } elseif {![regexp {dlclkp} $master]} {
             lappend sinks $iterm
         }
     }

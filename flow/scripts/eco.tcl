@@ -81,8 +81,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 }
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 utl::teeStringBegin
-global_route -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose \
-    -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
+global_route -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} [utl::teeStringEnd] -> overflow]} { error "eco: no congestion total in the router's report" }
 puts $report "global route overflow: $overflow"
 
