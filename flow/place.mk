@@ -8,10 +8,6 @@ export PLACE_DENSITY  ?= 0.60
 export PLACE_ROUTABILITY ?= 0
 export CELL_PAD       := 1
 export MAX_FANOUT     := 24
-# Longest wire that repair leaves unbuffered (um). Antenna repair put 9,930 of its 10,868 diodes on the
-# 1,299 nets longer than 400 um, up to 68 on one net, and those diodes were 864 of the 947 slew misses
-# at ss (run 11).
-export MAX_WIRE_LENGTH := 400
 export PORT_BUFFER_PLACE := sky130_fd_sc_hd__buf_4
 export RAM_INPUT_BUFFER  := sky130_fd_sc_hd__buf_2
 export RAM_OUTPUT_BUFFER := sky130_fd_sc_hd__buf_4

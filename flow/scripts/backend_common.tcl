@@ -41,13 +41,11 @@ proc legalize {{padded_check 1}} {
 }
 
 # Repair slew, capacitance and long wires with a margin for the routed wires, scan nets included
-# Wires over MAX_WIRE_LENGTH get buffers, so that antenna repair needs few diodes on them.
 # The functional mode holds scan_mode and scan_en by case analysis, which hides their nets from
 # repair; sign-off still measures them (417 scan enable pins over 1 ns at ss in run 10).
 proc repair_design_margin {} {
     unset_case_analysis [get_ports {scan_mode scan_en}]
-    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
-        -max_wire_length $::env(MAX_WIRE_LENGTH)
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 

@@ -92,7 +92,7 @@ buffer_ram_pins
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # Legalize, the root gates too, which global placement held at their regions' centres

@@ -52,11 +52,7 @@ report_stage_timing 7_grt_routed
 # With the router following each change (global_route -start_incremental), repair_design had not
 # finished its first pass over 65,000 nets in 45 minutes, and hold repair its first iteration over 23
 # endpoints in 25; so the repair sees the first route's wires and the whole design is routed again.
-# Long wires were buffered at placement and after the tree. Asked for here as well, repair_design reroutes
-# each net that it buffers on the global router's grid, which had not finished in 20 minutes (run 12).
-unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
+repair_design_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalize
