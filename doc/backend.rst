@@ -147,8 +147,11 @@ therefore takes the twenty RAM clock pins off their nets before the tree is
 built. Afterwards it finds the leaf buffer nearest each pin and drives the pin
 from a copy of that buffer on the same parent net, placed just outside the
 RAM's face, so the RAM sits at the depth of its registers. The builder also
-leaves a few registers on branch nets, a buffer stage ahead of the rest, and
-the script moves each to the nearest leaf of its branch.
+leaves a few registers on branch nets, a buffer stage ahead of the rest. The
+script moves each to the nearest leaf of its tree, or gives the register a
+copy of that leaf beside it when no leaf lies within ``CTS_LEAF_REACH``
+(150 um). Only register clock pins on clock nets move, so the root gates stay
+on their root buffers.
 
 .. list-table::
    :header-rows: 1
@@ -263,11 +266,14 @@ ECO
 slew misses. With ``ECO_SPEF_DIR`` set to sign-off's ``parasitics`` folder it
 reads ``ss_100C_1v60.spef`` and ``ff_n40C_1v95.spef`` from there, and
 otherwise extracts its own. When nothing is left to fix it leaves
-``final.odb`` as it was. Otherwise it clears the rows of fill and decap, starts an
-incremental global route, repairs design, setup and hold, legalizes only the
-new and resized cells (the others are locked meanwhile), drops the wires of
-every net whose pins changed or moved, ends the incremental route, routes with
-the fill and antenna rounds above, connects the supplies and writes
+``final.odb`` as it was. Otherwise it clears the rows of fill and decap,
+repairs design, setup and hold with the RAM pins' short nets held, and
+legalizes only the new and resized cells (the others are locked meanwhile).
+It then drops every signal wire and routes the block again from a new global
+route, with the fill and antenna rounds above. The second routing round runs
+only when that global route has no overflow, since antenna repair between the
+rounds reroutes nets through the overflowed gcells and the detailed router
+then refuses the guides (DRT-0352). Last it connects the supplies and writes
 ``final.*`` and the GDS again. ``reports/eco.txt`` gives the figures before and
 after. The target reruns only when ``finish`` has run again or the SPEF files
 change:

@@ -388,8 +388,11 @@ Verification status
 -------------------
 
 A unit testbench (Verilator, with the quiet SRAM model and assertions on)
-loads five codewords back to back and compares every unload transfer, the
-decode cycles, the stall count and ``parity_fail`` with the model.
+loaded five codewords back to back and compared every unload transfer, the
+decode cycles, the stall count and ``parity_fail`` with the model. That
+testbench and its made-up tables are not in the repository, so the results
+below cannot be rerun from it. The top-level bench runs the stand-in table
+only, with which the hazard logic never acts.
 
 .. list-table::
    :header-rows: 1

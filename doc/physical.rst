@@ -315,6 +315,16 @@ short after placement on the ripple carries of the CORDIC and the window
 sums. The delay-driven script gives 57,345 cells in the same area. The
 SRAM and the clock-gate cell are black boxes from Liberty.
 
+Every array is mapped to one register per word right after ``proc``, and the
+generic passes run with ``-keepdc`` and leave registers out of ``wreduce``.
+The memory passes would otherwise join adjacent words of an array into one
+wide word, and the netlist's register names would then match other
+registers of the RTL. The passes also keep register bits that hold a
+constant or repeat another bit, such as the five equal RAM enables of the
+check-state memories, so each RAM keeps its own enable flop and every RTL
+register has a partner for the rtl check. This gives 9,449 flops and 57,610
+cells (run 12), against 9,345 and 57,636 before.
+
 Placement results
 -----------------
 

@@ -122,3 +122,12 @@ it.
      - 0
      - 0 router violations; sign-off DRC and LVS pass; 2 antenna nets
      - 584,133 (75,685 cells)
+   * - 12
+     - :doc:`12-register-names`
+     - GDS, ECO round run (not kept for sign-off), full sign-off run
+     - extracted: sample +2.125, decoder +0.711, ring +38.893
+     - 0
+     - +0.027
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass; 3 antenna nets
+     - 586,508 (74,570 cells)

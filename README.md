@@ -14,58 +14,60 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed layout of run 11 (`make picture`, then `make
-readme-picture`). The RAMs are pink and the notch is blue.
+The picture is the routed layout of run 12 as the finishing stage wrote it
+(`flow/scripts/backend_picture.tcl` on that database, then `make
+readme-picture`). The RAMs are pink and the notch
+is blue.
 
 **Status: not signed off.** The RTL is frozen at adc782c. The committed flow
 runs from synthesis to a routed GDS with no global-route overflow, no
-detailed-router violation and two antenna nets (run 11). `make signoff` runs
-the flow, the sign-off command and the project's own checks, but on run 11 it
-stopped in the ECO round's second routing round (DRT-0352, congested guides),
-so the sign-off run judged the layout as the finishing stage wrote it.
-The full sign-off run on that layout (runs/11) gives SIGNOFF FAIL with 25
-checks passed: DRC, LVS, routing, slack in every mode and corner, sdc, gate
-simulation, crossings, equivalence, power and IR drop pass. It fails on two
-antenna nets, on slew at antenna diodes and one capacitance miss, on seven
-clock pins of one leaf net at the typical corner, and on the rtl check. The
-decoder's clock tree misses its insertion delay and skew targets.
+detailed-router violation and three antenna nets (run 12, `make signoff` from
+a clean checkout). The full sign-off run on the layout that the finishing
+stage wrote (runs/12) passes DRC, LVS, routing, rtl, clocks, sdc,
+gate simulation, crossings, equivalence, power and IR drop, and setup in
+every mode and corner. It fails on three antenna nets, on slew at antenna
+diodes with two capacitance misses, and on hold in shift mode at ports into
+the decoder, whose clock tree misses its insertion delay and skew targets.
+The ECO round now runs to its end, but its layout is worse than the one it
+starts from, and `make signoff` did not reach its end in run 12.
 
 ## Targets and results
 
-Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 11 is
-the committed flow of 9bb8d4a through the tree and of b40ac25 from global
-route on (the commits between change only global route and the ECO round);
-RTL-level figures come from the bench on the frozen RTL. CI passed on
-b40ac25; later commits change only records and documents.
+Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 12 is
+the committed flow of da584d9 (synthesis, floorplan and power grid from the
+clean checkout at 42b9233, whose later commits leave their inputs alone);
+its sign-off run judged the layout as the finishing stage wrote it.
+RTL-level figures come from the bench on the frozen RTL.
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Starting utilization on the L | 46% | 45.93% at the floorplan, 46.64% with the RAM pin buffers and scan, 47.34% on the final layout | run 11 |
-| Cells | planned 38,000, ceiling 76,000 | 57,636 after synthesis, 58,033 after the scan swap; 75,685 placed on the final layout, 10,868 of them antenna diodes | run 11 |
+| Starting utilization on the L | 46% | 45.93% at the floorplan, 46.65% with the RAM pin buffers and scan, 47.37% on the final layout | run 12 |
+| Cells | planned 38,000, ceiling 76,000 | 57,610 after synthesis (9,449 flops); 74,570 placed on the final layout, 9,517 of them antenna diodes | run 12 |
 | Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | bench workload, adc782c |
 | Estimate latency | 40 sample cycles | 33 | bench workload and edge, adc782c |
 | Restart after the clock returns | 16 cycles | 3 | bench workload, adc782c |
 | Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
-| Line and branch coverage | 90% each | 99.43% and 98.58% | sign-off run of run 11, adc782c |
-| Mutants, all and control | 85% and 70% | 90.0% and 100% | sign-off run of run 11, adc782c |
-| Global route overflow | 0 | 0 before and after repair | run 11 |
-| Setup at ss with OCV, global route | 12.5, 13.333 and 100 ns | +0.631 ns sample, +0.003 ns decoder, +37.716 ns ring (estimate) | run 11 |
-| Setup at ss, extracted by the flow (OpenRCX), 5% OCV | 12.5, 13.333 and 100 ns | +1.642 ns sample, +0.422 ns decoder, +38.500 ns ring (estimate) | run 11 |
-| Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.005 ns sample, +0.057 ns decoder, +0.173 ns ring (estimate) | run 11 |
-| Clock insertion delay per domain, RAM pins included | 3.5 ns | final layout, extracted: 3.303 ns sample, 4.032 ns decoder (missed), 3.056 ns ring (estimate) | run 11 |
-| Clock skew per domain | 0.6 ns | final layout, extracted: 0.433 ns sample, 0.696 ns decoder (missed), 0.089 ns ring (estimate) | run 11 |
-| Reset release at every flop | 6 ns | final layout, extracted: 3.858 ns sample, 3.738 ns decoder, 0.679 ns ring (estimate) | run 11 |
-| Scan chains shift | every flop | 9,345 of 9,345 flops on 8 chains, shift passes | run 11 |
-| Detailed route | no violation | 0 router violations | run 11 |
-| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | slack check passes, 111 of 111 items; +0.423 ns setup, +0.013 ns hold (estimate) | run 11 |
-| Static IR drop per rail | 3% | ir check passes (ideal supplies on the met5 pins) | run 11 |
-| LVS, routing | clean | both pass | run 11 |
-| DRC | clean | drc check passes, 3 of 3 items | run 11 |
-| Antennas | none | 2 nets over the ratio (511.65 and 877.03 against 400, met3) | run 11 |
-| Slew and capacitance | Liberty and SDC | 947 pins over the 1.0 ns slew limit at ss, 864 of them antenna diodes on long nets, and 1 over capacitance | run 11 |
-| Clock-pin slew at tt (sign-off clocks check) | 150 ps | 299.23 ps on 7 pins of one decoder leaf net | run 11 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed rtl, antenna, clocks, electrical | run 11 |
-| `make signoff` from a clean checkout | runs to its end | stops in the ECO round's second routing round (DRT-0352) | run 11 |
+| Line and branch coverage | 90% each | 99.43% and 98.58% | sign-off run of run 12, adc782c |
+| Mutants, all and control | 85% and 70% | 90.0% and 100%; three survivors | sign-off run of run 12, adc782c |
+| Global route overflow | 0 | 0 before and after repair | run 12 |
+| Setup at ss with OCV, global route | 12.5, 13.333 and 100 ns | +1.088 ns sample, +0.602 ns decoder, +38.475 ns ring (estimate) | run 12 |
+| Setup at ss, extracted by the flow (OpenRCX), 5% OCV | 12.5, 13.333 and 100 ns | +2.125 ns sample, +0.711 ns decoder, +38.893 ns ring (estimate) | run 12 |
+| Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.027 ns sample, +0.061 ns decoder, +0.172 ns ring (estimate) | run 12 |
+| Clock insertion delay per domain, RAM pins included | 3.5 ns | final layout, extracted: 3.271 ns sample, 4.813 ns decoder (missed), 3.454 ns ring (estimate) | run 12 |
+| Clock skew per domain | 0.6 ns | final layout, extracted: 0.349 ns sample, 0.879 ns decoder (missed), 0.075 ns ring (estimate) | run 12 |
+| Reset release at every flop | 6 ns | final layout, extracted: 3.721 ns sample, 3.510 ns decoder, 0.715 ns ring (estimate) | run 12 |
+| Scan chains shift | every flop | 9,449 of 9,449 flops on 8 chains, shift passes | run 12 |
+| Detailed route | no violation | 0 router violations | run 12 |
+| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | slack check: 108 of 111 items pass; hold in shift mode misses at up to 110 endpoints (worst -0.130 ns at ss) | run 12 |
+| Static IR drop per rail | 3% | ir check passes (ideal supplies on the met5 pins) | run 12 |
+| LVS, routing | clean | both pass | run 12 |
+| DRC | clean | drc check passes, 3 of 3 items | run 12 |
+| Antennas | none | 3 nets over the ratio (549.28, 960.59 and 1094.44 against 400, met1) | run 12 |
+| Slew and capacitance | Liberty and SDC | 1,360 pins over the 1.0 ns slew limit at ss, 1,286 of them antenna diodes, and 2 over capacitance | run 12 |
+| Clock-pin slew at tt (sign-off clocks check) | 150 ps | clocks check passes, 49 of 49 items | run 12 |
+| RTL against the final netlist (sign-off rtl check) | proved | rtl check passes, 6 of 6 items | run 12 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed antenna, slack, electrical | run 12 |
+| `make signoff` from a clean checkout | runs to its end | ran the flow, the ECO round, the views and the picture; its sign-off step had not ended when this commit was made | run 12 |
 
 ## Using the repository
 
@@ -116,20 +118,29 @@ under `$PDK_ROOT`. `.ci/run` installs what Debian packages it needs.
 ## What is open
 
 The pending list (`signoff/pending`) names each open item with its figure.
-The design is not signed off. Sign-off fails on antennas, slew and
-capacitance, clock-pin slew and the rtl check (runs/11). The decoder's clock tree misses
-the 3.5 ns insertion delay and the 0.6 ns skew (4.032 and 0.696 ns in run 11):
-in run 10's tree, one buffer of its lowest H-tree level drove seven leaf
-buffers across about 670 um at 0.70 ns of slew. The ECO round stops in its second routing round (DRT-0352),
-so `make signoff` does not yet run to its end, and the hand-off views have
-not run on a routed layout of the committed flow. The rtl check's
-differences come from synthesis: `opt_mem_widen` joins the words of some
-arrays, so registers are named differently from the RTL, and `wreduce` and
-`opt_dff` fold repeated and constant register bits; the synthesis change
-that would name them as the RTL does has not been run through the flow.
-Timing of reset assertion to the slot-buffer, byte and estimate outputs
-(second review, case 4) is open. The LEF of an L-shaped block cannot show
-the notch as free (design review DR21).
+The design is not signed off. Sign-off fails on antennas, on slew and
+capacitance, and on hold in shift mode (runs/12). The decoder's clock tree
+misses the 3.5 ns insertion delay and the 0.6 ns skew (4.813 and 0.879 ns in
+run 12). The new netlist's placement spreads the decoder's registers over
+the whole length of the RAM rows, and the tree builder roots its H-tree in
+the middle of that box, far from the root gate, with one level driving up
+to 22 leaves. The late decoder clock also causes the hold misses in shift
+mode at the ports. A tree with the far registers fed by buffer chains of
+their own reached 3.614 and 0.550 ns on placement parasitics in a trial, but
+it has not been routed and is not in the flow.
+
+The ECO round runs to its end, but in run 12 it made the layout worse: a new
+global route of the whole block overflowed beside the sample RAM's output
+pins, so the round ran one routing round only, and its antenna repair left 34
+nets and 12,284 diodes (77,447 cells, over the 76,000 ceiling) for 319 slew
+misses. Its layout was not the one signed off. Most slew misses are antenna
+diodes stacked on long nets, and buffering every wire over 400 um moved the
+overflow into global route instead (runs/12). Three mutants survive the
+bench: with the frozen stand-in code table the hazard logic never acts, and
+a forced quotient bit is shifted out before any port reads it (Verification,
+Known misses). Timing of reset assertion to the slot-buffer, byte and estimate
+outputs (second review, case 4) is open. The LEF of an L-shaped block cannot
+show the notch as free (design review DR21).
 
 The RTL is frozen at adc782c. After the freeze an RTL change needs a reason
 from a report, a review or a failing test, written in its commit.
