@@ -37,7 +37,9 @@ Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 12 is
 the committed flow of da584d9 (synthesis, floorplan and power grid from the
 clean checkout at 42b9233, whose later commits leave their inputs alone);
 its sign-off run judged the layout as the finishing stage wrote it.
-RTL-level figures come from the bench on the frozen RTL.
+RTL-level figures come from the bench on the frozen RTL. CI passed on
+da584d9 with the pending list of 3e15bb0; the later commits change only
+records and documents.
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
