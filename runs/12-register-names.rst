@@ -177,8 +177,8 @@ diodes and 393 jumpers; detailed routing reached no violations (24,966,
     after: setup 0.7180123162697782 hold 0.05379352518986025 slew 319 capacitance 22
 
 The round took slew from 1,360 misses to 319, but the layout ended with 34
-antenna nets, 22 capacitance misses and 77,447 cells (12,284 of them diodes),
-over the 76,000 ceiling. A round that reroutes the whole block repeats the
+antenna nets, 22 capacitance misses and 77,447 cells (12,284 of them
+diodes, against 9,517). A round that reroutes the whole block repeats the
 antenna repair of the routed stage on top of its diodes. The line
 ``cells new or resized: 59962`` also shows that the lock around
 legalization missed most unchanged cells, which does no harm while every

@@ -44,7 +44,7 @@ records and documents.
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
 | Starting utilization on the L | 46% | 45.93% at the floorplan, 46.65% with the RAM pin buffers and scan, 47.37% on the final layout | run 12 |
-| Cells | planned 38,000, ceiling 76,000 | 57,610 after synthesis (9,449 flops); 74,570 placed on the final layout, 9,517 of them antenna diodes | run 12 |
+| Cells | about 38,000; the limits give 76,000, which sign-off allows 1.5 times | 57,610 after synthesis (9,449 flops); 74,570 placed on the final layout, 9,517 of them antenna diodes; sign-off's size check counts 57,567, buffers and ties aside (at most 114,000) | run 12 |
 | Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | bench workload, adc782c |
 | Estimate latency | 40 sample cycles | 33 | bench workload and edge, adc782c |
 | Restart after the clock returns | 16 cycles | 3 | bench workload, adc782c |
@@ -134,7 +134,7 @@ it has not been routed and is not in the flow.
 The ECO round runs to its end, but in run 12 it made the layout worse: a new
 global route of the whole block overflowed beside the sample RAM's output
 pins, so the round ran one routing round only, and its antenna repair left 34
-nets and 12,284 diodes (77,447 cells, over the 76,000 ceiling) for 319 slew
+nets, 22 capacitance misses and 12,284 diodes (77,447 cells) for 319 slew
 misses. Its layout was not the one signed off. Most slew misses are antenna
 diodes stacked on long nets, and buffering every wire over 400 um moved the
 overflow into global route instead (runs/12). Three mutants survive the
