@@ -126,8 +126,9 @@ misses the 3.5 ns insertion delay and the 0.6 ns skew (4.813 and 0.879 ns in
 run 12). The new netlist's placement spreads the decoder's registers over
 the whole length of the RAM rows, and the tree builder roots its H-tree in
 the middle of that box, far from the root gate, with one level driving up
-to 22 leaves. The late decoder clock also causes the hold misses in shift
-mode at the ports. A tree with the far registers fed by buffer chains of
+to 22 leaves. The hold misses in shift mode at the ports are most likely
+a result of that late decoder clock (run 11, with the decoder 0.8 ns
+earlier, met hold there). A tree with the far registers fed by buffer chains of
 their own reached 3.614 and 0.550 ns on placement parasitics in a trial, but
 it has not been routed and is not in the flow.
 
@@ -136,8 +137,8 @@ global route of the whole block overflowed beside the sample RAM's output
 pins, so the round ran one routing round only, and its antenna repair left 34
 nets, 22 capacitance misses and 12,284 diodes (77,447 cells) for 319 slew
 misses. Its layout was not the one signed off. Most slew misses are antenna
-diodes stacked on long nets, and buffering every wire over 400 um moved the
-overflow into global route instead (runs/12). Three mutants survive the
+diodes stacked on long nets. Buffering every wire over 400 um, tried in run
+12, made global route overflow instead (runs/12). Three mutants survive the
 bench: with the frozen stand-in code table the hazard logic never acts, and
 a forced quotient bit is shifted out before any port reads it (Verification,
 Known misses). Timing of reset assertion to the slot-buffer, byte and estimate
