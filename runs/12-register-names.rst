@@ -352,6 +352,24 @@ at ss and ff (the typical corner from placement parasitics):
      - 0.075 ns
      - 0.715 ns
 
+``make signoff`` to its end
+---------------------------
+
+The fourth start ran from global placement to its own checks in 3 h 43 min
+and ended as it must with failing checks::
+
+    SIGNOFF FAIL cmmb_sync (not signed off): 26 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: FAILED
+
+Its sign-off step judged the ECO round's layout: 34 antenna nets, slew and
+capacitance misses, and hold in shift mode (worst -0.115 ns at ss, 115
+endpoints at ff); DRC and LVS pass there too. Its own checks pass scan (9,449
+flops), the four-state run and the floorplan, fail the three bad inputs as
+they must, and fail the tree check on the decoder (4.798 ns and 0.849 ns)
+and, on this layout, on the ring's insertion delay (3.530 ns). Its
+``runs/signoff.csv`` was not kept; the committed one is that of the
+finished layout above.
+
 Before and after
 ----------------
 
@@ -387,4 +405,7 @@ Before and after
      - 74,570, 9,517
    * - ECO round
      - stopped (DRT-0352)
-     - ran to its end, layout not kept
+     - ran to its end, layout not signed off
+   * - ``make signoff`` from a clean checkout
+     - stopped in the ECO round
+     - ran to its end

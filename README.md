@@ -29,7 +29,9 @@ every mode and corner. It fails on three antenna nets, on slew at antenna
 diodes with two capacitance misses, and on hold in shift mode at ports into
 the decoder, whose clock tree misses its insertion delay and skew targets.
 The ECO round now runs to its end, but its layout is worse than the one it
-starts from, and `make signoff` did not reach its end in run 12.
+starts from. `make signoff` ran to its end from the clean checkout in run 12
+and failed where its checks fail: sign-off on the ECO round's layout gives
+SIGNOFF FAIL on the same three checks, and the tree check fails.
 
 ## Targets and results
 
@@ -69,7 +71,7 @@ records and documents.
 | Clock-pin slew at tt (sign-off clocks check) | 150 ps | clocks check passes, 49 of 49 items | run 12 |
 | RTL against the final netlist (sign-off rtl check) | proved | rtl check passes, 6 of 6 items | run 12 |
 | Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed antenna, slack, electrical | run 12 |
-| `make signoff` from a clean checkout | runs to its end | ran the flow, the ECO round, the views and the picture; its sign-off step had not ended when this commit was made | run 12 |
+| `make signoff` from a clean checkout | runs to its end | runs to its end in 3 h 43 min at 12 threads and ends `make signoff: FAILED`: SIGNOFF FAIL on the ECO round's layout (26 passed; antenna, slack, electrical), and the tree check fails on the decoder (4.798 and 0.849 ns) and the ring (3.530 ns) | run 12 |
 
 ## Using the repository
 
