@@ -1,216 +1,401 @@
 Integration notes
 =================
 
-cmmb_sync is delivered as one flat hard block with an L-shaped outline, a 3:2
-rectangle without its north-east quarter. The chip's slot buffer sits in that
-notch. The block runs on three clocks that you supply and that are
-asynchronous to each other: ``clk_sample`` at 80 MHz, ``clk_decoder`` at
-75 MHz (the slot buffer's clock too) and ``clk_ring`` at 10 MHz. The power
-manager stops and restarts the two fast domains through a handshake, and the
-host reaches the registers of both over the register ring. The ports,
-registers and protocols are specified in :doc:`interface`. What follows is what
-the chip must do to meet it.
+cmmb_sync is one flat hard block. Its outline is an L, a 3:2 rectangle
+without its north-east quarter, and your slot buffer sits in that notch. The
+block runs on three clocks that you supply and that are asynchronous to each
+other. The power manager stops and restarts the two fast domains through a
+request and acknowledge handshake, and the host reaches the registers of both
+over the register ring. :doc:`interface` specifies the ports, registers and
+protocols. This page gives what your chip must provide around them.
 
-Ports and budgets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 16 40
+   :widths: 16 12 30 42
 
-   * - Interface
-     - Edge
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - ``clk_sample``
+     - 12.5 ns
+     - tuner reference
+     - sample domain, through its root gate
+   * - ``clk_decoder``
+     - 13.333 ns
+     - system PLL, shared with the slot buffer
+     - decoder domain, through its root gate
+   * - ``clk_ring``
+     - 100 ns
+     - host's ring master
+     - ring node, never gated
+
+The port budgets below count from the mean arrival of the clock at the
+block's registers, not from its clock pin. Balance your clock tree so that
+the neighbours' flip-flops see their edge together with that mean arrival,
+which is later than the edge at the block's pin by the block's own insertion
+delay. The figures of the final layout of run 12 are given below, extracted at
+``ss_100C_1v60``. The sample and decoder trees include the RAM clock pins, whose
+load comes from the RAMs' typical-only Liberty, so their figures are
+estimates. The ring's tree reaches no RAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 18 40
+
+   * - Root
+     - Insertion delay at ss
+     - Skew at ss
+     - At ff
+   * - ``clk_sample``
+     - 3.271 ns (estimate)
+     - 0.349 ns
+     - not measured
+   * - ``clk_decoder``
+     - 4.813 ns (estimate)
+     - 0.879 ns
+     - not measured
+   * - ``clk_ring``
+     - 3.454 ns
+     - 0.075 ns
+     - not measured
+
+The insertion delay is the latest arrival, so the mean lies between it less
+the skew and the insertion delay itself. The decoder's figures miss the
+specification's 3.5 ns and 0.6 ns, and that tree is still open. No insertion
+delay has been measured at ``ff_n40C_1v95``, so take those figures from the
+delivered netlist with its SPEF at minimum RC.
+
+Pins and budgets
+----------------
+
+Each clock and reset enters with its interface. The pins are spread evenly
+within their groups, and the LEF gives every position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports, in order along the edge
+   * - west, sample arm only
+     - met3
+     - 97
+     - ``fft_``, ``rst_sample_n`` and ``smp_`` from the south, then
+       ``clk_sample`` at the middle of the sample arm, then ``est_``
+   * - notch, from below
+     - met2
+     - 55
+     - ``clk_decoder`` and ``rst_decoder_n`` 10 to 30 um east of the inner
+       corner, then ``sb_`` from 40 um on at a 6 um pitch, over the upper RAM
+       row's free column
+   * - south
+     - met2
+     - 53
+     - ``scan_`` in the channel west of check-state RAM 4, ``clk_ring``,
+       ``pm_``, ``ring_`` and ``rst_ring_n`` in the channel east of it,
+       and ``byte_`` from 40 um east of posterior RAM 0's west edge at a 10 um
+       pitch
+
+Signals use met1 to met4 inside the block, and met5 carries only the supply
+straps. The west-edge pins stay on the sample arm, because the south-west
+quarter holds decoder RAMs.
+
+The budgets below are the delays outside the block. The minimum input and
+output delays are 0, and the block meets hold on that basis. The constraints drive every input from a
+``sky130_fd_sc_hd__buf_2`` and load every output with 10 fF. If your drivers
+or loads differ, the budgets must be checked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Ports
      - Clock
-     - Budget outside the block
-   * - ``smp_``
-     - west
+     - Input
+     - Output
+   * - ``smp_valid``, ``smp_i``, ``smp_q``
      - ``clk_sample``
-     - input 5.6 ns
-   * - ``fft_``
-     - west
+     - 5.6 ns
+     -
+   * - ``fft_valid``, ``fft_first``, ``fft_i``, ``fft_q``
      - ``clk_sample``
-     - input 5.0 ns
+     - 5.0 ns
+     -
    * - ``est_``
-     - west
      - ``clk_sample``
-     - output 6.3 ns
+     -
+     - 6.3 ns
    * - ``sb_``
-     - notch, facing it from below
      - ``clk_decoder``
-     - 5.6 ns each way
+     - 5.6 ns
+     - 5.6 ns
    * - ``byte_``
-     - south
      - ``clk_decoder``
-     - 6.9 ns each way
+     - 6.9 ns
+     - 6.9 ns
    * - ``ring_``
-     - south
      - ``clk_ring``
-     - 50 ns each way
-   * - ``pm_``
-     - south
+     - 50 ns
+     - 50 ns
+   * - ``pm_X_stop_req``, ``pm_X_stop_ack``
      - asynchronous
-     - bounded by a 12.5 ns ``set_max_delay``
-   * - ``scan_``
-     - south
-     - shift, 40 ns
-     - none fixed
+     - 12.5 ns ``set_max_delay``
+     - 12.5 ns ``set_max_delay``
+   * - ``scan_in``, ``scan_out`` outside shift
+     - chain's domain
+     - 2.0 ns
+     - 2.0 ns
 
-Each clock and reset enters with its interface: ``clk_sample`` and
-``rst_sample_n`` on the west edge, ``clk_decoder`` and ``rst_decoder_n`` on
-the notch edge, and ``clk_ring`` and ``rst_ring_n`` on the south edge.
-
-Each budget is measured from the clock edge at the block's own clock pin. The
-block's clock insertion delay, at most 3.5 ns, is inside its share, so
-balance your clock tree to the block's clock pins and not to its internal
-leaves. The minimum input and output delays are 0, and the block meets hold
-on that basis. The constraints drive the inputs with a
-``sky130_fd_sc_hd__buf_2`` and load the outputs with 10 fF. If your drivers
-or loads differ, the budgets must be checked again. The west-edge pins lie on
-the sample arm only, and the LEF gives the pin positions.
+The ``pm_`` bounds count from the pin, without clock latency, and no hold is
+checked on them. Read each acknowledge through a synchronizer of your own. The
+chip holds the scan ports quiet outside test, and their 2.0 ns only keeps the
+paths timed.
 
 Slot buffer
 -----------
 
 The decoder reads each slot from your slot buffer as the Slot buffer section
-of :doc:`interface` describes. Your slot buffer must meet these obligations:
+of :doc:`interface` describes. Your slot buffer must keep these rules.
 
-* Raise ``sb_slot_valid`` when a slot is complete and hold it until
-  ``sb_slot_ready``. A slot that completes while the decoder is stopped or in
-  reset stays valid until a running decoder takes it.
-* Answer each accepted request with one response, in request order,
-  within 8 cycles of its acceptance, counting only cycles in which
-  ``sb_rsp_ready`` is high. The decoder never has more than 4 requests
-  outstanding and keeps ``sb_rsp_ready`` high while any is, so a 4-entry
-  response path is enough.
-* Keep the slot's storage until ``sb_slot_ready``. It is a one-cycle pulse
-  after the last byte of the slot's fifteenth codeword has been taken on the
-  byte port, about 0.6 ms after the slot's last response, and you may offer
-  the next slot in the following cycle.
-* Accept ``sb_req_valid``, ``sb_rsp_ready`` and ``sb_slot_ready`` falling
-  without a transfer when the decoder is reset.
-* Deliver responses that were still due at a decoder reset as usual. For 40
-  cycles after the reset ends the decoder holds ``sb_rsp_ready`` high and
-  discards whatever arrives, then reads the slot again from beat 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
 
-A reset of the slot buffer alone forgets requests that the decoder is still
-waiting for, and the decoder has no time-out. Reset the decoder whenever you
-reset the slot buffer.
+   * - Rule
+     - Because
+   * - Raise ``sb_slot_valid`` when a slot is complete and hold it until
+       ``sb_slot_ready``.
+     - A slot offered while the decoder is stopped or in reset is taken
+       only once a running decoder sees it.
+   * - Answer each accepted request with one response, in request order,
+       within 8 cycles of its acceptance, counting only cycles with
+       ``sb_rsp_ready`` high.
+     - The decoder has at most 4 requests outstanding and keeps
+       ``sb_rsp_ready`` high while any is, and it drains for 40 cycles after
+       a reset, which covers 4 responses of 8 cycles.
+   * - Keep the slot's storage until ``sb_slot_ready``.
+     - The decoder reads the slot again after a reset until then.
+   * - Accept ``sb_req_valid``, ``sb_rsp_ready`` and ``sb_slot_ready``
+       falling without a transfer.
+     - A decoder reset withdraws them at once.
+   * - Reset the decoder whenever you reset the slot buffer.
+     - The decoder has no time-out for responses that a slot-buffer reset
+       forgets.
+
+``sb_slot_ready`` is a one-cycle pulse that releases the slot. The decoder
+raises it after the last byte of the slot's fifteenth codeword has been taken
+on the byte port, about 0.6 ms after the slot's last response. From the next
+cycle you may overwrite the slot and offer the next one. Until the release, a
+decoder reset reads the slot again from beat 0 of codeword 0.
 
 The 9.5 ms decoding time of a slot assumes that ``sb_req_ready`` is high when
-the decoder requests. At the slowest response that the protocol allows, the
-load takes about 2,300 cycles a codeword and the slot still fits (Decoder
-cycle budget in :doc:`plan`). Cycles with ``sb_req_ready`` low come out of the
+the decoder requests. At the slowest response that the rules allow, the load
+takes about 2,300 cycles a codeword and the slot still fits (Decoder cycle
+budget in :doc:`plan`). Cycles with ``sb_req_ready`` low come out of the
 remaining margin.
 
 Decoded bytes
 -------------
 
-Each codeword leaves as 576 bytes on a valid/ready port, bit 8k of the
-information bits in ``byte_data[0]`` of byte k, with ``byte_last`` on byte
-575. Codewords leave in slot order. Keep ``byte_ready`` high whenever you can,
-because a held byte stalls the unload, the next codeword's load and so the
-slot's decoding time.
-
-A decoder reset drops ``byte_valid`` at once, and your receiver must accept a
-valid that falls without a transfer. After the reset the decoder reads the
-offered slot again from beat 0, so codewords that you have already received
-can arrive again. When you reset the decoder, discard what you have received
-of the slot in progress. The slot is held until its last byte has been taken,
-so a decoder reset never loses it.
+Each codeword leaves as 576 bytes on a valid/ready port, with ``byte_last`` on
+byte 575, and codewords leave in slot order. Keep ``byte_ready`` high whenever
+you can, because a held byte stalls the unload, the next codeword's load and
+so the slot's decoding time. Your receiver must accept ``byte_valid``
+falling without a transfer, which a decoder reset causes. After the reset the
+slot is read again from codeword 0, so codewords that you have already
+received arrive again. Discard what you have received of the slot in progress
+when you reset the decoder.
 
 Register ring
 -------------
 
 cmmb_sync is one node of the host's register ring. It forwards each byte from
 ``ring_in_*`` to ``ring_out_*`` exactly 8 ``clk_ring`` cycles later and
-changes only the bytes of frames that it serves. The frame format, the status
-codes and the register map are in the Register ring and Registers sections of
-:doc:`interface`. An access to a stopped domain is answered STOPPED at once,
-and one to a domain in reset is answered RESET in the usual time, so the ring
-never waits. If a domain clock halts outside a stop handshake, accesses to
-that domain are answered RESET, and a write may still land when the clock
-returns.
-
-After a domain restarts, the ring node keeps answering STOPPED until it has
-seen the domain's closing flag fall and waited four more ring cycles. That can
-last up to about 7 ring cycles after the acknowledge falls, so the host must
-retry an access answered STOPPED or wait that long after a restart.
-
-``ring_out_*`` is 0 while ``rst_ring_n`` is low, and the fall is
-asynchronous. Reset the next node at the same time, or assert ``rst_ring_n``
-synchronously to ``clk_ring``.
-
-Resets
-------
-
-Each reset asserts asynchronously and is released through a synchronizer
-inside the block, so you may release it at any time. The Resets section of
-:doc:`interface` gives what each one clears.
+answers in the frame's own bytes, so the ring never waits. The frame format,
+the status codes and the register map are in :doc:`interface`. The answer
+depends on the state of the addressed domain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 36 18 46
 
-   * - Reset
-     - Minimum low time
-     - What you must provide
-   * - ``rst_sample_n``
-     - 500 ns
-     - ``clk_sample`` running, assertion synchronous to ``clk_sample``
-   * - ``rst_decoder_n``
-     - 500 ns
-     - ``clk_decoder`` running, assertion synchronous to ``clk_decoder``
-   * - ``rst_ring_n``
-     - 500 ns
-     - ``clk_ring`` running, assertion synchronous to ``clk_ring`` unless
-       the next node is reset with it
+   * - Domain
+     - Status
+     - What happened
+   * - running
+     - OK or NO_REGISTER
+     - the access was done, or no register has that address
+   * - closing or stopped as the node sees it, and up to about 700 ns
+       after the acknowledge falls
+     - STOPPED, decided at byte 3
+     - nothing was sent to the domain
+   * - in reset when the access arrives
+     - RESET, in the usual time
+     - nothing was done
+   * - entering reset during the access
+     - RESET, unless the domain answered first
+     - a write may or may not have landed
+   * - clock halted outside a stop handshake
+     - RESET when the answer is due
+     - later accesses get BUSY, and a write may land when the clock returns
 
-Every flop that a reset reaches clears asynchronously, and no other clock
-has to see the reset, so the 500 ns is a margin rather than a protocol
-limit. Keep a domain's clock running while its reset is low and until the
-domain has left reset, or has stopped again if its stop request is still
-high, because the domain answers ring accesses and leaves reset only on that
-clock.
-
-A decoder reset withdraws ``sb_req_valid``, ``sb_rsp_ready``,
-``sb_slot_ready`` and ``byte_valid`` at once, and a sample reset clears the
-``est_`` outputs. Assert each fast reset synchronously to its clock while the
-clock runs, from a flip-flop on that clock, so that the change cannot land
-inside the setup window of the slot buffer, the byte receiver or the
-estimate receiver. How much of the cycle the chip's launch may take is still
-open (Reset withdrawal in :doc:`plan`).
+After a restart the node answers STOPPED until it has seen the domain's
+closing flag fall and waited four more ring cycles, so the host must retry an
+access answered STOPPED.
 
 Stop and restart
 ----------------
 
-The power manager stops a fast domain X (``sample`` or ``decoder``) by raising
-``pm_X_stop_req`` and waiting for ``pm_X_stop_ack``, and restarts it by
-lowering the request. The block's root clock gate closes after the
-acknowledge and opens again when the request falls. The Stop and restart
-section of :doc:`interface` gives the domain's steps. The power manager must
-keep these rules:
+Each fast domain X (``sample`` or ``decoder``) stops and restarts in these
+steps. Each step that crosses between clocks takes two or three cycles of the
+receiving clock.
 
-* Never lower a request before its acknowledge has risen, and never raise it
-  again before the acknowledge has fallen.
-* Keep ``clk_X`` running from raising the request until the acknowledge
-  rises, and from lowering the request until the acknowledge falls. While
-  the acknowledge is high you may halt the clock at its source, and at no
-  other time.
-* A reset of the domain drops the acknowledge even with the request high.
-  Keep the request high and the clock running until the acknowledge rises
-  again.
-* Stop the decoder before its slot buffer and byte receiver, and restart it
-  after them. The decoder finishes its accepted requests and any offered
-  byte before it acknowledges, so a stalled neighbour stalls the stop.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
 
-With prompt neighbours a stop takes about 1 us and a restart at most 16 of
-the domain's cycles (Stop latency and Restart latency in :doc:`plan`). A stop
-during a beacon search or the first FFT symbol marks the result as
-interrupted, and the host should start the search again. Samples and FFT bins
-are dropped from the moment the sample domain sees a stop request until it
-runs again. The 9.5 ms limit for
-a slot is counted in time, not in decoder cycles, so a stop while a slot is
-being decoded delays its bytes by the length of the stop.
+   * - Step
+     - Event
+   * - 1
+     - You raise ``pm_X_stop_req``.
+   * - 2
+     - The domain finishes the transfers in flight on its ports and starts no
+       new one. The sample domain drops samples and FFT bins from here until
+       it runs again.
+   * - 3
+     - The domain raises its closing flag. The ring node answers new accesses
+       with STOPPED, lets the access in flight end and raises its closed flag.
+   * - 4
+     - Once it sees the closed flag, the domain raises ``pm_X_stop_ack`` and
+       lowers the root gate's enable on one edge of ``clk_X``. The gated
+       logic sees that edge and no later one.
+   * - 5
+     - You lower ``pm_X_stop_req``.
+   * - 6
+     - Two or three cycles of ``clk_X`` later, on one edge, the domain lowers
+       the acknowledge and its closing flag and raises the gate enable. The
+       gated clock returns one cycle later.
+
+The gate's latch passes the enable in the low phase of ``clk_X``, so the
+root gate closes in the cycle after the acknowledge rises and opens in the
+cycle after it falls. While it is closed the domain's outputs keep the values
+of its last edge, with no request or byte offered and no one-cycle output
+(``sb_slot_ready``, ``est_sync_valid``, ``est_int_valid``) high. At restart
+the domain runs from the first edge of its gated clock, at most 5 cycles of
+``clk_X`` after the request falls and well within the specification's 16, with
+all its state intact, because the gate only froze it. The workload run
+measures 3 cycles from the request falling to the acknowledge falling. With
+prompt neighbours a stop takes about 1 us (Stop latency in :doc:`plan`).
+
+Your power manager must keep these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Rule
+     - Because
+   * - Never lower a request before its acknowledge has risen, and never
+       raise it again before the acknowledge has fallen.
+     - The domain sees the request through a two-stage synchronizer, and
+       only the acknowledge tells you that it has seen each change.
+   * - Keep ``clk_X`` running from raising the request until the acknowledge
+       rises, and from lowering it until the acknowledge falls. Halt
+       ``clk_X`` at its source only while the acknowledge is high.
+     - The domain finishes, acknowledges and restarts only on its own root
+       clock.
+   * - After a domain reset with the request high, keep the request high and
+       the clock running until the acknowledge rises again.
+     - A domain reset drops the acknowledge, and the domain stops again
+       after the reset.
+   * - Stop the decoder before its slot buffer and byte receiver, and restart
+       it after them.
+     - The decoder finishes its accepted requests and any offered byte
+       before it acknowledges, so a stalled neighbour stalls the stop.
+
+A stop during a beacon search or the first FFT symbol marks the result as
+interrupted, and the host should start the search again. The 9.5 ms limit for
+a slot is counted in time, so a stop while a slot is decoded delays its bytes
+by the length of the stop.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-stage
+``reset_sync`` on its own clock, so you may release it at any time. The domain
+leaves reset on the second edge of that clock after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 58 25
+
+   * - Reset
+     - Clears
+     - Clock that must run
+   * - ``rst_sample_n``
+     - The sample domain, ``est_`` outputs included, and its always-on part:
+       closing and the acknowledge fall, the gate opens, and the stop and
+       closed synchronizers clear. It holds the register strobe of the
+       domain's ring crossing low, but leaves the rest of that crossing
+       alone.
+     - ``clk_sample``
+   * - ``rst_decoder_n``
+     - The decoder domain and its always-on part, as above.
+       ``sb_req_valid``, ``sb_rsp_ready``, ``sb_slot_ready`` and
+       ``byte_valid`` fall at once.
+     - ``clk_decoder``
+   * - ``rst_ring_n``
+     - The ring node, with ``ring_out_*`` at 0 at once, closed flags and the
+       node's view of closing set to 1, and the toggles and answer slots
+       cleared. Through a ``reset_sync`` on each domain's gated clock, it
+       also clears the fast half of both ring crossings.
+     - ``clk_ring``
+
+Hold each reset low for at least 500 ns, which is 40 cycles of
+``clk_sample``, 37.5 of ``clk_decoder`` and 5 of ``clk_ring``. Every flop that
+a reset reaches clears asynchronously, and no part of the stop handshake or of
+the ring crossing relies on another clock seeing the reset. The ring node
+learns of a domain reset from the fast half's RESET answer. If its
+synchronizer misses the fall of closing in a short pulse, the closed flag
+simply stays high. The protocol therefore needs only the time for the pulse
+to pass the reset tree, which releases every flop within 6 ns of its
+synchronizer. The 500 ns is a margin over that, and it is the length at which
+the testbench applies every reset. Keep the clock of the table running while
+the reset is low and until the domain has left reset, because the fast half
+answers an access only on that clock. A fast half whose domain is stopped
+leaves the ring reset when the gate opens, and the node answers STOPPED
+meanwhile.
+
+Assert ``rst_sample_n`` and ``rst_decoder_n`` synchronously to their own
+clocks, from a flip-flop on that clock, while the clock runs. An asynchronous
+assertion drops the ``sb_``, ``byte_`` and ``est_`` outputs at any point in the
+cycle, including the sampling edge of your slot buffer, byte receiver or
+estimate receiver, which can leave them metastable (DR12 in
+:doc:`design_review`). Assert ``rst_ring_n`` synchronously to ``clk_ring`` too,
+unless you reset the next node with it, because ``ring_out_*`` falls at once.
+
+The constraints time the reset pins as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Constraint
+   * - Reset pin, against its own clock
+     - input delay 0.0 ns
+   * - Paths from the reset pin
+     - ``set_max_delay`` 12.5 ns, without clock latency, and no hold or
+       removal, since the synchronizer's two stages absorb the release
+   * - Reset assertion to the outputs
+     - the reset assertion is timed from the domain clock to the ``sb_``,
+       ``byte_`` and ``est_`` outputs against their port budgets
 
 Scan
 ----
@@ -231,20 +416,34 @@ Scan
        decoder domain and 7 on the ring.
 
 Shift at 40 ns (25 MHz) with one tester clock on ``clk_sample``,
-``clk_decoder`` and ``clk_ring``, and hold the three resets high. The RAMs are
-deselected in ``scan_mode`` and are not tested through the chains. Scan chains
-in :doc:`backend` describes how the chains are built.
+``clk_decoder`` and ``clk_ring``, and hold the three resets high. The
+constraints give every clocked port 10 ns each way in shift, a quarter of the
+tester period. The RAMs are not tested through the chains. Scan chains in
+:doc:`backend` describes how the chains are built.
 
-Power
------
+Power and the notch
+-------------------
 
-The block takes ``vccd1`` and ``vssd1`` on horizontal met5 straps. Met5 is the
-top layer of sky130, so you reach the straps only at the block edges, by
-abutting your own met5 at the same pitch. Connect both ends of each strap.
-The block's static drop is within 3% of each rail, 48 mV at 1.60 V, with 5 mW
-for each active RAM, measured from its own supply pins. The drop in your grid
-up to those pins adds to it, so budget it separately. The notch holds no rows,
-grid or wires of the block.
+The block has one supply pair, ``vccd1`` and ``vssd1``. Its supply pins are
+horizontal met5 straps, 1.6 um wide at a 27.2 um pitch for each net, with the
+two nets 13.6 um apart. They join vertical met4 straps (1.6 um at 27.14 um)
+and the met1 rails of the rows. The straps span the core, so they end 11.04 um
+inside the west edge and inside the south arm's east edge, and about 1.6 um
+short of the notch's west edge in the sample arm. Met5 is the top layer of
+sky130, so you can feed the straps only at their ends, with met5 of your own
+at the same pitch. Connect both ends of each strap, which for the sample arm
+means from inside the notch as well.
+
+Sign-off holds the block's static drop within 3% of each rail, 48 mV at
+1.60 V, at ``ss_100C_1v60`` on the workload run, with ideal supplies on the
+met5 pins. It assumes 5 mW for each of the ten RAMs, so the drop rises if the
+RAMs draw more in your use. The check passes on the final layout of run 12,
+which draws 133.8 mW on the workload. The drop in your grid up to the straps
+adds to the block's, so share the limit between the two levels.
+
+The notch holds no rows, grid or wires of the block. The floorplan obstructs
+met1 to met5 and placement over it, so that your slot buffer can sit there
+with its port facing the ``sb_`` pins below it.
 
 Deliverable views
 -----------------
