@@ -106,6 +106,12 @@ ci:
 readme-picture:
 	convert $(B)/reports/layout.png -resize 640x -colors 64 PNG8:doc/images/routed.png
 
+# The synthesized netlist as final.odb, for a sign-off fault in crossings or structure
+# It overwrites the layout's database, so run it only in a fault's copy of the project.
+.PHONY: fault-db
+fault-db: synth libs $(SRAM_LEF_RUN)
+	$(OPENROAD) tests/faults/synth_db.tcl
+
 # Sign-off: the flow to GDS and the views, the sign-off command, then the project's own checks
 # Every part runs; the target fails when any of them fails. It runs outside CI, for about two hours.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)

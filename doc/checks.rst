@@ -347,3 +347,37 @@ made for the purpose:
        the run under a second.
    * - A missing netlist
      - Cannot read it, SCAN FAIL
+
+Design faults
+-------------
+
+Sign-off's faults check plants each fault below in a copy of the project and
+its build, and the named check must fail there while it passes without the
+fault. Each patch is in ``tests/faults/`` and says in its first lines that it
+is a deliberate test bug.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``gate_before_acknowledge``
+     - The root gate's enable falls with ``closing`` instead of with the
+       acknowledge, so the gate closes with a ring access in flight.
+     - ``bench``: the workload and restop runs see a write answered RESET.
+   * - ``reset_sync_one_stage``
+     - Every ``reset_sync`` releases from its first stage.
+     - ``crossings``: each first stage feeds the domain's flip-flops.
+   * - ``ring_waits_on_stopped_domain``
+     - The ring node sends an access to a stopped domain instead of
+       answering STOPPED.
+     - ``bench``: four runs see accesses answered RESET.
+
+The crossings fault needs a netlist but no layout. Its build runs ``make
+fault-db``, which synthesizes the patched RTL and writes the netlist to
+``build/cmmb_sync/final.odb``, where sign-off reads the final database. Run
+that target only in such a copy, because it replaces the layout's database.
+``signoff run signoff/cmmb_sync.toml --only faults`` runs the three faults
+alone.

@@ -97,3 +97,24 @@ reason = "a ring port holds its request from the request toggle until acknowledg
 what = "unread_input"
 names = ["smp_i[0]", "smp_i[1]", "smp_i[2]", "smp_i[3]", "smp_i[4]", "smp_q[0]", "smp_q[1]", "smp_q[2]", "smp_q[3]", "smp_q[4]"]
 reason = "the specification's quantizer (Sync estimation, Quantizer) discards bits 4 to 0 of each 10-bit sample component"
+
+# Design faults
+# A root gate that closes when closing rises freezes the domain with a ring access in flight
+[[fault]]
+name = "gate_before_acknowledge"
+patch = "tests/faults/gate_before_acknowledge.patch"
+fails = "bench"
+
+# One reset synchronizer stage: only the netlist's structure shows it, so the build
+# synthesizes and writes the netlist where sign-off reads the final database
+[[fault]]
+name = "reset_sync_one_stage"
+patch = "tests/faults/reset_sync_one_stage.patch"
+build = "make fault-db"
+fails = "crossings"
+
+# A ring access sent into a stopped domain, answered RESET when its answer falls due
+[[fault]]
+name = "ring_waits_on_stopped_domain"
+patch = "tests/faults/ring_waits_on_stopped_domain.patch"
+fails = "bench"
