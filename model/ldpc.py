@@ -58,6 +58,14 @@ def use_table(path):
     _generator = None
 
 
+def set_table(name, columns, shifts, starts):
+    """Use a table given as lists, for testbench cases with made-up tables."""
+    global _table, _generator
+    import types
+    _table = types.SimpleNamespace(NAME=name, COLUMNS=columns, SHIFTS=shifts, STARTS=starts)
+    _generator = None
+
+
 # Circulant arithmetic over GF(2)[x] / (x^256 + 1), polynomials as integers
 
 def rotate(value, amount):
