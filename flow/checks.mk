@@ -57,3 +57,22 @@ check-tree-bad:
 	    > $(CHECK_DIR)/tree_bad.log 2>&1; then echo "check-tree-bad: the tree passed targets that it cannot meet"; exit 1; fi
 	@grep -E "FAIL" $(CHECK_DIR)/tree_bad.log | head -n 5
 	@echo "check-tree-bad: the tightened targets fail, as they must"
+
+# Decoder unit testbench, with code tables that make the hazard logic act
+.PHONY: check-decoder check-decoder-bad
+check-decoder:
+	CHECK_DIR=$(CHECK_DIR) checks/decoder.sh
+
+# Same runs with one expected unload bit of the read-after-write case inverted
+# This target must fail: a pass means that the bench no longer compares the unload.
+check-decoder-bad:
+	rm -rf $(CHECK_DIR)/decoder_bad
+	mkdir -p $(CHECK_DIR)/decoder_bad/cases
+	cp tests/cases/decoder_*.hex $(CHECK_DIR)/decoder_bad/cases/
+	python3 -c "import sys; path = sys.argv[1]; lines = open(path).read().split('\n'); \
+	    index = [n for n, text in enumerate(lines) if text and not text.startswith('//')][100]; \
+	    lines[index] = '%02x' % (int(lines[index], 16) ^ 1); open(path, 'w').write('\n'.join(lines))" \
+	    $(CHECK_DIR)/decoder_bad/cases/decoder_read_after_write_unload.hex
+	@if cmp -s tests/cases/decoder_read_after_write_unload.hex $(CHECK_DIR)/decoder_bad/cases/decoder_read_after_write_unload.hex; then \
+	    echo "check-decoder-bad: the expected unload was not changed"; exit 0; fi
+	DECODER_CASES_DIR=$(CHECK_DIR)/decoder_bad/cases CHECK_DIR=$(CHECK_DIR)/decoder_bad checks/decoder.sh

@@ -44,6 +44,10 @@ step function signoff run "$config" --only lock,design,bench,coverage,mutants -j
 step xprop make --no-print-directory check-xprop
 step_fails xprop-bad make --no-print-directory check-xprop-bad
 
+# Decoder unit testbench, and the same runs with an expected unload bit inverted
+step decoder make --no-print-directory check-decoder
+step_fails decoder-bad make --no-print-directory check-decoder-bad
+
 # Flow through global placement, and the floorplan check on its database
 step place make --no-print-directory ci-place
 step floorplan-bad make --no-print-directory floorplan-check-bad
