@@ -6,7 +6,9 @@ the testbench, but three things that the specification asks for lie outside
 it: outputs that stay unknown after reset, the clock and reset trees of each
 domain, and the scan chains, which sign-off does not trace. The project checks
 these with short scripts of its own in ``checks/``, run from the make fragment
-``flow/checks.mk``.
+``flow/checks.mk``. The same fragment runs the decoder unit testbench, whose
+made-up code tables reach the hazard logic that the stand-in table never
+exercises.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +33,13 @@ these with short scripts of its own in ``checks/``, run from the make fragment
        ``checks/sky130_fd_sc_hd__sdlclkp_4.v``
      - Every chain shifts a pattern through and gives it back unchanged
      - Verilator
+   * - ``check-decoder``
+     - ``tb/decoder_tb.sv``, ``tb/decoder_code_rom.sv``,
+       ``checks/decoder.sh``
+     - The decoder's output, cycles and stalls as the model's, with code
+       tables that make its hazard logic act (Verification status in
+       :doc:`decoder`)
+     - Verilator
 
 Each target prints its progress and ends with a PASS or FAIL line. It exits
 with a non-zero status when a figure misses its target, when an input file is
@@ -40,8 +49,9 @@ files go to ``build/checks/``.
 
 Each check has a target that feeds it a bad input and must fail:
 ``check-xprop-bad`` (a reset removed from the RTL), ``check-scan-bad`` (the
-netlist's first scan input tied low) and ``check-tree-bad`` (targets of 50 ps
-of skew and 0.5 ns of insertion delay, which no tree meets). ``make signoff``
+netlist's first scan input tied low), ``check-tree-bad`` (targets of 50 ps
+of skew and 0.5 ns of insertion delay, which no tree meets) and
+``check-decoder-bad`` (one expected unload bit inverted). ``make signoff``
 runs the flow to the views, ``signoff run signoff/cmmb_sync.toml``, all three
 checks on the final database and netlist, the floorplan check, and the three
 bad-input targets, and fails where any part fails.

@@ -256,8 +256,19 @@ stand-in table there are none: the model's schedule, which applies the same
 rules cycle by cycle, gives 0 stalls at every iteration count, against 10 an
 iteration if every layer started at row 0 (``--keep-row-order``). The
 ``DEC_STALLS`` count of a product table is given by ``model.ldpc.schedule``.
-Note that a testbench with the stand-in table therefore never reaches the
-stall logic.
+A testbench with the stand-in table therefore never reaches the stall logic,
+so the decoder unit testbench also runs made-up tables (see `Verification
+status`_).
+
+The check-state word rule never acts for a table with six different block
+columns in every layer. Records share a word only within a layer, and only
+edges of the previous layer can hold an edge, so the rule needs the first edge
+of a layer's second group to be held until seven cycles after the first
+group's last edge. Its line would then be the line of some edge ``e`` of the
+previous layer's last group, and the first group's line in that column is the
+line of edge ``e`` of the group before, written six cycles earlier. That write
+holds the first group so long that its record write comes too late to meet the
+second group's record read.
 
 Codeword flow
 -------------
@@ -387,40 +398,61 @@ testbench:
 Verification status
 -------------------
 
-A unit testbench (Verilator, with the quiet SRAM model and assertions on)
-loaded five codewords back to back and compared every unload transfer, the
-decode cycles, the stall count and ``parity_fail`` with the model. That
-testbench and its made-up tables are not in the repository, so the results
-below cannot be rerun from it. The top-level bench runs the stand-in table
-only, with which the hazard logic never acts.
+The decoder unit testbench (``tb/decoder_tb.sv``) drives ``ldpc_decoder``
+through its ports and compares every unload transfer, ``parity_fail``, the
+decode cycles and the number of ``stall`` cycles with the model. In place of
+``rtl/ldpc_code_rom.sv`` it compiles ``tb/decoder_code_rom.sv``, which has the
+same ports and reads its table from the case, so the made-up tables reach the
+decoder with the RTL unchanged. Through the decoder's own hazard signals it
+also counts the stalled cycles by the first rule that holds, and by the
+edge-buffer slot that matched, and compares the counts by rule with the
+model's schedule.
+
+You run it with ``make check-decoder``, which builds it in Verilator with
+assertions on and runs the cases below in about 20 s.
+``make check-decoder-bad`` runs it on a copy of the cases in which one
+expected unload bit is inverted, and must fail. ``python3
+tests/gen_decoder_cases.py`` writes the cases in ``tests/cases``. The made-up
+tables share block columns between consecutive layers, with shifts and starts
+chosen so that a layer's first groups read lines that the previous layer has
+not yet written. These tables are not codes, so their codewords are
+random soft bits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 18 42 40
 
-   * - Table and input
-     - Result
-   * - Stand-in table, noisy codewords at 1, 12, 12, 12 and 0 iterations,
-       with and without idle cycles on both handshakes
-     - Bit-exact, cycles and ``parity_fail`` as the model, 0 stalls. One
-       codeword does not converge at 12 iterations (971 bit errors), and
-       still matches.
-   * - Same codes with every layer starting at row 0
-     - Bit-exact, 120 stalls a codeword at 12 iterations, as the model
-   * - A made-up table with six of seven block columns in every layer
-       (not a code), random soft bits
-     - Bit-exact, 882 stalls at 12 iterations (858 read after write, 24
-       posterior word), as the model
-   * - Stand-in table and the made-up table, with a reset in the middle of
-       the second codeword's decoding and the load started again
-     - Bit-exact for every codeword after the reset
-   * - Made-up table, with the read-after-write rule or the posterior-word
-       rule removed from the RTL
-     - Mismatch, or the ``sram_512x32`` assertion fails
+   * - Case
+     - Table, codewords and handshakes
+     - Result, bit-exact in every case
+   * - ``standin``
+     - Stand-in table, a noisy codeword at 12 iterations and a clean one at
+       1, no idle cycles
+     - 41,490 and 3,474 cycles, no stalls, ``parity_fail`` clear
+   * - ``row_order``
+     - Stand-in table with every layer starting at row 0, a noisy codeword at
+       12 iterations, 30% load idle and 40% unload refused
+     - 120 read-after-write stalls, 41,610 cycles
+   * - ``read_after_write``
+     - Made-up table chosen for stalls, a reset 1,500 cycles into a decode
+       and the load started again, then codewords at 12, 0 and 3 iterations,
+       20% load idle and 50% unload refused
+     - 2,484 read-after-write and 12 posterior-word stalls at 12 iterations
+       (43,986 cycles), 207 and 1 at 0, 621 and 3 at 3
+   * - ``posterior_word``
+     - Made-up table chosen for posterior-word stalls, codewords at 15 and 1
+       iterations
+     - 1,245 read-after-write and 210 posterior-word stalls at 15 iterations
+       (53,313 cycles), 83 and 14 at 1
+   * - ``edge_slots``
+     - Made-up table in which the first edge of each layer waits for a line
+       of the previous layer held in edge-buffer slot 2 to 15 in turn, a
+       codeword at 4 iterations
+     - 456 read-after-write stalls, on every slot from 2 to 15
 
-The check-state word rule was not reached by any table tried (about 8,000
-random made-up tables). It needs the first edge of a group to be held for
-exactly seven cycles after the last edge of the group before, which none of
-them produced. It stays in the RTL because nothing rules it out for every
-table.
-
+Every case also checks that ``load_ready`` is low while a codeword decodes,
+and that ``busy`` and ``unload_valid`` are low after the reset and after the
+last unload. No case reaches the check-state word rule (see `Hazards`_).
+Slots 0 and 1 never hold a line that a read must wait for, because the edges
+that they receive at a layer's end (edges 2 and 3 of group 29) are written
+before the next layer's first read.

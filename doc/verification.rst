@@ -267,21 +267,24 @@ Known misses
   halts one outside a stop. No stop is requested in each cycle around a
   slot's last response (DR15). The bench checks at every edge that the
   one-cycle outputs are low while an acknowledge is high.
-* The integer-offset latency, the pilot search's ``idle`` behaviour and the
-  decoder's hazard stalls (none with the stand-in code table) are not timed.
-  ``DEC_STALLS`` is only compared with 0.
-* The hazard logic never acts with the stand-in code table, as
-  :doc:`decoder` notes. A line is read again 18 edges after its last read at
-  the soonest, and the edge order follows from the table alone, whatever the
-  data, back-pressure, stops or ``DEC_ITER``. A fault that only weakens the read-after-write
-  check, such as an edge-buffer entry that clears early or a write that
-  retires the wrong entry, changes nothing at the ports until a product
-  table with stalls is used.
+* The integer-offset latency and the pilot search's ``idle`` behaviour are
+  not timed. ``DEC_STALLS`` is only compared with 0, because the hazard
+  logic never acts with the stand-in code table (a line is read again 18
+  edges after its last read at the soonest, whatever the data, back-pressure,
+  stops or ``DEC_ITER``). The decoder unit testbench (``make
+  check-decoder``, Verification status in :doc:`decoder`) covers the hazard
+  logic with made-up tables. Two mutants that the bench leaves alive are
+  caught there: bit 8 of the edge buffer's pending clear stuck at 0 (case
+  ``edge_slots``, 138 unload lines wrong) and bit 1 of the ``write_slot``
+  increment stuck at 0 (cases ``row_order``, ``read_after_write``,
+  ``posterior_word`` and ``edge_slots`` never end their decode). Sign-off's
+  mutant check runs only this bench, so it still counts them as survivors.
 * The interpolation divider shifts in all ten quotient bits in its ten
   steps, and the estimate waits for the CORDIC, which ends about 15 cycles
   later (Latency in :doc:`sync_estimation`). A fault in the quotient's value
-  at the start of a division is therefore shifted out before any port can
-  show it.
+  at the start of a division, such as ``quotient[1]`` stuck at 1 there, is
+  therefore shifted out before any port can show it, and no test can catch
+  it.
 * Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
   With ``scan_mode`` high the RAMs are deselected and the functional outputs
   have no defined value, and the chains exist only in the netlist, so a

@@ -81,7 +81,9 @@ The test command, which CI runs, is:
 
 It runs the models' self-tests, `signoff run signoff/cmmb_sync.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset run (and the same
-run on a copy of the RTL with one reset removed, which must fail), the flow
+run on a copy of the RTL with one reset removed, which must fail), the
+decoder unit testbench (and the same runs with one expected bit inverted,
+which must fail), the flow
 through global placement with the floorplan check (and the same check on a
 wrong floorplan, which must fail), and `signoff run --early` on the placed
 database. It ends with a line `ci: N passed, M failed`.
@@ -92,9 +94,9 @@ restarting from its own checkpoint when the content of its inputs changes),
 trees, routing, finish, ECO, views and the layout picture), `make signoff`
 (all of that, then `signoff run signoff/cmmb_sync.toml` and the project's own
 checks; it fails where any part fails and runs outside CI), `make
-check-xprop`, `make check-tree`, `make check-scan`, and the bad-input targets
-`make check-xprop-bad`, `make check-scan-bad` and `make check-tree-bad`, each
-of which must fail.
+check-xprop`, `make check-tree`, `make check-scan`, `make check-decoder`, and
+the bad-input targets `make check-xprop-bad`, `make check-scan-bad`, `make
+check-tree-bad` and `make check-decoder-bad`, each of which must fail.
 
 ## Tools
 
@@ -141,9 +143,10 @@ nets, 22 capacitance misses and 12,284 diodes (77,447 cells) for 319 slew
 misses. Its layout was not the one signed off. Most slew misses are antenna
 diodes stacked on long nets. Buffering every wire over 400 um, tried in run
 12, made global route overflow instead (runs/12). Three mutants survive the
-bench: with the frozen stand-in code table the hazard logic never acts, and
-a forced quotient bit is shifted out before any port reads it (Verification,
-Known misses). Timing of reset assertion to the slot-buffer, byte and estimate
+top-level bench, which is all that sign-off's mutant check runs. The decoder
+unit testbench (`make check-decoder`) catches two of them with made-up code
+tables, and the third, a forced quotient bit, is shifted out before any port
+reads it (Verification, Known misses). Timing of reset assertion to the slot-buffer, byte and estimate
 outputs (second review, case 4) is open. The LEF of an L-shaped block cannot
 show the notch as free (design review DR21).
 
