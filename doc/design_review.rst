@@ -145,10 +145,11 @@ describes.
        cycle and stalls a read of the word whose write reaches the RAM pins
        in the same cycle (Hazards in :doc:`decoder`). The RAM wrapper asserts
        on a read and a write of one word in one cycle.
-     - The wrapper's assertion in every run, and ``DEC_STALLS`` against the
-       model's schedule. The stand-in code table gives no stalls, so the
-       stall logic itself is not reached (Known misses in
-       :doc:`verification`).
+     - The wrapper's assertion in every run. ``make check-decoder``, case
+       ``posterior_word``, stalls on posterior words 210 times at 15
+       iterations as the model's schedule does, with a made-up code table,
+       because the stand-in table gives no stalls (Verification status in
+       :doc:`decoder`).
    * - DR12
      - An asynchronous ``rst_decoder_n`` drops the ``sb_`` and ``byte_``
        handshake outputs at any point in the cycle, including the slot
