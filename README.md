@@ -83,10 +83,9 @@ It runs the models' self-tests, `signoff run signoff/cmmb_sync.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset run (and the same
 run on a copy of the RTL with one reset removed, which must fail), the
 decoder unit testbench (and the same runs with one expected bit inverted,
-which must fail), the flow
-through global placement with the floorplan check (and the same check on a
-wrong floorplan, which must fail), and `signoff run --early` on the placed
-database. It ends with a line `ci: N passed, M failed`.
+which must fail), the flow through global placement with the floorplan check
+(and the same check on a wrong floorplan, which must fail), and `signoff run
+--early` on the placed database. It ends with a line `ci: N passed, M failed`.
 
 Other targets: `make place` (synthesis to detailed placement, each stage
 restarting from its own checkpoint when the content of its inputs changes),
