@@ -36,11 +36,9 @@ export SC_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_f
 export SRAM_GDS     := $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 export ECO_SPEF_DIR ?=
-VIEW_MODES   := func func_sample_stopped func_decoder_stopped func_both_stopped shift
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 BACKEND_SETUP := flow/backend.mk $(SCRIPTS)/backend_common.tcl $(SCRIPTS)/reports.tcl $(SETUP)
 
-.PHONY: scan cts route-global route-detail finish eco gds views picture backend
+.PHONY: scan cts route-global route-detail finish eco gds picture backend
 backend: eco views picture
 gds: eco
 
@@ -66,16 +64,6 @@ finish: route-detail
 # It runs again only when finish has run again, or with new parasitics.
 eco: finish
 	$(call stage,$(B)/reports/eco.txt,$(B)/final.odb.hash $(wildcard $(ECO_SPEF_DIR)/*.spef) $(SCRIPTS)/eco.tcl $(SCRIPTS)/backend_stream.py $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/eco.tcl)
-
-# Hand-off views: abstract and netlist, then constraints one mode a session and Liberty and SPEF one corner a session
-views: eco $(foreach mode,$(VIEW_MODES),$(B)/views/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib)
-	$(call stage,$(B)/views/$(DESIGN).lef,$(B)/final.odb $(SCRIPTS)/views.tcl $(SETUP),$(OPENROAD) $(SCRIPTS)/views.tcl)
-
-$(B)/views/$(DESIGN)_%.sdc: eco
-	$(call stage,$@,$(B)/final.odb $(SCRIPTS)/views.tcl $(SETUP) $(SDC_FILES),env VIEW_MODE=$* $(OPENROAD) $(SCRIPTS)/views.tcl)
-
-$(B)/views/$(DESIGN)_%.lib: eco
-	$(call stage,$@,$(B)/final.odb $(SCRIPTS)/views.tcl $(SETUP) $(SDC_FILES),env VIEW_CORNER=$* $(OPENROAD) $(SCRIPTS)/views.tcl)
 
 # Picture of the routed layout
 picture: eco
