@@ -132,10 +132,12 @@ own-checks:
 	$(MAKE) --no-print-directory check-tree CHECK_ODB=$(B)/final.odb \
 	    CHECK_SPEF_SS=$(B)/final_ss_100C_1v60.spef CHECK_SPEF_FF=$(B)/final_ff_n40C_1v95.spef || status=1; \
 	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(B)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-scan-bad CHECK_NETLIST=$(B)/final.v || status=1; \
 	if $(MAKE) --no-print-directory check-xprop-bad > $(CHECK_DIR)/xprop_bad.log 2>&1; then \
 	    echo "check-xprop-bad: the run passed RTL with a register left unreset"; status=1; \
 	else echo "check-xprop-bad: the unreset register fails the run, as it must"; fi; \
 	$(MAKE) --no-print-directory check-tree-bad CHECK_ODB=$(B)/final.odb \
 	    CHECK_SPEF_SS=$(B)/final_ss_100C_1v60.spef CHECK_SPEF_FF=$(B)/final_ff_n40C_1v95.spef || status=1; \
+	$(MAKE) --no-print-directory check-views-bad || status=1; \
 	exit $$status

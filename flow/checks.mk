@@ -76,3 +76,52 @@ check-decoder-bad:
 	@if cmp -s tests/cases/decoder_read_after_write_unload.hex $(CHECK_DIR)/decoder_bad/cases/decoder_read_after_write_unload.hex; then \
 	    echo "check-decoder-bad: the expected unload was not changed"; exit 0; fi
 	DECODER_CASES_DIR=$(CHECK_DIR)/decoder_bad/cases CHECK_DIR=$(CHECK_DIR)/decoder_bad checks/decoder.sh
+
+# Abstract and timing models read back against the layout and its extracted timing
+VIEWS_DIR ?= $(B)/views
+VIEWS_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+VIEWS_LIBRARY_DIR ?= $(VIEWS_DIR)
+VIEWS_CORNERS ?=
+TECH_LEF_OVERLAP := $(B)/lef/sky130_fd_sc_hd_overlap.tlef
+VIEWS_READBACK := env ODB=$(B)/final.odb SDC=constraints/func.sdc TECH_LEF_OVERLAP=$(TECH_LEF_OVERLAP) \
+    VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -exit checks/views_readback.tcl
+
+# Run-time copy of the kit's technology LEF with an OVERLAP layer, which the abstract's outline is drawn on
+$(TECH_LEF_OVERLAP): $(TECH_LEF)
+	@mkdir -p $(@D)
+	awk '{ print } /^END met5/ { print ""; print "LAYER OVERLAP"; print "  TYPE OVERLAP ;"; print "END OVERLAP" }' $< > $@
+	grep -q "^LAYER OVERLAP" $@
+
+.PHONY: check-views check-views-bad
+check-views: $(TECH_LEF_OVERLAP)
+	VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIBRARY_DIR=$(VIEWS_LIBRARY_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" CHECK_DIR=$(CHECK_DIR)/views \
+	    $(VIEWS_READBACK)
+
+# Same check on an abstract with one pin moved along its edge, then on a model without one pin's setup arc
+# This target must fail on each copy: a pass means that the check no longer compares that part.
+VIEWS_BAD := $(CHECK_DIR)/views_bad
+VIEWS_BAD_PIN := sb_slot_valid
+VIEWS_BAD_CORNER := ss_100C_1v60
+check-views-bad: $(TECH_LEF_OVERLAP)
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)/lib
+	awk '/^  PIN $(VIEWS_BAD_PIN)$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 20; $$4 += 20; pin = 0 } { print }' \
+	    $(VIEWS_LEF) > $(VIEWS_BAD)/moved_pin.lef
+	@if cmp -s $(VIEWS_LEF) $(VIEWS_BAD)/moved_pin.lef; then echo "check-views-bad: no pin $(VIEWS_BAD_PIN) found to move"; exit 1; fi
+	awk '/pin\("$(VIEWS_BAD_PIN)"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { drop = 1 } \
+	    { lines[++count] = $$0 } /^      timing\(\) \{/ { start = count } \
+	    drop && /^      \}/ { count = start - 1; drop = 0; pin = 0 } \
+	    END { for (i = 1; i <= count; i++) print lines[i] }' \
+	    $(VIEWS_LIBRARY_DIR)/$(DESIGN)_$(VIEWS_BAD_CORNER).lib > $(VIEWS_BAD)/lib/$(DESIGN)_$(VIEWS_BAD_CORNER).lib
+	@if cmp -s $(VIEWS_LIBRARY_DIR)/$(DESIGN)_$(VIEWS_BAD_CORNER).lib $(VIEWS_BAD)/lib/$(DESIGN)_$(VIEWS_BAD_CORNER).lib; then \
+	    echo "check-views-bad: no setup arc of $(VIEWS_BAD_PIN) found to drop"; exit 1; fi
+	@if VIEWS_LEF=$(VIEWS_BAD)/moved_pin.lef VIEWS_LIBRARY_DIR=$(VIEWS_LIBRARY_DIR) CHECK_DIR=$(VIEWS_BAD)/pin \
+	    $(VIEWS_READBACK) > $(VIEWS_BAD)/pin.log 2>&1; then echo "check-views-bad: the moved pin passed"; exit 1; fi
+	@if ! grep "MISMATCH pin $(VIEWS_BAD_PIN):" $(VIEWS_BAD)/pin.log; then \
+	    echo "check-views-bad: the check failed, but not on the moved pin"; tail -n 5 $(VIEWS_BAD)/pin.log; exit 1; fi
+	@echo "check-views-bad: the moved pin fails, as it must"
+	@if VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIBRARY_DIR=$(VIEWS_BAD)/lib VIEWS_CORNERS=$(VIEWS_BAD_CORNER) CHECK_DIR=$(VIEWS_BAD)/arc \
+	    $(VIEWS_READBACK) > $(VIEWS_BAD)/arc.log 2>&1; then echo "check-views-bad: the dropped arc passed"; exit 1; fi
+	@if ! grep "MISMATCH $(VIEWS_BAD_CORNER): $(VIEWS_BAD_PIN) has a max path" $(VIEWS_BAD)/arc.log; then \
+	    echo "check-views-bad: the check failed, but not on the dropped arc"; tail -n 5 $(VIEWS_BAD)/arc.log; exit 1; fi
+	@echo "check-views-bad: the dropped setup arc fails, as it must"
