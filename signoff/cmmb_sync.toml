@@ -7,6 +7,15 @@ synth = "build/cmmb_sync/1_synth.v"
 odb = "build/cmmb_sync/final.odb"
 gds = "build/cmmb_sync/final.gds"
 
+# Hand-off views committed from the final run (make views-commit) against the ones just built
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/cmmb_sync/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/cmmb_sync/views/*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
