@@ -448,41 +448,152 @@ with its port facing the ``sb_`` pins below it.
 Deliverable views
 -----------------
 
-The repository's Makefile builds these views from a clean checkout.
+``make views`` builds the hand-off views from the final database,
+``build/cmmb_sync/final.odb``, into ``build/cmmb_sync/views/``. Each view is a
+make stage of its own and is built again only when its inputs change. The
+timing models and parasitics are written one corner to an OpenROAD session,
+and the constraints one mode to a session.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 36
+   :widths: 14 40 46
 
    * - View
+     - File
      - Contents
-     - Use
    * - GDS
-     - The layout of the block
-     - chip assembly and DRC
+     - ``cmmb_sync.gds``
+     - A link to ``final.gds``, which the flow streams from the same database
    * - LEF
-     - The abstract, with outline, signal pins, supply straps on met5 and
-       obstructions
-     - chip floorplan and routing
+     - ``cmmb_sync.lef``
+     - The abstract: the L's bounding box as its size, the L on the OVERLAP
+       layer, signal pins on their edges, supply straps on met5, and
+       obstructions on every layer over the L only
    * - Liberty
-     - A timing model of the block at the sign-off corners (ss_100C_1v60,
-       tt_025C_1v80 and ff_n40C_1v95)
-     - chip timing
+     - ``cmmb_sync_ss_100C_1v60.lib``, ``cmmb_sync_tt_025C_1v80.lib``,
+       ``cmmb_sync_ff_n40C_1v95.lib``
+     - A timing model of the block at each corner
    * - Netlist
-     - The gate-level Verilog of the final layout
-     - chip simulation and LVS
+     - ``cmmb_sync.v``
+     - The logical netlist, without taps, decaps, fill or diodes
+   * - Netlist
+     - ``cmmb_sync_lvs.v``
+     - Every cell with its supply pins, as LVS reads the layout
    * - SPEF
-     - The extracted parasitics at each corner's RC (maximum, nominal,
-       minimum)
-     - chip timing with the netlist
+     - ``cmmb_sync_CORNER.spef``
+     - Parasitics at each corner's RC (maximum, nominal, minimum)
    * - SDC
-     - The block's constraints by mode: ``func``,
-       ``func_sample_stopped``, ``func_decoder_stopped``,
-       ``func_both_stopped`` and ``shift``
-     - block timing and the source of the budgets above
+     - ``cmmb_sync_MODE.sdc``
+     - The constraints of ``func``, ``func_sample_stopped``,
+       ``func_decoder_stopped``, ``func_both_stopped`` and ``shift``, as
+       read on the built tree
 
-The RAM macros have a typical-only Liberty, so any timing figure that
-includes a RAM path, in the Liberty model too, is an estimate. The LEF's
-macro size is the L's bounding box, and how it keeps the notch free for the
-slot buffer is still open (DR21 in :doc:`design_review`). The measured
-figures of the delivered block are in runs/ and the README.
+The LEF and the three Liberty files of the delivered run are also kept in
+``views/`` of the repository. ``make views-commit`` copies them there, and
+sign-off's rebuilt check holds them equal to the ones that each run builds.
+Their first line names ``flow/scripts/views.tcl`` as the generator.
+
+The outline
+~~~~~~~~~~~
+
+A LEF macro has a rectangular size, so the notch is described by the OVERLAP
+layer. The OBS section ends with two rectangles on layer OVERLAP that together
+cover the L, and every other obstruction is cut to the same two rectangles, so
+no shape of the block lies in the notch. The technology LEF of sky130 has no
+OVERLAP layer. Read a copy with one added after met5::
+
+    LAYER OVERLAP
+      TYPE OVERLAP ;
+    END OVERLAP
+
+Make builds such a copy as
+``build/cmmb_sync/lef/sky130_fd_sc_hd_overlap.tlef``. A reader without the
+layer warns and drops the OVERLAP shapes only, and then sees the bounding box
+less the obstructions. Whether your placer keeps its cells out of the notch
+from the OVERLAP shapes must be checked in your own floorplan (DR21 in
+:doc:`design_review`).
+
+The timing models
+~~~~~~~~~~~~~~~~~
+
+Each model is written by OpenSTA's ``write_timing_model`` from the functional
+mode, read without ``set_driving_cell`` and without the OCV derates. Apply
+your own drivers and derates at the chip. With the derates read, the model's
+setup arcs took the late clock latency, which made the arc of ``byte_ready``
+0.39 ns optimistic at ss. A model holds setup and hold arcs at every clocked input, the scan inputs
+included, one clock-to-output table at every output, and the insertion delay
+at each clock pin. ``scan_en`` and ``scan_mode`` have no arcs, since the
+functional mode holds them low. Time the shift mode on the netlist with SPEF.
+
+Two kinds of path are not represented exactly, so check them on the netlist
+with SPEF:
+
+* The clock-to-output table is the latest path, so hold at the chip
+  against an output is optimistic by up to the figure in the last column of
+  the table below.
+* ``pm_*`` and ``rst_*`` are bounded by ``set_max_delay
+  -ignore_clock_latency``. The model's arcs include the block's clock
+  latency, which such a bound must leave out.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads the views back, and ``make signoff`` runs it. It
+compares the abstract with the layout: size, the OVERLAP outline against the
+die polygon, every pin's direction, use, layer, shape and edge, and that every
+obstruction lies inside the L. It then loads each Liberty file alone in
+OpenSTA, compares its pins and directions with the layout, and times every
+port's boundary path in the model and in the extracted layout (``final.odb``
+with that corner's SPEF, one corner to a session). Both sides read the
+functional constraints with every port delay set to 0 against the port's
+clock, and without drivers, derates or path exceptions, so that each slack is
+the path inside the block. Inputs are judged on setup and hold, outputs on
+their latest arrival. A port under a latency-free bound is judged only on
+having a path on both sides. The check fails on a missing file, an unparsed
+line, a missing section or any mismatch. ``make check-views-bad`` moves one
+pin of the abstract by 20 um and drops one setup arc from the ss model, and
+the check must fail on each.
+
+The tolerance follows from how the model is built. An input arc is the
+layout's own data delay, setup or hold time and clock latency, rounded to
+10 fs, so model and layout must agree within 1 ps. An output table is the
+port buffer's delay at a single input slew, while the layout uses the slew of
+each path. Over the input slews that the constraints allow (up to 1.0 ns), the
+delay of a ``sky130_fd_sc_hd__buf_1`` to ``buf_16`` at 12 fF varies by at most
+0.415 ns at ss, 0.333 ns at tt and 0.279 ns at ff. The model may read an
+output later than the layout by up to that spread. It must not read it
+earlier, because an early clock-to-output would hide setup misses at the
+chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 22 22
+
+   * - Corner
+     - Slacks compared
+     - Inputs, model less layout
+     - Outputs, model less layout (allowed)
+     - Earliest output, model later by (not judged)
+   * - ss_100C_1v60
+     - 273
+     - within 0.0001
+     - -0.134 (-0.415)
+     - 2.966
+   * - tt_025C_1v80
+     - 273
+     - within 0.0001
+     - -0.081 (-0.333)
+     - 1.534
+   * - ff_n40C_1v95
+     - 273
+     - within 0.0001
+     - -0.060 (-0.279)
+     - 0.976
+
+The figures are differences of slack in ns, measured on the layout that the
+committed views were built from, so a negative difference means that the model
+reads the path later than the layout. At each corner the seven ``pm_*`` and
+``rst_*`` ports are judged on their paths only. The RAM macros have a
+typical-only Liberty, so any figure that includes a RAM path, in the model
+too, is an estimate. The measured figures of the delivered block are in runs/ and the
+README.
