@@ -40,6 +40,11 @@ exercises.
        tables that make its hazard logic act (Verification status in
        :doc:`decoder`)
      - Verilator
+   * - ``check-views``
+     - ``checks/views_readback.tcl``
+     - The LEF and each corner's Liberty model agree with the layout and its
+       extracted boundary timing (Deliverable views in :doc:`integration`)
+     - OpenROAD, OpenSTA
 
 Each target prints its progress and ends with a PASS or FAIL line. It exits
 with a non-zero status when a figure misses its target, when an input file is
@@ -50,11 +55,14 @@ files go to ``build/checks/``.
 Each check has a target that feeds it a bad input and must fail:
 ``check-xprop-bad`` (a reset removed from the RTL), ``check-scan-bad`` (the
 netlist's first scan input tied low), ``check-tree-bad`` (targets of 50 ps
-of skew and 0.5 ns of insertion delay, which no tree meets) and
-``check-decoder-bad`` (one expected unload bit inverted). ``make signoff``
-runs the flow to the views, ``signoff run signoff/cmmb_sync.toml``, all three
-checks on the final database and netlist, the floorplan check, and the three
-bad-input targets, and fails where any part fails.
+of skew and 0.5 ns of insertion delay, which no tree meets),
+``check-decoder-bad`` (one expected unload bit inverted) and
+``check-views-bad`` (a pin of the abstract moved by 20 um, then a setup arc
+dropped from the ss model). ``make signoff`` runs the flow to the views,
+``signoff run signoff/cmmb_sync.toml``, the scan, xprop, tree and views
+checks on the final database, netlist and views, the floorplan check, and
+their bad-input targets, and fails where any part fails. CI runs
+``check-decoder`` and ``check-decoder-bad``.
 
 You set the inputs on the make command line:
 
