@@ -1,7 +1,6 @@
 # Read-back of the hand-off views
 
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
-set rc_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
 # Input arcs must equal the layout's paths up to the model's rounding. An output may read later in the
 # model, by at most a port buffer's delay spread over the input slews up to the 1.0 ns limit, at 12 fF.
@@ -279,8 +278,9 @@ if {[info exists ::env(READBACK_SESSION)]} {
 
 # Run one session in a process of its own and read back what it wrote
 # The model is timed in OpenSTA alone, since OpenROAD reads no netlist without a technology.
-# Every line must parse, and the file must close with its end line.
-proc run_session {kind corner results {library ""}} {
+# Every line must parse, the file must close with its end line, and a reader's complaint about the
+# view itself fails the session, since a LEF or Liberty reader skips what it cannot read.
+proc run_session {kind corner results {library ""} {complaint ""}} {
     set ::env(READBACK_SESSION) [list $kind $corner]
     set ::env(READBACK_RESULTS) $results
     set ::env(READBACK_LIBRARY) $library
@@ -289,10 +289,14 @@ proc run_session {kind corner results {library ""}} {
     set tool [expr {$kind eq "model_timing" ? "sta" : "openroad"}]
     set session [open |[list $tool -no_init -exit [info script] 2>@1] r]
     set log [open [file rootname $results].log w]
+    set complaints {}
     while {[gets $session line] >= 0} {
         puts $log $line
         if {[string match "views_readback:*" $line] || [string match {\[ERROR*} $line] || [string match "Error:*" $line]} {
             puts $line
+        }
+        if {$complaint ne "" && [regexp $complaint $line]} {
+            lappend complaints $line
         }
     }
     close $log
@@ -300,6 +304,9 @@ proc run_session {kind corner results {library ""}} {
         fail "the $kind session failed: $message"
     }
     unset ::env(READBACK_SESSION)
+    if {[llength $complaints]} {
+        fail "the $kind session could not read its view: [lindex $complaints 0]"
+    }
     if {![file readable $results]} {
         fail "the $kind session wrote no results"
     }
@@ -386,7 +393,7 @@ proc mismatch {message} {
 # Abstract against the layout
 progress "abstract $lef against [environment ODB]"
 set layout [run_session layout_pins "" $work/layout_pins.txt]
-set abstract [run_session abstract_pins "" $work/abstract_pins.txt]
+set abstract [run_session abstract_pins "" $work/abstract_pins.txt "" {\[(WARNING|ERROR) ODB}]
 set units [lindex [need $layout units layout] 0 0]
 if {[lindex [need $abstract units abstract] 0 0] != $units} {
     fail "the abstract's database units differ from the layout's"
@@ -476,7 +483,8 @@ set summary {}
 foreach corner $corners {
     set library $library_dir/${design}_$corner.lib
     progress "model $library against the layout with [file tail $views/${design}_$corner.spef]"
-    set model [run_session model_timing $corner $work/model_$corner.txt $library]
+    set model [run_session model_timing $corner $work/model_$corner.txt $library \
+        "^(Warning|Error).*[file tail $library]"]
     set failures_before $failures
     set model_terms {}
     foreach record [need $model pin "the model at $corner"] {
