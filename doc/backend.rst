@@ -153,6 +153,50 @@ copy of that leaf beside it when no leaf lies within ``CTS_LEAF_REACH``
 (150 um). Only register clock pins on clock nets move, so the root gates stay
 on their root buffers.
 
+Decoder tree
+~~~~~~~~~~~~
+
+The decoder's clock pins span about 3.1 by 1.5 mm: most of its registers sit
+in the gap between the RAM rows around its root gate, and the rest lie along
+the RAMs, at the bottom edge and above the RAM rows, up to 2.4 mm from the
+gate. Built over the whole domain, the builder's H-tree took 4.81 ns at its
+latest register and 0.88 ns of skew on run 12's extracted layout, with one
+level of 22 leaves at 0.85 ns of slew.
+
+The tree's stages set its depth. At ``ss_100C_1v60`` a ``clkbuf_16`` takes
+about 0.25 ns with no load and about 1.45 ns more per pF, and a met3 clock
+wire carries about 0.215 fF per um (met4 0.148), so a hop of *L* um costs
+about 0.25 + 0.31 *L*/1000 ns. A 1,000 um hop therefore costs about 0.57 ns
+at a slew near 0.35 ns, against about 0.96 ns for two 500 um hops. Ahead of
+any tree buffer, the port buffer and the root gate take about 1.1 ns
+(``sdlclkp_4`` alone about 0.64 ns at 0.07 pF). The farthest decoder pins,
+about 2,000 um from the gate, thus need two long hops, a stage that spreads
+over their group and a leaf, which puts their insertion delay at about
+1.1 + 2 x 0.57 + 2 x 0.5, or about 3.3 ns. The 3.2 ns aimed at would need the
+gate nearer the far pins or fewer stages than this.
+
+``cts.tcl`` therefore builds the decoder's tree in two parts. The builder makes
+the core tree over the pins within ``CTS_CORE_REACH`` of the gate. The pins
+beyond it, RAM clock pins included, go to satellite groups of at most
+``CTS_SATELLITE_SIZE`` pins and ``CTS_SATELLITE_SPAN`` across, found by
+k-means. A chain of ``clkbuf_16`` repeaters at most ``CTS_TRUNK_HOP`` apart
+runs from the gate to each group's centre along the L path that puts fewer of
+its buffers on RAMs. The chains to groups within ``CTS_SATELLITE_DIRECT``
+share one buffer beside the gate, so that the gate drives only the core
+tree's root, that buffer and the farthest chains. In a trial with the farther
+chains on the gate, the gate drove 11 loads at 0.55 ns of slew, and the core's
+mean arrival was 0.37 ns later than with three loads. Each group's last buffer drives leaves of about
+``CTS_SATELLITE_LEAF`` registers, and each RAM clock pin gets a leaf of its own.
+A chain's delay follows its length, so most satellites came about 0.4 ns
+ahead of the core. Once the constraints are read with the built tree,
+``cts_repair.tcl`` puts a buffer ahead of each chain while its registers'
+mean arrival stands more than ``CTS_SATELLITE_LAG`` ahead of the core's.
+
+On run 12's scan database with placement parasitics, the tree check gave the
+decoder 3.317 ns of insertion delay and 0.450 ns of skew with these settings,
+against 4.944 ns and 0.781 ns with the builder's tree alone. Routing and
+extraction moved run 12's figures by about 0.1 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50
@@ -167,6 +211,17 @@ on their root buffers.
      - 24, 70 um
      - leaf nets light enough for the clock-pin slew, and fewer levels than
        with 16 and 50 um
+   * - ``CTS_CORE_REACH``, ``CTS_SATELLITE_SPAN``
+     - 900 um, 500 um
+     - the builder's tree stays within the gap between the RAM rows, and no
+       satellite's last buffer spreads over more than a few leaves
+   * - ``CTS_TRUNK_HOP``, ``CTS_SATELLITE_STAGES``
+     - 1,000 um, 3
+     - long hops cost less per um than short ones (Decoder tree); three
+       stages bring the nearer groups close to the core's depth
+   * - ``CTS_SATELLITE_LAG``
+     - 0.2 ns
+     - half a ``clkbuf_16`` stage
    * - ``-apply_ndr none``
      - no wider rule on clock nets
      - when congested, the global router drops such rules one net at a time

@@ -11,11 +11,26 @@ export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 70
 # Registers that the builder leaves on a branch net join the nearest leaf within this reach (um), else a leaf of their own
 export CTS_LEAF_REACH       := 150
+# Clock pins of these gated nets beyond CTS_CORE_REACH (um) of their gate go to satellites of at most
+# CTS_SATELLITE_SIZE pins and CTS_SATELLITE_SPAN (um) across. Each is fed by a chain of at least
+# CTS_SATELLITE_STAGES buffers at most CTS_TRUNK_HOP (um) apart and split into leaves of about
+# CTS_SATELLITE_LEAF pins (doc/backend.rst, Decoder tree).
+export CTS_SATELLITE_NETS   := decoder_clk
+export CTS_CORE_REACH       := 900
+export CTS_SATELLITE_SIZE   := 100
+export CTS_SATELLITE_SPAN   := 500
+export CTS_SATELLITE_STAGES := 3
+export CTS_TRUNK_HOP        := 1000
+export CTS_SATELLITE_LEAF   := 12
+# Chains to satellites farther than this (um) start at the gate, the rest behind one shared buffer
+export CTS_SATELLITE_DIRECT := 2000
+# Satellites more than this (ns) ahead of their core's mean arrival get a delay stage
+export CTS_SATELLITE_LAG    := 0.2
 export CTS_MAX_SLEW         := 0.25
 export HOLD_MARGIN          := 0.05
 # Repair after placement aims below the limits, which routed wires and diodes pass (run 10: 3,850 slew
-# misses at ss after routing, from a repair without margin)
-export REPAIR_SLEW_MARGIN   := 25
+# misses at ss after routing, from a repair without margin; run 12: 1,360 at a slew margin of 25%)
+export REPAIR_SLEW_MARGIN   := 50
 export REPAIR_CAP_MARGIN    := 20
 export RESET_RELEASE_NS     := 4.5
 export RING_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_4
@@ -23,9 +38,11 @@ export RING_TREE_LAG        := 0.4
 
 # routing
 export DIODE_CELL   := sky130_fd_sc_hd__diode_2
-# Routing rounds with antenna repair between them. After the second round, clearing the fill with the
-# router loaded ran for over 25 minutes (run 10), since each removed cell updates the router.
-export ANTENNA_ROUNDS := 2
+# Routing rounds with antenna repair between them, which clears fill and decap only within
+# ANTENNA_CLEARANCE (um) of the failing pins. Clearing every filler with the router loaded ran for about
+# 25 minutes (runs 10 and 12), since each removed cell updates the router; run 12 left 3 nets after two rounds.
+export ANTENNA_ROUNDS    := 3
+export ANTENNA_CLEARANCE := 10
 export DECAP_CELLS  := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 export FILL_CELLS   := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -11,6 +11,7 @@ export MAX_FANOUT     := 24
 export PORT_BUFFER_PLACE := sky130_fd_sc_hd__buf_4
 export RAM_INPUT_BUFFER  := sky130_fd_sc_hd__buf_2
 export RAM_OUTPUT_BUFFER := sky130_fd_sc_hd__buf_4
+export RAM_EDGE_BUFFER   := sky130_fd_sc_hd__buf_8
 
 # No probes, low-power or delay cells; hold repair after the tree may free the delay cells
 export DONT_USE_PLACE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \

@@ -89,8 +89,13 @@ proc stage_summary {stage} {
         set used [expr {$used + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
     }
     lassign [cell_summary] cells cell_area
-    set line [format "%-10s %6d s  peak %6.0f MB  cells %6d  cell area %8.0f um2  utilization %5.2f%%" \
-        $stage [expr {[clock seconds] - $::stage_start}] [expr {$peak / 1024.0}] $cells $cell_area [expr {100.0 * $used / $core_area}]]
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(DIODE_CELL)} { incr diodes }
+    }
+    set line [format "%-10s %6d s  peak %6.0f MB  cells %6d  diodes %6d  cell area %8.0f um2  utilization %5.2f%%" \
+        $stage [expr {[clock seconds] - $::stage_start}] [expr {$peak / 1024.0}] $cells $diodes $cell_area \
+        [expr {100.0 * $used / $core_area}]]
     puts $line
     set file [open $::env(BUILD_DIR)/reports/backend_stages.txt a]
     puts $file $line
@@ -132,10 +137,51 @@ proc remove_fill {} {
     }
 }
 
+# Take out the fill and decap around the pins that break the antenna rule, for the diodes
+# Removing every filler with the router loaded took about 25 minutes (run 12), since each removed cell
+# updates the router; the diodes need room only beside the pins in the report.
+proc clear_fill_near_antennas {report radius} {
+    set block [ord::get_db_block]
+    set reach [expr {$radius * [$block getDefUnits]}]
+    set pins {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)/\S+} $line -> inst]} {
+            set pin $inst
+        } elseif {[string match *VIOLATED* $line] && [info exists pin]} {
+            dict set pins $pin 1
+        }
+    }
+    close $file
+    set boxes {}
+    foreach name [dict keys $pins] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "antenna report names $name, which the database lacks" }
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isFiller] && [$master getName] ni $::env(DECAP_CELLS)} continue
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    puts "antennas: $removed fill and decap cells cleared around [dict size $pins] pins"
+}
+
 # Fill the free rows with decap and fill, route on the layers of load_settings and repair the antennas that the wires break
 # The routing rounds are ANTENNA_ROUNDS unless given.
 # Decap placed after routing can break spacing to the wires, so it goes in first. The rows come clear
-# again to leave room for the diodes, and are filled again before the router runs again.
+# around the failing pins to leave room for the diodes, and are filled again before the router runs again.
 proc route_with_antennas {name {rounds ""}} {
     set reports $::env(BUILD_DIR)/reports
     if {$rounds eq ""} { set rounds $::env(ANTENNA_ROUNDS) }
@@ -146,7 +192,7 @@ proc route_with_antennas {name {rounds ""}} {
         set violations [check_antennas -report_file $reports/${name}_antennas.txt]
         puts "$name: $violations antenna violations after routing round $round"
         if {$violations == 0 || $round == $rounds} break
-        remove_fill
+        clear_fill_near_antennas $reports/${name}_antennas.txt $::env(ANTENNA_CLEARANCE)
         repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
         filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
         global_connect

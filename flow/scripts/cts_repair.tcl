@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
     dict set gate_trees $port [[$inst findITerm GCLK] getNet]
 }
 
-# Find the registers that a clock net reaches through buffers
-proc tree_registers {net} {
+# Find the registers that a clock net reaches through buffers, past none whose name matches skip
+proc tree_registers {net {skip ""}} {
     set registers {}
     set nets [list $net]
     while {[llength $nets]} {
@@ -48,6 +48,7 @@ proc tree_registers {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[regexp {__clkbuf} [[$inst getMaster] getName]]} {
+                if {$skip ne "" && [string match $skip [$inst getName]]} continue
                 lappend nets [[$inst findITerm X] getNet]
             } elseif {![[$inst getMaster] isBlock] && ![string match *sdlclkp* [[$inst getMaster] getName]]} {
                 lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -70,6 +71,41 @@ proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
     return [expr {$total / [llength $pins]}]
+}
+
+# Delay the satellites of each gated tree to its core's mean arrival
+# A chain's length follows its distance alone, so most satellites came about 0.4 ns ahead of the core
+# (run 12's database). A buffer goes ahead of a chain while it stands more than CTS_SATELLITE_LAG early.
+estimate_parasitics -placement
+dict for {port gated_net} $gate_trees {
+    set prefix [$gated_net getName]_satellite
+    set core [spread_sample [tree_registers $gated_net ${prefix}*] 400]
+    if {![llength $core]} continue
+    set target [mean_arrival $core]
+    foreach inst [$block getInsts] {
+        if {![string match ${prefix}*_stage1 [$inst getName]]} continue
+        set satellite [string range [$inst getName] 0 end-7]
+        set registers [tree_registers [[$inst findITerm X] getNet]]
+        if {![llength $registers]} continue
+        set added 0
+        set first $inst
+        while {[mean_arrival $registers] < $target - $::env(CTS_SATELLITE_LAG) && $added < 3} {
+            set input [[$first findITerm A] getNet]
+            set delay [odb::dbInst_create $block [$first getMaster] ${satellite}_delay[incr added]]
+            set net [odb::dbNet_create $block ${satellite}_delay$added]
+            $net setSigType CLOCK
+            [$first findITerm A] disconnect
+            [$first findITerm A] connect $net
+            [$delay findITerm A] connect $input
+            [$delay findITerm X] connect $net
+            $delay setLocation {*}[$first getLocation]
+            $delay setPlacementStatus PLACED
+            set first $delay
+            estimate_parasitics -placement
+        }
+        puts [format "cts: %s at %.3f ns against its core's %.3f ns after %d delay stages" \
+            $satellite [mean_arrival $registers] $target $added]
+    }
 }
 
 # Bring each domain's always-on registers back level with its gated ones

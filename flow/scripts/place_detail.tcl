@@ -56,6 +56,12 @@ proc buffer_ram_pins {} {
                 set y [expr {[$box yMax] + $halo_y}]
             }
             if {$x < [$core xMin] || $x + $width > [$core xMax]} {
+                # Drive a stub round the corner harder: with its diodes, one such buf_2 carried 306.6 fF (run 12)
+                if {![$iterm isOutputSignal]} {
+                    set master [[ord::get_db] findMaster $::env(RAM_EDGE_BUFFER)]
+                    set width [$master getWidth]
+                    set height [$master getHeight]
+                }
                 if {$y - [$box yMin] < [$box yMax] - $y} {
                     set y [expr {[$box yMin] - $halo_y - $height}]
                 } else {
