@@ -1,43 +1,87 @@
 # ECO round on the routed cmmb_sync
 
-read_db $::env(BUILD_DIR)/final.odb
+# Start only from finish's own database, never from an earlier round's result
+# A kept round writes final.odb after finish wrote final.odb.hash.
+set build $::env(BUILD_DIR)
+if {[file mtime $build/final.odb] > [file mtime $build/final.odb.hash]} {
+    error "eco: final.odb holds an earlier round; remove $build/final.odb.hash and run make finish"
+}
+read_db $build/final.odb
 source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/backend_common.tcl
 read_built_constraints
 load_settings
 set block [ord::get_db_block]
-set reports $::env(BUILD_DIR)/reports
+set reports $build/reports
 set report [open $reports/eco.txt w]
 
-# Take sign-off's parasitics when given, else extract them here
+# Read sign-off's parasitics when given, else the ones finish extracted from this database
+# Extracting here would drop the router's patches from the wires that the round keeps.
 set spef_dir $::env(ECO_SPEF_DIR)
-if {$spef_dir ne ""} {
-    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    if {$spef_dir ne ""} {
         read_spef -corner $corner $spef_dir/$corner.spef
+    } else {
+        read_spef -corner $corner $build/final_$corner.spef
     }
-    puts $report "parasitics: $spef_dir"
-} else {
-    extract_corners $::env(BUILD_DIR)/eco
-    puts $report "parasitics: extracted from final.odb"
 }
+puts $report "parasitics: [expr {$spef_dir ne "" ? $spef_dir : "final_*.spef from finish"}]"
+
+# Measure the figures that decide whether the round is kept
+proc layout_figures {name drc_report} {
+    set figures [misses]
+    dict set figures antennas [check_antennas -report_file $::env(BUILD_DIR)/reports/${name}_antennas.txt]
+    if {![file exists $drc_report]} { error "eco: no router report $drc_report" }
+    set file [open $drc_report]
+    dict set figures router [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $figures
+}
+set before [layout_figures eco_input $reports/8_route_drc.rpt]
+report_stage_timing eco_input
+puts $report "before: $before"
+puts "eco: before $before"
 
 # Stop here when nothing is left to fix
-set before [misses]
-puts $report "before: $before"
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
-        && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
-    puts $report "nothing to fix, final.odb left as it was"
+proc leave_input {report reason} {
+    puts $report "$reason, final.odb left as it was"
     close $report
-    puts "eco: nothing to fix"
+    puts "eco: $reason, final.odb left as it was"
     stage_summary eco
     exit
 }
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+        && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+    leave_input $report "nothing to fix"
+}
 
-# Clear the rows of fill and decap so that repair has room
-remove_fill
+# Take out the fill ahead of any router, since each removed cell then updates the router
+# Decap stays, and is locked with the other unchanged cells.
+remove_fillers
+
+# Note each cell and the pins of each signal net
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
 set start_cells {}
-foreach inst [$block getInsts] { dict set start_cells [$inst getName] [[$inst getMaster] getName] }
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set start_nets [$net getName] [net_pins $net] }
+}
+
+# Let the global router follow the changes from here on
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+global_route -start_incremental
 
 # Repair on the extracted wires, the RAM pins' short nets held
 foreach net [$block getNets] {
@@ -50,65 +94,215 @@ foreach net [$block getNets] {
     if {[string match *_ramnet [$net getName]]} { $net setDoNotTouch 0 }
 }
 
-# Legalize only the new and resized cells: lock the rest while the placer runs
-set locked {}
-set changed 0
+# Clear the fill and decap around the given cells, leaving the rest of the rows as they are
+# The rows hold decap wherever three sites are free, so new and moved cells find room only where it leaves.
+proc clear_fill_near {names} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set reach_x [expr {10 * $dbu}]
+    set reach_y [expr {3 * $dbu}]
+    set bin [expr {5 * $dbu}]
+    set windows {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        set window [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+        lassign $window x0 y0 x1 y1
+        for {set bx [expr {($x0 - 2 * $bin) / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {($y0 - $bin) / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend windows "$bx $by" $window
+            }
+        }
+    }
+    set cleared 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isFiller] && [$master getName] ni $::env(DECAP_CELLS)} continue
+        set box [$inst getBBox]
+        set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
+        if {![dict exists $windows $key]} continue
+        foreach window [dict get $windows $key] {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr cleared
+                break
+            }
+        }
+    }
+    return $cleared
+}
+
+# Count the new and resized cells
+set changed {}
+set names {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells $name]
-            && [dict get $start_cells $name] eq [[$inst getMaster] getName]} {
+    dict set names $name 1
+    if {![dict exists $start_cells $name]
+            || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+    }
+}
+set removed 0
+foreach name [dict keys $start_cells] {
+    if {![dict exists $names $name]} { incr removed }
+}
+puts $report "cells new or resized: [llength $changed], removed: $removed"
+puts "eco: [llength $changed] cells new or resized, $removed removed"
+if {[llength $changed] == 0 && $removed == 0} {
+    leave_input $report "repair changed no cell"
+}
+
+# Make room around them, and legalize them alone: every other placed cell is locked while the placer runs
+set cleared [clear_fill_near $changed]
+puts $report "decap and fill cleared around them: $cleared"
+set new_or_resized {}
+foreach name $changed { dict set new_or_resized $name 1 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_or_resized [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
-    } elseif {![[$inst getMaster] isFiller]} {
-        incr changed
     }
 }
 legalize 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
-puts $report "cells new or resized: $changed"
 
-# Route every signal net again from a new global route
-# The router reroutes the whole block after any change anyway; on wires kept from the routed database
-# it stopped with DRT-1010 (non-orthogonal wire) on 54 nets in a trial round on run 10, with wires of
-# only the changed nets dropped and an incremental global route.
+# Drop the wires of every net whose pins changed or moved, new nets included
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [dict get $start_cells $name]
+            ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        dict set moved $name 1
+    }
+}
+set rerouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {$touched} break
+        if {[dict exists $moved [[$iterm getInst] getName]]} { set touched 1 }
+    }
+    if {!$touched} continue
+    dict set rerouted $name 1
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+puts $report "cells moved or new: [dict size $moved], nets rerouted: [dict size $rerouted]"
+puts "eco: [dict size $rerouted] nets to route again"
+
+# Route the changed nets globally, then fill the rows ahead of the detailed router
+# Decap placed after routing can break spacing to the wires.
 utl::teeStringBegin
-global_route -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
-if {![regexp -line {^Total\s.*\s(\d+)\s*$} [utl::teeStringEnd] -> overflow]} { error "eco: no congestion total in the router's report" }
-puts $report "global route overflow: $overflow"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+if {[regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
+    puts $report "global route overflow: $overflow"
+}
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+global_connect
 
-# Stop only on more than a few overflowed gcells, which the detailed router clears
-# The new global route left 18 on run 10's layout with its diodes, after 0 at the global-route stage.
-set overflow_limit 100
-if {$overflow > $overflow_limit} { error "eco: global route left $overflow overflow" }
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30 -allow_congestion
+# Route in detail; the router keeps the wires that are left and adds the missing ones
+# The router can stop on a pin without access point (DRT-1231) of a net that kept its wires. Those
+# nets then lose their wires too, and the router runs once more.
+proc route_eco {} {
+    set block [ord::get_db_block]
+    set drc $::env(BUILD_DIR)/reports/eco_drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $drc
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        if {$attempt > 1 || ![regexp {DRT-1231} "$message $log"]} { error $message }
+        set nets {}
+        foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$message\n$log"] {
+            foreach token [split $line " ()"] {
+                set iterm [$block findITerm $token]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+            }
+        }
+        if {![dict size $nets]} { error $message }
+        puts "eco: DRT-1231 on [dict size $nets] nets with kept wires, routing them again"
+        foreach net [dict values $nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+}
+route_eco
 
-# A second routing round only on a global route without overflow
-# In run 11's round, repair_antennas rerouted 73 nets through the overflowed gcells between the rounds, and
-# the detailed router then stopped at once with DRT-0352 (input route guides are congested).
-if {$overflow > 0} {
-    puts $report "one routing round, since the global route overflowed"
-    route_with_antennas eco 1
-} else {
-    route_with_antennas eco
+# Repair antennas with diodes while a rerouted net breaks the rule, and route again
+# Decap beside the failing pins makes room for the diodes. The fill goes too, since the placer of
+# antenna repair finds no site among fill cells (DPL-0037), although the loaded router follows each removal.
+# Repair reads the detailed wires, and so runs one iteration (GRT-0121).
+proc rerouted_violators {rerouted} {
+    set file [open $::env(BUILD_DIR)/reports/eco_antennas.txt]
+    set nets [regexp -all -inline -line {^\s*Net:\s+(\S+)} [read $file]]
+    close $file
+    set count 0
+    foreach net [dict values $nets] {
+        if {[dict exists $rerouted $net]} { incr count }
+    }
+    return $count
+}
+set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+set violators [rerouted_violators $rerouted]
+puts $report "antenna nets after routing: $antennas, $violators of them rerouted"
+for {set round 1} {$violators > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr round} {
+    set file [open $reports/eco_antennas.txt]
+    set pins [regexp -all -inline -line {^\s*Pin:\s+(\S+)} [read $file]]
+    close $file
+    set cells {}
+    foreach pin [dict values $pins] { lappend cells [file dirname $pin] }
+    set cleared [clear_fill_near $cells]
+    set start [clock seconds]
+    remove_fillers
+    puts $report "antenna round $round: $cleared fill and decap cells cleared beside the pins, the rest of the fill in [expr {[clock seconds] - $start}] s"
+    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 30
+    filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+    global_connect
+    route_eco
+    set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+    set violators [rerouted_violators $rerouted]
+    puts $report "antenna nets after round $round: $antennas, $violators of them rerouted"
 }
 
-# Tie the supplies and write everything again
+# Write the round's result under its own name, then extract it, since extraction drops the router's patches
 global_connect
-write_final
-
-# Time the result
-extract_corners $::env(BUILD_DIR)/final
-set after [misses]
-puts $report "after: $after"
-close $report
+write_db $build/eco.odb
+write_def $build/eco.def
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(DECAP_CELLS) $::env(FILL_CELLS)] $build/eco.v
+extract_corners $build/eco
+set after [layout_figures eco $reports/eco_drc.rpt]
 report_stage_timing eco
+puts $report "after: $after"
+puts "eco: after $after"
+
+# Keep the result only when no figure got worse than the input's
+set worse {}
+foreach key {antennas router slew capacitance} {
+    if {[dict get $after $key] > [dict get $before $key]} { lappend worse $key }
+}
+foreach key {setup hold} {
+    if {[dict get $after $key] < [dict get $before $key]} { lappend worse $key }
+}
+if {[llength $worse]} {
+    puts $report "worse than the input: $worse; result left in eco.odb, final.odb left as it was"
+    puts "eco: worse than the input ($worse), final.odb left as it was"
+} else {
+    foreach suffix {.odb .def .v _ss_100C_1v60.spef _ff_n40C_1v95.spef} {
+        file rename -force $build/eco$suffix $build/final$suffix
+    }
+    puts [exec klayout -zz -rd def_file=$build/final.def -rd gds_file=$build/final.gds -r flow/scripts/backend_stream.py 2>@1]
+    puts $report "result kept as final.odb, final.def, final.v, final.gds and final_*.spef"
+    puts "eco: result kept"
+}
+close $report
 stage_summary eco
