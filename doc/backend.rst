@@ -317,21 +317,29 @@ reports timing, antennas and electrical violations.
 ECO
 ---
 
-``eco.tcl`` is a round on the routed database for the last setup, hold and
-slew misses. With ``ECO_SPEF_DIR`` set to sign-off's ``parasitics`` folder it
-reads ``ss_100C_1v60.spef`` and ``ff_n40C_1v95.spef`` from there, and
-otherwise extracts its own. When nothing is left to fix it leaves
-``final.odb`` as it was. Otherwise it clears the rows of fill and decap,
-repairs design, setup and hold with the RAM pins' short nets held, and
-legalizes only the new and resized cells (the others are locked meanwhile).
-It then drops every signal wire and routes the block again from a new global
-route, with the fill and antenna rounds above. The second routing round runs
-only when that global route has no overflow, since antenna repair between the
-rounds reroutes nets through the overflowed gcells and the detailed router
-then refuses the guides (DRT-0352). Last it connects the supplies and writes
-``final.*`` and the GDS again. ``reports/eco.txt`` gives the figures before and
-after. The target reruns only when ``finish`` has run again or the SPEF files
-change:
+``eco.tcl`` is a round on the routed database for the last setup, hold,
+slew and capacitance misses. It reads the parasitics that ``finish``
+extracted, or with ``ECO_SPEF_DIR`` set to sign-off's ``parasitics`` folder
+its ``ss_100C_1v60.spef`` and ``ff_n40C_1v95.spef``. It does not extract
+again on entry, since extraction drops the router's patches from the wires
+that the round keeps. When nothing is left to fix, or repair changes no cell,
+it leaves ``final.odb`` as it was.
+
+Otherwise it removes the fill, repairs design, setup and hold in the
+functional mode with the RAM pins' short nets held, clears fill and decap
+around each new or resized cell, and legalizes only those cells while every
+other cell is locked. It drops the wires of the nets whose pins changed or
+moved, routes them with an incremental global route and the detailed router,
+and runs one antenna check and repair round. The result goes to
+``eco.odb`` and is extracted. It replaces ``final.*`` and the GDS only when no
+figure is worse than the input's: setup and hold slack, slew and capacitance
+misses, antenna nets and router violations. ``reports/eco.txt`` gives the
+figures before and after and the verdict. On run 12's finished layout the
+round repaired 1,360 slew misses down to 201, but new repair buffers, sized
+on estimated wires, raised the capacitance misses from 2 to 14 and decoder
+setup lost 60 ps, so the round kept the input. Shift-mode hold is not
+repaired in the round. The target reruns only when ``finish`` has run again
+or the SPEF files change:
 
 .. code-block:: sh
 
