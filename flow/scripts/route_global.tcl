@@ -48,15 +48,6 @@ puts "global route: overflow $routed_overflow"
 estimate_parasitics -global_routing
 report_stage_timing 7_grt_routed
 
-# Put in the diodes of the first route ahead of repair, so that repair sizes their drivers for them
-# Added after repair, the diodes left 1,286 diode pins over the slew limit on long nets (run 12). The RAM
-# pins' short nets are freed meanwhile, since a diode cannot join a dont_touch net (ODB-0373).
-set ram_nets [lmap net [[ord::get_db_block] getNets] { expr {[string match *_ramnet [$net getName]] ? $net : [continue]} }]
-foreach net $ram_nets { $net setDoNotTouch 0 }
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
-foreach net $ram_nets { $net setDoNotTouch 1 }
-estimate_parasitics -global_routing
-
 # Repair slew, load and timing on the routed wires, then route again
 # With the router following each change (global_route -start_incremental), repair_design had not
 # finished its first pass over 65,000 nets in 45 minutes, and hold repair its first iteration over 23
@@ -73,9 +64,11 @@ puts "global route: overflow $repaired_overflow after repair"
 # Free the RAM pins' short nets for antenna repair
 # A short net that runs round a RAM corner to a pin on the core's edge can still need a diode, which
 # cannot join a dont_touch net (ODB-0373). Timing repair is over by now.
-foreach net $ram_nets { $net setDoNotTouch 0 }
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match *_ramnet [$net getName]]} { $net setDoNotTouch 0 }
+}
 
-# Repair the antennas of the repaired route, then count what is left
+# Repair antennas with diodes and jumpers, then count what is left
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/7_grt_antennas.txt
 
