@@ -158,9 +158,13 @@ describes.
      - serious
      - Partly fixed. The integration notes ask the chip to assert
        ``rst_decoder_n`` and ``rst_sample_n`` synchronously to their clocks
-       while the clocks run. Timing the paths from the reset pins to the
-       outputs against the port budgets is open (Reset withdrawal in
-       :doc:`plan`).
+       while the clocks run. Timed as inputs on their domain clocks with
+       the 5.6 ns budget of their neighbouring inputs, the paths to the
+       outputs missed the port budgets by up to 6.2 ns at ss on run 12's
+       layout, because the block's share through the synchronizer, scan
+       multiplexer, reset tree and output register is 4.5 to 6.5 ns. The
+       split between chip and block is open (Reset withdrawal in
+       :doc:`plan`), so those constraints are not in the flow.
      - Open, listed as pending under ``reset_to_output`` in the sign-off.
    * - DR13
      - After a reset, dropping responses for one response latency does not

@@ -394,8 +394,17 @@ The constraints time the reset pins as follows.
      - ``set_max_delay`` 12.5 ns, without clock latency, and no hold or
        removal, since the synchronizer's two stages absorb the release
    * - Reset assertion to the outputs
-     - the reset assertion is timed from the domain clock to the ``sb_``,
-       ``byte_`` and ``est_`` outputs against their port budgets
+     - not timed against the port budgets (open, see below)
+
+The ``sb_``, ``byte_`` and ``est_`` outputs fall through their registers'
+asynchronous clears when a fast reset asserts. Timed as an input on its
+domain clock with the 5.6 ns budget of the inputs beside it, this path missed
+the output budgets by up to 6.2 ns at ``ss_100C_1v60`` on run 12's layout,
+because the synchronizer, its scan multiplexer, the reset tree and the output
+register take 4.5 to 6.5 ns there. Until the split between your reset
+flip-flop and the block is settled, reset or hold your slot buffer's, byte
+receiver's and estimate receiver's capturing flip-flops in the cycle in which
+you assert the reset.
 
 Scan
 ----
