@@ -680,7 +680,10 @@ I/O budgets
 The budgets below are outside the block and measured from the clock edge at
 the block's own clock pin. The share left inside is the period less the
 outside budget and the setup uncertainty. For an output, that share must also
-hold the launch clock's insertion delay, up to 3.5 ns.
+hold the launch clock's insertion delay, up to 3.5 ns. Once the trees are
+built, the constraints count each budget from the mean clock arrival at the
+domain's registers instead, so the chip balances its clocks to that arrival
+(Clocks in :doc:`integration`).
 
 .. list-table::
    :header-rows: 1
