@@ -26,3 +26,9 @@ views-commit:
 	mkdir -p views
 	cp $(VIEWS_COMMITTED) views/
 	@echo "views-commit: $(words $(VIEWS_COMMITTED)) views copied, commit views/ with the run that built them"
+
+# Insertion delay of each root at the slow and fast corners, for the chip's clock balancing
+.PHONY: insertion-report
+insertion-report: views
+	env REPORT_CORNER=ss_100C_1v60 $(OPENROAD) $(SCRIPTS)/insertion_report.tcl
+	env REPORT_CORNER=ff_n40C_1v95 $(OPENROAD) $(SCRIPTS)/insertion_report.tcl
