@@ -12,6 +12,17 @@ set reports $::env(BUILD_DIR)/reports
 global_connect
 check_placement
 
+# Rename each net that has the name of a cell
+# The SPEF name map then holds the name twice, and readers take the net's nodes for the cell's pins
+# (STA-1652 on the tree stage's satellite nets in run 13), which drops those nets' parasitics.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[[ord::get_db_block] findInst [$net getName]] eq "NULL"} continue
+    $net rename [$net getName]_net
+    incr renamed
+}
+puts "finish: $renamed nets renamed"
+
 # Write the database, DEF, netlist and GDS ahead of extraction, which drops the router's patches
 write_final
 
