@@ -194,8 +194,17 @@ mean arrival stands more than ``CTS_SATELLITE_LAG`` ahead of the core's.
 
 On run 12's scan database with placement parasitics, the tree check gave the
 decoder 3.317 ns of insertion delay and 0.450 ns of skew with these settings,
-against 4.944 ns and 0.781 ns with the builder's tree alone. Routing and
-extraction moved run 12's figures by about 0.1 ns.
+against 4.944 ns and 0.781 ns with the builder's tree alone. Routed and
+extracted in run 13, the same tree gave 4.306 ns and 1.474 ns. The chains'
+long hops were routed longer and on more resistive layers than the
+placement estimate assumes: one 850 um hop carried 0.428 pF and took
+1.84 ns. The derivation above holds only for hops kept on met3 and met4,
+which the flow does not yet enforce.
+
+The tree stage names each satellite net after its buffer. ``finish.tcl``
+renames every net that shares a cell's name before extraction, because the
+SPEF name map then holds the name twice and the reader took the net's nodes
+for the buffer's pins (``STA-1652``), which dropped those nets' parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -293,12 +302,17 @@ not part of ``make backend``.
 
 ``route_detail.tcl`` fills the free rows with decap and fill cells first,
 because decap placed after routing can break spacing to the wires. It then
-routes, checks antennas, and for up to ``ANTENNA_ROUNDS`` (2) rounds clears
-the rows, repairs the antennas, fills the rows again and routes again. Each
-round takes longer than its routing, because removing the fill with the router
-loaded updates the router's copy of the design for every cell: 10 to 31
-minutes in run 10. The router's markers are
-in ``reports/8_route_drc.rpt``.
+routes, checks antennas, and for a second round clears the rows, repairs the
+antennas, fills the rows again and routes again. Each round takes longer than
+its routing, because removing the fill with the router loaded updates the
+router's copy of the design for every cell: 10 to 31 minutes in run 10 and
+25 minutes in run 13. Clearing only the fill around the pins that
+``check_antennas`` reports is not enough, because ``repair_antennas`` finds
+more nets than that report (129 against 39 in run 13) and its diodes then
+find no free sites (``DPL-0036``). ``ANTENNA_ROUNDS``, ``ANTENNA_CLEARANCE``
+and the procedure ``clear_fill_near_antennas`` in ``backend_common.tcl``
+still carry that attempt, which ``route_detail.tcl`` overrides. The router's
+markers are in ``reports/8_route_drc.rpt``.
 
 Finishing and GDS
 -----------------

@@ -131,3 +131,12 @@ it.
      - 0
      - 0 router violations; sign-off DRC and LVS pass; 3 antenna nets
      - 586,508 (74,570 cells)
+   * - 13
+     - :doc:`13-designed-tree`
+     - GDS, incremental ECO round, views
+     - extracted: sample +2.343, decoder +1.260, ring +39.492
+     - 0
+     - -0.094 (decoder)
+     - 0
+     - 0 router violations; 2 antenna nets
+     - 608,328 (73,237 cells)

@@ -14,64 +14,85 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed layout of run 12 as the finishing stage wrote it
-(`flow/scripts/backend_picture.tcl` on that database, then `make
-readme-picture`). The RAMs are pink and the notch
-is blue.
+The picture is the final layout of run 13 (`flow/scripts/backend_picture.tcl`,
+then `make readme-picture`). The RAMs are pink and the notch is blue.
 
-**Status: not signed off.** The RTL is frozen at adc782c. The committed flow
-runs from synthesis to a routed GDS with no global-route overflow, no
-detailed-router violation and three antenna nets (run 12, `make signoff` from
-a clean checkout). The full sign-off run on the layout that the finishing
-stage wrote (runs/12) passes DRC, LVS, routing, rtl, clocks, sdc,
-gate simulation, crossings, equivalence, power and IR drop, and setup in
-every mode and corner. It fails on three antenna nets, on slew at antenna
-diodes with two capacitance misses, and on hold in shift mode at ports into
-the decoder, whose clock tree misses its insertion delay and skew targets.
-The ECO round now runs to its end, but its layout is worse than the one it
-starts from. `make signoff` ran to its end from the clean checkout in run 12
-and failed where its checks fail: sign-off on the ECO round's layout gives
-SIGNOFF FAIL on the same three checks, and the tree check fails.
+**Status: not signed off.** The RTL is frozen at adc782c. Run 13 (flow at
+a9bd201, `make signoff THREADS=12` in a clean clone, resumed twice from its
+own checkpoints) routes the block with no global-route overflow, no
+detailed-router violation, two antenna nets, 143 slew misses and no
+capacitance miss, against three, 1,360 and two in run 12. Its decoder clock
+tree, now designed around the root gate with satellite groups for the far
+registers, met the targets on placement parasitics (3.317 ns and 0.450 ns)
+but not once routed and extracted: 4.306 ns of insertion delay and 1.474 ns
+of skew against 3.5 and 0.6 ns. The decoder also misses hold by 0.094 ns at
+ff on the finished layout. Run 13's sign-off step had not ended when these figures were written, so the last complete sign-off run is run 12's (SIGNOFF FAIL, runs/12). Reset assertion to the outputs misses
+its port budgets by design of the budget split, and release 1.0 is not made
+(see What is open).
 
 ## Targets and results
 
-Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 12 is
-the committed flow of da584d9 (synthesis, floorplan and power grid from the
-clean checkout at 42b9233, whose later commits leave their inputs alone);
-its sign-off run judged the layout as the finishing stage wrote it.
-RTL-level figures come from the bench on the frozen RTL. CI passed on
-da584d9 with the pending list of 3e15bb0; the later commits change only
-records and documents.
+Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 13 is
+the flow at a9bd201 (runs/13-designed-tree.rst): synthesis to global route
+from the empty build folder at 8fee552, detailed route at 23db355 and the
+rest at a9bd201, whose changes leave the earlier stages' inputs alone.
+Flow figures are the finishing stage's own extraction (OpenRCX).
+RTL-level figures come from the bench on the frozen RTL.
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Starting utilization on the L | 46% | 45.93% at the floorplan, 46.65% with the RAM pin buffers and scan, 47.37% on the final layout | run 12 |
-| Cells | about 38,000; the limits give 76,000, which sign-off allows 1.5 times | 57,610 after synthesis (9,449 flops); 74,570 placed on the final layout, 9,517 of them antenna diodes; sign-off's size check counts 57,567, buffers and ties aside (at most 114,000) | run 12 |
+| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box | run 12 sign-off record; unchanged floorplan |
+| Starting utilization on the L | 46% | 45.93% at the floorplan, 47.66% on the final layout | run 13 |
+| Cells | about 38,000; the limits give 76,000, which sign-off allows 1.5 times | 57,610 after synthesis (9,449 flops); 73,237 placed on the final layout, 7,966 of them antenna diodes | run 13 |
 | Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | bench workload, adc782c |
 | Estimate latency | 40 sample cycles | 33 | bench workload and edge, adc782c |
 | Restart after the clock returns | 16 cycles | 3 | bench workload, adc782c |
 | Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
 | Line and branch coverage | 90% each | 99.43% and 98.58% | sign-off run of run 12, adc782c |
-| Mutants, all and control | 85% and 70% | 90.0% and 100%; three survivors | sign-off run of run 12, adc782c |
-| Global route overflow | 0 | 0 before and after repair | run 12 |
-| Setup at ss with OCV, global route | 12.5, 13.333 and 100 ns | +1.088 ns sample, +0.602 ns decoder, +38.475 ns ring (estimate) | run 12 |
-| Setup at ss, extracted by the flow (OpenRCX), 5% OCV | 12.5, 13.333 and 100 ns | +2.125 ns sample, +0.711 ns decoder, +38.893 ns ring (estimate) | run 12 |
-| Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.027 ns sample, +0.061 ns decoder, +0.172 ns ring (estimate) | run 12 |
-| Clock insertion delay per domain, RAM pins included | 3.5 ns | final layout, extracted: 3.271 ns sample, 4.813 ns decoder (missed), 3.454 ns ring (estimate) | run 12 |
-| Clock skew per domain | 0.6 ns | final layout, extracted: 0.349 ns sample, 0.879 ns decoder (missed), 0.075 ns ring (estimate) | run 12 |
-| Reset release at every flop | 6 ns | final layout, extracted: 3.721 ns sample, 3.510 ns decoder, 0.715 ns ring (estimate) | run 12 |
-| Scan chains shift | every flop | 9,449 of 9,449 flops on 8 chains, shift passes | run 12 |
-| Detailed route | no violation | 0 router violations | run 12 |
-| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | slack check: 108 of 111 items pass; hold in shift mode misses at up to 110 endpoints (worst -0.130 ns at ss) | run 12 |
-| Static IR drop per rail | 3% | ir check passes (ideal supplies on the met5 pins) | run 12 |
-| LVS, routing | clean | both pass | run 12 |
-| DRC | clean | drc check passes, 3 of 3 items | run 12 |
-| Antennas | none | 3 nets over the ratio (549.28, 960.59 and 1094.44 against 400, met1) | run 12 |
-| Slew and capacitance | Liberty and SDC | 1,360 pins over the 1.0 ns slew limit at ss, 1,286 of them antenna diodes, and 2 over capacitance | run 12 |
-| Clock-pin slew at tt (sign-off clocks check) | 150 ps | clocks check passes, 49 of 49 items | run 12 |
-| RTL against the final netlist (sign-off rtl check) | proved | rtl check passes, 6 of 6 items | run 12 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed antenna, slack, electrical | run 12 |
-| `make signoff` from a clean checkout | runs to its end | runs to its end in 3 h 43 min at 12 threads and ends `make signoff: FAILED`: SIGNOFF FAIL on the ECO round's layout (26 passed; antenna, slack, electrical), and the tree check fails on the decoder (4.798 and 0.849 ns) and the ring (3.530 ns) | run 12 |
+| Mutants, all and control | 85% and 70% | 90.0% and 100%; three survive the top bench, and the decoder unit testbench catches two of them | sign-off run of run 12; `make check-decoder` |
+| Global route overflow | 0 | 0 before and after repair | run 13 |
+| Setup at ss, extracted by the flow, 5% OCV | 12.5, 13.333 and 100 ns | +2.343 ns sample, +1.260 ns decoder, +39.492 ns ring (estimate) | run 13, finished layout |
+| Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.094 ns sample, -0.094 ns decoder (missed, TNS -2.604 ns), +0.173 ns ring (estimate) | run 13, finished layout |
+| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.276 ns sample, 4.306 ns decoder (missed), 2.651 ns ring (estimate) | run 13, finished layout |
+| Clock skew per domain | 0.6 ns | 0.363 ns sample, 1.474 ns decoder (missed), 0.083 ns ring (estimate) | run 13, finished layout |
+| Reset release at every flop | 6 ns | 3.546 ns sample, 3.788 ns decoder, 0.711 ns ring (estimate) | run 13, finished layout |
+| Detailed route | no violation | 0 router violations | run 13 |
+| Antennas | none | 2 nets over the ratio after two routing rounds | run 13 |
+| Slew and capacitance | Liberty and SDC | 143 pins over the 1.0 ns slew limit at ss, 105 of them antenna diodes; no capacitance miss | run 13, finished layout |
+| Full sign-off run | SIGNOFF PASS | run 12: SIGNOFF FAIL, 26 checks passed (antenna, slack, electrical failed); run 13's had not ended | run 12 |
+
+## Building and handing off
+
+    make signoff THREADS=12    # flow to GDS, views, sign-off and the project's own checks
+    make views                 # hand-off views of the final database into build/cmmb_sync/views/
+    make insertion-report      # each root's insertion delay at ss and ff
+    make ci                    # the test command that CI runs
+
+`make signoff` runs synthesis, floorplan, power grid, placement, scan,
+clock trees, global and detailed routing, finishing, the ECO round, the
+views and the layout picture, each stage restarting from its own checkpoint
+when the content of its inputs changes. It then runs `signoff run
+signoff/cmmb_sync.toml --record` and the project's own checks (scan shift,
+four-state reset, clock trees, floorplan, views read-back, and their
+bad-input targets, each of which must fail), and fails where any part fails.
+From an empty build folder it takes about four hours at 12 threads.
+
+The hand-off views are described in the integration notes (doc/integration.rst,
+Deliverable views): GDS, a LEF abstract whose OVERLAP outline is the L, a
+Liberty timing model for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+the logical netlist and the one that LVS reads, SPEF for each corner and SDC
+for each of the five modes. The LEF and the three Liberty files are
+committed in `views/` (generated by `flow/scripts/views.tcl`, copied by
+`make views-commit`); sign-off's rebuilt check holds them equal to each new
+build. The integration notes also give the clocks, port budgets, pin map,
+resets, stop and restart protocol, supplies and the notch.
+
+## Release 1.0
+
+Release 1.0 is not made. It needs `make signoff` at the release commit from a
+clean checkout with an empty build folder, with its record in runs/, and
+`signoff run signoff/cmmb_sync.toml --release` if that run gives SIGNOFF
+PASS. The views in `views/` are still those of run 12's ECO layout, so sign-off's rebuilt check fails until they are renewed.
 
 ## Using the repository
 
@@ -87,15 +108,13 @@ which must fail), the flow through global placement with the floorplan check
 (and the same check on a wrong floorplan, which must fail), and `signoff run
 --early` on the placed database. It ends with a line `ci: N passed, M failed`.
 
-Other targets: `make place` (synthesis to detailed placement, each stage
-restarting from its own checkpoint when the content of its inputs changes),
-`make place-report` (congestion and pictures), `make backend` (scan, clock
-trees, routing, finish, ECO, views and the layout picture), `make signoff`
-(all of that, then `signoff run signoff/cmmb_sync.toml` and the project's own
-checks; it fails where any part fails and runs outside CI), `make
-check-xprop`, `make check-tree`, `make check-scan`, `make check-decoder`, and
-the bad-input targets `make check-xprop-bad`, `make check-scan-bad`, `make
-check-tree-bad` and `make check-decoder-bad`, each of which must fail.
+Other targets: `make place` (synthesis to detailed placement), `make
+place-report` (congestion and pictures), `make backend` (scan, clock trees,
+routing, finish, ECO, views and the layout picture), `make check-xprop`,
+`make check-tree`, `make check-scan`, `make check-decoder`, `make
+check-views`, and the bad-input targets `make check-xprop-bad`, `make
+check-scan-bad`, `make check-tree-bad`, `make check-decoder-bad` and `make
+check-views-bad`, each of which must fail.
 
 ## Tools
 
@@ -122,32 +141,34 @@ under `$PDK_ROOT`. `.ci/run` installs what Debian packages it needs.
 
 ## What is open
 
-The pending list (`signoff/pending`) names each open item with its figure.
-The design is not signed off. Sign-off fails on antennas, on slew and
-capacitance, and on hold in shift mode (runs/12). The decoder's clock tree
-misses the 3.5 ns insertion delay and the 0.6 ns skew (4.813 and 0.879 ns in
-run 12). The new netlist's placement spreads the decoder's registers over
-the whole length of the RAM rows, and the tree builder roots its H-tree in
-the middle of that box, far from the root gate, with one level driving up
-to 22 leaves. The hold misses in shift mode at the ports are most likely
-a result of that late decoder clock (run 11, with the decoder 0.8 ns
-earlier, met hold there). A tree with the far registers fed by buffer chains of
-their own reached 3.614 and 0.550 ns on placement parasitics in a trial, but
-it has not been routed and is not in the flow.
+The pending list (`signoff/pending`) names each open item with its figure
+and cause. The design is not signed off.
 
-The ECO round runs to its end, but in run 12 it made the layout worse: a new
-global route of the whole block overflowed beside the sample RAM's output
-pins, so the round ran one routing round only, and its antenna repair left 34
-nets, 22 capacitance misses and 12,284 diodes (77,447 cells) for 319 slew
-misses. Its layout was not the one signed off. Most slew misses are antenna
-diodes stacked on long nets. Buffering every wire over 400 um, tried in run
-12, made global route overflow instead (runs/12). Three mutants survive the
-top-level bench, which is all that sign-off's mutant check runs. The decoder
-unit testbench (`make check-decoder`) catches two of them with made-up code
-tables, and the third, a forced quotient bit, is shifted out before any port
-reads it (Verification, Known misses). Timing of reset assertion to the slot-buffer, byte and estimate
-outputs (second review, case 4) is open. The LEF of an L-shaped block cannot
-show the notch as free (design review DR21).
+- Decoder clock tree: 4.306 ns of insertion delay and 1.474 ns of skew on
+  run 13's extracted layout, against 3.5 and 0.6 ns. The satellite chains'
+  long hops were routed longer and on more resistive layers than the
+  placement estimate that the tree was designed on (one 850 um hop carried
+  0.428 pF and took 1.84 ns). The next step is to hold those hops to met3
+  and met4 and to judge the tree on global-route parasitics (runs/13).
+- Hold: the decoder misses by 0.094 ns at ff on the finished layout, and
+  shift-mode hold at the ports followed the late decoder clock in run 12.
+  The ECO round repairs functional hold only.
+- Antennas and slew: two antenna nets and 143 slew misses (105 at diode
+  pins) on the finished layout. The worst non-diode miss is a posterior RAM
+  address pin on the core's edge.
+- Reset assertion to the `sb_`, `byte_` and `est_` outputs (second review,
+  case 4): timed with trial constraints on run 12's layout, it missed the
+  port budgets by up to 6.2 ns at ss, because the block's share of the path
+  is 4.5 to 6.5 ns; the split between chip and block is open, and the
+  constraints are not in the flow.
+- Three mutants survive the top-level bench, which is all that sign-off's
+  mutant check runs. The decoder unit testbench catches two of them, and the
+  third, a forced quotient bit, is shifted out before any port reads it
+  (Verification, Known misses).
+- The LEF's OVERLAP outline shows the notch as outside the block, but no
+  chip placer has been run on it (design review DR21).
+- The committed views and the last sign-off record must be renewed by the
+  release run, which is not made.
 
 The RTL is frozen at adc782c. After the freeze an RTL change needs a reason
 from a report, a review or a failing test, written in its commit.
