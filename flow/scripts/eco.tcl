@@ -236,7 +236,13 @@ proc route_eco {} {
         }
     }
 }
-route_eco
+# Leave the input as it was when the router fails
+proc route_or_leave {report} {
+    if {[catch route_eco message]} {
+        leave_input $report "the round's detailed route failed ([lindex [split $message \n] 0])"
+    }
+}
+route_or_leave $report
 
 # Repair antennas with diodes while a rerouted net breaks the rule, and route again
 # Decap beside the failing pins makes room for the diodes. The fill goes too, since the placer of
@@ -268,7 +274,7 @@ for {set round 1} {$violators > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr roun
     repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 30
     filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
     global_connect
-    route_eco
+    route_or_leave $report
     set antennas [check_antennas -report_file $reports/eco_antennas.txt]
     set violators [rerouted_violators $rerouted]
     puts $report "antenna nets after round $round: $antennas, $violators of them rerouted"
