@@ -104,7 +104,16 @@ Starts
   buffer's pins, so the chains were timed without their wires. The start
   was stopped in the ECO round. a9bd201 renames the 157 nets that share a
   cell's name in ``finish.tcl``, ahead of extraction.
-- a9bd201, resuming at finish: the figures below.
+- a9bd201, resuming at finish: the finished layout's figures are below.
+  The ECO round then repaired 989 cells (192 buffers, 144 hold buffers) and
+  rerouted 2,113 nets, but after its antenna repair put in 336 diodes the
+  detailed router stopped at once with ``DRT-0352`` (input route guides are
+  congested), and ``make signoff`` failed there after 1,723 s. 43bd9fc makes
+  the round leave ``final.odb`` as it was when its detailed route fails, as
+  it already did when a figure got worse. With that, the round's output is
+  the finished layout, so sign-off, the views and the own checks were run on
+  that layout by hand in the same clone (below) rather than by a fourth
+  start of ``make signoff``.
 
 Results
 -------

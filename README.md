@@ -14,7 +14,7 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the final layout of run 13 (`flow/scripts/backend_picture.tcl`,
+The picture is the finished layout of run 13 (`flow/scripts/backend_picture.tcl`,
 then `make readme-picture`). The RAMs are pink and the notch is blue.
 
 **Status: not signed off.** The RTL is frozen at adc782c. Run 13 (flow at
@@ -92,7 +92,7 @@ resets, stop and restart protocol, supplies and the notch.
 Release 1.0 is not made. It needs `make signoff` at the release commit from a
 clean checkout with an empty build folder, with its record in runs/, and
 `signoff run signoff/cmmb_sync.toml --release` if that run gives SIGNOFF
-PASS. The views in `views/` are still those of run 12's ECO layout, so sign-off's rebuilt check fails until they are renewed.
+PASS. The LEF and Liberty files in `views/` are run 13's, from its finished layout; `signoff run --only rebuilt` passes 4 of 4 items against them in run 13's build.
 
 ## Using the repository
 
@@ -167,8 +167,8 @@ and cause. The design is not signed off.
   (Verification, Known misses).
 - The LEF's OVERLAP outline shows the notch as outside the block, but no
   chip placer has been run on it (design review DR21).
-- The committed views and the last sign-off record must be renewed by the
-  release run, which is not made.
+- The release run, which renews the views and the sign-off record at the
+  release commit, is not made.
 
 The RTL is frozen at adc782c. After the freeze an RTL change needs a reason
 from a report, a review or a failing test, written in its commit.
