@@ -37,37 +37,32 @@ The port budgets below count from the mean arrival of the clock at the
 block's registers, not from its clock pin. Balance your clock tree so that
 the neighbours' flip-flops see their edge together with that mean arrival,
 which is later than the edge at the block's pin by the block's own insertion
-delay. The figures of the final layout of run 12 are given below, extracted at
-``ss_100C_1v60``. The sample and decoder trees include the RAM clock pins, whose
+delay. The sample and decoder trees include the RAM clock pins, whose
 load comes from the RAMs' typical-only Liberty, so their figures are
 estimates. The ring's tree reaches no RAM.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 24 18 40
+   :widths: 16 28 28
 
    * - Root
-     - Insertion delay at ss
-     - Skew at ss
-     - At ff
+     - ss_100C_1v60: min, mean, max
+     - ff_n40C_1v95: min, mean, max
    * - ``clk_sample``
-     - 3.271 ns (estimate)
-     - 0.349 ns
-     - not measured
+     - 2.913, 3.056, 3.276 ns (estimate)
+     - 1.081, 1.139, 1.213 ns (estimate)
    * - ``clk_decoder``
-     - 4.813 ns (estimate)
-     - 0.879 ns
-     - not measured
+     - 2.832, 3.085, 4.306 ns (estimate)
+     - 1.048, 1.140, 1.554 ns (estimate)
    * - ``clk_ring``
-     - 3.454 ns
-     - 0.075 ns
-     - not measured
+     - 2.568, 2.621, 2.651 ns
+     - 0.941, 0.966, 0.981 ns
 
-The insertion delay is the latest arrival, so the mean lies between it less
-the skew and the insertion delay itself. The decoder's figures miss the
-specification's 3.5 ns and 0.6 ns, and that tree is still open. No insertion
-delay has been measured at ``ff_n40C_1v95``, so take those figures from the
-delivered netlist with its SPEF at minimum RC.
+The figures are arrivals at every register and RAM clock pin of run 13's
+finished layout, from the views' SPEF of each corner, without OCV derates
+(``make insertion-report``). The decoder misses the specification's 3.5 ns
+and 0.6 ns at its latest registers, which a few satellite chains of its tree
+reach late, and that tree is still open.
 
 Pins and budgets
 ----------------
