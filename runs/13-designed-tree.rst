@@ -178,5 +178,30 @@ core's edge, and the stub's route there was not examined.
 Sign-off
 --------
 
-The sign-off step of the third start had not ended when this record was
+The sign-off run on the finished layout had not ended when this section was
 written.
+
+Checks reported so far (``signoff run signoff/cmmb_sync.toml --record`` in
+the run's clone, on the finished layout): lock, design, size, structure,
+bench, equiv, coverage, gatesim, mutants, crossings, placement, grid,
+macros, power, rtl, parasitics, corners, ir, exceptions, constrained, sdc
+and routing pass. Two fail:
+
+.. code-block:: text
+
+   FAIL  slack        102 of 111 items passed
+         fail hold/func/ss_100C_1v60: -0.28695 ns (at least 0),
+         u_decoder.u_decoder.u_check_state.write_address[1][8]$_DFF_P_/Q to
+         u_decoder.u_decoder.u_check_state.g_ram[1].u_ram.u_macro/addr0[8];
+         45 of 19440 endpoints miss
+         fail hold/shift/ff_n40C_1v95: -0.13267 ns (at least 0),
+         u_ring.g_port[1].u_port.request_data[2]$_DFFE_PP_/Q to
+         u_decoder_bridge.reg_wdata[2]$_DFFE_PP_/D; 72 of 19428 endpoints miss
+   FAIL  clocks       45 of 49 items passed
+         fail port_skew/func/ss_100C_1v60/clk_decoder: 0.92372 ns (at most
+         0.5), u_decoder_bridge.response_data[9]$_DFFE_PP_/CLK at 4.01, mean
+         3.086
+
+Setup passes in every mode and corner. Own checks on the same layout: scan
+(9,449 flops) and xprop pass, and their bad inputs fail as they must; the
+tree check fails on the decoder (4.306 and 1.474 ns).

@@ -26,7 +26,13 @@ tree, now designed around the root gate with satellite groups for the far
 registers, met the targets on placement parasitics (3.317 ns and 0.450 ns)
 but not once routed and extracted: 4.306 ns of insertion delay and 1.474 ns
 of skew against 3.5 and 0.6 ns. The decoder also misses hold by 0.094 ns at
-ff on the finished layout. Run 13's sign-off step had not ended when these figures were written, so the last complete sign-off run is run 12's (SIGNOFF FAIL, runs/12). Reset assertion to the outputs misses
+ff on the finished layout. The ECO round of run 13 stopped with DRT-0352, and the flow now keeps the
+finished layout in that case, so sign-off judged run 13's finished layout
+(runs/13). It passes rtl, equivalence, gate simulation, crossings, power, IR
+drop, routing, sdc and setup in every mode and corner, and fails on
+functional and shift-mode hold (worst -0.287 ns at ss, into a check-state
+RAM's address) and on the clock skew at one decoder port register, both
+from the decoder's late satellite chains. Reset assertion to the outputs misses
 its port budgets by design of the budget split, and release 1.0 is not made
 (see What is open).
 
@@ -59,7 +65,9 @@ RTL-level figures come from the bench on the frozen RTL.
 | Detailed route | no violation | 0 router violations | run 13 |
 | Antennas | none | 2 nets over the ratio after two routing rounds | run 13 |
 | Slew and capacitance | Liberty and SDC | 143 pins over the 1.0 ns slew limit at ss, 105 of them antenna diodes; no capacitance miss | run 13, finished layout |
-| Full sign-off run | SIGNOFF PASS | run 12: SIGNOFF FAIL, 26 checks passed (antenna, slack, electrical failed); run 13's had not ended | run 12 |
+| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | slack check: 102 of 111 items pass; hold misses in every functional mode and in shift (worst -0.287 ns at ss, -0.094 ns at ff) | run 13, finished layout |
+| Port registers within 0.5 ns of the domain's mean clock arrival (sign-off clocks check) | 0.5 ns | 45 of 49 items pass; one decoder port register 0.924 ns late at ss | run 13, finished layout |
+| Full sign-off run | SIGNOFF PASS | not signed off: slack and clocks fail (above); antenna, DRC, LVS, electrical and the rest had not reported when this line was written | run 13, finished layout |
 
 ## Building and handing off
 
