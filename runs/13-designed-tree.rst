@@ -202,6 +202,27 @@ and routing pass. Two fail:
          0.5), u_decoder_bridge.response_data[9]$_DFFE_PP_/CLK at 4.01, mean
          3.086
 
-Setup passes in every mode and corner. Own checks on the same layout: scan
-(9,449 flops) and xprop pass, and their bad inputs fail as they must; the
-tree check fails on the decoder (4.306 and 1.474 ns).
+Setup passes in every mode and corner. The project's own checks ran on the
+same layout (``make own-checks`` in the run's clone, which ends failed
+because the tree check fails):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - scan shift
+     - SCAN PASS, 9,449 flops; the broken chain fails, as it must
+   * - four-state reset run
+     - XPROP PASS; the unreset register fails, as it must
+   * - clock trees
+     - CLOCK TREE FAIL: decoder 4.306 ns and 1.474 ns; its worst clock-path
+       slew is 1.701 ns at ``decoder_clk_satellite4_stage2/A`` at ss; the
+       tightened targets fail, as they must
+   * - floorplan
+     - all passed
+   * - views read-back
+     - VIEWS READBACK PASS: 273 boundary slacks a corner, inputs within
+       0.0000 ns, outputs at most 0.134 ns earlier in the model (ss); the
+       moved pin and the dropped arc fail, as they must
