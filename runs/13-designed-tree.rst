@@ -178,14 +178,14 @@ core's edge, and the stub's route there was not examined.
 Sign-off
 --------
 
-The sign-off run on the finished layout had not ended when this section was
-written.
-
-Checks reported so far (``signoff run signoff/cmmb_sync.toml --record`` in
-the run's clone, on the finished layout): lock, design, size, structure,
-bench, equiv, coverage, gatesim, mutants, crossings, placement, grid,
-macros, power, rtl, parasitics, corners, ir, exceptions, constrained, sdc
-and routing pass. Two fail:
+``signoff run signoff/cmmb_sync.toml --record`` ran in the run's clone on
+the finished layout for 4,125 s and ended ``SIGNOFF FAIL cmmb_sync (not
+signed off): 26 passed; failed: slack, clocks; open: antenna, electrical,
+rebuilt``. DRC (3 of 3 items, 3,902 s), LVS (10 of 10), faults (3 of 3),
+goals, rtl, equiv, gatesim, crossings, power, ir, routing and sdc pass.
+Antenna (2 nets), electrical (143 slew pins at ss) and rebuilt (the views
+were not yet built when it ran) were on the pending list. The two that
+failed:
 
 .. code-block:: text
 

@@ -32,7 +32,8 @@ finished layout in that case, so sign-off judged run 13's finished layout
 drop, routing, sdc and setup in every mode and corner, and fails on
 functional and shift-mode hold (worst -0.287 ns at ss, into a check-state
 RAM's address) and on the clock skew at one decoder port register, both
-from the decoder's late satellite chains. Reset assertion to the outputs misses
+from the decoder's late satellite chains, with antennas, slew and the views
+open (SIGNOFF FAIL, 26 checks passed, DRC and LVS among them). Reset assertion to the outputs misses
 its port budgets by design of the budget split, and release 1.0 is not made
 (see What is open).
 
@@ -67,7 +68,9 @@ RTL-level figures come from the bench on the frozen RTL.
 | Slew and capacitance | Liberty and SDC | 143 pins over the 1.0 ns slew limit at ss, 105 of them antenna diodes; no capacitance miss | run 13, finished layout |
 | Setup, hold, recovery and removal, every mode and corner (sign-off) | met | slack check: 102 of 111 items pass; hold misses in every functional mode and in shift (worst -0.287 ns at ss, -0.094 ns at ff) | run 13, finished layout |
 | Port registers within 0.5 ns of the domain's mean clock arrival (sign-off clocks check) | 0.5 ns | 45 of 49 items pass; one decoder port register 0.924 ns late at ss | run 13, finished layout |
-| Full sign-off run | SIGNOFF PASS | not signed off: slack and clocks fail (above); antenna, DRC, LVS, electrical and the rest had not reported when this line was written | run 13, finished layout |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed slack and clocks; open (pending at the run) antenna, electrical and rebuilt | run 13, finished layout |
+| DRC, LVS | clean | drc 3 of 3 and lvs 10 of 10 items pass | run 13, finished layout |
+| Design faults (sign-off faults check) | each caught | 3 of 3 | run 13 |
 
 ## Building and handing off
 
