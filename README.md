@@ -48,7 +48,7 @@ RTL-level figures come from the bench on the frozen RTL.
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box | run 12 sign-off record; unchanged floorplan |
+| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box; goals check passes | run 13 sign-off |
 | Starting utilization on the L | 46% | 45.93% at the floorplan, 47.66% on the final layout | run 13 |
 | Cells | about 38,000; the limits give 76,000, which sign-off allows 1.5 times | 57,610 after synthesis (9,449 flops); 73,237 placed on the final layout, 7,966 of them antenna diodes | run 13 |
 | Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | bench workload, adc782c |
