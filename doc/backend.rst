@@ -197,9 +197,21 @@ decoder 3.317 ns of insertion delay and 0.450 ns of skew with these settings,
 against 4.944 ns and 0.781 ns with the builder's tree alone. Routed and
 extracted in run 13, the same tree gave 4.306 ns and 1.474 ns. The chains'
 long hops were routed longer and on more resistive layers than the
-placement estimate assumes: one 850 um hop carried 0.428 pF and took
-1.84 ns. The derivation above holds only for hops kept on met3 and met4,
-which the flow does not yet enforce.
+placement estimate assumes: one 840 um hop carried 0.428 pF and took
+1.84 ns. The derivation above holds only for hops kept on met3 and met4.
+
+The cause lay in antenna repair, not in the first route. Clock nets that
+drive only buffers route on met3 and met4 (``set_routing_layers -clock``),
+and the first global route of run 13's tree database put that hop on 880 um
+of met3 guides with 134 um on met1. Antenna repair then gave the net a diode
+and routed it again with 17,314 other nets whose cells its legalization had
+touched: the net came out with 1,883 um of met1 and 1,304 um of met2 guides,
+round the top of the upper RAM row, about 2.3 mm of wire. ``cts_repair.tcl``
+therefore gives every satellite buffer a diode at its input from the start
+and fixes the buffers and their diodes in place once they are legal, so that
+neither antenna repair nor legalization has cause to route a hop again.
+``route_global.tcl`` writes each satellite net's guides by layer against the
+span of its pins to ``reports/7_grt_chains.txt``.
 
 The tree stage names each satellite net after its buffer. ``finish.tcl``
 renames every net that shares a cell's name before extraction, because the
@@ -309,10 +321,8 @@ router's copy of the design for every cell: 10 to 31 minutes in run 10 and
 25 minutes in run 13. Clearing only the fill around the pins that
 ``check_antennas`` reports is not enough, because ``repair_antennas`` finds
 more nets than that report (129 against 39 in run 13) and its diodes then
-find no free sites (``DPL-0036``). ``ANTENNA_ROUNDS``, ``ANTENNA_CLEARANCE``
-and the procedure ``clear_fill_near_antennas`` in ``backend_common.tcl``
-still carry that attempt, which ``route_detail.tcl`` overrides. The router's
-markers are in ``reports/8_route_drc.rpt``.
+find no free sites (``DPL-0036``), so every filler comes out between rounds.
+The router's markers are in ``reports/8_route_drc.rpt``.
 
 Finishing and GDS
 -----------------
@@ -351,8 +361,13 @@ misses, antenna nets and router violations. ``reports/eco.txt`` gives the
 figures before and after and the verdict. On run 12's finished layout the
 round repaired 1,360 slew misses down to 201, but new repair buffers, sized
 on estimated wires, raised the capacitance misses from 2 to 14 and decoder
-setup lost 60 ps, so the round kept the input. Shift-mode hold is not
-repaired in the round. The target reruns only when ``finish`` has run again
+setup lost 60 ps, so the round kept the input. On run 13's finished layout
+the round changed 989 cells for 143 slew misses, since it repaired with the
+placement stages' 50% slew margin; its incremental global route overflowed
+(309) and the detailed router stopped with ``DRT-0352``, so the round kept the
+input again. The round now repairs slew and load with the margins
+``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN`` (10%), which the extracted wires
+allow. Shift-mode hold is not repaired in the round. The target reruns only when ``finish`` has run again
 or the SPEF files change:
 
 .. code-block:: sh

@@ -38,11 +38,8 @@ export RING_TREE_LAG        := 0.4
 
 # routing
 export DIODE_CELL   := sky130_fd_sc_hd__diode_2
-# Routing rounds with antenna repair between them, which clears fill and decap only within
-# ANTENNA_CLEARANCE (um) of the failing pins. Clearing every filler with the router loaded ran for about
-# 25 minutes (runs 10 and 12), since each removed cell updates the router; run 12 left 3 nets after two rounds.
+# Routing rounds of the ECO round, with antenna repair between them
 export ANTENNA_ROUNDS    := 3
-export ANTENNA_CLEARANCE := 10
 export DECAP_CELLS  := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 export FILL_CELLS   := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -53,6 +50,9 @@ export SC_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_f
 export SRAM_GDS     := $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 export ECO_SPEF_DIR ?=
+# Slew and load margins (%) of the ECO round, which repairs on extracted wires
+export ECO_SLEW_MARGIN := 10
+export ECO_CAP_MARGIN  := 10
 BACKEND_SETUP := flow/backend.mk $(SCRIPTS)/backend_common.tcl $(SCRIPTS)/reports.tcl $(SETUP)
 
 .PHONY: scan cts route-global route-detail finish eco gds picture backend

@@ -43,9 +43,12 @@ proc legalize {{padded_check 1}} {
 # Repair slew, capacitance and long wires with a margin for the routed wires, scan nets included
 # The functional mode holds scan_mode and scan_en by case analysis, which hides their nets from
 # repair; sign-off still measures them (417 scan enable pins over 1 ns at ss in run 10).
-proc repair_design_margin {} {
+# The margins are REPAIR_SLEW_MARGIN and REPAIR_CAP_MARGIN unless given.
+proc repair_design_margin {{slew_margin ""} {cap_margin ""}} {
+    if {$slew_margin eq ""} { set slew_margin $::env(REPAIR_SLEW_MARGIN) }
+    if {$cap_margin eq ""} { set cap_margin $::env(REPAIR_CAP_MARGIN) }
     unset_case_analysis [get_ports {scan_mode scan_en}]
-    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
@@ -137,51 +140,12 @@ proc remove_fill {} {
     }
 }
 
-# Take out the fill and decap around the pins that break the antenna rule, for the diodes
-# Removing every filler with the router loaded took about 25 minutes (run 12), since each removed cell
-# updates the router; the diodes need room only beside the pins in the report.
-proc clear_fill_near_antennas {report radius} {
-    set block [ord::get_db_block]
-    set reach [expr {$radius * [$block getDefUnits]}]
-    set pins {}
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\s*Pin:\s+(\S+)/\S+} $line -> inst]} {
-            set pin $inst
-        } elseif {[string match *VIOLATED* $line] && [info exists pin]} {
-            dict set pins $pin 1
-        }
-    }
-    close $file
-    set boxes {}
-    foreach name [dict keys $pins] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { error "antenna report names $name, which the database lacks" }
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set removed 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isFiller] && [$master getName] ni $::env(DECAP_CELLS)} continue
-        set box [$inst getBBox]
-        foreach area $boxes {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                odb::dbInst_destroy $inst
-                incr removed
-                break
-            }
-        }
-    }
-    puts "antennas: $removed fill and decap cells cleared around [dict size $pins] pins"
-}
-
 # Fill the free rows with decap and fill, route on the layers of load_settings and repair the antennas that the wires break
 # The routing rounds are ANTENNA_ROUNDS unless given.
-# Decap placed after routing can break spacing to the wires, so it goes in first. The rows come clear
-# around the failing pins to leave room for the diodes, and are filled again before the router runs again.
+# Decap placed after routing can break spacing to the wires, so it goes in first. Every filler comes out
+# between rounds to leave room for the diodes: cleared only around the pins that check_antennas reported
+# (39 nets), the rows had no room for the diodes of the further nets that repair_antennas found (129), and
+# 19 diodes failed legalization (DPL-0036, run 13). The rows are filled again before the router runs again.
 proc route_with_antennas {name {rounds ""}} {
     set reports $::env(BUILD_DIR)/reports
     if {$rounds eq ""} { set rounds $::env(ANTENNA_ROUNDS) }
@@ -192,7 +156,7 @@ proc route_with_antennas {name {rounds ""}} {
         set violations [check_antennas -report_file $reports/${name}_antennas.txt]
         puts "$name: $violations antenna violations after routing round $round"
         if {$violations == 0 || $round == $rounds} break
-        clear_fill_near_antennas $reports/${name}_antennas.txt $::env(ANTENNA_CLEARANCE)
+        remove_fill
         repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
         filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
         global_connect

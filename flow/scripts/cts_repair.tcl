@@ -186,7 +186,30 @@ set_max_delay $::env(RESET_RELEASE_NS) -from $reset_synchronizers -to [all_regis
 repair_design_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Give each satellite buffer's input a diode of its own, and fix the chains in place once legal
+# Global route put satellite 4's first 840 um hop on met3 (880 um of guides, 134 on met1), but antenna
+# repair gave that net a diode and rerouted it with 17,314 others, on met1 and met2, round a RAM row:
+# 2.3 mm of wire, 0.428 pF and 1.84 ns for the hop in run 13. A diode that stands from the start keeps the
+# hops within the rule, and fixed buffers keep legalization from moving their pins, so that no later
+# repair has cause to route a hop again.
+set chain_cells {}
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+foreach net_name $::env(CTS_SATELLITE_NETS) {
+    foreach inst [$block getInsts] {
+        if {![string match ${net_name}_satellite* [$inst getName]]} continue
+        if {![regexp {__clkbuf} [[$inst getMaster] getName]]} continue
+        set diode [odb::dbInst_create $block $diode_master [$inst getName]_diode]
+        lassign [$inst getLocation] x y
+        $diode setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect [[$inst findITerm A] getNet]
+        lappend chain_cells $inst $diode
+    }
+}
 legalize
+foreach inst $chain_cells { $inst setPlacementStatus FIRM }
+puts "cts: [expr {[llength $chain_cells] / 2}] satellite buffers fixed in place, each with a diode at its input"
 
 estimate_parasitics -placement
 report_stage_timing 6_cts

@@ -84,10 +84,13 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 global_route -start_incremental
 
 # Repair on the extracted wires, the RAM pins' short nets held
+# The wires are extracted, so slew and load are repaired with the small margins ECO_SLEW_MARGIN and
+# ECO_CAP_MARGIN: at the placement stages' 50%, run 13's round changed 989 cells for 143 slew misses, and
+# its incremental global route overflowed (309) and stopped the detailed router (DRT-0352).
 foreach net [$block getNets] {
     if {[string match *_ramnet [$net getName]]} { $net setDoNotTouch 1 }
 }
-repair_design_margin
+repair_design_margin $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN)
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 foreach net [$block getNets] {

@@ -72,6 +72,35 @@ foreach net [[ord::get_db_block] getNets] {
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/7_grt_antennas.txt
 
+# Report each satellite chain net's guides by layer against the span of its pins
+# A hop that antenna repair routes again round a RAM row shows here as met1 and met2 guides well over
+# its span (run 13: 1,883 um of met1 guides on an 840 um hop).
+set file [open $reports/7_grt_chains.txt w]
+puts $file "net  span_um  guides_um_by_layer"
+foreach net [[ord::get_db_block] getNets] {
+    set found 0
+    foreach prefix $::env(CTS_SATELLITE_NETS) {
+        if {[string match ${prefix}_satellite* [$net getName]]} { set found 1 }
+    }
+    if {!$found} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDefUnits]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set layers {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        dict incr layers [[$guide getLayer] getName] [expr {([$box dx] + [$box dy]) / $dbu}]
+    }
+    puts $file "[$net getName]  $span  [lsort -stride 2 $layers]"
+}
+close $file
+
 estimate_parasitics -global_routing
 report_stage_timing 7_grt
 stage_summary 7_grt
