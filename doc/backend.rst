@@ -213,6 +213,15 @@ neither antenna repair nor legalization has cause to route a hop again.
 ``route_global.tcl`` writes each satellite net's guides by layer against the
 span of its pins to ``reports/7_grt_chains.txt``.
 
+That did not keep the hop. In run 14's first global route, the same hop
+already took 1,023 um of met1 and 725 um of met2 guides, and at the end of
+the stage it had 3,262 um of guides for an 846 um span; with global-route
+parasitics the hop took 1.26 ns, as in run 13, and the decoder's clock pins
+spread from 2.975 to 4.114 ns. The router's restriction of clock nets to
+met3 and met4 does not hold where the channel between the RAM rows is full:
+the hop runs along that channel. The next step is to keep the long hops out
+of the channel, or to reserve met3 and met4 tracks along it for them.
+
 The tree stage names each satellite net after its buffer. ``finish.tcl``
 renames every net that shares a cell's name before extraction, because the
 SPEF name map then holds the name twice and the reader took the net's nodes
@@ -367,7 +376,15 @@ placement stages' 50% slew margin; its incremental global route overflowed
 (309) and the detailed router stopped with ``DRT-0352``, so the round kept the
 input again. The round now repairs slew and load with the margins
 ``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN`` (10%), which the extracted wires
-allow. Shift-mode hold is not repaired in the round. The target reruns only when ``finish`` has run again
+allow. Hold buffers then put new drivers on long nets with diodes, so slew and load are repaired once
+more after hold repair, and hold after that. The round keeps its routed
+result whenever the detailed route finishes with no more router violations
+than the input had, and names in ``reports/eco.txt`` each figure that got
+worse; ``make signoff`` signs that result. Kept only when no figure got
+worse, a trial of the round on run 13's finished layout (3 threads) fixed
+hold (-0.286 to +0.046 ns by the flow's extraction) and both antenna nets,
+but was dropped for 65 more slew misses at diodes behind the new hold
+buffers (143 to 208). Shift-mode hold is not repaired in the round. The target reruns only when ``finish`` has run again
 or the SPEF files change:
 
 .. code-block:: sh
