@@ -140,3 +140,12 @@ it.
      - 0
      - 0 router violations; 2 antenna nets
      - 608,328 (73,237 cells)
+   * - 14
+     - :doc:`14-satellite-diodes`
+     - global route (stopped in detailed route)
+     - global route: sample +1.306, decoder +0.953, ring +39.073
+     - 0
+     - -0.054 (decoder)
+     - 0
+     - \-
+     - 608,865 (73,403 cells)
