@@ -219,8 +219,18 @@ the stage it had 3,262 um of guides for an 846 um span; with global-route
 parasitics the hop took 1.26 ns, as in run 13, and the decoder's clock pins
 spread from 2.975 to 4.114 ns. The router's restriction of clock nets to
 met3 and met4 does not hold where the channel between the RAM rows is full:
-the hop runs along that channel. The next step is to keep the long hops out
-of the channel, or to reserve met3 and met4 tracks along it for them.
+the hop runs along that channel.
+
+Each chain therefore now takes, of its two L paths, the one with fewer
+buffers on RAMs and then the one with less length inside a channel between
+macros (a point with a macro within ``CTS_CHANNEL_REACH``, 200 um, above it
+and one below it, sampled every 20 um). Satellite 4's chain then goes north
+through the free region beside the upper RAM row and west along its top
+edge, out of the channel. A trial at 3 threads from run 15's scan database
+through global route gave, with global-route parasitics at ss, decoder
+clock pins from 2.968 to 3.587 ns (mean 3.201), against 2.975 to 4.114 ns
+with the channel path, satellite 4's chain end at 3.062 ns against 3.810,
+and decoder hold at global route of +0.064 ns against -0.054 ns.
 
 The tree stage names each satellite net after its buffer. ``finish.tcl``
 renames every net that shares a cell's name before extraction, because the
@@ -249,6 +259,10 @@ for the buffer's pins (``STA-1652``), which dropped those nets' parasitics.
      - 1,000 um, 3
      - long hops cost less per um than short ones (Decoder tree); three
        stages bring the nearer groups close to the core's depth
+   * - ``CTS_CHANNEL_REACH``
+     - 200 um
+     - the channel between the RAM rows is 176 um high; a chain along it
+       took a 2.3 mm detour on met1 and met2 (runs 13 and 14)
    * - ``CTS_SATELLITE_LAG``
      - 0.2 ns
      - half a ``clkbuf_16`` stage

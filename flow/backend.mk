@@ -26,6 +26,8 @@ export CTS_SATELLITE_LEAF   := 12
 export CTS_SATELLITE_DIRECT := 2000
 # Satellites more than this (ns) ahead of their core's mean arrival get a delay stage
 export CTS_SATELLITE_LAG    := 0.2
+# A chain point with macros within this reach (um) above and below lies in a channel between RAM rows
+export CTS_CHANNEL_REACH    := 200
 export CTS_MAX_SLEW         := 0.25
 export HOLD_MARGIN          := 0.05
 # Repair after placement aims below the limits, which routed wires and diodes pass (run 10: 3,850 slew

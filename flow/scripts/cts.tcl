@@ -111,6 +111,28 @@ proc on_macro {block x y} {
     return 0
 }
 
+# Tell whether a point lies in a channel between macros: a macro within CTS_CHANNEL_REACH above it and one below
+proc in_channel {block x y} {
+    set reach [expr {$::env(CTS_CHANNEL_REACH) * [$block getDefUnits]}]
+    if {![info exists ::macro_boxes]} {
+        set ::macro_boxes {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set above 0
+    set below 0
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1} continue
+        if {$y0 >= $y && $y0 - $y <= $reach} { set above 1 }
+        if {$y1 <= $y && $y - $y1 <= $reach} { set below 1 }
+    }
+    return [expr {$above && $below}]
+}
+
 # Take each gated tree's far clock pins off its net
 # Built over the whole domain, the decoder's H-tree spanned the 3.8 mm of the RAM rows for the few
 # registers at their ends, and its levels zigzagged across the middle (4.9 ns at the slowest
@@ -209,7 +231,7 @@ dict for {net_name far} $far_pins {
         set length [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]
         set stages [expr {max(int(ceil($length / double($hop))) + 1, $::env(CTS_SATELLITE_STAGES))}]
         set best_path {}
-        set best_blocked Inf
+        set best_cost {Inf Inf}
         foreach first {x y} {
             set path {}
             set blocked 0
@@ -217,8 +239,20 @@ dict for {net_name far} $far_pins {
                 lappend path [chain_point $gate_x $gate_y $centre_x $centre_y [expr {$length * $stage / double($stages - 1)}] $first]
                 incr blocked [on_macro $block {*}[lindex $path end]]
             }
-            if {$blocked < $best_blocked} { set best_path $path; set best_blocked $blocked }
+            # Length of the path inside channels between macros, in steps of 20 um
+            set step [expr {20 * $dbu}]
+            set channel 0
+            for {set along 0} {$along <= $length} {incr along $step} {
+                incr channel [in_channel $block {*}[chain_point $gate_x $gate_y $centre_x $centre_y $along $first]]
+            }
+            set cost [list $blocked $channel]
+            if {[lindex $cost 0] < [lindex $best_cost 0]
+                    || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+                set best_path $path
+                set best_cost $cost
+            }
         }
+        puts "cts: chain to ${net_name} group [expr {$index + 1}]: [lindex $best_cost 0] buffers on macros, [expr {[lindex $best_cost 1] * 20}] um in channels"
         set name "${net_name}_satellite[incr index]"
         set input $net
         if {$length <= $::env(CTS_SATELLITE_DIRECT) * $dbu} {
