@@ -149,3 +149,12 @@ it.
      - 0
      - \-
      - 608,865 (73,403 cells)
+   * - 15
+     - :doc:`15-eco-kept`
+     - GDS, ECO round kept, full sign-off run
+     - extracted: sample +2.325, decoder +1.130, ring +39.188
+     - 0
+     - +0.043 (decoder)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass; 0 antenna nets
+     - 611,027 (74,096 cells)
