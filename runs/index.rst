@@ -158,3 +158,12 @@ it.
      - 0
      - 0 router violations; sign-off DRC and LVS pass; 0 antenna nets
      - 611,027 (74,096 cells)
+   * - 16
+     - :doc:`16-channel-path`
+     - GDS, ECO round kept, sign-off cut off in DRC by a machine stop
+     - extracted: sample +2.323, decoder +1.100, ring +39.145
+     - 0
+     - +0.051 (sample)
+     - 0
+     - 0 router violations; sign-off LVS and routing pass; 2 antenna nets
+     - 72,992 cells
