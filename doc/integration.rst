@@ -49,20 +49,20 @@ estimates. The ring's tree reaches no RAM.
      - ss_100C_1v60: min, mean, max
      - ff_n40C_1v95: min, mean, max
    * - ``clk_sample``
-     - 2.913, 3.056, 3.276 ns (estimate)
-     - 1.081, 1.139, 1.213 ns (estimate)
+     - 2.933, 3.075, 3.291 ns (estimate)
+     - 1.088, 1.146, 1.217 ns (estimate)
    * - ``clk_decoder``
-     - 2.832, 3.085, 4.306 ns (estimate)
-     - 1.048, 1.140, 1.554 ns (estimate)
+     - 2.861, 3.066, 3.426 ns (estimate)
+     - 1.046, 1.134, 1.262 ns (estimate)
    * - ``clk_ring``
-     - 2.568, 2.621, 2.651 ns
-     - 0.941, 0.966, 0.981 ns
+     - 2.521, 2.573, 2.601 ns
+     - 0.925, 0.951, 0.964 ns
 
-The figures are arrivals at every register and RAM clock pin of run 13's
-finished layout, from the views' SPEF of each corner, without OCV derates
-(``make insertion-report``). The decoder misses the specification's 3.5 ns
-and 0.6 ns at its latest registers, which a few satellite chains of its tree
-reach late, and that tree is still open.
+The figures are arrivals at every register and RAM clock pin of run 17's
+final layout (the release flow, be72d2a, after the ECO round), from the
+views' SPEF of each corner, without OCV derates (``make insertion-report``).
+Every domain meets the specification's 3.5 ns of insertion delay and 0.6 ns
+of skew there; the decoder has the least margin.
 
 Pins and budgets
 ----------------

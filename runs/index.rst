@@ -167,3 +167,12 @@ it.
      - 0
      - 0 router violations; sign-off LVS and routing pass; 2 antenna nets
      - 72,992 cells
+   * - 17
+     - :doc:`17-release-views`
+     - GDS and views of the release flow (no sign-off); ECO antenna trial
+     - extracted: sample +2.323, decoder +1.100, ring +39.145
+     - 0
+     - +0.051 (sample)
+     - 0
+     - 0 router violations; 2 antenna nets; tree check passes
+     - 72,983 cells before the round
