@@ -230,7 +230,11 @@ edge, out of the channel. A trial at 3 threads from run 15's scan database
 through global route gave, with global-route parasitics at ss, decoder
 clock pins from 2.968 to 3.587 ns (mean 3.201), against 2.975 to 4.114 ns
 with the channel path, satellite 4's chain end at 3.062 ns against 3.810,
-and decoder hold at global route of +0.064 ns against -0.054 ns.
+and decoder hold at global route of +0.064 ns against -0.054 ns. Routed,
+finished and through the ECO round (runs 16 and 17, be72d2a), the decoder
+reads 3.425 ns of insertion delay and 0.565 ns of skew at ss by the tree
+check on the flow's extraction, inside 3.5 and 0.6 ns but with less margin
+than the 3.2 and 0.45 ns that the design aimed at.
 
 The tree stage names each satellite net after its buffer. ``finish.tcl``
 renames every net that shares a cell's name before extraction, because the
@@ -398,7 +402,17 @@ worse; ``make signoff`` signs that result. Kept only when no figure got
 worse, a trial of the round on run 13's finished layout (3 threads) fixed
 hold (-0.286 to +0.046 ns by the flow's extraction) and both antenna nets,
 but was dropped for 65 more slew misses at diodes behind the new hold
-buffers (143 to 208). Shift-mode hold is not repaired in the round. The target reruns only when ``finish`` has run again
+buffers (143 to 208). Shift-mode hold is not repaired in the round: a
+session that read ``func.sdc`` and then ``read_sdc -mode shift`` stopped on
+the second file (``smp_valid already has an input delay with a reference
+pin, which OpenSTA can't replace or unset``, run 17's probe). In run 15 the
+kept round took hold from -0.295 to +0.043 ns and antenna nets from 2 to 0,
+and slew misses from 33 to 97; in run 16 it changed 17 cells, took hold from
++0.030 to +0.051 ns and slew misses from 244 to 95, and left two antenna nets
+that it had not rerouted. A trial that repaired every antenna net in the
+round, rerouted or not, went from 2 nets to 1 and back to 2, one of them a
+decoder clock leaf, since the router moved other wires to reach the new
+diodes (run 17), and was not kept. The target reruns only when ``finish`` has run again
 or the SPEF files change:
 
 .. code-block:: sh

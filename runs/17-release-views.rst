@@ -120,4 +120,14 @@ placement buffers (``clkbuf_16``, ``buf_8``, ``clkbuf_8``) with 4, 22 and
 ``addr1[2]`` stub behind its ``buf_8``; and one net behind a ``buf_6``. Every
 driver but the last is already among the largest of its kind, so these nets
 want repeaters along the wire, which the round's repair at a 10% margin did
-not add; why it did not is not yet found.
+not add. The round's log shows why: before each repair the resizer warns
+``EST-0027 no estimated parasitics. Using wire load models``, and
+``repair_design`` then found 12 slew violations where the extracted wires
+give 244 pins; it sized 8 drivers and inserted one buffer. The round reads
+the SPEF for timing, but the resizer judges its repairs without the wires.
+Estimated wires do not serve either: a probe on the final database (2
+threads) counted 95 slew violations with the SPEF read and 0 after
+``estimate_parasitics -placement``, since the routed nets are much longer
+than their Steiner estimate. Repair of these nets therefore needs buffers
+placed by the round itself on the nets that miss on the extracted wires
+(not done).
