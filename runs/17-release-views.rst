@@ -131,3 +131,26 @@ threads) counted 95 slew violations with the SPEF read and 0 after
 than their Steiner estimate. Repair of these nets therefore needs buffers
 placed by the round itself on the nets that miss on the extracted wires
 (not done).
+
+Slew repair on global-route estimates (trial, failed)
+-----------------------------------------------------
+
+A probe on the final database (3 threads) read the SPEF (95 slew
+violations), started the incremental global route as the round does, and ran
+``estimate_parasitics -global_routing``: 87 violations, the worst 1.43 ns at
+posterior RAM 3's ``addr1[2]`` against 1.66 ns extracted. The guides kept in
+the database follow the routed detours where placement estimates do not. A
+trial round on a copy of this run's finished database (finishing run again
+from ``8_route.odb``, then ``eco.tcl`` with that estimate ahead of the
+repairs, 3 threads) stopped in the first ``repair_design``:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place18713/X' and net 'net18713' at grid (3149850, 714150): found route to 1 pins, expected 2
+
+With a full ``global_route -allow_congestion`` ahead of the incremental
+start, the round stopped at the same net, after ``EST-0026`` warnings of
+missing routes to reset pins. The guides of nets that already have detailed
+wires are not complete enough for the resizer's estimate, so the approach
+was dropped; repeaters placed by the round on the nets that miss on the
+extracted wires remain to be tried.
