@@ -154,3 +154,24 @@ missing routes to reset pins. The guides of nets that already have detailed
 wires are not complete enough for the resizer's estimate, so the approach
 was dropped; repeaters placed by the round on the nets that miss on the
 extracted wires remain to be tried.
+
+Shift-mode hold in a second round (trial, stopped)
+--------------------------------------------------
+
+Since one session cannot hold both modes, a second round was tried: the
+same ``eco.tcl`` on this run's final (post-round) database with
+``SDC_FILE=constraints/shift.sdc`` (3 threads, a copy of the database). Its
+own figures before repair gave shift-mode hold of -0.007 ns, at the endpoint
+that sign-off reported in run 16 (-0.009 ns). Hold repair then found 54
+endpoints under the 50 ps margin and inserted 6 hold buffers:
+
+.. code-block:: text
+
+   0 |  0 | 0 | 0 | +0.0% | -0.007 | -0.007 | u_sample_bridge.reg_wdata[6]$_DFFE_PP_/D
+   final |  0 | 6 | 0 | +0.0% |  0.051 |  0.000 | u_sample.u_pilot.bin_q[1]$_DFF_P_/D
+
+The slew and load repair that follows hold repair then stopped with
+``RSZ-0074`` (``net '_22370_' ... found route to 1 pins, expected 2``), the
+same incomplete guides as in the trial above, so the round wrote nothing. A
+shift-mode round with hold repair alone is the next step; it is not in the
+release flow.
