@@ -167,8 +167,8 @@ endpoints under the 50 ps margin and inserted 6 hold buffers:
 
 .. code-block:: text
 
-   0 |  0 | 0 | 0 | +0.0% | -0.007 | -0.007 | u_sample_bridge.reg_wdata[6]$_DFFE_PP_/D
-   final |  0 | 6 | 0 | +0.0% |  0.051 |  0.000 | u_sample.u_pilot.bin_q[1]$_DFF_P_/D
+           0 |       0 |       0 |            0 |    +0.0% |  -0.007 |  -0.007 | u_sample_bridge.reg_wdata[6]$_DFFE_PP_/D
+       final |       0 |       6 |            0 |    +0.0% |   0.051 |   0.000 | u_sample.u_pilot.bin_q[1]$_DFF_P_/D
 
 The slew and load repair that follows hold repair then stopped with
 ``RSZ-0074`` (``net '_22370_' ... found route to 1 pins, expected 2``), the
