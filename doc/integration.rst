@@ -58,8 +58,8 @@ estimates. The ring's tree reaches no RAM.
      - 2.521, 2.573, 2.601 ns
      - 0.925, 0.951, 0.964 ns
 
-The figures are arrivals at every register and RAM clock pin of run 17's
-final layout (the release flow, be72d2a, after the ECO round), from the
+The figures are arrivals at every register and RAM clock pin of the final
+layout of release 1.0 (runs 17 and 18, equal to the picosecond), from the
 views' SPEF of each corner, without OCV derates (``make insertion-report``).
 Every domain meets the specification's 3.5 ns of insertion delay and 0.6 ns
 of skew there; the decoder has the least margin.

@@ -176,3 +176,12 @@ it.
      - 0
      - 0 router violations; 2 antenna nets; tree check passes
      - 72,983 cells before the round
+   * - 18
+     - :doc:`18-release`
+     - release run of 1.0 (7ef1aab), full sign-off and own checks
+     - extracted: sample +2.323, decoder +1.100, ring +39.145; sign-off setup +1.144
+     - 0
+     - sign-off -0.009 (shift mode, ff); functional +0.051 (flow)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass; 2 antenna nets
+     - 607,505 (72,992 cells)

@@ -12,65 +12,83 @@ units. A 10 MHz register ring configures both. Both fast domains stop and
 restart through a clock-gate handshake with the power manager. The outline
 is an L, a 3:2 rectangle less its north-east quarter.
 
-![Routed design](doc/images/routed.png)
+![Final layout](doc/images/routed.png)
 
-The picture is the finished layout of run 13 (`flow/scripts/backend_picture.tcl`,
-then `make readme-picture`). The RAMs are pink and the notch is blue.
+The picture is the final layout of release 1.0 (run 17, which the release
+run repeats; `flow/scripts/backend_picture.tcl`, then `make readme-picture`).
+The RAMs are pink and the notch is blue.
 
-**Status: not signed off.** The RTL is frozen at adc782c. Run 13 (flow at
-a9bd201, `make signoff THREADS=12` in a clean clone, resumed twice from its
-own checkpoints) routes the block with no global-route overflow, no
-detailed-router violation, two antenna nets, 143 slew misses and no
-capacitance miss, against three, 1,360 and two in run 12. Its decoder clock
-tree, now designed around the root gate with satellite groups for the far
-registers, met the targets on placement parasitics (3.317 ns and 0.450 ns)
-but not once routed and extracted: 4.306 ns of insertion delay and 1.474 ns
-of skew against 3.5 and 0.6 ns. The decoder also misses hold by 0.094 ns at
-ff on the finished layout. The ECO round of run 13 stopped with DRT-0352, and the flow now keeps the
-finished layout in that case, so sign-off judged run 13's finished layout
-(runs/13). It passes rtl, equivalence, gate simulation, crossings, power, IR
-drop, routing, sdc and setup in every mode and corner, and fails on
-functional and shift-mode hold (worst -0.287 ns at ss, into a check-state
-RAM's address) and on the clock skew at one decoder port register, both
-from the decoder's late satellite chains, with antennas, slew and the views
-open (SIGNOFF FAIL, 26 checks passed, DRC and LVS among them). Reset assertion to the outputs misses
-its port budgets by design of the budget split, and release 1.0 is not made
-(see What is open).
+**Status: not signed off.** Release 1.0 is commit 7ef1aab. Its release run
+(run 18: `make signoff THREADS=12` in a clean clone with an empty build
+folder) ended SIGNOFF OPEN (not signed off): 28 checks passed, antenna, slack and electrical open on their pending rows. Every other sign-off check passes, DRC and LVS
+among them, and the project's own checks (scan shift, four-state reset, clock trees, floorplan, views read-back and their bad inputs) all pass. Open, each in the pending
+list (`signoff/pending`) with its figure and cause:
+
+- Antennas: 2 nets over the ratio (posterior RAM 1's `write_data[5]` on
+  met1, ratio 561.6 against 400; one met3 net at 5,163.6 against 5,047.3).
+  They are left by the routing stage's last antenna round; the ECO round
+  repairs antennas only on nets that it reroutes, and a trial that repaired
+  every net went from 2 nets to 1 and back to 2 (run 17).
+- Slew: 95 pins over the 1.0 ns limit at ss (worst 2.04 ns) and 57 at tt,
+  on 8 nets whose drivers are already among the largest cells, five of
+  them with antenna diodes along the wire. The ECO round's resizer judges its
+  repairs on wire load models (`EST-0027`) and sees 12 of the violations;
+  repair on global-route estimates stopped with `RSZ-0074` (run 17).
+- Shift-mode hold: one endpoint at ff, -0.009 ns (a ring port register to
+  `u_sample_bridge.reg_wdata[6]`). Functional hold is met in every mode and
+  corner. The ECO round repairs functional hold only; a shift-mode round's
+  hold repair fixed the endpoint in a trial but its slew repair stopped with
+  `RSZ-0074` (run 17).
+- Reset assertion to the `sb_`, `byte_` and `est_` outputs (second review,
+  case 4): the block's share of the path is 4.5 to 6.5 ns against the 0.23
+  to 1.73 ns that the port budgets leave (trial constraints on run 12's
+  layout, up to -6.2 ns at ss), so the split between chip and block is open
+  and the paths are not timed in the constraints.
+- Three mutants survive the top-level bench, which is all that sign-off's
+  mutant check runs; the mutant score meets its bars. The decoder unit
+  testbench catches two of them, and the third, a forced quotient bit, is
+  shifted out before any port reads it (Verification, Known misses).
+
+The decoder's clock tree, open until run 15 (4.454 ns of insertion delay and
+1.586 ns of skew), now meets 3.5 and 0.6 ns on the final layout (3.425 and
+0.565 ns), since each satellite chain takes its L path outside the channel
+between the RAM rows (be72d2a, runs 16 and 17).
 
 ## Targets and results
 
-Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 13 is
-the flow at a9bd201 (runs/13-designed-tree.rst): synthesis to global route
-from the empty build folder at 8fee552, detailed route at 23db355 and the
-rest at a9bd201, whose changes leave the earlier stages' inputs alone.
-Flow figures are the finishing stage's own extraction (OpenRCX).
-RTL-level figures come from the bench on the frozen RTL.
+Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 18 is
+the release run of 7ef1aab, whose flow is be72d2a's; run 17 built the same
+flow at the same thread count and gave the same figures at every stage
+(run 17's record). Flow figures are the flow's own extraction
+(OpenRCX) after the ECO round. RTL-level figures come from the bench on the
+frozen RTL (adc782c).
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box; goals check passes | run 13 sign-off |
-| Starting utilization on the L | 46% | 45.93% at the floorplan, 47.66% on the final layout | run 13 |
-| Cells | about 38,000; the limits give 76,000, which sign-off allows 1.5 times | 57,610 after synthesis (9,449 flops); 73,237 placed on the final layout, 7,966 of them antenna diodes | run 13 |
+| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box; goals check passes | run 18, 7ef1aab |
+| Starting utilization on the L | 46% | 46.84% at the start and 47.65% with repair buffers (floorplan check on the final layout) | run 18, 7ef1aab |
+| Cells | about 38,000; the limits give 76,000, which sign-off allows 1.5 times | 57,600 after synthesis (9,449 flops); 72,992 on the final layout, 7,751 of them antenna diodes; size check passes | run 18, 7ef1aab |
 | Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | bench workload, adc782c |
 | Estimate latency | 40 sample cycles | 33 | bench workload and edge, adc782c |
 | Restart after the clock returns | 16 cycles | 3 | bench workload, adc782c |
 | Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
-| Line and branch coverage | 90% each | 99.43% and 98.58% | sign-off run of run 12, adc782c |
-| Mutants, all and control | 85% and 70% | 90.0% and 100%; three survive the top bench, and the decoder unit testbench catches two of them | sign-off run of run 12; `make check-decoder` |
-| Global route overflow | 0 | 0 before and after repair | run 13 |
-| Setup at ss, extracted by the flow, 5% OCV | 12.5, 13.333 and 100 ns | +2.343 ns sample, +1.260 ns decoder, +39.492 ns ring (estimate) | run 13, finished layout |
-| Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.094 ns sample, -0.094 ns decoder (missed, TNS -2.604 ns), +0.173 ns ring (estimate) | run 13, finished layout |
-| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.276 ns sample, 4.306 ns decoder (missed), 2.651 ns ring (estimate) | run 13, finished layout |
-| Clock skew per domain | 0.6 ns | 0.363 ns sample, 1.474 ns decoder (missed), 0.083 ns ring (estimate) | run 13, finished layout |
-| Reset release at every flop | 6 ns | 3.546 ns sample, 3.788 ns decoder, 0.711 ns ring (estimate) | run 13, finished layout |
-| Detailed route | no violation | 0 router violations | run 13 |
-| Antennas | none | 2 nets over the ratio after two routing rounds | run 13 |
-| Slew and capacitance | Liberty and SDC | 143 pins over the 1.0 ns slew limit at ss, 105 of them antenna diodes; no capacitance miss | run 13, finished layout |
-| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | slack check: 102 of 111 items pass; hold misses in every functional mode and in shift (worst -0.287 ns at ss, -0.094 ns at ff) | run 13, finished layout |
-| Port registers within 0.5 ns of the domain's mean clock arrival (sign-off clocks check) | 0.5 ns | 45 of 49 items pass; one decoder port register 0.924 ns late at ss | run 13, finished layout |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed slack and clocks; open (pending at the run) antenna, electrical and rebuilt | run 13, finished layout |
-| DRC, LVS | clean | drc 3 of 3 and lvs 10 of 10 items pass | run 13, finished layout |
-| Design faults (sign-off faults check) | each caught | 3 of 3 | run 13 |
+| Line and branch coverage | 90% each | 99.43% and 98.58%; coverage check passes | run 18, 7ef1aab |
+| Mutants, all and control | 85% and 70% | 90.0% and 100%; three survive the top bench, and the decoder unit testbench catches two of them | run 18, 7ef1aab; `make check-decoder` |
+| Global route overflow | 0 | 0 | run 18, 7ef1aab |
+| Setup at ss, extracted by the flow, 5% OCV | 12.5, 13.333 and 100 ns | +2.323 ns sample, +1.100 ns decoder, +39.145 ns ring (estimate) | run 18, 7ef1aab |
+| Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.051 ns sample, +0.059 ns decoder, +0.171 ns ring (estimate) | run 18, 7ef1aab |
+| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.291 ns sample, 3.425 ns decoder, 2.600 ns ring at ss (tree check on the flow's extraction) (estimate) | run 18, 7ef1aab |
+| Clock skew per domain | 0.6 ns | 0.358 ns sample, 0.565 ns decoder, 0.079 ns ring at ss (estimate) | run 18, 7ef1aab |
+| Reset release at every flop | 6 ns | 3.601 ns sample, 4.569 ns decoder, 0.709 ns ring (estimate) | run 18, 7ef1aab |
+| Detailed route | no violation | 0 router violations | run 18, 7ef1aab |
+| Antennas | none | 2 nets over the ratio (open) | run 18, 7ef1aab |
+| Slew and capacitance | Liberty and SDC | 95 pins over the 1.0 ns slew limit at ss and 57 at tt, none at ff (open); no capacitance miss | run 18, 7ef1aab |
+| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | 110 of 111 items pass; shift-mode hold misses at one endpoint at ff by 0.009 ns (open) | run 18, 7ef1aab |
+| Port registers within 0.5 ns of the domain's mean clock arrival (sign-off clocks check) | 0.5 ns | 49 of 49 items pass | run 18, 7ef1aab |
+| IR drop, power (sign-off) | requirements' limits | ir and power checks pass; 136.1 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | run 18, 7ef1aab |
+| DRC, LVS | clean | drc 3 of 3 items (236 KLayout rules, 0 markers; density not checked by it) and lvs 10 of 10 items pass | run 18, 7ef1aab |
+| Design faults (sign-off faults check) | each caught | 3 of 3 | run 18, 7ef1aab |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 28 checks passed, antenna, slack and electrical open on their pending rows | run 18, 7ef1aab |
 
 ## Building and handing off
 
@@ -86,10 +104,10 @@ when the content of its inputs changes. It then runs `signoff run
 signoff/cmmb_sync.toml --record` and the project's own checks (scan shift,
 four-state reset, clock trees, floorplan, views read-back, and their
 bad-input targets, each of which must fail), and fails where any part fails.
-From an empty build folder it takes about four hours at 12 threads.
+From an empty build folder it took 2 hours 18 minutes at 12 threads in run 18.
 
-The hand-off views are described in the integration notes (doc/integration.rst,
-Deliverable views): GDS, a LEF abstract whose OVERLAP outline is the L, a
+The hand-off views are described in the integration notes (Deliverable
+views): GDS, a LEF abstract whose OVERLAP outline is the L, a
 Liberty timing model for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
 the logical netlist and the one that LVS reads, SPEF for each corner and SDC
 for each of the five modes. The LEF and the three Liberty files are
@@ -100,10 +118,22 @@ resets, stop and restart protocol, supplies and the notch.
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs `make signoff` at the release commit from a
-clean checkout with an empty build folder, with its record in runs/, and
-`signoff run signoff/cmmb_sync.toml --release` if that run gives SIGNOFF
-PASS. The LEF and Liberty files in `views/` are run 13's, from its finished layout; `signoff run --only rebuilt` passes 4 of 4 items against them in run 13's build.
+Release 1.0 is commit 7ef1aab, the closure flow of be72d2a with the views,
+pending list and layout picture of its build. Its release run is run 18:
+`make signoff THREADS=12` in a clean clone of 7ef1aab with an empty build
+folder, recorded with `--record` (runs/signoff.csv and run 18's record). It
+ended SIGNOFF OPEN (not signed off): 28 checks passed, antenna, slack and electrical open on their pending rows, so `signoff run --release` was not run: the design is
+not signed off.
+
+Passed in that run: lock, rebuilt (the committed views equal the build), design, size, structure, bench, equiv, coverage, gatesim, mutants, grid, crossings, macros, power, placement, parasitics, rtl, corners, ir, clocks, constrained, exceptions, sdc, routing, lvs, drc, goals and faults. The project's own
+checks (scan shift, four-state reset, clock trees, floorplan, views read-back and their bad inputs) all pass.
+
+Open at the release: antennas (2 nets), slew (95 pins at ss), shift-mode
+hold (one endpoint, -0.009 ns at ff), reset assertion to the outputs, and
+the three surviving mutants, as listed at the top. The LEF's OVERLAP
+outline shows the notch as outside the block, but no chip placer has been
+run on it (design review DR21). Commits after 7ef1aab change only records,
+documents and the wording of the pending list.
 
 ## Using the repository
 
@@ -153,33 +183,6 @@ under `$PDK_ROOT`. `.ci/run` installs what Debian packages it needs.
 ## What is open
 
 The pending list (`signoff/pending`) names each open item with its figure
-and cause. The design is not signed off.
-
-- Decoder clock tree: 4.306 ns of insertion delay and 1.474 ns of skew on
-  run 13's extracted layout, against 3.5 and 0.6 ns. The satellite chains'
-  long hops were routed longer and on more resistive layers than the
-  placement estimate that the tree was designed on (one 850 um hop carried
-  0.428 pF and took 1.84 ns). The next step is to hold those hops to met3
-  and met4 and to judge the tree on global-route parasitics (runs/13).
-- Hold: the decoder misses by 0.094 ns at ff on the finished layout, and
-  shift-mode hold at the ports followed the late decoder clock in run 12.
-  The ECO round repairs functional hold only.
-- Antennas and slew: two antenna nets and 143 slew misses (105 at diode
-  pins) on the finished layout. The worst non-diode miss is a posterior RAM
-  address pin on the core's edge.
-- Reset assertion to the `sb_`, `byte_` and `est_` outputs (second review,
-  case 4): timed with trial constraints on run 12's layout, it missed the
-  port budgets by up to 6.2 ns at ss, because the block's share of the path
-  is 4.5 to 6.5 ns; the split between chip and block is open, and the
-  constraints are not in the flow.
-- Three mutants survive the top-level bench, which is all that sign-off's
-  mutant check runs. The decoder unit testbench catches two of them, and the
-  third, a forced quotient bit, is shifted out before any port reads it
-  (Verification, Known misses).
-- The LEF's OVERLAP outline shows the notch as outside the block, but no
-  chip placer has been run on it (design review DR21).
-- The release run, which renews the views and the sign-off record at the
-  release commit, is not made.
-
-The RTL is frozen at adc782c. After the freeze an RTL change needs a reason
-from a report, a review or a failing test, written in its commit.
+and cause, and the status at the top of this file lists them. The RTL is
+frozen at adc782c. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
