@@ -172,6 +172,25 @@ endpoints under the 50 ps margin and inserted 6 hold buffers:
 
 The slew and load repair that follows hold repair then stopped with
 ``RSZ-0074`` (``net '_22370_' ... found route to 1 pins, expected 2``), the
-same incomplete guides as in the trial above, so the round wrote nothing. A
-shift-mode round with hold repair alone is the next step; it is not in the
-release flow.
+same incomplete guides as in the trial above, so the round wrote nothing.
+
+The same trial with hold repair alone (``repair_design`` and setup repair
+taken out of the copy of ``eco.tcl``, 12 threads, after release 1.0 had been
+made) ran to its end and kept its result:
+
+.. code-block:: text
+
+   before: setup 7.407796598357663 hold -0.007048583938740194 slew 95 capacitance 0 antennas 2 router 0
+   cells new or resized: 51, removed: 0
+   decap and fill cleared around them: 525
+   cells moved or new: 51, nets rerouted: 102
+   global route overflow: 0
+   antenna nets after routing: 2, 0 of them rerouted
+   after: setup 7.407830793226822 hold 0.04180333856851348 slew 95 capacitance 0 antennas 2 router 0
+
+These figures are the shift mode's. A probe that read ``func.sdc`` and the
+round's SPEF (8 threads) gave functional setup +1.100 ns, hold +0.059 ns and
+95 slew pins, as before the round. A shift-mode round with hold repair alone
+after the functional round is therefore the fix for shift-mode hold; it is
+not in release 1.0, whose flow it would change, and sign-off has not judged
+its result.

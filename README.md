@@ -36,9 +36,10 @@ list (`signoff/pending`) with its figure and cause:
   repair on global-route estimates stopped with `RSZ-0074` (run 17).
 - Shift-mode hold: one endpoint at ff, -0.009 ns (a ring port register to
   `u_sample_bridge.reg_wdata[6]`). Functional hold is met in every mode and
-  corner. The ECO round repairs functional hold only; a shift-mode round's
-  hold repair fixed the endpoint in a trial but its slew repair stopped with
-  `RSZ-0074` (run 17).
+  corner. The ECO round repairs functional hold only. A second round in
+  the shift mode with hold repair alone took the flow's shift-mode hold
+  from -0.007 to +0.042 ns in a trial on run 17's final layout, with
+  functional figures unchanged; it is not in the flow yet (run 17).
 - Reset assertion to the `sb_`, `byte_` and `est_` outputs (second review,
   case 4): the block's share of the path is 4.5 to 6.5 ns against the 0.23
   to 1.73 ns that the port budgets leave (trial constraints on run 12's
