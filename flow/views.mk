@@ -8,13 +8,13 @@ VIEWS_SETUP  := flow/views.mk flow/backend.mk $(SETUP)
 
 # Abstract, netlists and the GDS link, after the constraints one mode a session and the model and
 # parasitics one corner a session
-views: eco $(foreach mode,$(VIEW_MODES),$(B)/views/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib)
+views: eco-shift $(foreach mode,$(VIEW_MODES),$(B)/views/$(DESIGN)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib)
 	$(call stage,$(B)/views/$(DESIGN).lef,$(B)/final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/lef_outline.tcl $(VIEWS_SETUP),$(OPENROAD) $(SCRIPTS)/views.tcl)
 
-$(B)/views/$(DESIGN)_%.sdc: eco
+$(B)/views/$(DESIGN)_%.sdc: eco-shift
 	$(call stage,$@,$(B)/final.odb $(SCRIPTS)/views.tcl $(VIEWS_SETUP) $(SDC_FILES),env VIEW_MODE=$* $(OPENROAD) $(SCRIPTS)/views.tcl)
 
-$(B)/views/$(DESIGN)_%.lib: eco
+$(B)/views/$(DESIGN)_%.lib: eco-shift
 	$(call stage,$@,$(B)/final.odb $(SCRIPTS)/views.tcl $(VIEWS_SETUP) $(SDC_FILES),env VIEW_CORNER=$* $(OPENROAD) $(SCRIPTS)/views.tcl)
 
 # Copy the abstract and the models into views/ for the chip team; the rebuilt check holds them equal to each new build
