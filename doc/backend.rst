@@ -41,6 +41,10 @@ changes: its script, the settings in ``flow/backend.mk`` and
      - ``eco.tcl``
      - ``final.odb`` again
      - last setup, hold and slew misses on the routed database
+   * - ``eco-shift``
+     - ``eco_shift.tcl``
+     - ``final.odb`` again
+     - shift-mode hold misses on the routed database
    * - ``views``
      - ``views.tcl``
      - ``views/``
@@ -50,7 +54,7 @@ changes: its script, the settings in ``flow/backend.mk`` and
      - ``reports/layout.png``
      - picture of the routed layout
 
-``make backend`` runs every stage through the views. Every OpenROAD session
+``make backend`` runs every stage through the views and the picture. Every OpenROAD session
 runs on the thread count of ``THREADS`` in ``flow/config.mk``, which
 ``setup.tcl`` sets. The detailed router gives the same result again only at
 the same count, so keep it fixed when you compare runs. Each session appends
@@ -418,6 +422,28 @@ or the SPEF files change:
 .. code-block:: sh
 
    make eco ECO_SPEF_DIR=build/signoff/cmmb_sync/parasitics
+
+Shift-mode ECO round
+--------------------
+
+``eco_shift.tcl`` (``make eco-shift``, in ``flow/eco_shift.mk``) follows the
+functional round and repairs hold in the scan shift mode alone, with
+``constraints/shift.sdc`` and the functional round's extracted wires. One
+OpenSTA session cannot hold both modes: ``read_sdc -mode shift`` after
+``func.sdc`` stopped with ``smp_valid already has an input delay with a
+reference pin, which OpenSTA can't replace or unset``. The slew and load
+repair that follows hold repair in ``eco.tcl`` stopped in this round with
+``RSZ-0074`` on incomplete guides, so the round repairs hold only. It then
+clears fill beside the new cells, legalizes them alone, reroutes the nets
+they touch and keeps its result on the same terms as the functional round,
+with its figures in ``reports/eco_shift.txt``. In a trial on run 17's final
+layout it took shift-mode hold from -0.007 to +0.042 ns with 6 hold buffers
+(51 cells new or resized, 102 nets rerouted), and a probe with the
+functional constraints gave setup +1.100 ns and hold +0.059 ns, as before.
+
+The stage runs again when its inputs change, and also when ``final.odb`` is
+no longer the one that it left, since a functional round that runs again
+writes ``final.odb`` with the same report.
 
 Hand-off views
 --------------

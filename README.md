@@ -99,8 +99,8 @@ frozen RTL (adc782c).
     make ci                    # the test command that CI runs
 
 `make signoff` runs synthesis, floorplan, power grid, placement, scan,
-clock trees, global and detailed routing, finishing, the ECO round, the
-views and the layout picture, each stage restarting from its own checkpoint
+clock trees, global and detailed routing, finishing, the functional and
+the shift-mode ECO rounds, the views and the layout picture, each stage restarting from its own checkpoint
 when the content of its inputs changes. It then runs `signoff run
 signoff/cmmb_sync.toml --record` and the project's own checks (scan shift,
 four-state reset, clock trees, floorplan, views read-back, and their
