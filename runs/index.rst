@@ -7,8 +7,8 @@ before the tree. Figures that include the SRAM paths rest on the SRAMs'
 typical-only Liberty and are estimates.
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
-holds the main figures of the last full sign-off run; sign-off's record check compares later runs with
-it.
+holds the main figures of the release run of 1.0 (run 18); sign-off's record
+check compares later runs with it. Later runs' figures are in their records.
 
 .. list-table::
    :header-rows: 1
