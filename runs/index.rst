@@ -185,3 +185,12 @@ check compares later runs with it. Later runs' figures are in their records.
      - 0
      - 0 router violations; sign-off DRC and LVS pass; 2 antenna nets
      - 607,505 (72,992 cells)
+   * - 19
+     - :doc:`19-shift-eco`
+     - shift-mode ECO round (65fea02), resumed from run 18's build; full sign-off
+     - sign-off setup +1.144
+     - 0
+     - sign-off +0.051, every mode
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass; 2 antenna nets
+     - 607,760 (73,043 cells)

@@ -14,15 +14,32 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Final layout](doc/images/routed.png)
 
-The picture is the final layout of release 1.0 (run 17, which the release
-run repeats; `flow/scripts/backend_picture.tcl`, then `make readme-picture`).
+The picture is the final layout of run 19, which is release 1.0's layout
+with the shift-mode round's 6 hold buffers (`flow/scripts/backend_picture.tcl`,
+then `make readme-picture`).
 The RAMs are pink and the notch is blue.
 
 **Status: not signed off.** Release 1.0 is commit 7ef1aab. Its release run
 (run 18: `make signoff THREADS=12` in a clean clone with an empty build
-folder) ended SIGNOFF OPEN (not signed off): 28 checks passed, antenna, slack and electrical open on their pending rows. Every other sign-off check passes, DRC and LVS
-among them, and the project's own checks (scan shift, four-state reset, clock trees, floorplan, views read-back and their bad inputs) all pass. Open, each in the pending
-list (`signoff/pending`) with its figure and cause:
+folder) ended SIGNOFF OPEN (not signed off): 28 checks passed, DRC and LVS
+among them, with antenna, slack and electrical open on their pending rows.
+The project's own checks (scan shift, four-state reset, clock trees,
+floorplan, views read-back and their bad inputs) all pass.
+
+After the release, the flow at 65fea02 adds a second ECO round in the scan
+shift mode. Run 19 (`make signoff THREADS=12` of 65fea02, resumed from run
+18's build, whose stages through the functional ECO round it kept since
+their inputs had not changed; not a release run) closed shift-mode hold:
+sign-off's slack check passes all 111 items, worst hold +0.051 ns. Its verdict
+at 65fea02 was SIGNOFF FAIL on two checks that only that commit's
+bookkeeping failed: the hold row, which no longer fails, and the views,
+which were still run 17's. ebae581 commits run 19's views and picture and
+drops the row, and `signoff run --only rebuilt,slack` on run 19's build then
+passes 4 of 4 and 111 of 111 items. Antenna and electrical stay open, and
+DRC, LVS and every other check pass (run 19's record).
+
+Open, each in the pending list (`signoff/pending`) with its figure and
+cause:
 
 - Antennas: 2 nets over the ratio (posterior RAM 1's `write_data[5]` on
   met1, ratio 561.6 against 400; one met3 net at 5,163.6 against 5,047.3).
@@ -34,12 +51,10 @@ list (`signoff/pending`) with its figure and cause:
   them with antenna diodes along the wire. The ECO round's resizer judges its
   repairs on wire load models (`EST-0027`) and sees 12 of the violations;
   repair on global-route estimates stopped with `RSZ-0074` (run 17).
-- Shift-mode hold: one endpoint at ff, -0.009 ns (a ring port register to
-  `u_sample_bridge.reg_wdata[6]`). Functional hold is met in every mode and
-  corner. The ECO round repairs functional hold only. A second round in
-  the shift mode with hold repair alone took the flow's shift-mode hold
-  from -0.007 to +0.042 ns in a trial on run 17's final layout, with
-  functional figures unchanged; it is not in the flow yet (run 17).
+- Shift-mode hold, open at release 1.0 only: one endpoint at ff, -0.009 ns
+  (a ring port register to `u_sample_bridge.reg_wdata[6]`). The flow's
+  shift-mode ECO round (65fea02) took it to +0.042 ns by the flow's
+  extraction with 6 hold buffers, and run 19's sign-off passes it.
 - Reset assertion to the `sb_`, `byte_` and `est_` outputs (second review,
   case 4): the block's share of the path is 4.5 to 6.5 ns against the 0.23
   to 1.73 ns that the port budgets leave (trial constraints on run 12's
@@ -84,7 +99,7 @@ frozen RTL (adc782c).
 | Detailed route | no violation | 0 router violations | run 18, 7ef1aab |
 | Antennas | none | 2 nets over the ratio (open) | run 18, 7ef1aab |
 | Slew and capacitance | Liberty and SDC | 95 pins over the 1.0 ns slew limit at ss and 57 at tt, none at ff (open); no capacitance miss | run 18, 7ef1aab |
-| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | 110 of 111 items pass; shift-mode hold misses at one endpoint at ff by 0.009 ns (open) | run 18, 7ef1aab |
+| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | 110 of 111 items pass; shift-mode hold misses at one endpoint at ff by 0.009 ns. With the shift-mode ECO round: 111 of 111 pass, worst hold +0.051 ns | run 18, 7ef1aab; run 19, 65fea02 |
 | Port registers within 0.5 ns of the domain's mean clock arrival (sign-off clocks check) | 0.5 ns | 49 of 49 items pass | run 18, 7ef1aab |
 | IR drop, power (sign-off) | requirements' limits | ir and power checks pass; 136.1 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | run 18, 7ef1aab |
 | DRC, LVS | clean | drc 3 of 3 items (236 KLayout rules, 0 markers; density not checked by it) and lvs 10 of 10 items pass | run 18, 7ef1aab |
@@ -133,8 +148,9 @@ Open at the release: antennas (2 nets), slew (95 pins at ss), shift-mode
 hold (one endpoint, -0.009 ns at ff), reset assertion to the outputs, and
 the three surviving mutants, as listed at the top. The LEF's OVERLAP
 outline shows the notch as outside the block, but no chip placer has been
-run on it (design review DR21). Commits after 7ef1aab change only records,
-documents and the wording of the pending list.
+run on it (design review DR21). After 7ef1aab, 65fea02 adds the shift-mode
+ECO round, and ebae581 commits run 19's views and picture and drops the
+shift-mode hold row; the other commits change records and documents.
 
 ## Using the repository
 
