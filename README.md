@@ -39,7 +39,7 @@ passes 4 of 4 and 111 of 111 items. Antenna and electrical stay open, and
 DRC, LVS and every other check pass (run 19's record).
 
 Open, each in the pending list (`signoff/pending`) with its figure and
-cause:
+cause; shift-mode hold is in release 1.0's pending list only:
 
 - Antennas: 2 nets over the ratio (posterior RAM 1's `write_data[5]` on
   met1, ratio 561.6 against 400; one met3 net at 5,163.6 against 5,047.3).
