@@ -8,7 +8,8 @@ domain, and the scan chains, which sign-off does not trace. The project checks
 these with short scripts of its own in ``checks/``, run from the make fragment
 ``flow/checks.mk``. The same fragment runs the decoder unit testbench, whose
 made-up code tables reach the hazard logic that the stand-in table never
-exercises.
+exercises, and the divider unit testbench, which sees the quotient register
+in cycles that no port of the top level shows.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +41,11 @@ exercises.
        tables that make its hazard logic act (Verification status in
        :doc:`decoder`)
      - Verilator
+   * - ``check-divider``
+     - ``tb/divider_tb.sv``, ``checks/divider.sh``
+     - The interpolation divider's ``busy``, step count and quotient register
+       as its model's in every cycle
+     - Icarus
    * - ``check-views``
      - ``checks/views_readback.tcl``
      - The LEF and each corner's Liberty model agree with the layout and its
@@ -62,7 +68,10 @@ dropped from the ss model). ``make signoff`` runs the flow to the views,
 ``signoff run signoff/cmmb_sync.toml``, the scan, xprop, tree and views
 checks on the final database, netlist and views, the floorplan check, and
 their bad-input targets, and fails where any part fails. CI runs
-``check-decoder`` and ``check-decoder-bad``.
+``check-decoder`` and ``check-decoder-bad``, and ``check-divider`` and
+``check-divider-bad``. The divider's bad-input target works the other way
+round: it passes only when the bench fails on its bad input (Divider unit
+testbench below).
 
 You set the inputs on the make command line:
 
@@ -365,6 +374,78 @@ made for the purpose:
        the run under a second.
    * - A missing netlist
      - Cannot read it, SCAN FAIL
+
+Divider unit testbench
+----------------------
+
+``check-divider`` compiles ``tb/divider_tb.sv`` with ``rtl/peak_divider.sv``
+in Icarus (``iverilog -g2012``) and runs 4,000 divisions with seed 1 in about
+a second. The bench drives the inputs a quarter cycle after each rising edge,
+steps its model at the edge, and compares the outputs a quarter cycle after
+it. The model follows these rules:
+
+* ``start`` loads the operands and sets ``busy``, and ``busy`` stays high for
+  exactly 10 cycles. ``clear`` drops ``busy`` at the next edge and wins over
+  ``start``. The step count restarts at 0 on ``start`` and counts each busy
+  cycle.
+* The quotient holds its value while the divider is idle and in the start
+  cycle, also when ``start`` comes while it is busy. Every busy cycle shifts
+  one bit in from the right, the most significant bit of the result first,
+  including the cycle in which ``clear`` ends the division.
+* The result is ``floor(numerator * 512 / denominator)``. It fits the 10 bits
+  only for a numerator below twice the denominator, which the peak unit never
+  exceeds (Interpolation in :doc:`sync_estimation`). For larger numerators
+  and a zero denominator the bits shifted in are not compared, and the bits
+  already held still are.
+* The quotient has no reset, so the bits held from before the first division
+  are not compared.
+
+The operands change in every cycle other than the start cycle, so an
+operand sampled outside ``start`` fails. Each run of 4,000 divisions
+contains, with seed 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Divisions
+   * - Numerator at most the denominator, random widths
+     - 2,409
+   * - Zero numerator
+     - 225
+   * - Numerator equal to the denominator
+     - 250
+   * - Numerator above the denominator and below twice it
+     - 267
+   * - Denominator 1
+     - 263
+   * - Largest operands (2^21 - 1 and neighbours)
+     - 239
+   * - Operands below 16, zero denominator included
+     - 235
+   * - Numerator at least twice the denominator
+     - 227
+   * - Start while busy, in a random step
+     - 417
+   * - Clear while busy, and clear with start
+     - 306 and 115
+   * - Start in the cycle after ``busy`` falls
+     - 840
+   * - Start held for 2 or 3 cycles
+     - 304
+   * - Reset while busy
+     - 32
+
+The run compares 45,042 cycles, 2,840 divisions of them to their last
+quotient bit, and ends with DIVIDER PASS. A case that never occurs fails the
+run.
+
+``check-divider-bad`` applies the mutant that sign-off's mutant check leaves
+alive to a copy in ``build/checks/divider_bad/``: ``quotient[1]`` is set to 1
+in the start cycle. It runs the same bench on that copy and passes only when
+the bench fails there with a quotient bit 1 that did not hold in a start
+cycle. With seed 1 the first such line comes at the second division.
 
 Design faults
 -------------

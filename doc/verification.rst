@@ -283,8 +283,15 @@ Known misses
   steps, and the estimate waits for the CORDIC, which ends about 15 cycles
   later (Latency in :doc:`sync_estimation`). A fault in the quotient's value
   at the start of a division, such as ``quotient[1]`` stuck at 1 there, is
-  therefore shifted out before any port can show it, and no test can catch
-  it.
+  therefore shifted out before any port of the top level can show it. The
+  divider unit testbench (``make check-divider``, Divider unit testbench in
+  :doc:`checks`) drives ``peak_divider`` alone and compares ``busy``, the
+  step count and the quotient register with its model in every cycle, over
+  4,000 divisions with random and edge operands, starts and clears while
+  busy, back-to-back starts and resets. With seed 1 it catches that mutant
+  in the start cycle of the second division, where the quotient must hold
+  its value (``make check-divider-bad``). Sign-off's mutant check runs only
+  the top-level bench, so it still counts the mutant as a survivor.
 * Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
   With ``scan_mode`` high the RAMs are deselected and the functional outputs
   have no defined value, and the chains exist only in the netlist, so a

@@ -77,6 +77,26 @@ check-decoder-bad:
 	    echo "check-decoder-bad: the expected unload was not changed"; exit 0; fi
 	DECODER_CASES_DIR=$(CHECK_DIR)/decoder_bad/cases CHECK_DIR=$(CHECK_DIR)/decoder_bad checks/decoder.sh
 
+# Interpolation divider unit testbench, with every cycle compared against its model
+.PHONY: check-divider check-divider-bad
+check-divider:
+	CHECK_DIR=$(CHECK_DIR) checks/divider.sh
+
+# Same bench on a copy of the divider that sets quotient bit 1 in the start cycle
+# The bench must fail on that copy, and this target passes only when it does.
+DIVIDER_BAD := $(CHECK_DIR)/divider_bad
+check-divider-bad:
+	rm -rf $(DIVIDER_BAD)
+	mkdir -p $(DIVIDER_BAD)
+	sed "s/divisor <= denominator;/&\n            quotient[1] <= 1'b1;/" rtl/peak_divider.sv > $(DIVIDER_BAD)/peak_divider.sv
+	@if [ "$$(grep -c "quotient\[1\] <= 1'b1;" $(DIVIDER_BAD)/peak_divider.sv)" -ne 1 ]; then \
+	    echo "check-divider-bad: no start branch found in rtl/peak_divider.sv"; exit 1; fi
+	@if DIVIDER_RTL=$(DIVIDER_BAD)/peak_divider.sv CHECK_DIR=$(DIVIDER_BAD) checks/divider.sh > $(DIVIDER_BAD)/run.log 2>&1; then \
+	    echo "check-divider-bad: the bench passed the forced quotient bit"; exit 1; fi
+	@if ! grep -m 3 "DIVIDER FAIL .*(bit 1), held in the start cycle" $(DIVIDER_BAD)/run.log; then \
+	    echo "check-divider-bad: the bench failed, but not on the start cycle"; tail -n 5 $(DIVIDER_BAD)/run.log; exit 1; fi
+	@echo "check-divider-bad: the forced quotient bit fails, as it must"
+
 # Abstract and timing models read back against the layout and its extracted timing
 VIEWS_DIR ?= $(B)/views
 VIEWS_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef

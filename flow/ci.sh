@@ -48,6 +48,10 @@ step_fails xprop-bad make --no-print-directory check-xprop-bad
 step decoder make --no-print-directory check-decoder
 step_fails decoder-bad make --no-print-directory check-decoder-bad
 
+# Divider unit testbench, and the same bench on a divider copy with a quotient bit forced at start
+step divider make --no-print-directory check-divider
+step divider-bad make --no-print-directory check-divider-bad
+
 # Flow through global placement, and the floorplan check on its database
 step place make --no-print-directory ci-place
 step floorplan-bad make --no-print-directory floorplan-check-bad

@@ -60,10 +60,13 @@ cause; shift-mode hold is in release 1.0's pending list only:
   to 1.73 ns that the port budgets leave (trial constraints on run 12's
   layout, up to -6.2 ns at ss), so the split between chip and block is open
   and the paths are not timed in the constraints.
-- Three mutants survive the top-level bench, which is all that sign-off's
-  mutant check runs; the mutant score meets its bars. The decoder unit
-  testbench catches two of them, and the third, a forced quotient bit, is
-  shifted out before any port reads it (Verification, Known misses).
+
+Three mutants survive the top-level bench, which is all that sign-off's
+mutant check runs; the mutant score meets its bars. Each now has a committed
+test that catches it: the decoder unit testbench catches two, and the
+divider unit testbench the third, a quotient bit forced at the start of a
+division, which the ten shifting steps push out before any port of the top
+level reads it (Verification, Known misses). Its pending row is gone.
 
 The decoder's clock tree, open until run 15 (4.454 ns of insertion delay and
 1.586 ns of skew), now meets 3.5 and 0.6 ns on the final layout (3.425 and
@@ -89,7 +92,7 @@ frozen RTL (adc782c).
 | Restart after the clock returns | 16 cycles | 3 | bench workload, adc782c |
 | Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
 | Line and branch coverage | 90% each | 99.43% and 98.58%; coverage check passes | run 18, 7ef1aab |
-| Mutants, all and control | 85% and 70% | 90.0% and 100%; three survive the top bench, and the decoder unit testbench catches two of them | run 18, 7ef1aab; `make check-decoder` |
+| Mutants, all and control | 85% and 70% | 90.0% and 100%; three survive the top bench, the decoder unit testbench catches two of them and the divider unit testbench the third | run 18, 7ef1aab; `make check-decoder`, `make check-divider-bad` |
 | Global route overflow | 0 | 0 | run 18, 7ef1aab |
 | Setup at ss, extracted by the flow, 5% OCV | 12.5, 13.333 and 100 ns | +2.323 ns sample, +1.100 ns decoder, +39.145 ns ring (estimate) | run 18, 7ef1aab |
 | Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.051 ns sample, +0.059 ns decoder, +0.171 ns ring (estimate) | run 18, 7ef1aab |
@@ -162,7 +165,9 @@ It runs the models' self-tests, `signoff run signoff/cmmb_sync.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset run (and the same
 run on a copy of the RTL with one reset removed, which must fail), the
 decoder unit testbench (and the same runs with one expected bit inverted,
-which must fail), the flow through global placement with the floorplan check
+which must fail), the divider unit testbench (and the same bench on a copy of
+the divider with a quotient bit forced at start, which passes only when the
+bench fails there), the flow through global placement with the floorplan check
 (and the same check on a wrong floorplan, which must fail), and `signoff run
 --early` on the placed database. It ends with a line `ci: N passed, M failed`.
 
@@ -170,9 +175,11 @@ Other targets: `make place` (synthesis to detailed placement), `make
 place-report` (congestion and pictures), `make backend` (scan, clock trees,
 routing, finish, ECO, views and the layout picture), `make check-xprop`,
 `make check-tree`, `make check-scan`, `make check-decoder`, `make
-check-views`, and the bad-input targets `make check-xprop-bad`, `make
-check-scan-bad`, `make check-tree-bad`, `make check-decoder-bad` and `make
-check-views-bad`, each of which must fail.
+check-divider`, `make check-views`, and the bad-input targets `make
+check-xprop-bad`, `make check-scan-bad`, `make check-tree-bad`, `make
+check-decoder-bad` and `make check-views-bad`, each of which must fail.
+`make check-divider-bad` passes only when the divider bench fails on its
+bad input.
 
 ## Tools
 
