@@ -55,6 +55,14 @@ export ECO_SPEF_DIR ?=
 # Slew and load margins (%) of the ECO round, which repairs on extracted wires
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN  := 10
+# Repeaters of the ECO round on nets over the slew limit on the extracted wires (flow/scripts/eco.tcl):
+# loads beyond ECO_REPEATER_NEAR (um) of the driver get a chain with a stage at least every
+# ECO_REPEATER_HOP (um), kept ECO_REPEATER_CLEARANCE (um) off the RAMs and their pin buffers. A buf_8
+# drives 300 um of met1 or met2, about 270 ohm by the kit's sheet resistance.
+export ECO_REPEATER_CELL      := sky130_fd_sc_hd__buf_8
+export ECO_REPEATER_NEAR      := 150
+export ECO_REPEATER_HOP       := 300
+export ECO_REPEATER_CLEARANCE := 12
 BACKEND_SETUP := flow/backend.mk $(SCRIPTS)/backend_common.tcl $(SCRIPTS)/reports.tcl $(SETUP)
 
 .PHONY: scan cts route-global route-detail finish eco gds picture backend

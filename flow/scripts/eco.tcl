@@ -52,7 +52,8 @@ proc leave_input {report reason} {
     exit
 }
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
-        && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+        && [dict get $before slew] == 0 && [dict get $before capacitance] == 0
+        && [dict get $before antennas] == 0} {
     leave_input $report "nothing to fix"
 }
 
@@ -83,6 +84,251 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 global_route -start_incremental
 
+# Nets over the slew limit on the extracted wires get repeaters; every such net is routed again
+# The resizer repairs on wire load models here (EST-0027), so it sees the misses at the pins but not
+# the wire that causes them. In run 17 the 95 pins left at ss lay on 8 nets whose drivers were already
+# among the largest cells; their routes ran 1,550 to 2,750 um, 400 to 1,400 um of it on met1 and met2,
+# for pins 400 to 900 um apart in the channels between the RAM rows (run 20 record). Loads further than
+# ECO_REPEATER_NEAR (um) from the driver are grouped; each group gets a chain of ECO_REPEATER_CELL from
+# the nearest point already on the net, at most ECO_REPEATER_HOP apart, the last at the group's centre.
+# Points that fall on a macro or within ECO_REPEATER_CLEARANCE (um) of it, among its pin buffers, move
+# that far out from its nearest edge.
+set forced {}
+proc slew_violators {} {
+    set file [open constraints/common.sdc]
+    if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $file] -> limit]} {
+        error "eco: no design slew limit in constraints/common.sdc"
+    }
+    close $file
+    set_max_transition [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+    set path $::env(BUILD_DIR)/reports/eco_slew_input.txt
+    report_check_types -max_slew -violators -corner ss_100C_1v60 > $path
+    set_max_transition $limit [current_design]
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set nets {}
+    set count 0
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set sta_pin [get_pins -quiet $pin]
+        if {$sta_pin eq ""} { error "eco: slew report names an unknown pin $pin" }
+        incr count
+        set sta_net [get_nets -of_objects $sta_pin]
+        set net [sta::sta_to_db_net $sta_net]
+        dict set nets [$net getName] [list $net $sta_net]
+    }
+    return [list $count $nets]
+}
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+proc off_macros {x y boxes} {
+    set clear [expr {$::env(ECO_REPEATER_CLEARANCE) * [[ord::get_db_block] getDefUnits]}]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {$x0 - $clear}]
+        set y0 [expr {$y0 - $clear}]
+        set x1 [expr {$x1 + $clear}]
+        set y1 [expr {$y1 + $clear}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list $x0 $y [expr {$x - $x0}]] [list $x1 $y [expr {$x1 - $x}]] \
+            [list $x $y0 [expr {$y - $y0}]] [list $x $y1 [expr {$y1 - $y}]]]
+        lassign [lindex [lsort -real -index 2 $moves] 0] x y
+    }
+    return [list $x $y]
+}
+# Move a point onto the nearest placement row, inside the row's ends
+proc onto_rows {x y width} {
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set px [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $px $py] }
+    }
+    return [lrange $best 1 2]
+}
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+proc add_repeaters {nets report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set near [expr {$::env(ECO_REPEATER_NEAR) * $dbu}]
+    set hop [expr {$::env(ECO_REPEATER_HOP) * $dbu}]
+    set boxes [macro_boxes]
+    set width [[[ord::get_db] findMaster $::env(ECO_REPEATER_CELL)] getWidth]
+    set added 0
+    dict for {name entry} $nets {
+        lassign $entry net sta_net
+        # The timer's pin of each of the net's cell pins
+        set sta_pins {}
+        foreach pin [get_pins -of_objects $sta_net] { dict set sta_pins [sta::sta_to_db_pin $pin] $pin }
+        if {[$net getSigType] eq "CLOCK"} {
+            puts $report "slew net $name: clock net, routed again only"
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            puts $report "slew net $name: no driving cell, routed again only"
+            continue
+        }
+        lassign [iterm_xy $driver] dx dy
+        # Group the far loads, each joining the first group within reach of its centre
+        set groups {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [iterm_xy $iterm] x y
+            if {abs($x - $dx) + abs($y - $dy) <= $near} continue
+            set joined 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $groups $i] gx gy members
+                set n [llength $members]
+                if {abs($x - $gx) + abs($y - $gy) <= $near} {
+                    lappend members $iterm
+                    lset groups $i [list [expr {($gx * $n + $x) / ($n + 1)}] [expr {($gy * $n + $y) / ($n + 1)}] $members]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} { lappend groups [list $x $y [list $iterm]] }
+        }
+        if {![llength $groups]} {
+            puts $report "slew net $name: every load within [expr {$near / $dbu}] um of the driver, routed again only"
+            continue
+        }
+        # Nearest group first, each chain starting from the driver or a repeater already placed
+        set starts [list [list $dx $dy]]
+        set order {}
+        foreach group $groups {
+            lassign $group gx gy
+            lappend order [list [expr {abs($gx - $dx) + abs($gy - $dy)}] $group]
+        }
+        set chains {}
+        foreach entry [lsort -real -index 0 $order] {
+            lassign [lindex $entry 1] gx gy members
+            set best ""
+            foreach start $starts {
+                lassign $start sx sy
+                set d [expr {abs($gx - $sx) + abs($gy - $sy)}]
+                if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $sx $sy] }
+            }
+            lassign $best d sx sy
+            set stages [expr {max(1, int(ceil(double($d) / $hop)))}]
+            # Points along the L from the start, first along the longer side
+            set points {}
+            for {set k 1} {$k <= $stages} {incr k} {
+                set along [expr {double($d) * $k / $stages}]
+                set ddx [expr {abs($gx - $sx)}]
+                set sgx [expr {$gx >= $sx ? 1 : -1}]
+                set sgy [expr {$gy >= $sy ? 1 : -1}]
+                if {$ddx >= abs($gy - $sy)} {
+                    set px [expr {$sx + $sgx * min($along, $ddx)}]
+                    set py [expr {$sy + $sgy * max(0.0, $along - $ddx)}]
+                } else {
+                    set ddy [expr {abs($gy - $sy)}]
+                    set py [expr {$sy + $sgy * min($along, $ddy)}]
+                    set px [expr {$sx + $sgx * max(0.0, $along - $ddy)}]
+                }
+                lassign [off_macros [expr {int($px)}] [expr {int($py)}] $boxes] px py
+                lappend points [onto_rows $px $py $width]
+            }
+            # Insert from the group back towards the start: each repeater drives the one after it
+            set loads {}
+            foreach iterm $members {
+                if {![dict exists $sta_pins $iterm]} { error "eco: no timer pin for [[$iterm getInst] getName] on $name" }
+                lappend loads [dict get $sta_pins $iterm]
+            }
+            set cells {}
+            for {set k [expr {$stages - 1}]} {$k >= 0} {incr k -1} {
+                lassign [lindex $points $k] px py
+                set cell eco_rep_${added}
+                set wire eco_rep_${added}_net
+                set first [sta::sta_to_db_pin [lindex $loads 0]]
+                insert_buffer -buffer_cell $::env(ECO_REPEATER_CELL) -load_pins $loads \
+                    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+                    -buffer_name $cell -net_name $wire
+                # The new buffer drives the first load, whatever name the command gave it
+                set inst [[driver_of [$first getNet]] getInst]
+                if {[[$inst getMaster] getName] ne $::env(ECO_REPEATER_CELL)} { error "eco: insert_buffer made no repeater on $name" }
+                # Its input is on the original net, where the next repeater of the chain picks it up
+                set input [$inst findITerm A]
+                set loads {}
+                foreach pin [get_pins -of_objects $sta_net] {
+                    if {[sta::sta_to_db_pin $pin] eq $input} { set loads $pin }
+                }
+                if {$loads eq ""} { error "eco: repeater [$inst getName] is not on $name" }
+                lappend cells "[$inst getName] ([expr {$px / $dbu}], [expr {$py / $dbu}])"
+                lappend starts [list $px $py]
+                incr added
+            }
+            lappend chains "[llength $members] loads [expr {$d / $dbu}] um away: [join $cells {, }]"
+        }
+        puts $report "slew net $name: [join $chains {; }]"
+        flush $report
+    }
+    return $added
+}
+lassign [slew_violators] slew_pins slew_nets
+puts $report "slew: $slew_pins pins over the limit less ECO_SLEW_MARGIN at ss, on [dict size $slew_nets] nets"
+set repeaters [add_repeaters $slew_nets $report]
+puts $report "slew: $repeaters repeaters added"
+puts "eco: $repeaters repeaters on [dict size $slew_nets] nets over the slew limit"
+foreach name [dict keys $slew_nets] { dict set forced $name 1 }
+
+# Each gate pin over an antenna ratio on the input gets a diode beside it; the net is routed again
+# The routing stage's last round can leave a net over the ratio, and the round's own antenna repair
+# (below) acts only on nets that it routes again. One diode_2 raises the met1 side-area limit from
+# 400 to over 2,600 for its pin (the kit's ANTENNADIFFSIDEAREARATIO).
+proc add_input_diodes {report} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+    set file [open $::env(BUILD_DIR)/reports/eco_input_antennas.txt]
+    set net ""
+    set pin ""
+    set pins {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} continue
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line]} { dict set pins $pin $net }
+    }
+    close $file
+    set added 0
+    set nets {}
+    dict for {pin name} $pins {
+        set inst [$block findInst [file dirname $pin]]
+        set dbnet [$block findNet $name]
+        if {$inst eq "NULL" || $dbnet eq "NULL"} { error "eco: antenna report names an unknown pin $pin or net $name" }
+        set diode [odb::dbInst_create $block $master eco_diode_$added]
+        lassign [$inst getLocation] x y
+        $diode setOrient [$inst getOrient]
+        $diode setLocation [expr {$x - [$master getWidth]}] $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $dbnet
+        puts $report "antenna: eco_diode_$added at $pin on $name"
+        dict set nets $name 1
+        incr added
+    }
+    return [list $added $nets]
+}
+lassign [add_input_diodes $report] diodes antenna_nets
+puts "eco: $diodes diodes at antenna violators of the input"
+dict for {name _} $antenna_nets { dict set forced $name 1 }
+
 # Repair on the extracted wires, the RAM pins' short nets held
 # The wires are extracted, so slew and load are repaired with the small margins ECO_SLEW_MARGIN and
 # ECO_CAP_MARGIN: at the placement stages' 50%, run 13's round changed 989 cells for 143 slew misses, and
@@ -103,11 +349,12 @@ foreach net [$block getNets] {
 
 # Clear the fill and decap around the given cells, leaving the rest of the rows as they are
 # The rows hold decap wherever three sites are free, so new and moved cells find room only where it leaves.
-proc clear_fill_near {names} {
+proc clear_fill_near {names {reach_um 10} {rows 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    set reach_x [expr {10 * $dbu}]
-    set reach_y [expr {3 * $dbu}]
+    set reach_x [expr {int($reach_um * $dbu)}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set reach_y [expr {int(($rows - 1) * $row_height + 3 * $dbu)}]
     set bin [expr {5 * $dbu}]
     set windows {}
     foreach name $names {
@@ -164,7 +411,13 @@ if {[llength $changed] == 0 && $removed == 0} {
 }
 
 # Make room around them, and legalize them alone: every other placed cell is locked while the placer runs
-set cleared [clear_fill_near $changed]
+# Repeaters stand in the crowded channels between the RAM rows, so their windows reach further
+set repeater_cells {}
+set other_cells {}
+foreach name $changed {
+    if {[string match eco_rep_* $name]} { lappend repeater_cells $name } else { lappend other_cells $name }
+}
+set cleared [expr {[clear_fill_near $other_cells] + [clear_fill_near $repeater_cells 25 3]}]
 puts $report "decap and fill cleared around them: $cleared"
 set new_or_resized {}
 foreach name $changed { dict set new_or_resized $name 1 }
@@ -175,7 +428,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-legalize 0
+if {[catch {legalize 0} message]} {
+    leave_input $report "legalization of the new and resized cells failed ([lindex [split $message \n] 0])"
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Drop the wires of every net whose pins changed or moved, new nets included
@@ -191,7 +446,8 @@ set rerouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+    set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]
+        || [dict exists $forced $name]}]
     foreach iterm [$net getITerms] {
         if {$touched} break
         if {[dict exists $moved [[$iterm getInst] getName]]} { set touched 1 }
@@ -289,7 +545,8 @@ for {set round 1} {$violators > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr roun
 
 # Write the round's result under its own name, then extract it, since extraction drops the router's patches
 global_connect
-write_db $build/eco.odb
+puts "eco: writing [list $build/eco.odb], write_db takes [list [info args write_db]]"
+write_db [file join $::env(BUILD_DIR) eco.odb]
 write_def $build/eco.def
 write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(DECAP_CELLS) $::env(FILL_CELLS)] $build/eco.v
 extract_corners $build/eco
