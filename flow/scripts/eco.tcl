@@ -165,6 +165,47 @@ proc iterm_xy {iterm} {
     }
     return [list $x $y]
 }
+# Move a RAM pin's buffer to the other end of the RAM edge that holds the pin
+# A pin buffer stands on the nearest row beyond an end of its edge, since the narrow space along an
+# edge has no rows. Where the neighbouring pins' short nets take the space's tracks from that end, the
+# router runs the net round the RAM: posterior RAM 3's addr1[2] net ran 2,169 um, 1,385 of them on met1,
+# for a pin 106 um from its buffer (run 20 record), and came up the space from the other end.
+set ::relocated {}
+proc move_ram_buffer {net driver boxes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set pin ""
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set pin $iterm }
+    }
+    if {$pin eq ""} { return "no RAM pin, routed again only" }
+    set ram [[$pin getInst] getBBox]
+    lassign [iterm_xy $pin] px py
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] bx by
+    set clear [expr {$::env(ECO_REPEATER_CLEARANCE) * $dbu}]
+    # The edge nearest the pin, and its two ends
+    set sides [list [list [expr {abs($px - [$ram xMin])}] vertical] [list [expr {abs($px - [$ram xMax])}] vertical] \
+        [list [expr {abs($py - [$ram yMin])}] horizontal] [list [expr {abs($py - [$ram yMax])}] horizontal]]
+    set side [lindex [lsort -real -index 0 $sides] 0 1]
+    if {$side eq "vertical"} {
+        set ends [list [list $px [expr {[$ram yMin] - $clear}]] [list $px [expr {[$ram yMax] + $clear}]]]
+    } else {
+        set ends [list [list [expr {[$ram xMin] - $clear}] $py] [list [expr {[$ram xMax] + $clear}] $py]]
+    }
+    # The end away from the buffer
+    set far ""
+    foreach end $ends {
+        lassign $end ex ey
+        set d [expr {abs($ex - $bx) + abs($ey - $by)}]
+        if {$far eq "" || $d > [lindex $far 0]} { set far [list $d $ex $ey] }
+    }
+    lassign $far d ex ey
+    lassign [onto_rows $ex $ey [[$buffer getMaster] getWidth]] ex ey
+    $buffer setLocation [expr {int($ex)}] [expr {int($ey)}]
+    lappend ::relocated [$buffer getName]
+    return "buffer [$buffer getName] moved from ([expr {$bx / $dbu}], [expr {$by / $dbu}]) to ([expr {$ex / $dbu}], [expr {$ey / $dbu}]), the other end of the RAM edge"
+}
 proc add_repeaters {nets report} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -188,6 +229,11 @@ proc add_repeaters {nets report} {
             continue
         }
         lassign [iterm_xy $driver] dx dy
+        if {[string match *_ramnet $name]} {
+            puts $report "slew net $name: [move_ram_buffer $net $driver $boxes]"
+            flush $report
+            continue
+        }
         # Group the far loads, each joining the first group within reach of its centre
         set groups {}
         foreach iterm [$net getITerms] {
@@ -404,7 +450,10 @@ set removed 0
 foreach name [dict keys $start_cells] {
     if {![dict exists $names $name]} { incr removed }
 }
-puts $report "cells new or resized: [llength $changed], removed: $removed"
+puts $report "cells new or resized: [llength $changed], removed: $removed, RAM pin buffers moved: [llength $::relocated]"
+foreach name $::relocated {
+    if {$name ni $changed} { lappend changed $name }
+}
 puts "eco: [llength $changed] cells new or resized, $removed removed"
 if {[llength $changed] == 0 && $removed == 0} {
     leave_input $report "repair changed no cell"
@@ -507,7 +556,10 @@ proc route_or_leave {report} {
 }
 route_or_leave $report
 
-# Repair antennas with diodes while a rerouted net breaks the rule, and route again
+# Repair antennas with diodes while any net breaks the rule, and route again
+# The router moves neighbouring wires to connect new diodes and cells, and those neighbours can break
+# the rule in turn (run 17's trial, run 20 record), so every net over the ratio is repaired, not only
+# the nets that the round routed again.
 # Decap beside the failing pins makes room for the diodes. The fill goes too, since the placer of
 # antenna repair finds no site among fill cells (DPL-0037), although the loaded router follows each removal.
 # Repair reads the detailed wires, and so runs one iteration (GRT-0121).
@@ -524,7 +576,8 @@ proc rerouted_violators {rerouted} {
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 set violators [rerouted_violators $rerouted]
 puts $report "antenna nets after routing: $antennas, $violators of them rerouted"
-for {set round 1} {$violators > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr round} {
+flush $report
+for {set round 1} {$antennas > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr round} {
     set file [open $reports/eco_antennas.txt]
     set pins [regexp -all -inline -line {^\s*Pin:\s+(\S+)} [read $file]]
     close $file
@@ -541,11 +594,11 @@ for {set round 1} {$violators > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr roun
     set antennas [check_antennas -report_file $reports/eco_antennas.txt]
     set violators [rerouted_violators $rerouted]
     puts $report "antenna nets after round $round: $antennas, $violators of them rerouted"
+    flush $report
 }
 
 # Write the round's result under its own name, then extract it, since extraction drops the router's patches
 global_connect
-puts "eco: writing [list $build/eco.odb], write_db takes [list [info args write_db]]"
 write_db [file join $::env(BUILD_DIR) eco.odb]
 write_def $build/eco.def
 write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(DECAP_CELLS) $::env(FILL_CELLS)] $build/eco.v

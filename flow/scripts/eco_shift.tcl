@@ -245,7 +245,9 @@ proc route_or_leave {report} {
 }
 route_or_leave $report
 
-# Repair antennas with diodes while a rerouted net breaks the rule, and route again
+# Repair antennas with diodes while any net breaks the rule, and route again
+# The router moves neighbouring wires to connect new diodes and cells, and those neighbours can break
+# the rule in turn, so every net over the ratio is repaired (as in eco.tcl).
 # Decap beside the failing pins makes room for the diodes. The fill goes too, since the placer of
 # antenna repair finds no site among fill cells (DPL-0037), although the loaded router follows each removal.
 # Repair reads the detailed wires, and so runs one iteration (GRT-0121).
@@ -262,7 +264,7 @@ proc rerouted_violators {rerouted} {
 set antennas [check_antennas -report_file $reports/eco_shift_antennas.txt]
 set violators [rerouted_violators $rerouted]
 puts $report "antenna nets after routing: $antennas, $violators of them rerouted"
-for {set round 1} {$violators > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr round} {
+for {set round 1} {$antennas > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr round} {
     set file [open $reports/eco_shift_antennas.txt]
     set pins [regexp -all -inline -line {^\s*Pin:\s+(\S+)} [read $file]]
     close $file
@@ -283,7 +285,7 @@ for {set round 1} {$violators > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr roun
 
 # Write the round's result under its own name, then extract it, since extraction drops the router's patches
 global_connect
-write_db $build/eco_shift.odb
+write_db [file join $::env(BUILD_DIR) eco_shift.odb]
 write_def $build/eco_shift.def
 write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(DECAP_CELLS) $::env(FILL_CELLS)] $build/eco_shift.v
 extract_corners $build/eco_shift
