@@ -380,12 +380,13 @@ again on entry, since extraction drops the router's patches from the wires
 that the round keeps. When nothing is left to fix, or repair changes no cell,
 it leaves ``final.odb`` as it was.
 
-Otherwise it removes the fill, repairs design, setup and hold in the
+Otherwise it adds repeaters and diodes where the extracted wires need them
+(below), removes the fill, repairs design, setup and hold in the
 functional mode with the RAM pins' short nets held, clears fill and decap
 around each new or resized cell, and legalizes only those cells while every
 other cell is locked. It drops the wires of the nets whose pins changed or
 moved, routes them with an incremental global route and the detailed router,
-and runs one antenna check and repair round. The result goes to
+and repairs antennas in up to ``ANTENNA_ROUNDS`` - 1 rounds. The result goes to
 ``eco.odb`` and is extracted. It replaces ``final.*`` and the GDS only when no
 figure is worse than the input's: setup and hold slack, slew and capacitance
 misses, antenna nets and router violations. ``reports/eco.txt`` gives the
@@ -416,8 +417,42 @@ and slew misses from 33 to 97; in run 16 it changed 17 cells, took hold from
 that it had not rerouted. A trial that repaired every antenna net in the
 round, rerouted or not, went from 2 nets to 1 and back to 2, one of them a
 decoder clock leaf, since the router moved other wires to reach the new
-diodes (run 17), and was not kept. The target reruns only when ``finish`` has run again
-or the SPEF files change:
+diodes (run 17), and was not kept.
+
+The misses that the round left in run 16 came from long, detoured routes on
+met1 and met2, not from weak drivers: run 19's 95 slew pins lay on 8 nets
+routed 1,550 to 2,750 um for loads 100 to 1,180 um from their drivers
+(run 20's record). The resizer cannot see that wire here, since with no
+estimated parasitics it repairs on wire load models (``EST-0027``). The
+round therefore finds such nets itself before repair. It lists every net
+with a pin over the slew limit, less ``ECO_SLEW_MARGIN``, on the extracted
+wires at ss.
+
+* Loads further than ``ECO_REPEATER_NEAR`` (150 um) from the driver are
+  grouped. Each group gets a chain of ``ECO_REPEATER_CELL`` (buf_8), a stage
+  at least every ``ECO_REPEATER_HOP`` (300 um), from the driver or from a
+  repeater already on the net.
+* Chain points on or within ``ECO_REPEATER_CLEARANCE`` (12 um) of a RAM move
+  that far out from its nearest edge.
+* A RAM pin whose short net misses gets its buffer moved to the other end of
+  the pin's RAM edge. The neighbouring pins' nets can take the narrow
+  space's tracks from one end, so that the router runs the net round the RAM
+  (posterior RAM 3's ``addr1[2]``: 2,169 um for a pin 106 um away).
+* Each gate pin over an antenna ratio on the input gets a diode beside it.
+* Every net listed above is routed again.
+
+The antenna rounds repair while any net breaks the rule, since the
+neighbours that the router moves can break it in turn. New cells get wider
+windows of cleared fill (25 um and three rows for repeaters), and a failed
+legalization leaves the input as it was.
+
+In run 20 the round added 39 repeaters on 13 nets and moved one pin
+buffer. Its two antenna rounds went from 3 nets to 1 and then none. By the
+flow's extraction it left no slew, capacitance or antenna miss and no router
+violation, with setup at +1.101 ns and hold at +0.051 ns.
+
+The target reruns only when ``finish`` has run again or the SPEF files
+change:
 
 .. code-block:: sh
 
@@ -436,7 +471,8 @@ repair that follows hold repair in ``eco.tcl`` stopped in this round with
 ``RSZ-0074`` on incomplete guides, so the round repairs hold only. It then
 clears fill beside the new cells, legalizes them alone, reroutes the nets
 they touch and keeps its result on the same terms as the functional round,
-with its figures in ``reports/eco_shift.txt``. In a trial on run 17's final
+with its figures in ``reports/eco_shift.txt``. Its antenna rounds, like the
+functional round's, repair while any net breaks the rule. In a trial on run 17's final
 layout it took shift-mode hold from -0.007 to +0.042 ns with 6 hold buffers
 (51 cells new or resized, 102 nets rerouted), and a probe with the
 functional constraints gave setup +1.100 ns and hold +0.059 ns, as before.

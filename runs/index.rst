@@ -7,8 +7,9 @@ before the tree. Figures that include the SRAM paths rest on the SRAMs'
 typical-only Liberty and are estimates.
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
-holds the main figures of the release run of 1.0 (run 18); sign-off's record
-check compares later runs with it. Later runs' figures are in their records.
+holds the main figures of run 20, the first run to end SIGNOFF PASS. Sign-off's
+record check compares later runs with it. Run 18, the release run of 1.0, and
+the runs before it have their figures in their records.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,12 @@ check compares later runs with it. Later runs' figures are in their records.
      - 0
      - 0 router violations; sign-off DRC and LVS pass; 2 antenna nets
      - 607,760 (73,043 cells)
+   * - 20
+     - :doc:`20-eco-repeaters`
+     - repeaters, pin buffer move and diodes in the ECO round (ca99ffc, ed93c29), empty build folder; full sign-off, SIGNOFF PASS
+     - sign-off setup +1.144
+     - 0
+     - sign-off +0.049 (shift mode, ff)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass; 0 antenna nets; 0 slew misses
+     - 608,417 (73,116 cells)

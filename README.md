@@ -14,100 +14,106 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Final layout](doc/images/routed.png)
 
-The picture is the final layout of run 19, which is release 1.0's layout
-with the shift-mode round's 6 hold buffers (`flow/scripts/backend_picture.tcl`,
-then `make readme-picture`).
+The picture is the final layout of run 20, which is the sign-off run
+below (`flow/scripts/backend_picture.tcl`, then `make readme-picture`).
 The RAMs are pink and the notch is blue.
 
-**Status: not signed off.** Release 1.0 is commit 7ef1aab. Its release run
-(run 18: `make signoff THREADS=12` in a clean clone with an empty build
-folder) ended SIGNOFF OPEN (not signed off): 28 checks passed, DRC and LVS
-among them, with antenna, slack and electrical open on their pending rows.
-The project's own checks (scan shift, four-state reset, clock trees,
-floorplan, views read-back and their bad inputs) all pass.
+**Status: SIGNOFF PASS at ed93c29.** Run 20 is `make signoff THREADS=12` in
+a clean clone with an empty build folder. It ended `SIGNOFF PASS cmmb_sync:
+31 passed; not applicable: frozen, levels, record` and `make signoff: every
+part passed`. Every check of sign-off passed, DRC and LVS among them, and so
+did every own check: scan shift, four-state reset, clock trees, floorplan,
+views read-back, and their bad inputs. `runs/signoff.csv` is that run's
+record.
 
-After the release, the flow at 65fea02 adds a second ECO round in the scan
-shift mode. Run 19 (`make signoff THREADS=12` of 65fea02, resumed from run
-18's build, whose stages through the functional ECO round it kept since
-their inputs had not changed; not a release run) closed shift-mode hold:
-sign-off's slack check passes all 111 items, worst hold +0.051 ns. Its verdict
-at 65fea02 was SIGNOFF FAIL on two checks that only that commit's
-bookkeeping failed: the hold row, which no longer fails, and the views,
-which were still run 17's. ebae581 commits run 19's views and picture and
-drops the row, and `signoff run --only rebuilt,slack` on run 19's build then
-passes 4 of 4 and 111 of 111 items. Antenna and electrical stay open, and
-DRC, LVS and every other check pass (run 19's record).
+The flow ran at ca99ffc. The make was stopped once its views were built, so
+that ed93c29 could commit them and drop the antenna and electrical pending
+rows. It was then started again at ed93c29. Every stage found its inputs
+unchanged, and sign-off and the own checks ran (run 20's record). The
+commits after ed93c29 change records and documents only.
+`signoff run --release` has not been run.
 
-Open, each in the pending list (`signoff/pending`) with its figure and
-cause; shift-mode hold is in release 1.0's pending list only:
+What closed the last sign-off misses was the ECO round (7ae9a13, ca99ffc).
+Run 19's 95 slew pins lay on 8 nets with long, detoured routes on met1 and
+met2, which the resizer could not see on wire load models. The round now:
 
-- Antennas: 2 nets over the ratio (posterior RAM 1's `write_data[5]` on
-  met1, ratio 561.6 against 400; one met3 net at 5,163.6 against 5,047.3).
-  They are left by the routing stage's last antenna round; the ECO round
-  repairs antennas only on nets that it reroutes, and a trial that repaired
-  every net went from 2 nets to 1 and back to 2 (run 17).
-- Slew: 95 pins over the 1.0 ns limit at ss (worst 2.04 ns) and 57 at tt,
-  on 8 nets whose drivers are already among the largest cells, five of
-  them with antenna diodes along the wire. The ECO round's resizer judges its
-  repairs on wire load models (`EST-0027`) and sees 12 of the violations;
-  repair on global-route estimates stopped with `RSZ-0074` (run 17).
-- Shift-mode hold, open at release 1.0 only: one endpoint at ff, -0.009 ns
-  (a ring port register to `u_sample_bridge.reg_wdata[6]`). The flow's
-  shift-mode ECO round (65fea02) took it to +0.042 ns by the flow's
-  extraction with 6 hold buffers, and run 19's sign-off passes it.
+- lists the nets over the limit on the extracted wires;
+- gives their far loads chains of buf_8 at most 300 um apart;
+- moves a RAM pin buffer whose net ran round its RAM to the other end of the
+  RAM's edge;
+- puts a diode at each gate pin over an antenna ratio on its input;
+- repairs antennas while any net breaks the rule, since the router moves
+  neighbouring wires.
+
+Sign-off then saw no slew pin over the limit, where run 19 had 95 at ss and
+57 at tt; the worst slew at ss is now 0.198 ns. It also saw no antenna net,
+where runs 16 to 19 had 2.
+
+Open, in the pending list (`signoff/pending`), as the project's own row
+outside sign-off's checks:
+
 - Reset assertion to the `sb_`, `byte_` and `est_` outputs (second review,
-  case 4): the block's share of the path is 4.5 to 6.5 ns against the 0.23
-  to 1.73 ns that the port budgets leave (trial constraints on run 12's
-  layout, up to -6.2 ns at ss), so the split between chip and block is open
-  and the paths are not timed in the constraints.
+  case 4). The paths run through the registers' asynchronous clears, which
+  sign-off's timer does not time.
+  - A probe on run 20's layout enabled the clear arcs. The paths met the
+    constraints' 12.5 ns bound from an input delay of 0 ns, by +0.12 ns for
+    `est_timing[16]` and +0.16 ns for `byte_last` at ss.
+  - That leaves the chip 0.12 ns to launch `rst_sample_n`, so the split
+    between chip and block is open (DR12).
+  - Closing it needs three things: a chip share in the integration notes, an
+    own check with the clear arcs enabled, and about 0.7 ns less on the
+    sample path.
+  - Two attempts are recorded (runs 12 and 20).
 
 Three mutants survive the top-level bench, which is all that sign-off's
-mutant check runs; the mutant score meets its bars. Each now has a committed
-test that catches it: the decoder unit testbench catches two, and the
-divider unit testbench the third, a quotient bit forced at the start of a
-division, which the ten shifting steps push out before any port of the top
-level reads it (Verification, Known misses). Its pending row is gone.
+mutant check runs; the mutant score meets its bars. Each has a committed
+test that catches it:
+
+- the decoder unit testbench catches two;
+- the divider unit testbench catches the third, a quotient bit forced at the
+  start of a division. The ten shifting steps push that bit out before any
+  port of the top level reads it (Verification, Known misses).
 
 The decoder's clock tree, open until run 15 (4.454 ns of insertion delay and
-1.586 ns of skew), now meets 3.5 and 0.6 ns on the final layout (3.425 and
-0.565 ns), since each satellite chain takes its L path outside the channel
-between the RAM rows (be72d2a, runs 16 and 17).
+1.586 ns of skew), meets 3.5 and 0.6 ns on the final layout (3.425 and
+0.564 ns in run 20), since each satellite chain takes its L path outside the
+channel between the RAM rows (be72d2a).
 
 ## Targets and results
 
-Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 18 is
-the release run of 7ef1aab, whose flow is be72d2a's; run 17 built the same
-flow at the same thread count and gave the same figures at every stage
-(run 17's record). Flow figures are the flow's own extraction
-(OpenRCX) after the ECO round. RTL-level figures come from the bench on the
-frozen RTL (adc782c).
+Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 20
+is `make signoff THREADS=12` from an empty build folder, with the flow at
+ca99ffc and sign-off at ed93c29 (run 20's record). Flow figures are the flow's
+own extraction (OpenRCX) after the ECO rounds. RTL-level figures come from
+the bench on the frozen RTL (adc782c).
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box; goals check passes | run 18, 7ef1aab |
-| Starting utilization on the L | 46% | 46.84% at the start and 47.65% with repair buffers (floorplan check on the final layout) | run 18, 7ef1aab |
-| Cells | about 38,000; the limits give 76,000, which sign-off allows 1.5 times | 57,600 after synthesis (9,449 flops); 72,992 on the final layout, 7,751 of them antenna diodes; size check passes | run 18, 7ef1aab |
+| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box; goals check passes | run 20, ed93c29 |
+| Starting utilization on the L | 46% | 46.84% at the start and 47.67% with repair buffers (floorplan check on the final layout) | run 20, ed93c29 |
+| Cells | about 38,000; the limits give 76,000, which sign-off allows 1.5 times | 57,600 after synthesis (9,449 flops); 73,116 on the final layout, 7,786 of them antenna diodes; size check passes | run 20, ed93c29 |
 | Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | bench workload, adc782c |
 | Estimate latency | 40 sample cycles | 33 | bench workload and edge, adc782c |
 | Restart after the clock returns | 16 cycles | 3 | bench workload, adc782c |
 | Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
-| Line and branch coverage | 90% each | 99.43% and 98.58%; coverage check passes | run 18, 7ef1aab |
-| Mutants, all and control | 85% and 70% | 90.0% and 100%; three survive the top bench, the decoder unit testbench catches two of them and the divider unit testbench the third | run 18, 7ef1aab; `make check-decoder`, `make check-divider-bad` |
-| Global route overflow | 0 | 0 | run 18, 7ef1aab |
-| Setup at ss, extracted by the flow, 5% OCV | 12.5, 13.333 and 100 ns | +2.323 ns sample, +1.100 ns decoder, +39.145 ns ring (estimate) | run 18, 7ef1aab |
-| Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.051 ns sample, +0.059 ns decoder, +0.171 ns ring (estimate) | run 18, 7ef1aab |
-| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.291 ns sample, 3.425 ns decoder, 2.600 ns ring at ss (tree check on the flow's extraction) (estimate) | run 18, 7ef1aab |
-| Clock skew per domain | 0.6 ns | 0.358 ns sample, 0.565 ns decoder, 0.079 ns ring at ss (estimate) | run 18, 7ef1aab |
-| Reset release at every flop | 6 ns | 3.601 ns sample, 4.569 ns decoder, 0.709 ns ring (estimate) | run 18, 7ef1aab |
-| Detailed route | no violation | 0 router violations | run 18, 7ef1aab |
-| Antennas | none | 2 nets over the ratio (open) | run 18, 7ef1aab |
-| Slew and capacitance | Liberty and SDC | 95 pins over the 1.0 ns slew limit at ss and 57 at tt, none at ff (open); no capacitance miss | run 18, 7ef1aab |
-| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | 110 of 111 items pass; shift-mode hold misses at one endpoint at ff by 0.009 ns. With the shift-mode ECO round: 111 of 111 pass, worst hold +0.051 ns | run 18, 7ef1aab; run 19, 65fea02 |
-| Port registers within 0.5 ns of the domain's mean clock arrival (sign-off clocks check) | 0.5 ns | 49 of 49 items pass | run 18, 7ef1aab |
-| IR drop, power (sign-off) | requirements' limits | ir and power checks pass; 136.1 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | run 18, 7ef1aab |
-| DRC, LVS | clean | drc 3 of 3 items (236 KLayout rules, 0 markers; density not checked by it) and lvs 10 of 10 items pass | run 18, 7ef1aab |
-| Design faults (sign-off faults check) | each caught | 3 of 3 | run 18, 7ef1aab |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 28 checks passed, antenna, slack and electrical open on their pending rows | run 18, 7ef1aab |
+| Line and branch coverage | 90% each | 99.43% and 98.58%; coverage check passes | run 20, ed93c29 |
+| Mutants, all and control | 85% and 70% | 90.0% and 100%; three survive the top bench, the decoder unit testbench catches two of them and the divider unit testbench the third | run 20, ed93c29; `make check-decoder`, `make check-divider-bad` |
+| Global route overflow | 0 | 0 | run 20, ca99ffc |
+| Setup at ss, extracted by the flow, 5% OCV | 12.5, 13.333 and 100 ns | +2.323 ns sample, +1.101 ns decoder, +38.508 ns ring (estimate) | run 20, ca99ffc |
+| Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.051 ns sample, +0.059 ns decoder, +0.171 ns ring (estimate) | run 20, ca99ffc |
+| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.291 ns sample, 3.425 ns decoder, 2.599 ns ring at ss (tree check on the flow's extraction) (estimate) | run 20, ed93c29 |
+| Clock skew per domain | 0.6 ns | 0.358 ns sample, 0.564 ns decoder, 0.079 ns ring at ss (estimate) | run 20, ed93c29 |
+| Reset release at every flop | 6 ns | 3.600 ns sample, 4.209 ns decoder, 0.709 ns ring (estimate) | run 20, ed93c29 |
+| Detailed route | no violation | 0 router violations | run 20, ca99ffc |
+| Antennas | none | 0 nets (antenna check passes); 7,786 diodes, 10.6% of the cells | run 20, ed93c29 |
+| Slew and capacitance | Liberty and SDC | 0 pins over in every mode and corner, worst slew 0.198 ns at ss; no capacitance or fanout miss (electrical check, 46 of 46 items) | run 20, ed93c29 |
+| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | 111 of 111 items pass; worst setup +1.144 ns (decoder, ss), worst hold +0.049 ns (shift mode, ff) (estimate) | run 20, ed93c29 |
+| Port registers within 0.5 ns of the domain's mean clock arrival (sign-off clocks check) | 0.5 ns | 49 of 49 items pass | run 20, ed93c29 |
+| IR drop, power (sign-off) | requirements' limits | ir and power checks pass; 0.057% drop on vccd1; 136.1 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | run 20, ed93c29 |
+| DRC, LVS | clean | drc 3 of 3 items (236 KLayout rules, 0 markers; density not checked by it) and lvs 10 of 10 items pass | run 20, ed93c29 |
+| Design faults (sign-off faults check) | each caught | 3 of 3 | run 20, ed93c29 |
+| Reset assertion to the outputs | port budgets | not timed by sign-off; +0.12 ns (`est_`) and +0.16 ns (`byte_`) against the constraints' 12.5 ns bound from a 0 ns input delay, with clear arcs enabled in a probe; the chip's share is open (pending) | run 20, ed93c29 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed; make signoff: every part passed | run 20, ed93c29 |
 
 ## Building and handing off
 
@@ -123,7 +129,7 @@ when the content of its inputs changes. It then runs `signoff run
 signoff/cmmb_sync.toml --record` and the project's own checks (scan shift,
 four-state reset, clock trees, floorplan, views read-back, and their
 bad-input targets, each of which must fail), and fails where any part fails.
-From an empty build folder it took 2 hours 18 minutes at 12 threads in run 18.
+From an empty build folder it took 2 hours 18 minutes at 12 threads in run 18, and about 2 hours 6 minutes in run 20 (66 minutes of flow and 60 of sign-off and own checks).
 
 The hand-off views are described in the integration notes (Deliverable
 views): GDS, a LEF abstract whose OVERLAP outline is the L, a
@@ -140,20 +146,37 @@ resets, stop and restart protocol, supplies and the notch.
 Release 1.0 is commit 7ef1aab, the closure flow of be72d2a with the views,
 pending list and layout picture of its build. Its release run is run 18:
 `make signoff THREADS=12` in a clean clone of 7ef1aab with an empty build
-folder, recorded with `--record` (runs/signoff.csv and run 18's record). It
-ended SIGNOFF OPEN (not signed off): 28 checks passed, antenna, slack and electrical open on their pending rows, so `signoff run --release` was not run: the design is
+folder, recorded with `--record` (run 18's record; `runs/signoff.csv` now
+holds run 20's figures). It
+ended SIGNOFF OPEN (not signed off): 28 checks passed, antenna, slack and electrical open on their pending rows, so `signoff run --release` was not run: release 1.0 is
 not signed off.
 
 Passed in that run: lock, rebuilt (the committed views equal the build), design, size, structure, bench, equiv, coverage, gatesim, mutants, grid, crossings, macros, power, placement, parasitics, rtl, corners, ir, clocks, constrained, exceptions, sdc, routing, lvs, drc, goals and faults. The project's own
 checks (scan shift, four-state reset, clock trees, floorplan, views read-back and their bad inputs) all pass.
 
-Open at the release: antennas (2 nets), slew (95 pins at ss), shift-mode
-hold (one endpoint, -0.009 ns at ff), reset assertion to the outputs, and
-the three surviving mutants, as listed at the top. The LEF's OVERLAP
-outline shows the notch as outside the block, but no chip placer has been
-run on it (design review DR21). After 7ef1aab, 65fea02 adds the shift-mode
-ECO round, and ebae581 commits run 19's views and picture and drops the
-shift-mode hold row; the other commits change records and documents.
+Open at the release were:
+
+- antennas (2 nets);
+- slew (95 pins at ss);
+- shift-mode hold (one endpoint, -0.009 ns at ff);
+- reset assertion to the outputs;
+- the quotient mutant, which had no catching test.
+
+The LEF's OVERLAP outline shows the notch as outside the block, but no chip
+placer has been run on it (design review DR21).
+
+After 7ef1aab:
+
+- 65fea02 adds the shift-mode ECO round.
+- 92ff4b4 adds the divider unit testbench.
+- 7ae9a13 and ca99ffc add the ECO round's repeaters, pin buffer move, input
+  diodes and antenna rounds on every net.
+- ebae581 and ed93c29 commit the views and pictures of runs 19 and 20, and
+  drop the pending rows that no longer fail.
+- The other commits change records and documents.
+
+The state at ed93c29 (run 20) is SIGNOFF PASS. No release has been cut from
+it.
 
 ## Using the repository
 
