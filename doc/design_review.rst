@@ -164,7 +164,10 @@ describes.
        layout, because the block's share through the synchronizer, scan
        multiplexer, reset tree and output register is 4.5 to 6.5 ns. The
        split between chip and block is open (Reset withdrawal in
-       :doc:`plan`), so those constraints are not in the flow.
+       :doc:`plan`), so those constraints are not in the flow. On run 20's
+       layout, with the clear arcs enabled in a probe, the block's share is
+       6.08 ns to ``est_`` and 5.44 ns to ``byte_`` at ss, which leaves the
+       chip's launch 0.12 ns on the sample side.
      - Open, listed as pending under ``reset_to_output`` in the sign-off.
    * - DR13
      - After a reset, dropping responses for one response latency does not

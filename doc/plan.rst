@@ -785,5 +785,11 @@ outputs, 6.03 ns for ``byte_valid`` and 5.83 ns for the ``est_`` outputs.
 The block's path runs through the synchronizer's asynchronous clear and the
 reset tree, so the port flops take their reset from an early branch of it.
 These paths are not yet timed against the budgets, and the split between
-chip and block is open (DR12 in :doc:`design_review`). The sign-off lists
-them as pending under ``reset_to_output``.
+chip and block is open (DR12 in :doc:`design_review`). Sign-off's timer
+does not time the registers' clear arcs.
+
+Run 20's record has a probe with those arcs enabled. On run 20's layout the
+block takes 6.08 ns from ``rst_sample_n`` to ``est_timing[16]`` and 5.44 ns
+from ``rst_decoder_n`` to ``byte_last`` at ss. The chip's launch would
+therefore have 0.12 ns on the sample side and about 0.99 ns on the decoder
+side. The project lists them as pending under ``reset_to_output``.
