@@ -63,7 +63,8 @@ outside sign-off's checks:
   - Closing it needs three things: a chip share in the integration notes, an
     own check with the clear arcs enabled, and about 0.7 ns less on the
     sample path.
-  - Two attempts are recorded (runs 12 and 20).
+  - Two trials are recorded, neither of which closes it: constraints on
+    run 12's layout, and the clear-arc probe on run 20's.
 
 Three mutants survive the top-level bench, which is all that sign-off's
 mutant check runs; the mutant score meets its bars. Each has a committed
