@@ -291,3 +291,44 @@ Closing the row needs three things:
 * an own check with the clear arcs enabled;
 * about 0.7 ns less on the sample path, from a larger multiplexer and a
   branch of the reset tree of its own for the ``est_`` registers.
+
+Reset assertion timed in the ECO round (trial, not kept)
+--------------------------------------------------------
+
+A trial ran the functional ECO round on run 20's own finishing output, with
+12 threads and a scratch copy of ``eco.tcl``. The copy timed reset assertion
+in the round itself:
+
+* the clear arcs enabled;
+* a chip share of 0.5 ns as the input delay of ``rst_sample_n`` and
+  ``rst_decoder_n``;
+* ``set_max_delay`` of each domain's period from its reset port to its
+  outputs;
+* setup false paths from the reset ports to register data pins.
+
+Before repair it read:
+
+.. code-block:: text
+
+   est_timing[16]   required 6.20  arrival 6.58  slack -0.38  (rst_sample_n)
+   byte_last        required 6.43  arrival 5.94  slack +0.49  (rst_decoder_n)
+   path delay group  WNS -48.668 ns   rst_ring_n to ring_out_data[3], under the 12.5 ns bound of func.sdc
+   clk_decoder       WNS  -1.067 ns   u_decoder_control.u_reset_sync.stage2 to g_unit[3].u_cnu.new_posterior[4]
+   clk_sample        WNS  -0.613 ns
+
+With the arcs enabled, the timer also times two kinds of path that run 20's
+constraints were not written for:
+
+* Clocked paths from each synchronizer's last stage through the reset tree
+  and a register's clear into the datapath. The timer takes a clock-to-Q fall
+  there, but that stage falls only through its own clear.
+* ``rst_ring_n`` to the ring outputs under the 12.5 ns bound that
+  ``func.sdc`` sets on every reset port. The ring's own period is 100 ns.
+
+Setup repair took all of them as its targets. It reported ``Found 149
+endpoints with setup violations`` and ``Unable to repair all setup
+violations`` (``RSZ-0062``), and the trial was stopped before routing.
+
+The row therefore needs an own check limited to the paths from the reset
+ports to the outputs, not a change to the flow's sessions. Any exception for
+the release edge would need a proof.
