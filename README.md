@@ -63,8 +63,14 @@ outside sign-off's checks:
   - Closing it needs three things: a chip share in the integration notes, an
     own check with the clear arcs enabled, and about 0.7 ns less on the
     sample path.
-  - Two trials are recorded, neither of which closes it: constraints on
-    run 12's layout, and the clear-arc probe on run 20's.
+  - Three trials are recorded, and none closes the row:
+    - constraints on run 12's layout;
+    - the clear-arc probe on run 20's layout;
+    - an ECO trial that timed the paths in the round with the arcs enabled.
+  - In that ECO trial the arcs also timed the release edge through the
+    clears into the datapath (-1.067 ns) and `rst_ring_n` against its
+    12.5 ns bound, which setup repair could not meet. It was not kept
+    (run 20's record).
 
 Three mutants survive the top-level bench, which is all that sign-off's
 mutant check runs; the mutant score meets its bars. Each has a committed
