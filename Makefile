@@ -132,6 +132,8 @@ own-checks:
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	$(MAKE) --no-print-directory check-tree CHECK_ODB=$(B)/final.odb \
 	    CHECK_SPEF_SS=$(B)/final_ss_100C_1v60.spef CHECK_SPEF_FF=$(B)/final_ff_n40C_1v95.spef || status=1; \
+	$(MAKE) --no-print-directory check-reset-assertion CHECK_ODB=$(B)/final.odb \
+	    CHECK_SPEF_SS=$(B)/final_ss_100C_1v60.spef CHECK_SPEF_FF=$(B)/final_ff_n40C_1v95.spef || status=1; \
 	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(B)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-scan-bad CHECK_NETLIST=$(B)/final.v || status=1; \
@@ -139,6 +141,8 @@ own-checks:
 	    echo "check-xprop-bad: the run passed RTL with a register left unreset"; status=1; \
 	else echo "check-xprop-bad: the unreset register fails the run, as it must"; fi; \
 	$(MAKE) --no-print-directory check-tree-bad CHECK_ODB=$(B)/final.odb \
+	    CHECK_SPEF_SS=$(B)/final_ss_100C_1v60.spef CHECK_SPEF_FF=$(B)/final_ff_n40C_1v95.spef || status=1; \
+	$(MAKE) --no-print-directory check-reset-assertion-bad CHECK_ODB=$(B)/final.odb \
 	    CHECK_SPEF_SS=$(B)/final_ss_100C_1v60.spef CHECK_SPEF_FF=$(B)/final_ff_n40C_1v95.spef || status=1; \
 	$(MAKE) --no-print-directory check-views-bad || status=1; \
 	exit $$status

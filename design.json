@@ -2,6 +2,7 @@
   "top": "cmmb_sync",
   "files": [
     "rtl/sync_2ff.sv",
+    "rtl/reset_select.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",
@@ -95,7 +96,8 @@
       "+test=pilot +seed=7",
       "+test=edge +seed=8",
       "+test=registers +seed=9",
-      "+test=slot +seed=10"
+      "+test=slot +seed=10",
+      "+test=reset_assert +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -98,8 +98,8 @@ result [expr {$narrowest >= $setting(MACRO_CHANNEL)}] "channels" [format "narrow
 # Pins: each interface on its own edge
 set edges {
     smp_* west fft_* west est_* west clk_sample west rst_sample_n west
-    sb_* notch clk_decoder notch rst_decoder_n notch
-    byte_* south ring_* south pm_* south scan_* south clk_ring south rst_ring_n south
+    sb_* notch clk_decoder notch
+    rst_decoder_n south byte_* south ring_* south pm_* south scan_* south clk_ring south rst_ring_n south
 }
 set misplaced {}
 set in_notch {}

@@ -313,6 +313,38 @@ keep their recovery checks, and repair upsizes and splits the reset trees to
 meet it. ``make check-tree CHECK_ODB=build/cmmb_sync/6_cts.odb`` measures
 the trees, the reset release and the clock-path slew at every corner.
 
+Reset assertion
+~~~~~~~~~~~~~~~
+
+Each fast reset also reaches the ``est_``, ``sb_`` and ``byte_`` outputs
+through the port registers' clears, within the block's share of each port
+budget (:doc:`plan`, Reset withdrawal). The synchronizer's second stage drives
+a multiplexer of its own for these registers. ``place_global.tcl`` fixes the
+port registers beside their pins, and both synchronizer stages and that
+multiplexer beside the reset pin, before global placement. Detailed placement
+then legalizes them with the root gates. The grid is built first, because
+``pdngen`` cuts its rails at fixed cells, and the rail pieces that this left
+between cells by the west edge had no strap (PSM-0069).
+
+The flow's timer leaves the clear arcs off, so repair cannot see these paths
+whole. ``bound_reset_assertion`` in ``backend_common.tcl`` bounds their three
+parts in every repair session instead: the reset pin to the synchronizer's
+clear pins (``RESET_PIN_NS``), the synchronizer's clock pin to the port
+registers' clear pins (``RESET_BRANCH_NS`` for each port group), and the port
+registers' clock pins to their outputs (``RESET_OUTPUT_NS``). A flip-flop's
+clock to output stands in for its clear to output, which is about as long.
+The bounds are tighter than the recovery checks and output budgets that they
+replace in those sessions, and the constraints themselves are unchanged.
+
+The short branch brings the release to the port registers soon after the
+synchronizer's edge, so their removal check needs the synchronizer clocked no
+earlier than they are. Once the trees are built, ``cts_repair.tcl`` adds
+``SYNC_DELAY_BUFFER`` stages ahead of the synchronizer's clock pins while its
+mean arrival stands more than ``SYNC_CLOCK_LAG`` ahead of its port
+registers'. The always-on tree already follows the gated tree's depth (Clock
+and reset trees above), so it adds none when the synchronizer's leaf arrives
+in time.
+
 Routing
 -------
 

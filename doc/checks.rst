@@ -29,6 +29,12 @@ in cycles that no port of the top level shows.
        (:doc:`plan`, Clock and reset trees), and clock-path slew against the
        SDC's ``set_max_transition -clock_path``
      - OpenROAD
+   * - ``check-reset-assertion``
+     - ``checks/reset_assertion.tcl``
+     - Each fast reset's and the ring reset's assertion reaches the outputs
+       that it clears within the block's share of their budgets (Reset
+       withdrawal in :doc:`plan`), timed through the clear arcs
+     - OpenROAD
    * - ``check-scan``
      - ``checks/scan_shift.sv``, ``checks/scan_shift.sh``,
        ``checks/sky130_fd_sc_hd__sdlclkp_4.v``
@@ -62,11 +68,12 @@ Each check has a target that feeds it a bad input and must fail:
 ``check-xprop-bad`` (a reset removed from the RTL), ``check-scan-bad`` (the
 netlist's first scan input tied low), ``check-tree-bad`` (targets of 50 ps
 of skew and 0.5 ns of insertion delay, which no tree meets),
-``check-decoder-bad`` (one expected unload bit inverted) and
+``check-decoder-bad`` (one expected unload bit inverted),
+``check-reset-assertion-bad`` (a chip share of 9 ns, which no layout leaves) and
 ``check-views-bad`` (a pin of the abstract moved by 20 um, then a setup arc
 dropped from the ss model). ``make signoff`` runs the flow to the views,
-``signoff run signoff/cmmb_sync.toml``, the scan, xprop, tree and views
-checks on the final database, netlist and views, the floorplan check, and
+``signoff run signoff/cmmb_sync.toml``, the scan, xprop, tree, reset
+assertion and views checks on the final database, netlist and views, the floorplan check, and
 their bad-input targets, and fails where any part fails. CI runs
 ``check-decoder`` and ``check-decoder-bad``, and ``check-divider`` and
 ``check-divider-bad``. The divider's bad-input target works the other way
@@ -318,6 +325,42 @@ The script was seen to fail on bad inputs:
      - Refused, since it would relax the target
    * - Missing database
      - Cannot read it, CLOCK TREE FAIL
+
+Reset assertion
+---------------
+
+Sign-off's timer leaves OpenSTA's preset and clear arcs off, so it times no
+path from a reset pin through a register's asynchronous clear. The
+specification asks that each reset's assertion reach the outputs that it
+clears before the receivers' next edge, with 2.5 ns of each budget left to
+the chip's reset flip-flop (Reset withdrawal in :doc:`plan`).
+``checks/reset_assertion.tcl`` times exactly those paths on the final
+database with the flow's extracted parasitics. It runs one OpenROAD session
+for each functional mode and corner, ``ss_100C_1v60`` for setup and
+``ff_n40C_1v95`` for hold. Each session reads the mode's constraints, skips
+the two exceptions that bound the reset pins (a 12.5 ns ``set_max_delay`` and
+a hold false path), and fails unless it skipped exactly two. It then gives
+each reset pin the chip's share as its input delay against the same mean
+clock arrival that the port budgets use, enables the clear arcs, and times
+every path from each reset pin to every output. The outputs keep the budgets
+of the constraints, and the stop acknowledges their 12.5 ns bound.
+
+The check fails on any negative slack, on a missing path in ``func`` to an
+output that the reset clears (every ``est_`` output and
+``pm_sample_stop_ack`` for ``rst_sample_n``; the ``sb_`` and ``byte_``
+outputs and ``pm_decoder_stop_ack`` for ``rst_decoder_n``; ``ring_out_*`` for
+``rst_ring_n``), on an unconstrained path, and on a session that stops or
+writes no results. ``CHIP_SHARE_NS`` sets the share (2.5 ns, and no less).
+The acknowledges have no hold path, since the constraints keep their hold
+false path. Their input delay also counts the clock's mean arrival, which
+``set_max_delay -ignore_clock_latency`` leaves in, so their figure is about
+3 ns pessimistic. Paths to the scan outputs, which a reset reaches through
+the last flop of a chain, are reported and judged like the others. The
+release edge through the clears is left out: recovery and removal cover it.
+
+On run 20's layout, before the reset split, the check fails with -2.75 ns to
+``est_timing[16]`` and -1.91 ns to ``byte_last``, and passes ``sb_``, the
+ring and the acknowledges (a trial of the check itself).
 
 Scan shift
 ----------

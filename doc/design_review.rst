@@ -7,7 +7,8 @@ show with a failing case. DR1 to DR8 come from that first review, DR9 to DR13
 from a second review after the first fixes, and DR14 to DR21 from a review of
 the plan against :doc:`interface` once both were written. DR22 is the case
 that changed the ring crossing and the resets after those reviews, and DR23 a
-fault that the testbench found in the ring node. The runs named below are the
+fault that the testbench found in the ring node. DR24 and DR25 come from a
+review of the reset split that closes DR12 (Reset withdrawal in :doc:`plan`). The runs named below are the
 top-level testbench's runs, which the Runs section of :doc:`verification`
 describes.
 
@@ -156,19 +157,17 @@ describes.
        buffer's and byte receiver's sampling edge, which can leave them
        metastable.
      - serious
-     - Partly fixed. The integration notes ask the chip to assert
-       ``rst_decoder_n`` and ``rst_sample_n`` synchronously to their clocks
-       while the clocks run. Timed as inputs on their domain clocks with
-       the 5.6 ns budget of their neighbouring inputs, the paths to the
-       outputs missed the port budgets by up to 6.2 ns at ss on run 12's
-       layout, because the block's share through the synchronizer, scan
-       multiplexer, reset tree and output register is 4.5 to 6.5 ns. The
-       split between chip and block is open (Reset withdrawal in
-       :doc:`plan`), so those constraints are not in the flow. On run 20's
-       layout, with the clear arcs enabled in a probe, the block's share is
-       6.08 ns to ``est_`` and 5.44 ns to ``byte_`` at ss, which leaves the
-       chip's launch 0.12 ns on the sample side.
-     - Open, listed as pending under ``reset_to_output`` in the sign-off.
+     - The chip asserts each reset from a flip-flop on the reset's clock, and
+       the assertion reaches the outputs before the receivers' next edge
+       (:doc:`interface`, Reset assertion at the outputs). The chip has
+       2.5 ns at ss and the block the rest of each budget: 3.325 ns to
+       ``est_``, 3.533 ns to ``byte_`` and 4.833 ns to ``sb_``. On run 20's
+       layout the block took 6.08 and 5.44 ns, through the synchronizer by
+       the root gate, one multiplexer and the whole reset tree. Each
+       synchronizer now sits by its pin and drives a second select gate for
+       a short branch to the port registers, which sit by their pins.
+     - ``make check-reset-assertion`` on the final layout; the
+       ``reset_assert`` run.
    * - DR13
      - After a reset, dropping responses for one response latency does not
        empty the slot buffer when back-pressure held responses back, because
@@ -323,3 +322,28 @@ describes.
        in the same cycle.
      - The ``registers`` run's halted-clock sweep, at 28 return points
        (run 04 in the run records).
+   * - DR24
+     - The reset split brings the release to the port registers over a
+       short branch, about 0.6 ns at ff after the synchronizer's edge, while
+       the synchronizer by its pin near the root could be clocked well ahead
+       of the port registers, whose clock passes the root gate. Removal then
+       fails at ff, and a hold repair on the branch would slow the
+       assertion again.
+     - serious
+     - After the trees are built, the flow clocks each synchronizer no
+       earlier than its latest port register, less a small lag
+       (``SYNC_CLOCK_LAG``), and starts the domain's own tree with a buffer
+       so that the flip-flops beside the synchronizer meet removal too
+       (:doc:`backend`, Reset assertion). Sign-off's slack check times
+       removal at every asynchronous pin.
+     - Sign-off's slack check; ``make check-tree`` for the synchronizer's
+       insertion delay.
+   * - DR25
+     - The chip's 2.5 ns covers a reset flip-flop's clock to output (about
+       0.9 ns for a ``dfrtp_1`` at ss) and about 3 mm of repeated wire. With
+       ``rst_decoder_n`` on the south edge, a reset flip-flop placed by the
+       slot buffer in the notch needs about 3.2 mm of wire round the block.
+     - minor
+     - The integration notes ask for each reset flip-flop on its pin's side,
+       ``rst_decoder_n``'s south of the block by the byte receivers.
+     - None in the block; the chip's own timing.

@@ -367,13 +367,60 @@ answers an access only on that clock. A fast half whose domain is stopped
 leaves the ring reset when the gate opens, and the node answers STOPPED
 meanwhile.
 
-Assert ``rst_sample_n`` and ``rst_decoder_n`` synchronously to their own
-clocks, from a flip-flop on that clock, while the clock runs. An asynchronous
-assertion drops the ``sb_``, ``byte_`` and ``est_`` outputs at any point in the
-cycle, including the sampling edge of your slot buffer, byte receiver or
-estimate receiver, which can leave them metastable (DR12 in
-:doc:`design_review`). Assert ``rst_ring_n`` synchronously to ``clk_ring`` too,
-unless you reset the next node with it, because ``ring_out_*`` falls at once.
+Assert ``rst_sample_n``, ``rst_decoder_n`` and ``rst_ring_n`` from a
+flip-flop on the reset's own clock, while that clock runs. The outputs that a
+reset clears then reach their reset values before the next edge at your
+receivers, as :doc:`interface` (Reset assertion at the outputs) gives cycle by
+cycle. An asynchronous assertion drops them at any point in the cycle,
+including your receivers' sampling edge.
+
+The time from your clock edge to the receivers' setup window is shared
+between your reset flip-flop and the block (:doc:`plan`, Reset withdrawal).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 16 18
+
+   * - Reset
+     - Outputs
+     - Your share at ``ss_100C_1v60``
+     - Block's share
+     - Counted to
+   * - ``rst_sample_n``
+     - ``est_``
+     - 2.5 ns
+     - 3.325 ns
+     - setup window at the next ``clk_sample`` edge
+   * - ``rst_decoder_n``
+     - ``sb_``
+     - 2.5 ns
+     - 4.833 ns
+     - setup window at the next ``clk_decoder`` edge
+   * - ``rst_decoder_n``
+     - ``byte_``
+     - 2.5 ns
+     - 3.533 ns
+     - setup window at the next ``clk_decoder`` edge
+   * - ``rst_ring_n``
+     - ``ring_out_``
+     - 2.5 ns
+     - 44.5 ns
+     - setup window at the next ``clk_ring`` edge
+   * - ``rst_sample_n``, ``rst_decoder_n``
+     - ``pm_X_stop_ack``
+     - 2.5 ns
+     - 10.0 ns
+     - 12.5 ns after your edge, read through your synchronizer
+
+Your share runs from your clock edge, balanced to the block's mean clock
+arrival (Clocks above), to the reset pin: your flip-flop's clock to output
+and the wire to the pin. A ``dfrtp_1`` takes about 0.9 ns at ss, which leaves
+about 1.6 ns of repeated wire, or about 3 mm. The block's metal covers its
+whole L up to met5, so place each reset flip-flop on the pin's side:
+``rst_sample_n`` by the west edge and ``rst_decoder_n`` south of the block by
+the ``byte_`` receivers, which run on ``clk_decoder`` too. A flip-flop by the
+slot buffer in the notch would need about 3.2 mm of wire round the block's
+east end to reach ``rst_decoder_n``.
 
 The constraints time the reset pins as follows.
 
@@ -389,17 +436,9 @@ The constraints time the reset pins as follows.
      - ``set_max_delay`` 12.5 ns, without clock latency, and no hold or
        removal, since the synchronizer's two stages absorb the release
    * - Reset assertion to the outputs
-     - not timed against the port budgets (open, see below)
-
-The ``sb_``, ``byte_`` and ``est_`` outputs fall through their registers'
-asynchronous clears when a fast reset asserts. Timed as an input on its
-domain clock with the 5.6 ns budget of the inputs beside it, this path missed
-the output budgets by up to 6.2 ns at ``ss_100C_1v60`` on run 12's layout,
-because the synchronizer, its scan multiplexer, the reset tree and the output
-register take 4.5 to 6.5 ns there. Until the split between your reset
-flip-flop and the block is settled, reset or hold your slot buffer's, byte
-receiver's and estimate receiver's capturing flip-flops in the cycle in which
-you assert the reset.
+     - timed by the project's own check with the clear arcs enabled and your
+       2.5 ns share as the pin's input delay (``make check-reset-assertion``);
+       sign-off's timer leaves the clear arcs off
 
 Scan
 ----

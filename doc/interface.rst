@@ -111,7 +111,7 @@ Ports
    * - ``rst_decoder_n``
      - in
      - \-
-     - notch
+     - south
      - Decoder-domain reset
    * - ``sb_slot_valid``
      - in
@@ -228,13 +228,14 @@ window positions, one every 64 samples. The window ends with the last sample
 of the last position. ``est_sync_valid`` is high for one cycle at most 40
 cycles of ``clk_sample`` after the ``smp_valid`` of that sample, with
 ``est_timing``, ``est_frac``, ``est_sync_edge`` and ``est_sync_interrupted``.
-These four outputs hold their values until the next ``est_sync_valid``.
+These four outputs hold their values until the next ``est_sync_valid``, or
+until a sample-domain reset clears them.
 
 A pilot search is armed by writing 1 to ``SMP_CTRL.PILOT``. It scores the
 next symbol that starts with ``fft_first``. ``est_int_valid`` is high for one
 cycle, 72 cycles of ``clk_sample`` after the cycle of the symbol's last bin
 (carrier +2,047), with ``est_int_offset`` and ``est_int_interrupted``, which
-hold until the next ``est_int_valid``.
+hold until the next ``est_int_valid`` or a sample-domain reset.
 
 A search or a symbol is interrupted when a stop request reaches the sample
 domain between its start and its result, whether or not the domain then
@@ -524,7 +525,8 @@ Resets
 ------
 
 Each reset asserts asynchronously and is released through a synchronizer in
-its own domain. Each must be held low for at least 500 ns. Every flop that a
+its own domain. The domain leaves reset on the second edge of its clock after
+the pin rises. Each reset must be held low for at least 500 ns. Every flop that a
 reset reaches clears asynchronously, and the ring crossings and the stop
 handshake do not need another clock to see the reset, so this minimum is a
 margin rather than a protocol limit (:doc:`stop_and_reset` gives the detail).
@@ -563,3 +565,67 @@ margin rather than a protocol limit (:doc:`stop_and_reset` gives the detail).
        running domain and has waited four more ring cycles. An access whose
        byte 3 is taken at the tenth edge after the reset rises, or later, is
        served.
+
+Reset assertion at the outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip asserts each reset from a flip-flop on the reset's own clock, so the
+reset pin falls after edge k of that clock. The outputs below then reach their
+reset values before edge k+1 and hold them until the domain leaves reset.
+Edge k is an ordinary edge: a transfer whose valid and ready are both high
+there is taken, once, and the logic behind the port then forgets it. From edge
+k+1 no output offers or accepts a transfer, and none does until the domain
+has left reset and its logic raises the output again, so no transfer is taken
+twice or taken while that logic is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 26 26
+
+   * - Reset
+     - Outputs
+     - Edge k
+     - Edge k+1 until the domain leaves reset
+   * - ``rst_sample_n``
+     - ``est_sync_valid``, ``est_int_valid``
+     - as before the reset; a pulse here is a result
+     - 0
+   * - ``rst_sample_n``
+     - ``est_timing``, ``est_frac``, ``est_sync_edge``,
+       ``est_sync_interrupted``, ``est_int_offset``, ``est_int_interrupted``
+     - as before the reset
+     - 0
+   * - ``rst_decoder_n``
+     - ``sb_req_valid``, ``sb_rsp_ready``, ``sb_slot_ready``
+     - as before the reset; a request, response or slot release taken here
+       counts
+     - 0, so no request, response or slot release is taken
+   * - ``rst_decoder_n``
+     - ``sb_req_addr``
+     - as before the reset
+     - 0
+   * - ``rst_decoder_n``
+     - ``byte_valid``
+     - as before the reset; a byte taken here counts
+     - 0, so no byte is taken
+   * - ``rst_decoder_n``
+     - ``byte_data``, ``byte_last``
+     - as before the reset
+     - 0
+   * - ``rst_ring_n``
+     - ``ring_out_data``, ``ring_out_frame``
+     - as before the reset
+     - 0
+
+A reset also drops the domain's stop acknowledge (``pm_sample_stop_ack`` or
+``pm_decoder_stop_ack``). The power manager reads it through its own
+synchronizer, so it needs no cycle of its own. It falls within 12.5 ns of
+the reset pin, as every asynchronous path does. Nothing else at the ports
+changes on a fast reset. In particular the ring outputs carry on, and the
+domain's answer to an access follows the table above.
+
+Edges count as the port budgets count them, from the mean clock arrival at the
+domain's registers (Clocks in :doc:`integration`). The time from the reset pin
+to each output, and the share of it left to the chip's reset flip-flop, are
+in :doc:`plan` (Reset withdrawal). A reset that is asserted asynchronously can
+change these outputs anywhere in the cycle.

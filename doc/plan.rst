@@ -403,22 +403,28 @@ Pins
      - 97
    * - notch, from below
      - 1,942 um
-     - ``clk_decoder``, ``rst_decoder_n``, ``sb_``
-     - 55
+     - ``clk_decoder``, ``sb_``
+     - 54
    * - south
      - 3,884 um
-     - ``byte_``, ``clk_ring``, ``rst_ring_n``, ``ring_``, ``pm_``, ``scan_``
-     - 53
+     - ``byte_``, ``rst_decoder_n``, ``clk_ring``, ``rst_ring_n``, ``ring_``,
+       ``pm_``, ``scan_``
+     - 54
 
 The densest edge averages one pin in 13 um, against routing pitches under
 1 um, so pins are placed to shorten wires. The west pins stay on the
-sample arm, since the south-west quarter holds decoder RAMs.
+sample arm, since the south-west quarter holds decoder RAMs. The ``est_``
+pins are packed 5 um apart with ``rst_sample_n`` in their middle, and
+``rst_decoder_n`` sits among the ``byte_`` pins, so that each fast reset
+reaches its port registers over a short wire (Reset withdrawal below).
 
 Clock and reset trees
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each fast domain's root gate sits near the centre of its region, with the
-always-on part and the reset synchronizer beside it. Each domain must keep
+always-on part beside it. The reset synchronizer sits by its reset pin, and
+the port registers of the ``est_``, ``sb_`` and ``byte_`` outputs by their
+pins. Each domain must keep
 its skew within 0.6 ns and its insertion delay within 3.5 ns, RAM clock pins
 included, and reset release must reach each flop within 6 ns of its
 synchronizer.
@@ -446,9 +452,9 @@ synchronizer.
 
 The decoder domain spans the whole south arm, about 3,884 by 1,295 um. Its
 trunk runs along the arm from the inner corner, because a pin at mid-notch
-would add about 0.5 ns of insertion delay. The reset synchronizer reaches the
-far ends of the arm over about 2,500 um, so the reset net is a buffered tree
-like the clock. A release within 6 ns leaves about 4 ns for recovery at the
+would add about 0.5 ns of insertion delay. The reset synchronizer, by the
+``byte_`` pins on the south edge, reaches the far ends of the arm over about
+3,700 um, so the reset net is a buffered tree like the clock. A release within 6 ns leaves about 4 ns for recovery at the
 slow corner after skew and uncertainty. The earliest release matters too.
 The synchronizer runs on the ungated root, and a flop behind the root gate
 may see its edge up to the allowed skew later, so removal at the fast corner
@@ -775,21 +781,102 @@ corner.
 Reset withdrawal
 ~~~~~~~~~~~~~~~~
 
-A decoder reset drops ``sb_req_valid``, ``sb_rsp_ready``, ``sb_slot_ready``
-and ``byte_valid`` at once, and a sample reset clears the ``est_`` outputs.
-The chip is asked to assert ``rst_decoder_n`` and ``rst_sample_n``
-synchronously to their clocks, so the drop must reach the pins before the
-neighbours' setup window closes. The chip's launch and the block's path from
-the reset pin to the output must together fit in 7.33 ns for the ``sb_``
-outputs, 6.03 ns for ``byte_valid`` and 5.83 ns for the ``est_`` outputs.
-The block's path runs through the synchronizer's asynchronous clear and the
-reset tree, so the port flops take their reset from an early branch of it.
-These paths are not yet timed against the budgets, and the split between
-chip and block is open (DR12 in :doc:`design_review`). Sign-off's timer
-does not time the registers' clear arcs.
+A fast reset withdraws every transfer at the ``sb_``, ``byte_`` and ``est_``
+outputs, as :doc:`interface` (Reset assertion at the outputs) states. The chip
+asserts the reset from a flip-flop on the reset's own clock, and the outputs
+must reach their reset values before the receivers' next edge. The time from
+that edge to the receivers' setup window is the period less the setup
+uncertainty and the output's budget outside the block. The chip's flip-flop
+and its wire to the pin take the first part of it and the block the rest.
+The chip is given 2.5 ns at ``ss_100C_1v60`` on every reset, which holds a
+reset flip-flop's clock-to-output and a wire across the chip.
 
-Run 20's record has a probe with those arcs enabled. On run 20's layout the
-block takes 6.08 ns from ``rst_sample_n`` to ``est_timing[16]`` and 5.44 ns
-from ``rst_decoder_n`` to ``byte_last`` at ss. The chip's launch would
-therefore have 0.12 ns on the sample side and about 0.99 ns on the decoder
-side. The project lists them as pending under ``reset_to_output``.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 10 10 10 10 10 12
+
+   * - Reset
+     - Outputs
+     - Period (ns)
+     - Uncertainty (ns)
+     - Outside (ns)
+     - Left (ns)
+     - Chip (ns)
+     - Block (ns)
+   * - ``rst_sample_n``
+     - ``est_``
+     - 12.5
+     - 0.375
+     - 6.3
+     - 5.825
+     - 2.5
+     - 3.325
+   * - ``rst_decoder_n``
+     - ``sb_``
+     - 13.333
+     - 0.4
+     - 5.6
+     - 7.333
+     - 2.5
+     - 4.833
+   * - ``rst_decoder_n``
+     - ``byte_``
+     - 13.333
+     - 0.4
+     - 6.9
+     - 6.033
+     - 2.5
+     - 3.533
+   * - ``rst_ring_n``
+     - ``ring_out_``
+     - 100
+     - 3.0
+     - 50
+     - 47.0
+     - 2.5
+     - 44.5
+   * - ``rst_sample_n``, ``rst_decoder_n``
+     - ``pm_X_stop_ack``
+     - \-
+     - \-
+     - \-
+     - 12.5
+     - 2.5
+     - 10.0
+
+The acknowledges are read through the power manager's own synchronizer and
+keep the 12.5 ns bound of every asynchronous path. Every share leaves the
+chip at least 2.5 ns, so no path needs another design.
+
+The block's path runs from the reset pin through the synchronizer's
+asynchronous clear, a test multiplexer and the output register's clear to
+the pin. Run 20 took 6.08 ns from ``rst_sample_n`` to ``est_timing[16]`` and
+5.44 ns from ``rst_decoder_n`` to ``byte_last`` at ss, for the clear arcs
+probe in its record. Most of that was wire and the domain's reset tree: the
+synchronizer sat by the root gate, 1.04 ns of buffers from the pin, its one
+multiplexer drove the whole domain's tree of four levels (2.90 ns with the
+multiplexer), and the output registers sat up to 1 mm from their pins.
+The design therefore splits the reset after the synchronizer's second stage:
+
+* Each synchronizer drives two test multiplexers. One feeds the domain's
+  tree and the other a short branch that clears only the port registers of
+  the ``est_``, ``sb_`` and ``byte_`` outputs. Both branches release on the
+  same edge, so the domain leaves reset as one.
+* The synchronizer sits by its reset pin, and the port registers sit by their
+  pins. ``rst_sample_n`` lies among the ``est_`` pins, and ``rst_decoder_n``
+  among the ``byte_`` pins, whose share is the smaller of the decoder's two.
+  The ``sb_`` registers below the notch are reached over about 1.5 mm of
+  buffered wire, within their larger share.
+
+The data outputs keep their reset, so every output in the table of
+:doc:`interface` reads 0 during a reset. The domain's tree now starts at the
+pin's edge of the region and reaches its far flops over a longer wire, which
+the 6 ns release target allows (Clock and reset trees above).
+
+Sign-off's timer leaves the clear arcs off. The project's own check
+(``make check-reset-assertion``, :doc:`checks`) times every path from each
+reset pin through the clears to each output on the final layout, with the
+arcs enabled, the chip's 2.5 ns as the pin's input delay and the outputs'
+budgets of the constraints, at ss for setup and ff for hold, in every
+functional mode. It leaves out the release edge through the clears, which the
+recovery and removal checks cover.

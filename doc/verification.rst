@@ -205,6 +205,20 @@ all ten). Repeated runs vary by up to 2 s with the load, the slot run from
      - DR9, DR16
      - request counts
      - 7.2
+   * - ``reset_assert``
+     - Each fast reset asserted as the chip asserts it, 1 ns after an edge of
+       its own clock, for 500 ns, in mid-transfer at each output port: a
+       decoder reset with a request taken and one held, a response taken, a
+       byte taken and one held, and at a slot release; a sample reset at an
+       ``est_sync_valid`` pulse, at an ``est_int_valid`` pulse and the edge
+       before it; a ring reset as a frame leaves. The transfer at the edge
+       before the reset counts once. From the next edge until the domain
+       leaves reset every cleared output reads 0 and nothing is taken. An
+       access in the first ring cycle after each reset, and the drain and
+       beat-0 restart after the decoder's.
+     - DR12
+     - transfer counts
+     - 1.9
 
 Figures
 -------

@@ -24,7 +24,8 @@ export CTS_TRUNK_HOP        := 1000
 export CTS_SATELLITE_LEAF   := 12
 # Chains to satellites farther than this (um) start at the gate, the rest behind one shared buffer
 export CTS_SATELLITE_DIRECT := 2000
-# Satellites more than this (ns) ahead of their core's mean arrival get a delay stage
+# Satellites more than this (ns) ahead of their core's mean arrival get a delay stage, and those more
+# than this after it start their chain at the gate
 export CTS_SATELLITE_LAG    := 0.2
 # A chain point with macros within this reach (um) above and below lies in a channel between RAM rows
 export CTS_CHANNEL_REACH    := 200
@@ -35,6 +36,21 @@ export HOLD_MARGIN          := 0.05
 export REPAIR_SLEW_MARGIN   := 50
 export REPAIR_CAP_MARGIN    := 20
 export RESET_RELEASE_NS     := 4.5
+# Each fast reset synchronizer is clocked within SYNC_CLOCK_LAG (ns) of its latest port register, or
+# later, by stages of SYNC_DELAY_BUFFER (about 0.1 ns each at ss). The decoder's byte registers beside
+# its synchronizer missed removal at ff by 0.011 ns without a stage; a stage made the sample
+# synchronizer its domain's latest sink, 0.15 ns after the rest (trials of the reset branch).
+export SYNC_CLOCK_LAG       := u_sample_control 0.15 u_decoder_control 0.05
+export SYNC_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_1
+# First stage of each fast domain's reset tree, so that the flops by the synchronizer meet removal
+export RESET_ROOT_BUFFER    := sky130_fd_sc_hd__buf_8
+# Repair bounds (ns) on the parts of each fast reset's assertion to its port outputs: pin to synchronizer,
+# synchronizer to port registers by port group, and port registers to pins (doc/backend.rst, Reset assertion)
+export RESET_PIN_NS         := 0.25
+export RESET_BRANCH_NS      := est_ 1.3 byte_ 1.5 sb_ 2.8
+export RESET_OUTPUT_NS      := 1.1
+# The output delays of constraints/ports_func.sdc, which those bounds to the pins add back
+export PORT_OUTPUT_DELAY_NS := est_ 6.3 sb_ 5.6 byte_ 6.9
 export RING_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_4
 export RING_TREE_LAG        := 0.4
 

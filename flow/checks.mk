@@ -58,6 +58,23 @@ check-tree-bad:
 	@grep -E "FAIL" $(CHECK_DIR)/tree_bad.log | head -n 5
 	@echo "check-tree-bad: the tightened targets fail, as they must"
 
+# Reset assertion through the asynchronous clears to the outputs, in every functional mode, on a routed database
+.PHONY: check-reset-assertion check-reset-assertion-bad
+check-reset-assertion:
+	ODB=$(CHECK_ODB) SPEF_SS=$(CHECK_SPEF_SS) SPEF_FF=$(CHECK_SPEF_FF) \
+	    CHECK_DIR=$(CHECK_DIR)/reset_assertion openroad -no_init -exit checks/reset_assertion.tcl
+
+# Same check with a chip share of 9 ns, more than any layout leaves
+# This target must fail on slack: a pass means that the check no longer times the paths.
+check-reset-assertion-bad:
+	@mkdir -p $(CHECK_DIR)
+	@if CHIP_SHARE_NS=9.0 ODB=$(CHECK_ODB) SPEF_SS=$(CHECK_SPEF_SS) SPEF_FF=$(CHECK_SPEF_FF) \
+	    CHECK_DIR=$(CHECK_DIR)/reset_assertion_bad openroad -no_init -exit checks/reset_assertion.tcl \
+	    > $(CHECK_DIR)/reset_assertion_bad.log 2>&1; then echo "check-reset-assertion-bad: the check passed a share that no layout leaves"; exit 1; fi
+	@if ! grep "paths with negative slack" $(CHECK_DIR)/reset_assertion_bad.log; then \
+	    echo "check-reset-assertion-bad: the check failed, but not on slack"; tail -n 5 $(CHECK_DIR)/reset_assertion_bad.log; exit 1; fi
+	@echo "check-reset-assertion-bad: the oversized share fails, as it must"
+
 # Decoder unit testbench, with code tables that make the hazard logic act
 .PHONY: check-decoder check-decoder-bad
 check-decoder:

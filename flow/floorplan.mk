@@ -13,6 +13,9 @@ export MACRO_CHANNEL  := 60
 export MACRO_HALO     := 2
 export MACRO_HALO_Y   := 7
 
+# pins
+export EST_PIN_PITCH := 5
+
 # taps
 export TAP_CELL     := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE := 14

@@ -3,6 +3,7 @@
 module byte_output (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       port_rst_n,
     input  logic       stop_request,
     output logic       holding,
     output logic       codeword_sent,
@@ -67,19 +68,26 @@ module byte_output (
     assign advance = buffer_full[drain_select] && !stop_request && (!byte_valid || byte_ready);
     assign drain_done = advance && byte_index == LAST_BYTE;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Port registers, on the reset branch of their own
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
             byte_valid <= 1'b0;
             byte_data <= 8'd0;
             byte_last <= 1'b0;
-            byte_index <= 5'd0;
         end else if (advance) begin
             byte_valid <= 1'b1;
             byte_data <= next_byte;
             byte_last <= buffer_last[drain_select] && byte_index == LAST_BYTE;
-            byte_index <= byte_index + 5'd1;
         end else if (byte_ready) begin
             byte_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            byte_index <= 5'd0;
+        end else if (advance) begin
+            byte_index <= byte_index + 5'd1;
         end
     end
 

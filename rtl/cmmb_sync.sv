@@ -52,6 +52,7 @@ module cmmb_sync (
 
     logic             sample_clk;
     logic             sample_rst_n;
+    logic             sample_port_rst_n;
     logic             sample_stop_request;
     logic             sample_idle;
     logic             sample_reg_req;
@@ -63,6 +64,7 @@ module cmmb_sync (
     logic             sample_reg_error;
     logic             decoder_clk;
     logic             decoder_rst_n;
+    logic             decoder_port_rst_n;
     logic             decoder_stop_request;
     logic             decoder_idle;
     logic             decoder_reg_req;
@@ -95,6 +97,7 @@ module cmmb_sync (
         .closed            (closed[0]),
         .idle              (sample_idle),
         .rst_n             (sample_rst_n),
+        .port_rst_n        (sample_port_rst_n),
         .stop_request      (sample_stop_request),
         .closing           (closing[0]),
         .stop_ack          (pm_sample_stop_ack),
@@ -109,6 +112,7 @@ module cmmb_sync (
         .closed            (closed[1]),
         .idle              (decoder_idle),
         .rst_n             (decoder_rst_n),
+        .port_rst_n        (decoder_port_rst_n),
         .stop_request      (decoder_stop_request),
         .closing           (closing[1]),
         .stop_ack          (pm_decoder_stop_ack),
@@ -119,6 +123,7 @@ module cmmb_sync (
     sample_domain u_sample (
         .clk                 (sample_clk),
         .rst_n               (sample_rst_n),
+        .port_rst_n          (sample_port_rst_n),
         .scan_mode           (scan_mode),
         .stop_request        (sample_stop_request),
         .idle                (sample_idle),
@@ -172,6 +177,7 @@ module cmmb_sync (
     decoder_domain u_decoder (
         .clk          (decoder_clk),
         .rst_n        (decoder_rst_n),
+        .port_rst_n   (decoder_port_rst_n),
         .scan_mode    (scan_mode),
         .stop_request (decoder_stop_request),
         .idle         (decoder_idle),

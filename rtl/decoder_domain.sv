@@ -3,6 +3,7 @@
 module decoder_domain (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_mode,
     input  logic        stop_request,
     output logic        idle,
@@ -54,6 +55,7 @@ module decoder_domain (
     slot_deinterleaver u_reader (
         .clk            (clk),
         .rst_n          (rst_n),
+        .port_rst_n     (port_rst_n),
         .enable         (enable),
         .stop_request   (stop_request),
         .unload_started (unload_started),
@@ -98,6 +100,7 @@ module decoder_domain (
     byte_output u_bytes (
         .clk          (clk),
         .rst_n        (rst_n),
+        .port_rst_n   (port_rst_n),
         .stop_request (stop_request),
         .holding      (holding),
         .codeword_sent(codeword_sent),

@@ -8,6 +8,7 @@ module domain_control (
     input  logic closed,
     input  logic idle,
     output logic rst_n,
+    output logic port_rst_n,
     output logic stop_request,
     output logic closing,
     output logic stop_ack,
@@ -20,11 +21,13 @@ module domain_control (
     logic gate_enable;
 
     // Reset, stop request and closed flag into the root clock
+    // The port registers take their reset from a branch of their own (port_rst_n).
     reset_sync u_reset_sync (
-        .clk      (clk),
-        .rst_in_n (rst_port_n),
-        .scan_mode(scan_mode),
-        .rst_out_n(rst_n)
+        .clk           (clk),
+        .rst_in_n      (rst_port_n),
+        .scan_mode     (scan_mode),
+        .rst_out_n     (rst_n),
+        .port_rst_out_n(port_rst_n)
     );
 
     sync_2ff u_stop_sync (

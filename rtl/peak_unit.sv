@@ -3,6 +3,7 @@
 module peak_unit (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               port_rst_n,
     input  logic               search_start,
     input  logic               stop_request,
     input  logic               final_sample,
@@ -190,8 +191,9 @@ module peak_unit (
     assign emit = result_pending && cordic_done && !search_start;
     assign interpolated = negative ? {peak_position, 10'd0} - {10'd0, quotient} : {peak_position, quotient};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Port registers, on the reset branch of their own
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
             est_sync_valid <= 1'b0;
             est_timing <= 20'd0;
             est_frac <= 16'd0;

@@ -31,10 +31,11 @@ module ring_bridge_fast (
 
     // The ring reset clears this half even with the clock stopped
     reset_sync u_reset_sync (
-        .clk      (clk),
-        .rst_in_n (rst_ring_n),
-        .scan_mode(scan_mode),
-        .rst_out_n(bridge_rst_n)
+        .clk           (clk),
+        .rst_in_n      (rst_ring_n),
+        .scan_mode     (scan_mode),
+        .rst_out_n     (bridge_rst_n),
+        .port_rst_out_n()
     );
 
     sync_2ff u_request_sync (

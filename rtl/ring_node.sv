@@ -62,10 +62,11 @@ module ring_node (
     logic             served_here;
 
     reset_sync u_reset_sync (
-        .clk      (clk),
-        .rst_in_n (rst_port_n),
-        .scan_mode(scan_mode),
-        .rst_out_n(rst_n)
+        .clk           (clk),
+        .rst_in_n      (rst_port_n),
+        .scan_mode     (scan_mode),
+        .rst_out_n     (rst_n),
+        .port_rst_out_n()
     );
 
     // Ports to the sample (0) and decoder (1) domains

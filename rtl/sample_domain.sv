@@ -3,6 +3,7 @@
 module sample_domain (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_mode,
     input  logic        stop_request,
     output logic        idle,
@@ -56,6 +57,7 @@ module sample_domain (
     sample_regs u_regs (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .port_rst_n          (port_rst_n),
         .reg_req             (reg_req),
         .reg_write           (reg_write),
         .reg_addr            (reg_addr),
@@ -100,6 +102,7 @@ module sample_domain (
     peak_unit u_peak (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .port_rst_n          (port_rst_n),
         .search_start        (search_start),
         .stop_request        (stop_request),
         .final_sample        (final_sample),

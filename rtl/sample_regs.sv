@@ -3,6 +3,7 @@
 module sample_regs (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        reg_req,
     input  logic        reg_write,
     input  logic [6:0]  reg_addr,
@@ -127,9 +128,9 @@ module sample_regs (
         end
     end
 
-    // Register the integer offset
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Register the integer offset, on the port registers' reset branch
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
             est_int_valid <= 1'b0;
             est_int_offset <= 7'd0;
             est_int_interrupted <= 1'b0;

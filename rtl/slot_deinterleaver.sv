@@ -3,6 +3,7 @@
 module slot_deinterleaver (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        enable,
     input  logic        stop_request,
     input  logic        unload_started,
@@ -55,15 +56,20 @@ module slot_deinterleaver (
     // can still answer requests from before the reset. No request is raised meanwhile.
     assign draining = drain_count != 6'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The port registers here and below take the reset branch of their own (port_rst_n)
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
             sb_rsp_ready <= 1'b0;
-            drain_count <= DRAIN_CYCLES;
         end else begin
             sb_rsp_ready <= 1'b1;
-            if (sb_rsp_ready && draining) begin
-                drain_count <= drain_count - 6'd1;
-            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_count <= DRAIN_CYCLES;
+        end else if (sb_rsp_ready && draining) begin
+            drain_count <= drain_count - 6'd1;
         end
     end
 
@@ -74,17 +80,21 @@ module slot_deinterleaver (
     // can read it again
     assign release_due = slot_active && all_raised && !sb_req_valid && outstanding == 3'd0 && slot_sent;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            slot_active <= 1'b0;
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
             sb_slot_ready <= 1'b0;
         end else begin
             sb_slot_ready <= release_due;
-            if (start) begin
-                slot_active <= 1'b1;
-            end else if (release_due) begin
-                slot_active <= 1'b0;
-            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_active <= 1'b0;
+        end else if (start) begin
+            slot_active <= 1'b1;
+        end else if (release_due) begin
+            slot_active <= 1'b0;
         end
     end
 
@@ -116,7 +126,6 @@ module slot_deinterleaver (
             column <= 6'd0;
             codeword <= 4'd0;
             column_start <= 15'd0;
-            sb_req_addr <= 15'd0;
         end else if (start) begin
             fresh <= 1'b1;
         end else if (raise) begin
@@ -126,20 +135,33 @@ module slot_deinterleaver (
                 column <= 6'd0;
                 codeword <= 4'd0;
                 column_start <= 15'd0;
-                sb_req_addr <= 15'd0;
             end else if (offset != LAST_OFFSET) begin
                 offset <= offset + 5'd1;
-                sb_req_addr <= sb_req_addr + OFFSET_STEP;
             end else if (column != LAST_COLUMN) begin
                 offset <= 5'd0;
                 column <= column + 6'd1;
                 column_start <= column_start + 15'd1;
-                sb_req_addr <= column_start + 15'd1;
             end else begin
                 offset <= 5'd0;
                 column <= 6'd0;
                 codeword <= codeword + 4'd1;
                 column_start <= column_start + CODEWORD_STEP;
+            end
+        end
+    end
+
+    // Address of the next request, on the walk's steps above
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            sb_req_addr <= 15'd0;
+        end else if (raise && !start) begin
+            if (fresh) begin
+                sb_req_addr <= 15'd0;
+            end else if (offset != LAST_OFFSET) begin
+                sb_req_addr <= sb_req_addr + OFFSET_STEP;
+            end else if (column != LAST_COLUMN) begin
+                sb_req_addr <= column_start + 15'd1;
+            end else begin
                 sb_req_addr <= column_start + CODEWORD_STEP;
             end
         end
@@ -148,8 +170,8 @@ module slot_deinterleaver (
     // Offer each request until it is taken
     assign accept = sb_req_valid && sb_req_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
             sb_req_valid <= 1'b0;
         end else if (raise) begin
             sb_req_valid <= 1'b1;

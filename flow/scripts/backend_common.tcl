@@ -188,3 +188,68 @@ proc drive_loads {net name x y {master ""}} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
+
+# Find the registers that drive the outputs of a port group, through the output buffers
+proc port_registers {prefix} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || ![string match ${prefix}* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq ""} break
+            if {[string match *df* [[$driver getMaster] getName]]} {
+                lappend registers [$driver getName]
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# Each fast domain's port groups, whose registers take the reset's short branch
+set ::domain_port_groups {u_sample_control {est_} u_decoder_control {sb_ byte_}}
+
+# Find the clock pins of a fast domain's port registers
+proc port_register_clock_pins {control} {
+    set pins {}
+    foreach prefix [dict get $::domain_port_groups $control] {
+        foreach register [port_registers $prefix] { lappend pins $register/CLK }
+    }
+    return $pins
+}
+
+# Bound each fast reset's assertion to its port outputs in three parts, for repair
+# The project's own check times these paths through the registers' clears, whose arcs the flow's timer
+# leaves off. So the pin to the synchronizer, the synchronizer's clock to the port registers' clears and
+# the port registers' clock to their pins are bounded apart, clock to output standing in for clear to
+# output. RESET_BRANCH_NS gives the middle part for each port group: the block's share in the
+# specification less RESET_PIN_NS, RESET_OUTPUT_NS and about 0.25 ns.
+proc bound_reset_assertion {} {
+    set bounded 0
+    foreach {control reset_port} {u_sample_control rst_sample_n u_decoder_control rst_decoder_n} {
+        set stages [get_cells $control.u_reset_sync.stage*]
+        set_max_delay $::env(RESET_PIN_NS) -ignore_clock_latency -from [get_ports $reset_port] \
+            -to [get_pins -of_objects $stages -filter "lib_pin_name == RESET_B"]
+        set launch [get_pins $control.u_reset_sync.stage2*/CLK]
+        foreach prefix [dict get $::domain_port_groups $control] {
+            # Find each by its exact name, since a list of names with bus brackets reads back escaped twice
+            set registers [lmap name [port_registers $prefix] { sta::find_instance $name }]
+            if {![llength $registers]} { error "no port registers found for $prefix" }
+            set_max_delay [dict get $::env(RESET_BRANCH_NS) $prefix] -ignore_clock_latency -from $launch \
+                -to [get_pins -of_objects $registers -filter "lib_pin_name == RESET_B"]
+            set outputs {}
+            foreach bterm [[ord::get_db_block] getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT" && [string match ${prefix}* [$bterm getName]]} { lappend outputs [$bterm getName] }
+            }
+            # A bound to an output counts after the port's external delay, so that delay is added back
+            set_max_delay [expr {$::env(RESET_OUTPUT_NS) + [dict get $::env(PORT_OUTPUT_DELAY_NS) $prefix]}] \
+                -ignore_clock_latency -from $registers -to [get_ports $outputs]
+            incr bounded [llength $registers]
+        }
+    }
+    puts "reset assertion: $bounded port registers bounded"
+}

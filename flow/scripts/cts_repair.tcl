@@ -87,6 +87,29 @@ dict for {port gated_net} $gate_trees {
         set satellite [string range [$inst getName] 0 end-7]
         set registers [tree_registers [[$inst findITerm X] getNet]]
         if {![llength $registers]} continue
+        # Move a late satellite's chain from the buffer that the nearer chains share to one of its own kind
+        # That buffer drove 42 loads (0.25 pF, 0.62 ns), and four satellites behind it stood 0.2 to 0.3 ns
+        # after their core in a trial of the reset branch. Moved to the gate itself, their chains loaded
+        # the gate and made the whole core tree later.
+        set shared [$block findInst [$gated_net getName]_satellites]
+        set direct ""
+        if {$shared ne "NULL" && [mean_arrival $registers] > $target + $::env(CTS_SATELLITE_LAG)
+                && [[$inst findITerm A] getNet] eq [[$shared findITerm X] getNet]} {
+            set late [$block findInst [$gated_net getName]_satellites_late]
+            if {$late eq "NULL"} {
+                set late [odb::dbInst_create $block [$shared getMaster] [$gated_net getName]_satellites_late]
+                set late_net [odb::dbNet_create $block [$gated_net getName]_satellites_late]
+                $late_net setSigType CLOCK
+                [$late findITerm A] connect [[$shared findITerm A] getNet]
+                [$late findITerm X] connect $late_net
+                $late setLocation {*}[$shared getLocation]
+                $late setPlacementStatus PLACED
+            }
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect [[$late findITerm X] getNet]
+            estimate_parasitics -placement
+            set direct ", moved to the late chains' buffer"
+        }
         set added 0
         set first $inst
         while {[mean_arrival $registers] < $target - $::env(CTS_SATELLITE_LAG) && $added < 3} {
@@ -103,8 +126,8 @@ dict for {port gated_net} $gate_trees {
             set first $delay
             estimate_parasitics -placement
         }
-        puts [format "cts: %s at %.3f ns against its core's %.3f ns after %d delay stages" \
-            $satellite [mean_arrival $registers] $target $added]
+        puts [format "cts: %s at %.3f ns against its core's %.3f ns after %d delay stages%s" \
+            $satellite [mean_arrival $registers] $target $added $direct]
     }
 }
 
@@ -151,6 +174,72 @@ dict for {port gated_net} $gate_trees {
         $port [mean_arrival $gated_sample] [mean_arrival $always_on] $removed]
 }
 
+# Clock each fast domain's reset synchronizer no earlier than its latest port register
+# The port registers take their clears from a short branch, so the release reaches them soon after the
+# synchronizer's edge, and the synchronizer by its pin sits near the root. Clocked ahead of the port
+# registers, it would fail their removal check at ff, and the hold repair's delay on that branch would
+# then slow the reset's assertion too. The stages go between the synchronizer's clock pins and their leaf.
+estimate_parasitics -placement
+foreach {port control} {clk_sample u_sample_control clk_decoder u_decoder_control} {
+    set sync_pins {}
+    foreach inst [$block getInsts] {
+        if {[string match $control.u_reset_sync.stage* [$inst getName]]} { lappend sync_pins "[$inst getName]/CLK" }
+    }
+    set port_pins [port_register_clock_pins $control]
+    if {[llength $sync_pins] != 2 || ![llength $port_pins]} { error "no reset synchronizer or port registers found for $control" }
+    set target [tcl::mathfunc::max {*}[lmap pin $port_pins { get_property [get_pins $pin] arrival_max_rise }]]
+    set stages 0
+    while {[mean_arrival $sync_pins] < $target - [dict get $::env(SYNC_CLOCK_LAG) $control]} {
+        set first [[$block findInst [lindex [split [lindex $sync_pins 0] /] 0]] findITerm CLK]
+        set net [$first getNet]
+        lassign [$first getAvgXY] - x y
+        if {$stages == 0} {
+            # Take the synchronizer off its shared leaf onto a net of its own
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SYNC_DELAY_BUFFER)] ${control}_sync_clock1_buffer]
+            set output [odb::dbNet_create $block ${control}_sync_clock1]
+            $output setSigType CLOCK
+            foreach pin $sync_pins {
+                set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm CLK]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        } else {
+            drive_loads $net ${control}_sync_clock[expr {$stages + 1}] $x $y $::env(SYNC_DELAY_BUFFER)
+        }
+        incr stages
+        estimate_parasitics -placement
+        if {$stages > 24} { error "the reset synchronizer of $control does not reach its port registers' clock arrival" }
+    }
+    puts [format "cts: %s reset synchronizer at %.3f ns after %d delay stages, its latest port register at %.3f ns" \
+        $control [mean_arrival $sync_pins] $stages $target]
+}
+
+# Start each fast domain's reset tree with a buffer
+# The tree's select gate sits by the synchronizer, and the domain's flops beside it took the release
+# straight from that gate, 0.02 ns short of removal at ff in a trial of this layout; hold repair does
+# not repair removal.
+foreach control {u_sample_control u_decoder_control} {
+    set select [$block findInst $control.u_reset_sync.u_domain_select.u_select]
+    if {$select eq "NULL"} { error "no reset tree select gate in $control" }
+    set net [[$select findITerm X] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RESET_ROOT_BUFFER)] ${control}_reset_root_buffer]
+    set output [odb::dbNet_create $block ${control}_reset_root]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[$select getLocation]
+    $buffer setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
 # Delay the ring's tree to the fast domains' depth
 # In shift all three roots carry one clock, and the scan and ring ports' registers must lie within
 # 1.2 ns of their mean arrival; the ring's shallow tree put its registers 2.3 ns early. The stages
@@ -181,6 +270,7 @@ report_stage_timing 6_cts_tree
 # for routed wires. The recovery check that this bound replaces is looser.
 set reset_synchronizers [get_cells {*u_reset_sync.stage2*}]
 set_max_delay $::env(RESET_RELEASE_NS) -from $reset_synchronizers -to [all_registers -async_pins]
+bound_reset_assertion
 
 # Repair setup at the slow corner and hold at the fast one
 repair_design_margin

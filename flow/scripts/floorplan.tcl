@@ -221,7 +221,7 @@ foreach inst $macros {
 # Detailed placement legalizes them beside the taps. The sample region is the west arm above the south arm; the decoder region is the south arm, whose
 # middle channel between the RAM rows holds its centre. Left to placement, the gates went to the
 # edges of their regions, and the trees grew by up to a millisecond of wire. Each gate's always-on
-# part and reset synchronizer follow it through placement.
+# part follows it through placement; the reset synchronizers are held by their pins further down.
 proc place_gate {pattern x y} {
     set dbu [[ord::get_db_block] getDefUnits]
     set found {}
@@ -281,17 +281,21 @@ proc ports {args} {
     return [lsort -dictionary -unique $names]
 }
 
-# West edge: sample, FFT and estimate ports, clk_sample at the middle of the sample region
+# West edge: sample and FFT ports, clk_sample at the middle of the sample region, then the estimates
+# The estimate pins are packed at EST_PIN_PITCH with rst_sample_n among them, so that the reset's branch
+# to their registers stays short.
 set sample_middle [expr {($half_height + $die_height) / 2}]
-set west_low [ports smp_* fft_* rst_sample_n]
-set west_high [ports est_*]
+set west_low [ports smp_* fft_*]
+set estimates [ports est_*]
+set west_high [linsert $estimates [expr {[llength $estimates] / 2}] rst_sample_n]
 set step [expr {($sample_middle - $half_height - 20) / ([llength $west_low] + 1)}]
+set est_pitch $::env(EST_PIN_PITCH)
 place_pin_group $west_low west [expr {$sample_middle - $step * ([llength $west_low] + 0.5)}] [expr {$sample_middle - $step / 2}]
 place_pin_group clk_sample west [expr {$sample_middle - $step / 2}] [expr {$sample_middle + $step / 2}]
-place_pin_group $west_high west [expr {$sample_middle + $step / 2}] [expr {$sample_middle + $step * ([llength $west_high] + 0.5)}]
+place_pin_group $west_high west [expr {$sample_middle + $step / 2}] [expr {$sample_middle + $step / 2 + $est_pitch * [llength $west_high]}]
 
-# Notch edge: clk_decoder and rst_decoder_n by the inner corner, then the slot buffer
-place_pin_group {clk_decoder rst_decoder_n} notch [expr {$half_width + 10}] [expr {$half_width + 30}]
+# Notch edge: clk_decoder by the inner corner, then the slot buffer
+place_pin_group clk_decoder notch [expr {$half_width + 10}] [expr {$half_width + 30}]
 
 # Place the slot-buffer pins over the upper row's free column, so their nets run straight down to the middle channel
 set slot_ports [ports sb_*]
@@ -306,7 +310,9 @@ set scan_channel [expr {$x0 + 2 * $pitch - $column_channel}]
 set ring_channel [expr {$x0 + 3 * $pitch - $column_channel}]
 place_pin_group $scan_ports south [expr {$scan_channel + 5}] [expr {$scan_channel + $column_channel - 5}]
 place_pin_group $ring_ports south [expr {$ring_channel + 5}] [expr {$ring_channel + $column_channel - 5}]
+# rst_decoder_n sits among the byte pins, whose budget leaves its assertion the least time
 set byte_ports [ports byte_*]
+set byte_ports [linsert $byte_ports [expr {[llength $byte_ports] / 2}] rst_decoder_n]
 set byte_start [expr {$x0 + 3 * $pitch + 40}]
 place_pin_group $byte_ports south $byte_start [expr {$byte_start + 10 * [llength $byte_ports]}]
 

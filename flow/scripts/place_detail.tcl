@@ -101,9 +101,9 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
-# Legalize, the root gates too, which global placement held at their regions' centres
+# Legalize, the root gates and the cells held beside their pins too
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} { $inst setPlacementStatus PLACED }
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
 # Tie cells get a site of room on each side, since conb_1 beside some cells breaks npc.2
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)

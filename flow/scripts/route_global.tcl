@@ -5,6 +5,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/backend_common.tcl
 read_built_constraints
+bound_reset_assertion
 load_settings
 set reports $::env(BUILD_DIR)/reports
 
