@@ -52,15 +52,15 @@ estimates. The ring's tree reaches no RAM.
      - 2.933, 3.075, 3.291 ns (estimate)
      - 1.088, 1.146, 1.217 ns (estimate)
    * - ``clk_decoder``
-     - 2.861, 3.066, 3.426 ns (estimate)
+     - 2.861, 3.066, 3.425 ns (estimate)
      - 1.046, 1.134, 1.262 ns (estimate)
    * - ``clk_ring``
-     - 2.521, 2.573, 2.601 ns
-     - 0.925, 0.951, 0.964 ns
+     - 2.520, 2.572, 2.599 ns
+     - 0.925, 0.950, 0.963 ns
 
 The figures are arrivals at every register and RAM clock pin of the final
-layout of release 1.0 (runs 17 and 18, equal to the picosecond), from the
-views' SPEF of each corner, without OCV derates (``make insertion-report``).
+layout of release 1.1 (run 21), from the views' SPEF of each corner, without
+OCV derates (``make insertion-report``).
 Every domain meets the specification's 3.5 ns of insertion delay and 0.6 ns
 of skew there; the decoder has the least margin.
 
@@ -81,21 +81,21 @@ within their groups, and the LEF gives every position.
    * - west, sample arm only
      - met3
      - 97
-     - ``fft_``, ``rst_sample_n`` and ``smp_`` from the south, then
-       ``clk_sample`` at the middle of the sample arm, then ``est_``
+     - ``fft_`` and ``smp_`` from the south, then ``clk_sample`` at the
+       middle of the sample arm, then ``est_`` at a 5 um pitch with
+       ``rst_sample_n`` in their middle
    * - notch, from below
      - met2
-     - 55
-     - ``clk_decoder`` and ``rst_decoder_n`` 10 to 30 um east of the inner
-       corner, then ``sb_`` from 40 um on at a 6 um pitch, over the upper RAM
-       row's free column
+     - 54
+     - ``clk_decoder`` 10 to 30 um east of the inner corner, then ``sb_``
+       from 40 um on at a 6 um pitch, over the upper RAM row's free column
    * - south
      - met2
-     - 53
+     - 54
      - ``scan_`` in the channel west of check-state RAM 4, ``clk_ring``,
        ``pm_``, ``ring_`` and ``rst_ring_n`` in the channel east of it,
        and ``byte_`` from 40 um east of posterior RAM 0's west edge at a 10 um
-       pitch
+       pitch, with ``rst_decoder_n`` in their middle
 
 Signals use met1 to met4 inside the block, and met5 carries only the supply
 straps. The west-edge pins stay on the sample arm, because the south-west
@@ -480,8 +480,9 @@ means from inside the notch as well.
 Sign-off holds the block's static drop within 3% of each rail, 48 mV at
 1.60 V, at ``ss_100C_1v60`` on the workload run, with ideal supplies on the
 met5 pins. It assumes 5 mW for each of the ten RAMs, so the drop rises if the
-RAMs draw more in your use. The check passes on the final layout of run 12,
-which draws 133.8 mW on the workload. The drop in your grid up to the straps
+RAMs draw more in your use. The check passes on the final layout of release
+1.1 (run 21) with 0.057% of drop, 0.9 mV, while the block draws 136.1 mW on
+the workload (estimate). The drop in your grid up to the straps
 adds to the block's, so share the limit between the two levels.
 
 The notch holds no rows, grid or wires of the block. The floorplan obstructs
@@ -620,7 +621,7 @@ chip.
    * - ss_100C_1v60
      - 273
      - within 0.0001
-     - -0.134 (-0.415)
+     - -0.133 (-0.415)
      - 2.966
    * - tt_025C_1v80
      - 273
@@ -633,8 +634,9 @@ chip.
      - -0.060 (-0.279)
      - 0.976
 
-The figures are differences of slack in ns, measured on the layout that the
-committed views were built from, so a negative difference means that the model
+The figures are differences of slack in ns, measured on the layout of release
+1.1 that the committed views were built from (run 21; the earliest-output
+column is from the check's first run on the same views), so a negative difference means that the model
 reads the path later than the layout. At each corner the seven ``pm_*`` and
 ``rst_*`` ports are judged on their paths only. The RAM macros have a
 typical-only Liberty, so any figure that includes a RAM path, in the model

@@ -204,3 +204,12 @@ the runs before it have their figures in their records.
      - 0
      - 0 router violations; sign-off DRC and LVS pass; 0 antenna nets; 0 slew misses
      - 608,417 (73,116 cells)
+   * - 21
+     - :doc:`21-release-1-1`
+     - release run of 1.1 (48e50f7), empty build folder, no stop; full sign-off, SIGNOFF PASS, and ``--release``
+     - sign-off setup +1.144
+     - 0
+     - sign-off +0.049 (shift mode, ff)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass; 0 antenna nets; 0 slew misses
+     - 608,417 (73,116 cells)

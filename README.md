@@ -14,176 +14,112 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Final layout](doc/images/routed.png)
 
-The picture is the final layout of run 20, which is the sign-off run
-below (`flow/scripts/backend_picture.tcl`, then `make readme-picture`).
-The RAMs are pink and the notch is blue.
+The picture is the final layout of run 20, which run 21 (release 1.1)
+rebuilt unchanged (`flow/scripts/backend_picture.tcl`, then `make
+readme-picture`). The RAMs are pink and the notch is blue.
 
-**Status: SIGNOFF PASS at ed93c29.** Run 20 is `make signoff THREADS=12` in
-a clean clone with an empty build folder. It ended `SIGNOFF PASS cmmb_sync:
-31 passed; not applicable: frozen, levels, record` and `make signoff: every
-part passed`. Every check of sign-off passed, DRC and LVS among them, and so
-did every own check: scan shift, four-state reset, clock trees, floorplan,
-views read-back, and their bad inputs. `runs/signoff.csv` is that run's
-record.
+## Status
 
-The flow ran at ca99ffc. The make was stopped once its views were built, so
-that ed93c29 could commit them and drop the antenna and electrical pending
-rows. It was then started again at ed93c29. Every stage found its inputs
-unchanged, and sign-off and the own checks ran (run 20's record). The
-commits after ed93c29 change records and documents only.
-`signoff run --release` has not been run.
+**Release 1.1 (48e50f7) is signed off.** Its release run, run 21, is `make
+signoff THREADS=12` in a clean clone with an empty build folder, run once
+without a stop. It ended `SIGNOFF PASS cmmb_sync: 31 passed; not applicable:
+frozen, levels, record` and `make signoff: every part passed`. `signoff run
+signoff/cmmb_sync.toml --release` on that build ended `SIGNOFF PASS
+cmmb_sync: 32 passed; not applicable: frozen, levels`; it adds the record
+check (21 of 21 items) and refused nothing.
 
-What closed the last sign-off misses was the ECO round (7ae9a13, ca99ffc).
-Run 19's 95 slew pins lay on 8 nets with long, detoured routes on met1 and
-met2, which the resizer could not see on wire load models. The round now:
+Open in release 1.1, as the project's own pending row outside sign-off's
+checks: reset assertion to the `sb_`, `byte_` and `est_` outputs
+(`reset_to_output`). It runs through the port registers' asynchronous
+clears, which sign-off's timer does not time. On release 1.1's layout the
+block takes 6.08 ns to `est_timing[16]` and 5.44 ns to `byte_last` at ss,
+which leaves the chip's reset flip-flop 0.12 ns (run 20's probe).
 
-- lists the nets over the limit on the extracted wires;
-- gives their far loads chains of buf_8 at most 300 um apart;
-- moves a RAM pin buffer whose net ran round its RAM to the other end of the
-  RAM's edge;
-- puts a diode at each gate pin over an antenna ratio on its input;
-- repairs antennas while any net breaks the rule, since the router moves
-  neighbouring wires.
-
-Sign-off then saw no slew pin over the limit, where run 19 had 95 at ss and
-57 at tt; the worst slew at ss is now 0.198 ns. It also saw no antenna net,
-where runs 16 to 19 had 2.
-
-Open, in the pending list (`signoff/pending`), as the project's own row
-outside sign-off's checks:
-
-- Reset assertion to the `sb_`, `byte_` and `est_` outputs (second review,
-  case 4). The paths run through the registers' asynchronous clears, which
-  sign-off's timer does not time.
-  - A probe on run 20's layout enabled the clear arcs. The paths met the
-    constraints' 12.5 ns bound from an input delay of 0 ns, by +0.12 ns for
-    `est_timing[16]` and +0.16 ns for `byte_last` at ss.
-  - That leaves the chip 0.12 ns to launch `rst_sample_n`, so the split
-    between chip and block is open (DR12).
-  - Closing it needs three things: a chip share in the integration notes, an
-    own check with the clear arcs enabled, and about 0.7 ns less on the
-    sample path.
-  - Three trials are recorded, and none closes the row:
-    - constraints on run 12's layout;
-    - the clear-arc probe on run 20's layout;
-    - an ECO trial that timed the paths in the round with the arcs enabled.
-  - In that ECO trial the arcs also timed the release edge through the
-    clears into the datapath (-1.067 ns) and `rst_ring_n` against its
-    12.5 ns bound, which setup repair could not meet. It was not kept
-    (run 20's record).
-
-Three mutants survive the top-level bench, which is all that sign-off's
-mutant check runs; the mutant score meets its bars. Each has a committed
-test that catches it:
-
-- the decoder unit testbench catches two;
-- the divider unit testbench catches the third, a quotient bit forced at the
-  start of a division. The ten shifting steps push that bit out before any
-  port of the top level reads it (Verification, Known misses).
-
-The decoder's clock tree, open until run 15 (4.454 ns of insertion delay and
-1.586 ns of skew), meets 3.5 and 0.6 ns on the final layout (3.425 and
-0.564 ns in run 20), since each satellite chain takes its L path outside the
-channel between the RAM rows (be72d2a).
+Main after 1.1 holds the design change for it (9552a5d): each fast reset
+clears its port registers over a short branch of its own, the specification
+gives the chip 2.5 ns of each budget, and `make check-reset-assertion`
+times the paths with the clear arcs enabled. Its full run, run 22, decides
+release 1.2; until it ends, the figures below are release 1.1's.
 
 ## Targets and results
 
-Figures marked *estimate* rest on the SRAMs' typical-only Liberty. Run 20
-is `make signoff THREADS=12` from an empty build folder, with the flow at
-ca99ffc and sign-off at ed93c29 (run 20's record). Flow figures are the flow's
-own extraction (OpenRCX) after the ECO rounds. RTL-level figures come from
-the bench on the frozen RTL (adc782c).
+Figures come from run 21 unless the row names another run. Figures marked
+*estimate* rest on the SRAMs' typical-only Liberty. Flow figures are the
+flow's own extraction (OpenRCX) after the ECO rounds.
 
-| Target (specification) | Limit | Result | Run, commit |
+| Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box; goals check passes | run 20, ed93c29 |
-| Starting utilization on the L | 46% | 46.84% at the start and 47.67% with repair buffers (floorplan check on the final layout) | run 20, ed93c29 |
-| Cells | about 38,000; the limits give 76,000, which sign-off allows 1.5 times | 57,600 after synthesis (9,449 flops); 73,116 on the final layout, 7,786 of them antenna diodes; size check passes | run 20, ed93c29 |
-| Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | bench workload, adc782c |
-| Estimate latency | 40 sample cycles | 33 | bench workload and edge, adc782c |
-| Restart after the clock returns | 16 cycles | 3 | bench workload, adc782c |
-| Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | bench workload, adc782c |
-| Line and branch coverage | 90% each | 99.43% and 98.58%; coverage check passes | run 20, ed93c29 |
-| Mutants, all and control | 85% and 70% | 90.0% and 100%; three survive the top bench, the decoder unit testbench catches two of them and the divider unit testbench the third | run 20, ed93c29; `make check-decoder`, `make check-divider-bad` |
-| Global route overflow | 0 | 0 | run 20, ca99ffc |
-| Setup at ss, extracted by the flow, 5% OCV | 12.5, 13.333 and 100 ns | +2.323 ns sample, +1.101 ns decoder, +38.508 ns ring (estimate) | run 20, ca99ffc |
-| Hold at ff, extracted by the flow, 50 ps uncertainty | 0 ns | +0.051 ns sample, +0.059 ns decoder, +0.171 ns ring (estimate) | run 20, ca99ffc |
-| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.291 ns sample, 3.425 ns decoder, 2.599 ns ring at ss (tree check on the flow's extraction) (estimate) | run 20, ed93c29 |
-| Clock skew per domain | 0.6 ns | 0.358 ns sample, 0.564 ns decoder, 0.079 ns ring at ss (estimate) | run 20, ed93c29 |
-| Reset release at every flop | 6 ns | 3.600 ns sample, 4.209 ns decoder, 0.709 ns ring (estimate) | run 20, ed93c29 |
-| Detailed route | no violation | 0 router violations | run 20, ca99ffc |
-| Antennas | none | 0 nets (antenna check passes); 7,786 diodes, 10.6% of the cells | run 20, ed93c29 |
-| Slew and capacitance | Liberty and SDC | 0 pins over in every mode and corner, worst slew 0.198 ns at ss; no capacitance or fanout miss (electrical check, 46 of 46 items) | run 20, ed93c29 |
-| Setup, hold, recovery and removal, every mode and corner (sign-off) | met | 111 of 111 items pass; worst setup +1.144 ns (decoder, ss), worst hold +0.049 ns (shift mode, ff) (estimate) | run 20, ed93c29 |
-| Port registers within 0.5 ns of the domain's mean clock arrival (sign-off clocks check) | 0.5 ns | 49 of 49 items pass | run 20, ed93c29 |
-| IR drop, power (sign-off) | requirements' limits | ir and power checks pass; 0.057% drop on vccd1; 136.1 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | run 20, ed93c29 |
-| DRC, LVS | clean | drc 3 of 3 items (236 KLayout rules, 0 markers; density not checked by it) and lvs 10 of 10 items pass | run 20, ed93c29 |
-| Design faults (sign-off faults check) | each caught | 3 of 3 | run 20, ed93c29 |
-| Reset assertion to the outputs | port budgets | not timed by sign-off; +0.12 ns (`est_`) and +0.16 ns (`byte_`) against the constraints' 12.5 ns bound from a 0 ns input delay, with clear arcs enabled in a probe; the chip's share is open (pending) | run 20, ed93c29 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed; make signoff: every part passed | run 20, ed93c29 |
+| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box | 21 |
+| Starting utilization on the L | 46% | 46.84% at the start, 47.67% with repair buffers | 21 |
+| Cells | about 38,000; sign-off allows 1.5 times the limits' 76,000 | 57,600 after synthesis (9,449 flops); 73,116 on the final layout, 7,786 of them antenna diodes | 21 |
+| Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | 21, bench workload |
+| Estimate latency | 40 sample cycles | 33 | 21, bench workload and edge |
+| Restart after the clock returns | 16 cycles | 3 | 21, bench workload |
+| Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | 21, bench workload |
+| Line and branch coverage | 90% each | 99.43% and 98.58% | 21 |
+| Mutants, all and control | 85% and 70% | 90.0% and 100% | 21 |
+| Setup, hold, recovery and removal, every mode and corner | met | 111 of 111 items; setup +1.144 ns (decoder, ss), hold +0.049 ns (shift, ff) (estimate) | 21 |
+| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.291 sample, 3.425 decoder, 2.599 ring at ss (tree check) (estimate) | 21 |
+| Clock skew per domain | 0.6 ns | 0.358 sample, 0.564 decoder, 0.079 ring at ss (estimate) | 21 |
+| Reset release at every flop | 6 ns | 3.600 sample, 4.209 decoder, 0.709 ring (estimate) | 21 |
+| Port registers within 0.5 ns of the domain's mean clock arrival | 0.5 ns | 49 of 49 items | 21 |
+| Slew and capacitance | Liberty and SDC | 46 of 46 items; worst slew 0.198 ns at ss | 21 |
+| Antennas | none | 0 nets | 21 |
+| IR drop, power | 3% per rail | 0.057% on vccd1; 136.1 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | 21 |
+| DRC, LVS | clean | 0 markers; 10 of 10 LVS items | 21 |
+| Design faults | each caught | 3 of 3 | 21 |
+| Reset assertion to the outputs | chip 2.5 ns, block 3.325 / 3.533 / 4.833 ns (`est_`, `byte_`, `sb_`) | not timed by sign-off; on release 1.1's layout 6.08 and 5.44 ns in the block (`est_`, `byte_`), open | run 20's probe |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks (record added) | 21 |
 
 ## Building and handing off
 
     make signoff THREADS=12    # flow to GDS, views, sign-off and the project's own checks
-    make views                 # hand-off views of the final database into build/cmmb_sync/views/
+    make views                 # hand-off views into build/cmmb_sync/views/
     make insertion-report      # each root's insertion delay at ss and ff
     make ci                    # the test command that CI runs
 
-`make signoff` runs synthesis, floorplan, power grid, placement, scan,
-clock trees, global and detailed routing, finishing, the functional and
-the shift-mode ECO rounds, the views and the layout picture, each stage restarting from its own checkpoint
-when the content of its inputs changes. It then runs `signoff run
-signoff/cmmb_sync.toml --record` and the project's own checks (scan shift,
-four-state reset, clock trees, floorplan, views read-back, and their
-bad-input targets, each of which must fail), and fails where any part fails.
-From an empty build folder it took 2 hours 18 minutes at 12 threads in run 18, and about 2 hours 6 minutes in run 20 (66 minutes of flow and 60 of sign-off and own checks).
+`make signoff` runs synthesis, floorplan, power grid, placement, scan, clock
+trees, routing, finishing, the functional and shift-mode ECO rounds, the
+views and the picture, each stage restarting from its own checkpoint when
+the content of its inputs changes. It then runs `signoff run
+signoff/cmmb_sync.toml --record` and the project's own checks, and fails
+where any part fails. From an empty build folder it took 2 hours 25 minutes
+at 12 threads in run 21.
 
 The hand-off views are described in the integration notes (Deliverable
-views): GDS, a LEF abstract whose OVERLAP outline is the L, a
-Liberty timing model for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
-the logical netlist and the one that LVS reads, SPEF for each corner and SDC
-for each of the five modes. The LEF and the three Liberty files are
-committed in `views/` (generated by `flow/scripts/views.tcl`, copied by
-`make views-commit`); sign-off's rebuilt check holds them equal to each new
-build. The integration notes also give the clocks, port budgets, pin map,
-resets, stop and restart protocol, supplies and the notch.
+views): GDS, a LEF abstract whose OVERLAP outline is the L, a Liberty model
+for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the logical
+netlist and the one that LVS reads, SPEF for each corner and SDC for each
+of the five modes. The LEF and the three Liberty files are committed in
+`views/` (generated by `flow/scripts/views.tcl`, copied by `make
+views-commit`). The integration notes also give the clocks, port budgets,
+pin map, resets, stop and restart protocol, supplies and the notch.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 7ef1aab, the closure flow of be72d2a with the views,
-pending list and layout picture of its build. Its release run is run 18:
-`make signoff THREADS=12` in a clean clone of 7ef1aab with an empty build
-folder, recorded with `--record` (run 18's record; `runs/signoff.csv` now
-holds run 20's figures). It
-ended SIGNOFF OPEN (not signed off): 28 checks passed, antenna, slack and electrical open on their pending rows, so `signoff run --release` was not run: release 1.0 is
-not signed off.
+### Release 1.1
 
-Passed in that run: lock, rebuilt (the committed views equal the build), design, size, structure, bench, equiv, coverage, gatesim, mutants, grid, crossings, macros, power, placement, parasitics, rtl, corners, ir, clocks, constrained, exceptions, sdc, routing, lvs, drc, goals and faults. The project's own
-checks (scan shift, four-state reset, clock trees, floorplan, views read-back and their bad inputs) all pass.
+Release 1.1 is commit 48e50f7, the design of run 20 (flow at ca99ffc) with
+its views, picture and records. Its release run is run 21 (run 21's record):
 
-Open at the release were:
+- `make signoff THREADS=12`, clean clone, empty build folder, no stop:
+  `SIGNOFF PASS cmmb_sync: 31 passed; not applicable: frozen, levels,
+  record` and `make signoff: every part passed`. Every figure equals run
+  20's, and `runs/signoff.csv` is unchanged by its `--record`.
+- `signoff run signoff/cmmb_sync.toml --release` on that build:
+  `SIGNOFF PASS cmmb_sync: 32 passed; not applicable: frozen, levels`.
+  It adds the record check (21 of 21 items) and refuses nothing, the
+  project's own pending row included.
 
-- antennas (2 nets);
-- slew (95 pins at ss);
-- shift-mode hold (one endpoint, -0.009 ns at ff);
-- reset assertion to the outputs;
-- the quotient mutant, which had no catching test.
+Signed off: every check of sign-off, DRC and LVS among them, and every own
+check (scan shift, four-state reset, clock trees, floorplan, views read-back
+and their bad inputs). Open: reset assertion to the outputs (Status above).
 
-The LEF's OVERLAP outline shows the notch as outside the block, but no chip
-placer has been run on it (design review DR21).
+### Release 1.0
 
-After 7ef1aab:
-
-- 65fea02 adds the shift-mode ECO round.
-- 92ff4b4 adds the divider unit testbench.
-- 7ae9a13 and ca99ffc add the ECO round's repeaters, pin buffer move, input
-  diodes and antenna rounds on every net.
-- ebae581 and ed93c29 commit the views and pictures of runs 19 and 20, and
-  drop the pending rows that no longer fail.
-- The other commits change records and documents.
-
-The state at ed93c29 (run 20) is SIGNOFF PASS. No release has been cut from
-it.
+Release 1.0 is 7ef1aab, built by run 18. It ended SIGNOFF OPEN and is not
+signed off: antennas (2 nets), slew (95 pins) and shift-mode hold (-0.009 ns)
+were open, and so were reset assertion and a surviving mutant.
 
 ## Using the repository
 
@@ -204,10 +140,11 @@ bench fails there), the flow through global placement with the floorplan check
 Other targets: `make place` (synthesis to detailed placement), `make
 place-report` (congestion and pictures), `make backend` (scan, clock trees,
 routing, finish, ECO, views and the layout picture), `make check-xprop`,
-`make check-tree`, `make check-scan`, `make check-decoder`, `make
-check-divider`, `make check-views`, and the bad-input targets `make
-check-xprop-bad`, `make check-scan-bad`, `make check-tree-bad`, `make
-check-decoder-bad` and `make check-views-bad`, each of which must fail.
+`make check-tree`, `make check-reset-assertion`, `make check-scan`, `make
+check-decoder`, `make check-divider`, `make check-views`, and the bad-input
+targets `make check-xprop-bad`, `make check-scan-bad`, `make
+check-tree-bad`, `make check-reset-assertion-bad`, `make check-decoder-bad`
+and `make check-views-bad`, each of which must fail.
 `make check-divider-bad` passes only when the divider bench fails on its
 bad input.
 
@@ -237,6 +174,6 @@ under `$PDK_ROOT`. `.ci/run` installs what Debian packages it needs.
 ## What is open
 
 The pending list (`signoff/pending`) names each open item with its figure
-and cause, and the status at the top of this file lists them. The RTL is
-frozen at adc782c. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+and cause, and the status at the top of this file lists them. The RTL was
+frozen at adc782c. The reset split (9552a5d) is the one RTL change after the
+freeze; its commit gives the report and review case behind it.
