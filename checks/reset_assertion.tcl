@@ -11,6 +11,7 @@ set reach {
     rst_ring_n {ring_out_*}
 }
 set specified_share 2.5
+set specified_bound 12.5
 set sram_name sky130_sram_2kbyte_1rw1r_32x512_8
 set script [info script]
 
@@ -64,16 +65,40 @@ proc measure {mode corner} {
     }
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
+    foreach command {set_max_delay set_false_path} {
+        interp alias {} ::$command {}
+        rename ::sdc_$command ::$command
+    }
     puts $::results [list skipped $::skipped]
 
     # Give each reset port the chip's share
     set share $::env(CHIP_SHARE_NS)
+    set references {}
     dict for {port clock} $resets {
         set reference [at_mean_arrival $clock]
         set_input_delay {*}$reference -max $share [get_ports $port]
         set_input_delay {*}$reference -min 0.0 [get_ports $port]
+        dict set references $port $reference
     }
     puts $::results [list share $share]
+
+    # Bound each fast reset's stop acknowledge at 12.5 ns from the chip's edge
+    # The input delay counts from the reference register's clock pin, whose arrival the SDC's
+    # latency-free bound would otherwise charge to the path, about 3 ns too much at ss.
+    dict for {port ack} {rst_sample_n pm_sample_stop_ack rst_decoder_n pm_decoder_stop_ack} {
+        set reference [dict get $references $port]
+        set index [lsearch -exact $reference -reference_pin]
+        set edge 0.0
+        if {$index >= 0} {
+            set edge [get_property [lindex $reference [expr {$index + 1}]] arrival_max_rise]
+        }
+        # Pass plain words, since OpenSTA reads this command's text back as a list for its messages
+        set bound [expr {$::specified_bound + $edge}]
+        set from [get_ports $port]
+        set to [get_ports $ack]
+        set_max_delay $bound -ignore_clock_latency -from $from -to $to
+        puts $::results [list ack_edge $port [format %.4f $edge]]
+    }
 
     # Time each reset port through the asynchronous clears to every output
     # Sign-off leaves the clear arcs off, so these paths are timed nowhere else.
@@ -129,7 +154,10 @@ proc measure {mode corner} {
 }
 
 if {[info exists ::env(RESET_ASSERTION_MODE)]} {
-    measure $::env(RESET_ASSERTION_MODE) $::env(RESET_ASSERTION_CORNER)
+    if {[catch {measure $::env(RESET_ASSERTION_MODE) $::env(RESET_ASSERTION_CORNER)} message]} {
+        puts "reset_assertion: $::errorInfo"
+        exit 1
+    }
     exit 0
 }
 
@@ -270,6 +298,10 @@ foreach mode $modes {
                     }
                 }
                 share { set ok [expr {$line eq [list share $share]}] }
+                ack_edge {
+                    set ok [expr {[llength $line] == 3 && [lindex $line 1] in {rst_sample_n rst_decoder_n}
+                                  && [string is double -strict [lindex $line 2]] && [lindex $line 2] > 0}]
+                }
                 path {
                     set ok [expr {[llength $line] == 7 && [dict exists $resets [lindex $line 1]]
                                   && [lindex $line end] in {expected other}}]

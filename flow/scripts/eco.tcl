@@ -85,6 +85,46 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 global_route -start_incremental
 
+# Take out the ring's delay stages by which its registers stand after the fast domains' mean
+# The tree stage counts these stages on placement estimates. In run 22 that estimate missed the 3 mm
+# wire from the ring's root buffer to its tree, which repair then buffered: the tree stage added 11
+# stages where run 21 took 3, and the ring's insertion delay reached 4.9 ns at ss against 3.5 ns.
+proc mean_clock_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+set stages {}
+for {set index 1} {[$block findInst clk_ring_delay${index}_buffer] ne "NULL"} {incr index} {
+    lappend stages [$block findInst clk_ring_delay${index}_buffer]
+}
+set ring_mean [mean_clock_arrival clk_ring]
+set fast_mean [expr {([mean_clock_arrival clk_sample] + [mean_clock_arrival clk_decoder]) / 2}]
+set taken 0
+if {[llength $stages] > 1 && $ring_mean > $fast_mean} {
+    set first [get_property [get_pins [[lindex $stages 0] getName]/X] arrival_max_rise]
+    set last [get_property [get_pins [[lindex $stages end] getName]/X] arrival_max_rise]
+    set stage_delay [expr {($last - $first) / ([llength $stages] - 1)}]
+    set taken [expr {min([llength $stages], int(floor(($ring_mean - $fast_mean) / $stage_delay)))}]
+    foreach stage [lrange [lreverse $stages] 0 [expr {$taken - 1}]] {
+        set input [[$stage findITerm A] getNet]
+        set output [[$stage findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+    }
+}
+puts $report [format "ring: %d delay stages, %d taken out; ring mean %.3f ns against the fast domains' %.3f ns" \
+    [llength $stages] $taken $ring_mean $fast_mean]
+
 # Nets over the slew limit on the extracted wires get repeaters; every such net is routed again
 # The resizer repairs on wire load models here (EST-0027), so it sees the misses at the pins but not
 # the wire that causes them. In run 17 the 95 pins left at ss lay on 8 nets whose drivers were already
