@@ -412,6 +412,15 @@ again on entry, since extraction drops the router's patches from the wires
 that the round keeps. When nothing is left to fix, or repair changes no cell,
 it leaves ``final.odb`` as it was.
 
+First the round takes out the ring's delay stages (Clock and reset trees
+above) by which the ring's registers stand after the fast domains' mean on the
+extracted wires, one stage for each measured stage delay, the last stages
+first. The tree stage counts those stages on placement estimates, and in run
+22 the estimate missed the 3 mm wire from the ring's root buffer to its tree,
+which repair buffered only later: the tree stage added 11 stages where run 21
+took 3, and the ring's insertion delay reached 4.936 ns at ss on the finished
+layout. The round took 8 of them out.
+
 Otherwise it adds repeaters and diodes where the extracted wires need them
 (below), removes the fill, repairs design, setup and hold in the
 functional mode with the RAM pins' short nets held, clears fill and decap
