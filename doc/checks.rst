@@ -352,15 +352,19 @@ outputs and ``pm_decoder_stop_ack`` for ``rst_decoder_n``; ``ring_out_*`` for
 ``rst_ring_n``), on an unconstrained path, and on a session that stops or
 writes no results. ``CHIP_SHARE_NS`` sets the share (2.5 ns, and no less).
 The acknowledges have no hold path, since the constraints keep their hold
-false path. Their input delay also counts the clock's mean arrival, which
-``set_max_delay -ignore_clock_latency`` leaves in, so their figure is about
-3 ns pessimistic. Paths to the scan outputs, which a reset reaches through
+false path. The reset pins' input delay counts from the register whose clock
+arrival is the mean, and a latency-free bound leaves that arrival in the
+path, so each acknowledge is bounded at 12.5 ns from that edge instead
+(``set_max_delay`` from the reset pin to the acknowledge, at 12.5 ns plus
+the edge's arrival). Paths to the scan outputs, which a reset reaches through
 the last flop of a chain, are reported and judged like the others. The
 release edge through the clears is left out: recovery and removal cover it.
 
 On run 20's layout, before the reset split, the check fails with -2.75 ns to
 ``est_timing[16]`` and -1.91 ns to ``byte_last``, and passes ``sb_``, the
-ring and the acknowledges (a trial of the check itself).
+ring and the acknowledges (a trial of the check itself). On run 22's final
+layout it passes, with +0.324 ns at ``est_timing[18]``, +0.644 ns at
+``byte_valid`` and +1.295 ns at ``sb_req_addr[14]`` at ss.
 
 Scan shift
 ----------

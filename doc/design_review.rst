@@ -165,7 +165,8 @@ describes.
        layout the block took 6.08 and 5.44 ns, through the synchronizer by
        the root gate, one multiplexer and the whole reset tree. Each
        synchronizer now sits by its pin and drives a second select gate for
-       a short branch to the port registers, which sit by their pins.
+       a short branch to the port registers, which sit by their pins. On run
+       22's final layout the block takes 3.005, 2.889 and 3.538 ns.
      - ``make check-reset-assertion`` on the final layout; the
        ``reset_assert`` run.
    * - DR13

@@ -49,20 +49,23 @@ estimates. The ring's tree reaches no RAM.
      - ss_100C_1v60: min, mean, max
      - ff_n40C_1v95: min, mean, max
    * - ``clk_sample``
-     - 2.933, 3.075, 3.291 ns (estimate)
-     - 1.088, 1.146, 1.217 ns (estimate)
+     - 2.887, 3.095, 3.464 ns (estimate)
+     - 1.067, 1.150, 1.280 ns (estimate)
    * - ``clk_decoder``
-     - 2.861, 3.066, 3.425 ns (estimate)
-     - 1.046, 1.134, 1.262 ns (estimate)
+     - 2.935, 3.255, 3.457 ns (estimate)
+     - 1.073, 1.196, 1.273 ns (estimate)
    * - ``clk_ring``
-     - 2.520, 2.572, 2.599 ns
-     - 0.925, 0.950, 0.963 ns
+     - 3.091, 3.200, 3.227 ns
+     - 1.114, 1.165, 1.177 ns
 
 The figures are arrivals at every register and RAM clock pin of the final
-layout of release 1.1 (run 21), from the views' SPEF of each corner, without
-OCV derates (``make insertion-report``).
+layout of run 22, from the views' SPEF of each corner, without OCV derates
+(``make insertion-report``). Release 1.1 (run 21) had 2.933, 3.075 and
+3.291 ns for the sample root, 2.861, 3.066 and 3.425 ns for the decoder and
+2.520, 2.572 and 2.599 ns for the ring at ss.
 Every domain meets the specification's 3.5 ns of insertion delay and 0.6 ns
-of skew there; the decoder has the least margin.
+of skew there. The sample domain has the least margin, 36 ps of insertion
+delay at ``u_sample_bridge.reg_wdata[10]`` and 23 ps of skew.
 
 Pins and budgets
 ----------------
@@ -621,7 +624,7 @@ chip.
    * - ss_100C_1v60
      - 273
      - within 0.0001
-     - -0.133 (-0.415)
+     - -0.132 (-0.415)
      - 2.966
    * - tt_025C_1v80
      - 273
@@ -634,9 +637,9 @@ chip.
      - -0.060 (-0.279)
      - 0.976
 
-The figures are differences of slack in ns, measured on the layout of release
-1.1 that the committed views were built from (run 21; the earliest-output
-column is from the check's first run on the same views), so a negative difference means that the model
+The figures are differences of slack in ns, measured on the layout that the
+committed views were built from (run 22; the earliest-output column is from
+the check's first run, on release 1.0's views), so a negative difference means that the model
 reads the path later than the layout. At each corner the seven ``pm_*`` and
 ``rst_*`` ports are judged on their paths only. The RAM macros have a
 typical-only Liberty, so any figure that includes a RAM path, in the model

@@ -873,6 +873,12 @@ The data outputs keep their reset, so every output in the table of
 pin's edge of the region and reaches its far flops over a longer wire, which
 the 6 ns release target allows (Clock and reset trees above).
 
+On run 22's final layout the block takes 3.005 ns to ``est_`` (at
+``est_timing[18]``), 2.889 ns to ``byte_`` (at ``byte_valid``) and 3.538 ns to
+``sb_`` (at ``sb_req_addr[14]``) at ss, and 11.97 ns from ``rst_ring_n`` to
+``ring_out_``. The stop acknowledges arrive 2.629 and 5.425 ns inside their
+bound. Every path also meets hold at ff, by 0.473 ns or more.
+
 Sign-off's timer leaves the clear arcs off. The project's own check
 (``make check-reset-assertion``, :doc:`checks`) times every path from each
 reset pin through the clears to each output on the final layout, with the

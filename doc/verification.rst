@@ -306,6 +306,15 @@ Known misses
   in the start cycle of the second division, where the quotient must hold
   its value (``make check-divider-bad``). Sign-off's mutant check runs only
   the top-level bench, so it still counts the mutant as a survivor.
+* In a reset synchronizer's select gate (``reset_select``), ``scan_mode``
+  stuck at 1 on the inverted input of ``u_port_term`` turns the select into
+  the AND of the synchronizer and the raw reset pin. In a simulation without
+  delays the two are equal, since the pin clears the synchronizer in the
+  same step in which it falls, so no run can tell them apart. Run 22's
+  mutant check drew this mutant in the decoder bridge's synchronizer, and it
+  survives. The crossings check would reject the change on a netlist, since
+  the raw reset then reaches the clears in functional mode, but the mutant
+  check runs only this bench. No catching test is written for it.
 * Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
   With ``scan_mode`` high the RAMs are deselected and the functional outputs
   have no defined value, and the chains exist only in the netlist, so a

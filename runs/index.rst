@@ -213,3 +213,12 @@ the runs before it have their figures in their records.
      - 0
      - 0 router violations; sign-off DRC and LVS pass; 0 antenna nets; 0 slew misses
      - 608,417 (73,116 cells)
+   * - 22
+     - :doc:`22-reset-split`
+     - reset split (9552a5d), ring stages out in the ECO round (6128676), empty build folder, restarted once from finish; full sign-off, SIGNOFF FAIL (clocks, electrical)
+     - sign-off slack 111 of 111 items
+     - 0
+     - sign-off slack passes
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass; 0 antenna nets; 1 slew pin at 1.001 ns
+     - 618,549 (75,253 cells)

@@ -14,9 +14,9 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Final layout](doc/images/routed.png)
 
-The picture is the final layout of run 20, which run 21 (release 1.1)
-rebuilt unchanged (`flow/scripts/backend_picture.tcl`, then `make
-readme-picture`). The RAMs are pink and the notch is blue.
+The picture is the final layout of run 22, main after release 1.1
+(`flow/scripts/backend_picture.tcl`, then `make readme-picture`). The RAMs
+are pink and the notch is blue.
 
 ## Status
 
@@ -26,26 +26,33 @@ without a stop. It ended `SIGNOFF PASS cmmb_sync: 31 passed; not applicable:
 frozen, levels, record` and `make signoff: every part passed`. `signoff run
 signoff/cmmb_sync.toml --release` on that build ended `SIGNOFF PASS
 cmmb_sync: 32 passed; not applicable: frozen, levels`; it adds the record
-check (21 of 21 items) and refused nothing.
+check (21 of 21 items) and refused nothing. Open in release 1.1, outside
+sign-off's checks: reset assertion to the `sb_`, `byte_` and `est_`
+outputs, which left the chip's reset flip-flop 0.12 ns (run 20's probe).
 
-Open in release 1.1, as the project's own pending row outside sign-off's
-checks: reset assertion to the `sb_`, `byte_` and `est_` outputs
-(`reset_to_output`). It runs through the port registers' asynchronous
-clears, which sign-off's timer does not time. On release 1.1's layout the
-block takes 6.08 ns to `est_timing[16]` and 5.44 ns to `byte_last` at ss,
-which leaves the chip's reset flip-flop 0.12 ns (run 20's probe).
-
-Main after 1.1 holds the design change for it (9552a5d): each fast reset
-clears its port registers over a short branch of its own, the specification
-gives the chip 2.5 ns of each budget, and `make check-reset-assertion`
-times the paths with the clear arcs enabled. Its full run, run 22, decides
-release 1.2; until it ends, the figures below are release 1.1's.
+**Main after release 1.1 is not signed off.** Its layout is run 22's (flow at
+9552a5d and 6128676, sign-off at 267fb37). It closes reset assertion at its
+cause: each fast reset clears its port registers over a short branch of its
+own (9552a5d), and `make check-reset-assertion` passes on run 22's final
+layout with the chip's 2.5 ns share, the block taking 3.005 ns of 3.325 to
+`est_`, 2.889 of 3.533 to `byte_` and 3.538 of 4.833 to `sb_` at ss.
+Sign-off's timer does not time these paths (the clear arcs are off), so the
+pending row `reset_to_output` now starts with `tool:` and names that check.
+Run 22 ended `SIGNOFF FAIL cmmb_sync (not signed off): 29 passed; failed:
+clocks, electrical`, on two small misses that now stand in the pending
+list, so that sign-off reads OPEN on this state: one pin at 1.001 ns of
+slew against 1.0 ns at ss, and 9 clock pins at 160 ps against 150 ps at tt,
+the worst on an always-on leaf of the decoder. Release 1.2 is not cut; the
+integration notes give run 22's clock figures and the reset table of main.
 
 ## Targets and results
 
-Figures come from run 21 unless the row names another run. Figures marked
-*estimate* rest on the SRAMs' typical-only Liberty. Flow figures are the
-flow's own extraction (OpenRCX) after the ECO rounds.
+The table gives release 1.1's figures, from run 21 unless the row names
+another run. Figures marked *estimate* rest on the SRAMs' typical-only
+Liberty. Flow figures are the flow's own extraction (OpenRCX) after the ECO
+rounds. On main, run 22 gives 3.464, 3.457 and 3.227 ns of insertion delay
+and 0.577, 0.522 and 0.135 ns of skew (sample, decoder, ring; estimate),
+75,253 cells with 9,388 diodes, and the two sign-off misses of the status.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
@@ -68,7 +75,7 @@ flow's own extraction (OpenRCX) after the ECO rounds.
 | IR drop, power | 3% per rail | 0.057% on vccd1; 136.1 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | 21 |
 | DRC, LVS | clean | 0 markers; 10 of 10 LVS items | 21 |
 | Design faults | each caught | 3 of 3 | 21 |
-| Reset assertion to the outputs | chip 2.5 ns, block 3.325 / 3.533 / 4.833 ns (`est_`, `byte_`, `sb_`) | not timed by sign-off; on release 1.1's layout 6.08 and 5.44 ns in the block (`est_`, `byte_`), open | run 20's probe |
+| Reset assertion to the outputs | chip 2.5 ns, block 3.325 / 3.533 / 4.833 ns (`est_`, `byte_`, `sb_`) | not timed by sign-off; release 1.1: 6.08 and 5.44 ns in the block (`est_`, `byte_`), open (run 20's probe); main: 3.005 / 2.889 / 3.538 ns, `make check-reset-assertion` passes | run 22 for main |
 | Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks (record added) | 21 |
 
 ## Building and handing off
@@ -96,6 +103,13 @@ views-commit`). The integration notes also give the clocks, port budgets,
 pin map, resets, stop and restart protocol, supplies and the notch.
 
 ## Releases
+
+### Release 1.2, not cut
+
+Run 22 builds main's reset split (9552a5d, 6128676, 267fb37) from an empty
+build folder and ends SIGNOFF FAIL on the two misses in Status above, so no
+`--release` was run and release 1.2 is not cut. Its make was restarted once
+from finish, after the ring fix of the ECO round (run 22's record).
 
 ### Release 1.1
 
