@@ -54,7 +54,7 @@ adder. The RTL was not changed.
      - 45.95%
      - 45.91%
 
-The issue's target for this stage (no worse than about -0.63 ns on clk_sample
+The target set for this stage (no worse than about -0.63 ns on clk_sample
 and -0.67 ns on clk_decoder) is met with margin, with ideal clocks. The global
 router's estimate shows hot spots of one track over capacity in the channel
 between the check-state RAMs (``reports/4_place_congestion.rpt``), where the
