@@ -135,7 +135,10 @@ flip-flops with a chain of buffers to the gated tree's depth. Once the tree is
 built, the script hangs each gate straight on its port buffer's output, which
 takes about 0.5 ns off every path of the domain, and bypasses stages of the
 always-on chain while those flip-flops stand more than 0.15 ns later than the
-mean of the gated ones.
+mean of the gated ones. The deepest stage goes first, so that the port
+buffer's net, which drives the root gate too, keeps its load: with the first
+stage taken, the next one's input came onto that net and the whole gated
+decoder tree stood 28 ps later in a trial on run 22's placement.
 
 In shift all three roots carry the tester clock, and sign-off holds the
 registers on the scan and ring ports within 1.2 ns of their mean arrival. The
@@ -156,6 +159,16 @@ script moves each to the nearest leaf of its tree, or gives the register a
 copy of that leaf beside it when no leaf lies within ``CTS_LEAF_REACH``
 (150 um). Only register clock pins on clock nets move, so the root gates stay
 on their root buffers.
+
+The builder clusters a tree of few sinks coarsely. Each fast domain's
+always-on tree, nine domain control flip-flops spread out by the pins that
+they serve, came as two leaves whose registers stood 215 to 540 um away, and
+in run 22 five decoder flip-flops up to 540 um from their ``clkbuf_16`` had
+160 ps of clock slew at tt against 150 ps. Registers beyond
+``CTS_LEAF_REACH`` of their own leaf therefore go, in groups within half that
+reach of the group's first register, to copies of the leaf at the group's
+centre, fed from the leaf's input and so at the leaf's depth; a leaf left
+with no loads is taken out.
 
 Decoder tree
 ~~~~~~~~~~~~
@@ -341,7 +354,18 @@ synchronizer's edge, so their removal check needs the synchronizer clocked no
 earlier than they are. Once the trees are built, ``cts_repair.tcl`` adds
 ``SYNC_DELAY_BUFFER`` stages ahead of the synchronizer's clock pins while its
 mean arrival stands more than ``SYNC_CLOCK_LAG`` ahead of its port
-registers'. The always-on tree already follows the gated tree's depth (Clock
+registers' at ss. After repair it adds more while removal from the
+synchronizer at ff has less than ``SYNC_REMOVAL_MARGIN`` (0.05 ns) on the
+estimated wires. The corners do not scale alike: with the always-on leaves
+split, a decoder synchronizer 9 ps after its latest port register at ss stood
+157 ps ahead of it at ff, with 0.007 ns of removal, in a trial on run 22's
+placement. Repair's buffers on the short branch and the legalization after
+them move removal by tens of picoseconds either way (0.078 to 0.007 ns in
+one trial), hence the measure on the legal placement after repair. The margin covers
+the 16 to 18 ps by which removal moved from the tree stage's estimate to
+sign-off's extraction in run 22, and no more, since a stage makes the
+synchronizer its domain's latest sink and the sample tree had 36 ps of
+insertion delay to spare. The always-on tree already follows the gated tree's depth (Clock
 and reset trees above), so it adds none when the synchronizer's leaf arrives
 in time.
 
@@ -466,8 +490,15 @@ routed 1,550 to 2,750 um for loads 100 to 1,180 um from their drivers
 (run 20's record). The resizer cannot see that wire here, since with no
 estimated parasitics it repairs on wire load models (``EST-0027``). The
 round therefore finds such nets itself before repair. It lists every net
-with a pin over the slew limit, less ``ECO_SLEW_MARGIN``, on the extracted
-wires at ss.
+with a pin over the slew limit, on the extracted
+wires at ss, less ``ECO_REPEATER_SLEW_MARGIN`` (20%). That margin is wider
+than repair's, since the router moves the neighbours of the nets that it
+routes again: in run 22 a RAM output net at 0.894 ns, left alone by the 10%
+margin that the list then used, came out of the round at 1.001 ns beside
+three repeated nets of the same RAM. With the wider margin, a trial of the
+round on run 22's finished layout (3 threads, 27 minutes) added 78 repeaters
+on 31 nets and left no slew, capacitance, antenna or router miss by the
+flow's extraction, with hold at +0.054 ns.
 
 * Loads further than ``ECO_REPEATER_NEAR`` (150 um) from the driver are
   grouped. Each group gets a chain of ``ECO_REPEATER_CELL`` (buf_8), a stage

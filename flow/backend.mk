@@ -9,7 +9,8 @@ export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 70
-# Registers that the builder leaves on a branch net join the nearest leaf within this reach (um), else a leaf of their own
+# Registers that the builder leaves on a branch net join the nearest leaf within this reach (um), else a leaf of their own;
+# registers beyond it from their own leaf get a leaf of their own too
 export CTS_LEAF_REACH       := 150
 # Clock pins of these gated nets beyond CTS_CORE_REACH (um) of their gate go to satellites of at most
 # CTS_SATELLITE_SIZE pins and CTS_SATELLITE_SPAN (um) across. Each is fed by a chain of at least
@@ -42,6 +43,11 @@ export RESET_RELEASE_NS     := 4.5
 # synchronizer its domain's latest sink, 0.15 ns after the rest (trials of the reset branch).
 export SYNC_CLOCK_LAG       := u_sample_control 0.15 u_decoder_control 0.05
 export SYNC_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_1
+# Further stages go in while removal from the synchronizer at ff has less than this (ns) on estimated
+# wires. In run 22 removal rose by 16 to 18 ps from the tree stage's estimate to sign-off's extraction.
+# A stage puts the synchronizer after the rest of its domain, and the sample domain has 36 ps of
+# insertion delay to spare, so the margin is no wider than that.
+export SYNC_REMOVAL_MARGIN  := 0.05
 # First stage of each fast domain's reset tree, so that the flops by the synchronizer meet removal
 export RESET_ROOT_BUFFER    := sky130_fd_sc_hd__buf_8
 # Repair bounds (ns) on the parts of each fast reset's assertion to its port outputs: pin to synchronizer,
@@ -70,6 +76,8 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 export ECO_SPEF_DIR ?=
 # Slew and load margins (%) of the ECO round, which repairs on extracted wires
 export ECO_SLEW_MARGIN := 10
+# Nets over the slew limit less ECO_REPEATER_SLEW_MARGIN (%) on the extracted wires get repeaters
+export ECO_REPEATER_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN  := 10
 # Repeaters of the ECO round on nets over the slew limit on the extracted wires (flow/scripts/eco.tcl):
 # loads beyond ECO_REPEATER_NEAR (um) of the driver get a chain with a stage at least every

@@ -416,6 +416,72 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $moved registers moved from branch nets to leaves, $own leaves added"
 
+# Give the registers far from their leaf leaves of their own
+# The builder clusters a tree of few sinks coarsely: each fast domain's always-on tree, nine domain
+# control flops spread out by their pins, came as two leaves whose registers stood 215 to 540 um away.
+# In run 22 five decoder flops up to 540 um from their clkbuf_16 had 160 ps of clock slew at tt,
+# against 150. Registers beyond CTS_LEAF_REACH of their leaf go, in groups within half that reach of
+# the group's first register, to copies of the leaf at the group's centre, fed from the leaf's input,
+# so at the leaf's depth. A leaf left without loads is taken out.
+set split_leaves 0
+set split_registers 0
+set removed_leaves 0
+foreach leaf [$block getInsts] {
+    if {![regexp {__clkbuf} [[$leaf getMaster] getName]]} continue
+    set net [[$leaf findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set far {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {__clkbuf} $master]} { incr buffers; continue }
+        # Only register clock pins count: repair's wire buffers and the root gates stay where they are
+        if {[regexp {dlclkp} $master] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        lassign [$iterm getAvgXY] - x y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) > $leaf_reach} { lappend far [list $iterm $x $y] }
+    }
+    if {$buffers || ![llength $far]} continue
+    set input [[$leaf findITerm A] getNet]
+    set group_index 0
+    while {[llength $far]} {
+        lassign [lindex $far 0] - seed_x seed_y
+        set group {}
+        set rest {}
+        foreach point $far {
+            lassign $point - x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_reach / 2} { lappend group $point } else { lappend rest $point }
+        }
+        set far $rest
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+            lassign $point - x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        set output [add_buffer $block [$leaf getMaster] "[$leaf getName]_far[incr group_index]" $input $centre]
+        foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr split_leaves
+        incr split_registers [llength $group]
+        puts "cts: [llength $group] registers of [$net getName] on [$output getName]"
+    }
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {!$loads} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        incr removed_leaves
+    }
+}
+puts "cts: $split_registers registers beyond $::env(CTS_LEAF_REACH) um of their leaf on $split_leaves leaves of their own, $removed_leaves emptied leaves taken out"
+
 # Hang each RAM clock pin on the register tree, one level below the nearest leaf buffer's input
 # A copy of that leaf buffer, just outside the RAM's face, drives the pin alone, so the RAM is clocked
 # at the depth of its own registers.

@@ -133,7 +133,10 @@ dict for {port gated_net} $gate_trees {
 
 # Bring each domain's always-on registers back level with its gated ones
 # The builder delayed them by a chain of buffers to the gated tree's depth, which is now shorter:
-# bypass stages of that chain while they stand more than about half a stage late.
+# bypass stages of that chain while they stand more than about half a stage late. The deepest stage
+# goes first, so that the root net, which also drives the root gate, keeps its load: taking the first
+# stage put the next one's input on that net and made the whole gated decoder tree 28 ps later in a
+# trial of run 22's placement.
 estimate_parasitics -placement
 dict for {port gated_net} $gate_trees {
     set root_net [$block findNet ${port}_root]
@@ -145,7 +148,7 @@ dict for {port gated_net} $gate_trees {
         set error [expr {[mean_arrival $always_on] - $target}]
         set stage ""
         set nets [list $root_net]
-        while {[llength $nets] && $stage eq ""} {
+        while {[llength $nets]} {
             set nets [lassign $nets net]
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
@@ -155,7 +158,6 @@ dict for {port gated_net} $gate_trees {
                 set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
                 if {[llength $loads] == 1 && [regexp {__clkbuf} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                     set stage $inst
-                    break
                 }
                 lappend nets $output
             }
@@ -172,50 +174,6 @@ dict for {port gated_net} $gate_trees {
     }
     puts [format "cts: %s gated mean %.3f ns, always-on mean %.3f ns, %d delay stages taken off" \
         $port [mean_arrival $gated_sample] [mean_arrival $always_on] $removed]
-}
-
-# Clock each fast domain's reset synchronizer no earlier than its latest port register
-# The port registers take their clears from a short branch, so the release reaches them soon after the
-# synchronizer's edge, and the synchronizer by its pin sits near the root. Clocked ahead of the port
-# registers, it would fail their removal check at ff, and the hold repair's delay on that branch would
-# then slow the reset's assertion too. The stages go between the synchronizer's clock pins and their leaf.
-estimate_parasitics -placement
-foreach {port control} {clk_sample u_sample_control clk_decoder u_decoder_control} {
-    set sync_pins {}
-    foreach inst [$block getInsts] {
-        if {[string match $control.u_reset_sync.stage* [$inst getName]]} { lappend sync_pins "[$inst getName]/CLK" }
-    }
-    set port_pins [port_register_clock_pins $control]
-    if {[llength $sync_pins] != 2 || ![llength $port_pins]} { error "no reset synchronizer or port registers found for $control" }
-    set target [tcl::mathfunc::max {*}[lmap pin $port_pins { get_property [get_pins $pin] arrival_max_rise }]]
-    set stages 0
-    while {[mean_arrival $sync_pins] < $target - [dict get $::env(SYNC_CLOCK_LAG) $control]} {
-        set first [[$block findInst [lindex [split [lindex $sync_pins 0] /] 0]] findITerm CLK]
-        set net [$first getNet]
-        lassign [$first getAvgXY] - x y
-        if {$stages == 0} {
-            # Take the synchronizer off its shared leaf onto a net of its own
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SYNC_DELAY_BUFFER)] ${control}_sync_clock1_buffer]
-            set output [odb::dbNet_create $block ${control}_sync_clock1]
-            $output setSigType CLOCK
-            foreach pin $sync_pins {
-                set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm CLK]
-                $iterm disconnect
-                $iterm connect $output
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $output
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-        } else {
-            drive_loads $net ${control}_sync_clock[expr {$stages + 1}] $x $y $::env(SYNC_DELAY_BUFFER)
-        }
-        incr stages
-        estimate_parasitics -placement
-        if {$stages > 24} { error "the reset synchronizer of $control does not reach its port registers' clock arrival" }
-    }
-    puts [format "cts: %s reset synchronizer at %.3f ns after %d delay stages, its latest port register at %.3f ns" \
-        $control [mean_arrival $sync_pins] $stages $target]
 }
 
 # Start each fast domain's reset tree with a buffer
@@ -239,6 +197,67 @@ foreach control {u_sample_control u_decoder_control} {
     $buffer setPlacementStatus PLACED
 }
 estimate_parasitics -placement
+
+# Clock each fast domain's reset synchronizer no earlier than its latest port register
+# The port registers take their clears from a short branch, so the release reaches them soon after the
+# synchronizer's edge, and the synchronizer by its pin sits near the root. Clocked ahead of the port
+# registers, it would fail their removal check at ff, and the hold repair's delay on that branch would
+# then slow the reset's assertion too. The stages go between the synchronizer's clock pins and their leaf.
+# Stages go in while the synchronizer stands more than SYNC_CLOCK_LAG ahead of its latest port register
+# at ss here, and after repair (below) while removal from it at ff has less than SYNC_REMOVAL_MARGIN.
+proc add_sync_stage {block control sync_pins stages} {
+    set first [[$block findInst [lindex [split [lindex $sync_pins 0] /] 0]] findITerm CLK]
+    set net [$first getNet]
+    lassign [$first getAvgXY] - x y
+    if {$stages == 0} {
+        # Take the synchronizer off its shared leaf onto a net of its own
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SYNC_DELAY_BUFFER)] ${control}_sync_clock1_buffer]
+        set output [odb::dbNet_create $block ${control}_sync_clock1]
+        $output setSigType CLOCK
+        foreach pin $sync_pins {
+            set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm CLK]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    } else {
+        drive_loads $net ${control}_sync_clock[expr {$stages + 1}] $x $y $::env(SYNC_DELAY_BUFFER)
+    }
+    estimate_parasitics -placement
+    if {$stages >= 24} { error "the reset synchronizer of $control does not reach its port registers' clock arrival" }
+    return [expr {$stages + 1}]
+}
+proc sync_removal_slack {control} {
+    set slack Inf
+    set from [get_pins $control.u_reset_sync.stage2*/CLK]
+    foreach path [find_timing_paths -from $from -to [all_registers -async_pins] -path_delay min \
+            -corner ff_n40C_1v95 -group_path_count 1 -endpoint_path_count 1] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    if {$slack == Inf} { error "no removal path from the reset synchronizer of $control" }
+    return $slack
+}
+estimate_parasitics -placement
+set sync_stages {}
+foreach {port control} {clk_sample u_sample_control clk_decoder u_decoder_control} {
+    set sync_pins {}
+    foreach inst [$block getInsts] {
+        if {[string match $control.u_reset_sync.stage* [$inst getName]]} { lappend sync_pins "[$inst getName]/CLK" }
+    }
+    set port_pins [port_register_clock_pins $control]
+    if {[llength $sync_pins] != 2 || ![llength $port_pins]} { error "no reset synchronizer or port registers found for $control" }
+    set target [tcl::mathfunc::max {*}[lmap pin $port_pins { get_property [get_pins $pin] arrival_max_rise }]]
+    set stages 0
+    while {[mean_arrival $sync_pins] < $target - [dict get $::env(SYNC_CLOCK_LAG) $control]} {
+        set stages [add_sync_stage $block $control $sync_pins $stages]
+    }
+    dict set sync_stages $control [list $sync_pins $stages]
+    puts [format "cts: %s reset synchronizer at %.3f ns after %d delay stages, its latest port register at %.3f ns" \
+        $control [mean_arrival $sync_pins] $stages $target]
+}
 
 # Delay the ring's tree to the fast domains' depth
 # In shift all three roots carry one clock, and the scan and ring ports' registers must lie within
@@ -300,6 +319,27 @@ foreach net_name $::env(CTS_SATELLITE_NETS) {
 legalize
 foreach inst $chain_cells { $inst setPlacementStatus FIRM }
 puts "cts: [expr {[llength $chain_cells] / 2}] satellite buffers fixed in place, each with a diode at its input"
+
+# Clock each fast reset synchronizer later while removal from it at ff has less than SYNC_REMOVAL_MARGIN
+# The corners do not scale alike: with the always-on leaves split, a decoder synchronizer 9 ps after
+# its latest port register at ss stood 157 ps ahead of it at ff, 0.007 ns of removal, in a trial of
+# run 22's placement. Repair's buffers on the short branch move removal by tens of picoseconds either
+# way, and legalization after repair moved it from 0.078 to 0.007 ns in another trial, so it is
+# measured on the legal placement.
+estimate_parasitics -placement
+dict for {control entry} $sync_stages {
+    lassign $entry sync_pins stages
+    set before [sync_removal_slack $control]
+    set added 0
+    while {[sync_removal_slack $control] < $::env(SYNC_REMOVAL_MARGIN)} {
+        set stages [add_sync_stage $block $control $sync_pins $stages]
+        incr added
+    }
+    if {$added} { legalize; estimate_parasitics -placement }
+    puts [format "cts: %s reset synchronizer removal at ff %.3f ns after repair, %.3f ns after %d more delay stages, clock at %.3f ns" \
+        $control $before [sync_removal_slack $control] $added [mean_arrival $sync_pins]]
+}
+
 
 estimate_parasitics -placement
 report_stage_timing 6_cts

@@ -134,6 +134,9 @@ puts $report [format "ring: %d delay stages, %d taken out; ring mean %.3f ns aga
 # the nearest point already on the net, at most ECO_REPEATER_HOP apart, the last at the group's centre.
 # Points that fall on a macro or within ECO_REPEATER_CLEARANCE (um) of it, among its pin buffers, move
 # that far out from its nearest edge.
+# The margin ECO_REPEATER_SLEW_MARGIN is wider than repair's: the router moves the neighbours of the
+# nets that it routes again, and in run 22 a RAM output net at 0.894 ns, left alone by a 10% margin,
+# came out of the round at 1.001 ns beside three repeated nets of the same RAM.
 set forced {}
 proc slew_violators {} {
     set file [open constraints/common.sdc]
@@ -141,7 +144,7 @@ proc slew_violators {} {
         error "eco: no design slew limit in constraints/common.sdc"
     }
     close $file
-    set_max_transition [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+    set_max_transition [expr {$limit * (1.0 - $::env(ECO_REPEATER_SLEW_MARGIN) / 100.0)}] [current_design]
     set path $::env(BUILD_DIR)/reports/eco_slew_input.txt
     report_check_types -max_slew -violators -corner ss_100C_1v60 > $path
     set_max_transition $limit [current_design]
@@ -371,7 +374,7 @@ proc add_repeaters {nets report} {
     return $added
 }
 lassign [slew_violators] slew_pins slew_nets
-puts $report "slew: $slew_pins pins over the limit less ECO_SLEW_MARGIN at ss, on [dict size $slew_nets] nets"
+puts $report "slew: $slew_pins pins over the limit less ECO_REPEATER_SLEW_MARGIN at ss, on [dict size $slew_nets] nets"
 set repeaters [add_repeaters $slew_nets $report]
 puts $report "slew: $repeaters repeaters added"
 puts "eco: $repeaters repeaters on [dict size $slew_nets] nets over the slew limit"
