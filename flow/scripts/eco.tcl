@@ -134,9 +134,15 @@ puts $report [format "ring: %d delay stages, %d taken out; ring mean %.3f ns aga
 # the nearest point already on the net, at most ECO_REPEATER_HOP apart, the last at the group's centre.
 # Points that fall on a macro or within ECO_REPEATER_CLEARANCE (um) of it, among its pin buffers, move
 # that far out from its nearest edge.
-# The margin ECO_REPEATER_SLEW_MARGIN is wider than repair's: the router moves the neighbours of the
+# The margin eco_repeater_slew_margin (%) is wider than repair's: the router moves the neighbours of the
 # nets that it routes again, and in run 22 a RAM output net at 0.894 ns, left alone by a 10% margin,
-# came out of the round at 1.001 ns beside three repeated nets of the same RAM.
+# came out of the round at 1.001 ns beside three repeated nets of the same RAM. At 20%, run 23's round
+# put 81 repeaters on 30 nets into the channels between the RAM rows, and its router stalled at 774
+# violations there; 15% lists 22 nets of that layout, and 10% 16. The margin and the router's rip-up
+# rounds (below) are set here rather than in flow/backend.mk, which every back-end stage reads, so that
+# a change to them reruns this round alone; flow/backend.mk's ECO_REPEATER_SLEW_MARGIN is not read.
+set ::eco_repeater_slew_margin 15
+set ::eco_ripup_rounds 2
 set forced {}
 proc slew_violators {} {
     set file [open constraints/common.sdc]
@@ -144,7 +150,7 @@ proc slew_violators {} {
         error "eco: no design slew limit in constraints/common.sdc"
     }
     close $file
-    set_max_transition [expr {$limit * (1.0 - $::env(ECO_REPEATER_SLEW_MARGIN) / 100.0)}] [current_design]
+    set_max_transition [expr {$limit * (1.0 - $::eco_repeater_slew_margin / 100.0)}] [current_design]
     set path $::env(BUILD_DIR)/reports/eco_slew_input.txt
     report_check_types -max_slew -violators -corner ss_100C_1v60 > $path
     set_max_transition $limit [current_design]
@@ -374,7 +380,7 @@ proc add_repeaters {nets report} {
     return $added
 }
 lassign [slew_violators] slew_pins slew_nets
-puts $report "slew: $slew_pins pins over the limit less ECO_REPEATER_SLEW_MARGIN at ss, on [dict size $slew_nets] nets"
+puts $report "slew: $slew_pins pins over the limit less $::eco_repeater_slew_margin% at ss, on [dict size $slew_nets] nets"
 set repeaters [add_repeaters $slew_nets $report]
 puts $report "slew: $repeaters repeaters added"
 puts "eco: $repeaters repeaters on [dict size $slew_nets] nets over the slew limit"
@@ -567,16 +573,51 @@ global_connect
 # Route in detail; the router keeps the wires that are left and adds the missing ones
 # The router can stop on a pin without access point (DRT-1231) of a net that kept its wires. Those
 # nets then lose their wires too, and the router runs once more.
+# It can also stall with violations among kept wires: in run 23's first round it went from 1,931 to 774
+# shorts and spacing misses in the channels between the RAM rows and stayed there for 60 iterations.
+# While violations are left and fell in the last attempt, up to eco_ripup_rounds times, every signal
+# net named in them loses its wires and the router runs again.
+proc router_violations {drc} {
+    set block [ord::get_db_block]
+    set file [open $drc]
+    set text [read $file]
+    close $file
+    set count [regexp -all -line {^violation type:} $text]
+    set nets {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: router report names an unknown net $name" }
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set nets $name $net
+    }
+    if {$count && ![dict size $nets]} { error "eco: router report names no signal net among $count violations" }
+    return [list $count $nets]
+}
 proc route_eco {} {
     set block [ord::get_db_block]
     set drc $::env(BUILD_DIR)/reports/eco_drc.rpt
-    for {set attempt 1} {1} {incr attempt} {
+    set access_retried 0
+    set ripups 0
+    set last Inf
+    while 1 {
         file delete $drc
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]
         set log [utl::teeStringEnd]
-        if {!$failed} return
-        if {$attempt > 1 || ![regexp {DRT-1231} "$message $log"]} { error $message }
+        if {!$failed} {
+            lassign [router_violations $drc] count nets
+            if {$count == 0 || $count >= $last || $ripups >= $::eco_ripup_rounds} return
+            set last $count
+            incr ripups
+            puts "eco: $count router violations on [dict size $nets] signal nets, those nets routed again (round $ripups)"
+            foreach net [dict values $nets] {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+            continue
+        }
+        if {$access_retried || ![regexp {DRT-1231} "$message $log"]} { error $message }
+        set access_retried 1
         set nets {}
         foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$message\n$log"] {
             foreach token [split $line " ()"] {
