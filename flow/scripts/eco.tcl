@@ -138,11 +138,10 @@ puts $report [format "ring: %d delay stages, %d taken out; ring mean %.3f ns aga
 # nets that it routes again, and in run 22 a RAM output net at 0.894 ns, left alone by a 10% margin,
 # came out of the round at 1.001 ns beside three repeated nets of the same RAM. At 20%, run 23's round
 # put 81 repeaters on 30 nets into the channels between the RAM rows, and its router stalled at 774
-# violations there; 15% lists 22 nets of that layout, and 10% 16. The margin and the router's rip-up
-# rounds (below) are set here rather than in flow/backend.mk, which every back-end stage reads, so that
-# a change to them reruns this round alone; flow/backend.mk's ECO_REPEATER_SLEW_MARGIN is not read.
+# violations there; 15% lists 22 nets of that layout, and 10% 16. The margin is set here rather than
+# in flow/backend.mk, which every back-end stage reads, so that a change to it reruns this round alone;
+# flow/backend.mk's ECO_REPEATER_SLEW_MARGIN is not read.
 set ::eco_repeater_slew_margin 15
-set ::eco_ripup_rounds 2
 set forced {}
 proc slew_violators {} {
     set file [open constraints/common.sdc]
@@ -256,6 +255,32 @@ proc move_ram_buffer {net driver boxes} {
     lappend ::relocated [$buffer getName]
     return "buffer [$buffer getName] moved from ([expr {$bx / $dbu}], [expr {$by / $dbu}]) to ([expr {$ex / $dbu}], [expr {$ey / $dbu}]), the other end of the RAM edge"
 }
+# Move a repeater's point across the rows, a few steps of eco_repeater_spacing either way, until it
+# stands that far from every repeater placed before it
+# Chains of one RAM's outputs run side by side and put their repeaters at nearly the same points: in
+# run 23's rounds 638 of the router's 774 violations lay within 75 um of a repeater, and it stalled.
+set ::eco_repeater_spacing 20
+set ::eco_repeater_points {}
+proc spread_point {point boxes width} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set spacing [expr {$::eco_repeater_spacing * $dbu}]
+    lassign $point px py
+    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+        lassign [off_macros $px [expr {$py + $step * $spacing}] $boxes] cx cy
+        lassign [onto_rows $cx $cy $width] cx cy
+        set free 1
+        foreach other $::eco_repeater_points {
+            lassign $other ox oy
+            if {abs($cx - $ox) + abs($cy - $oy) < $spacing} { set free 0; break }
+        }
+        if {$free} {
+            lappend ::eco_repeater_points [list $cx $cy]
+            return [list $cx $cy]
+        }
+    }
+    lappend ::eco_repeater_points $point
+    return $point
+}
 proc add_repeaters {nets report} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -341,7 +366,7 @@ proc add_repeaters {nets report} {
                     set px [expr {$sx + $sgx * max(0.0, $along - $ddy)}]
                 }
                 lassign [off_macros [expr {int($px)}] [expr {int($py)}] $boxes] px py
-                lappend points [onto_rows $px $py $width]
+                lappend points [spread_point [onto_rows $px $py $width] $boxes $width]
             }
             # Insert from the group back towards the start: each repeater drives the one after it
             set loads {}
@@ -573,51 +598,16 @@ global_connect
 # Route in detail; the router keeps the wires that are left and adds the missing ones
 # The router can stop on a pin without access point (DRT-1231) of a net that kept its wires. Those
 # nets then lose their wires too, and the router runs once more.
-# It can also stall with violations among kept wires: in run 23's first round it went from 1,931 to 774
-# shorts and spacing misses in the channels between the RAM rows and stayed there for 60 iterations.
-# While violations are left and fell in the last attempt, up to eco_ripup_rounds times, every signal
-# net named in them loses its wires and the router runs again.
-proc router_violations {drc} {
-    set block [ord::get_db_block]
-    set file [open $drc]
-    set text [read $file]
-    close $file
-    set count [regexp -all -line {^violation type:} $text]
-    set nets {}
-    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "eco: router report names an unknown net $name" }
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set nets $name $net
-    }
-    if {$count && ![dict size $nets]} { error "eco: router report names no signal net among $count violations" }
-    return [list $count $nets]
-}
 proc route_eco {} {
     set block [ord::get_db_block]
     set drc $::env(BUILD_DIR)/reports/eco_drc.rpt
-    set access_retried 0
-    set ripups 0
-    set last Inf
-    while 1 {
+    for {set attempt 1} {1} {incr attempt} {
         file delete $drc
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]
         set log [utl::teeStringEnd]
-        if {!$failed} {
-            lassign [router_violations $drc] count nets
-            if {$count == 0 || $count >= $last || $ripups >= $::eco_ripup_rounds} return
-            set last $count
-            incr ripups
-            puts "eco: $count router violations on [dict size $nets] signal nets, those nets routed again (round $ripups)"
-            foreach net [dict values $nets] {
-                set wire [$net getWire]
-                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            }
-            continue
-        }
-        if {$access_retried || ![regexp {DRT-1231} "$message $log"]} { error $message }
-        set access_retried 1
+        if {!$failed} return
+        if {$attempt > 1 || ![regexp {DRT-1231} "$message $log"]} { error $message }
         set nets {}
         foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$message\n$log"] {
             foreach token [split $line " ()"] {
