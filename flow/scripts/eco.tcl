@@ -138,9 +138,12 @@ puts $report [format "ring: %d delay stages, %d taken out; ring mean %.3f ns aga
 # nets that it routes again, and in run 22 a RAM output net at 0.894 ns, left alone by a 10% margin,
 # came out of the round at 1.001 ns beside three repeated nets of the same RAM. At 20%, run 23's round
 # put 81 repeaters on 30 nets into the channels between the RAM rows, and its router stalled at 774
-# violations there; 15% lists 22 nets of that layout, and 10% 16. The margin is set here rather than
-# in flow/backend.mk, which every back-end stage reads, so that a change to it reruns this round alone;
-# flow/backend.mk's ECO_REPEATER_SLEW_MARGIN is not read.
+# violations there, as it did at 15% (22 nets; 10% lists 16). Each of those rounds met a pin without
+# access point (DRT-1231, u_decoder.u_bytes.drain_select's RESET_B) on its first detailed route and
+# stalled after the retry below, while the rounds that routed clean (run 22, and a trial at 20% on run
+# 22's layout) met none; spreading the repeaters 20 um apart did not help. The margin is set here
+# rather than in flow/backend.mk, which every back-end stage reads, so that a change to it reruns this
+# round alone; flow/backend.mk's ECO_REPEATER_SLEW_MARGIN is not read.
 set ::eco_repeater_slew_margin 15
 set forced {}
 proc slew_violators {} {
@@ -255,32 +258,6 @@ proc move_ram_buffer {net driver boxes} {
     lappend ::relocated [$buffer getName]
     return "buffer [$buffer getName] moved from ([expr {$bx / $dbu}], [expr {$by / $dbu}]) to ([expr {$ex / $dbu}], [expr {$ey / $dbu}]), the other end of the RAM edge"
 }
-# Move a repeater's point across the rows, a few steps of eco_repeater_spacing either way, until it
-# stands that far from every repeater placed before it
-# Chains of one RAM's outputs run side by side and put their repeaters at nearly the same points: in
-# run 23's rounds 638 of the router's 774 violations lay within 75 um of a repeater, and it stalled.
-set ::eco_repeater_spacing 20
-set ::eco_repeater_points {}
-proc spread_point {point boxes width} {
-    set dbu [[ord::get_db_block] getDefUnits]
-    set spacing [expr {$::eco_repeater_spacing * $dbu}]
-    lassign $point px py
-    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
-        lassign [off_macros $px [expr {$py + $step * $spacing}] $boxes] cx cy
-        lassign [onto_rows $cx $cy $width] cx cy
-        set free 1
-        foreach other $::eco_repeater_points {
-            lassign $other ox oy
-            if {abs($cx - $ox) + abs($cy - $oy) < $spacing} { set free 0; break }
-        }
-        if {$free} {
-            lappend ::eco_repeater_points [list $cx $cy]
-            return [list $cx $cy]
-        }
-    }
-    lappend ::eco_repeater_points $point
-    return $point
-}
 proc add_repeaters {nets report} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -366,7 +343,7 @@ proc add_repeaters {nets report} {
                     set px [expr {$sx + $sgx * max(0.0, $along - $ddy)}]
                 }
                 lassign [off_macros [expr {int($px)}] [expr {int($py)}] $boxes] px py
-                lappend points [spread_point [onto_rows $px $py $width] $boxes $width]
+                lappend points [onto_rows $px $py $width]
             }
             # Insert from the group back towards the start: each repeater drives the one after it
             set loads {}
