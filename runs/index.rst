@@ -222,3 +222,12 @@ the runs before it have their figures in their records.
      - 0
      - 0 router violations; sign-off DRC and LVS pass; 0 antenna nets; 1 slew pin at 1.001 ns
      - 618,549 (75,253 cells)
+   * - 23
+     - :doc:`23-leaf-split`
+     - always-on leaves split and synchronizer removal stage at the tree (ed6f022), empty build folder; three ECO rounds (ed6f022, 08d6f9d, 872b012) stalled in detailed route and kept finish's database; sign-off not run
+     - finish: setup +0.797 (flow)
+     - 0
+     - finish: +0.011 (flow)
+     - 0
+     - finish: 0 router violations, 96 slew pins, 1 antenna net; ECO rounds: 774, 612, 657 router violations
+     - 618,657 (75,562 cells)

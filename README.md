@@ -30,20 +30,30 @@ check (21 of 21 items) and refused nothing. Open in release 1.1, outside
 sign-off's checks: reset assertion to the `sb_`, `byte_` and `est_`
 outputs, which left the chip's reset flip-flop 0.12 ns (run 20's probe).
 
-**Main after release 1.1 is not signed off.** Its layout is run 22's (flow at
-9552a5d and 6128676, sign-off at 267fb37). It closes reset assertion at its
-cause: each fast reset clears its port registers over a short branch of its
-own (9552a5d), and `make check-reset-assertion` passes on run 22's final
-layout with the chip's 2.5 ns share, the block taking 3.005 ns of 3.325 to
-`est_`, 2.889 of 3.533 to `byte_` and 3.538 of 4.833 to `sb_` at ss.
-Sign-off's timer does not time these paths (the clear arcs are off), so the
-pending row `reset_to_output` now starts with `tool:` and names that check.
-Run 22 ended `SIGNOFF FAIL cmmb_sync (not signed off): 29 passed; failed:
-clocks, electrical`, on two small misses that now stand in the pending
-list, so that sign-off reads OPEN on this state: one pin at 1.001 ns of
-slew against 1.0 ns at ss, and 9 clock pins at 160 ps against 150 ps at tt,
-the worst on an always-on leaf of the decoder. Release 1.2 is not cut; the
-integration notes give run 22's clock figures and the reset table of main.
+**Main after release 1.1 is not signed off.** Its last signed layout is run
+22's (flow at 9552a5d and 6128676, sign-off at 267fb37). It closes reset
+assertion at its cause: each fast reset clears its port registers over a
+short branch of its own (9552a5d), and `make check-reset-assertion` passes on
+run 22's final layout with the chip's 2.5 ns share, the block taking 3.005 ns
+of 3.325 to `est_`, 2.889 of 3.533 to `byte_` and 3.538 of 4.833 to `sb_` at
+ss. Sign-off's timer does not time these paths (the clear arcs are off), so
+the pending row `reset_to_output` starts with `tool:` and names that check.
+Run 22 ended
+`SIGNOFF FAIL cmmb_sync (not signed off): 29 passed; failed: clocks,
+electrical`, on two small misses that stand in the pending list, so that
+sign-off reads OPEN on that state: one pin at 1.001 ns of slew against 1.0 ns
+at ss, and 9 always-on clock pins at 160 ps against 150 ps at tt.
+
+Run 23 (flow at ed6f022, then 08d6f9d and 872b012 from finish) carries the
+fixes for both into the flow. The tree stage now gives far registers leaves
+of their own, and the always-on clock pins show 33 to 44 ps at tt on its
+estimate; a synchronizer clock stage keeps removal at ff at +0.084 ns. The
+ECO round's repeater list takes a wider slew margin. But on run 23's layout
+the round's detailed router stalled three times (774, 612 and 657
+violations), each after a retry for a pin without access point, so the
+round kept finish's database and sign-off was not run. Main's flow is
+2959c30; release 1.2 is not cut. The integration notes give run 22's clock
+figures and the reset table of main.
 
 ## Targets and results
 
