@@ -501,9 +501,9 @@ A trial of the round at 20% on run 22's finished layout (3 threads, 27
 minutes) added 78 repeaters on 31 nets and left no slew, capacitance,
 antenna or router miss by the flow's extraction, with hold at +0.054 ns. On
 run 23's layout, though, the round's router stalled at 20% (774 violations),
-at 15% (612) and at 15% with the repeaters spread 20 um apart (657), each
-time after a retry for a pin without access point (run 23's record); that
-stall is open.
+at 15% (612), at 15% with the repeaters spread 20 um apart (657) and, in a
+trial, at 10% (468), each time after a retry for a pin without access point
+(run 23's record); that stall is open.
 
 * Loads further than ``ECO_REPEATER_NEAR`` (150 um) from the driver are
   grouped. Each group gets a chain of ``ECO_REPEATER_CELL`` (buf_8), a stage

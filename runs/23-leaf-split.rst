@@ -86,6 +86,10 @@ The run
    * - ECO round, 15%, repeaters spread 20 um apart (872b012)
      - stopped
      - router stalled at 657
+   * - ECO round, 10%, trial at 8 threads (2959c30 with the margin edited
+       in the clone, not committed)
+     - stopped
+     - 42 repeaters on 16 nets; router stalled at 468
 
 In every round the violations lay in the channels between the RAM rows
 (x 1,000 to 3,300 um, y 550 to 700 um), 638 of the first round's 774 within
@@ -96,7 +100,13 @@ neither moved nor resized, on a net of 14 pins in finish's database and in
 the round's), and the round's retry took that net's wires out and
 routed again; the stall followed the retry. Run 22's round and the trial on
 run 22's layout met no such pin and converged to 0 (606 violations, then
-114, 92, 1, 0). The cause of the missing access point was not found.
+114, 92, 1, 0). The trial at run 22's own 10% margin met the same pin and
+stalled too, so the margin is not the cause. The first detailed route had
+stopped at 80% of its first pass, and the retry in the same session began
+with 1,109 to 1,931 violations where a clean start had about 600 to 900:
+what the stopped pass leaves behind may be what the router cannot clear.
+That is a reading of the logs, not a tested cause, and the cause of the
+missing access point was not found either.
 2959c30 keeps the 15% margin, with the round's own script holding it so that
 a change reruns the round alone, and takes out the spreading and the rip-up,
 which did not help.
@@ -110,4 +120,7 @@ pending rows for the clock slew and the electrical slew keep run 22's
 figures, since no layout of run 23 reached sign-off. Next: find why
 ``drain_select``'s ``RESET_B`` loses its access point in the round (the
 round's fill and decap placed ahead of the detailed route are the first
-suspect), then rerun the round from finish on this build.
+suspect), or let the retry start from the database as it was before the
+stopped route rather than in the same session; then rerun the round from
+finish on this build, whose stages before the round are unchanged by
+2959c30.

@@ -50,7 +50,8 @@ of their own, and the always-on clock pins show 33 to 44 ps at tt on its
 estimate; a synchronizer clock stage keeps removal at ff at +0.084 ns. The
 ECO round's repeater list takes a wider slew margin. But on run 23's layout
 the round's detailed router stalled three times (774, 612 and 657
-violations), each after a retry for a pin without access point, so the
+violations), and at run 22's own margin in a trial (468), each after a
+retry for a pin without access point, so the
 round kept finish's database and sign-off was not run. Main's flow is
 2959c30; release 1.2 is not cut. The integration notes give run 22's clock
 figures and the reset table of main.
