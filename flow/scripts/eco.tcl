@@ -3,6 +3,7 @@
 # Start only from finish's own database, never from an earlier round's result
 # A kept round writes final.odb after finish wrote final.odb.hash.
 set build $::env(BUILD_DIR)
+set ::eco_script [file normalize [info script]]
 if {[file mtime $build/final.odb] > [file mtime $build/final.odb.hash]} {
     error "eco: final.odb holds an earlier round; remove $build/final.odb.hash and run make finish"
 }
@@ -146,6 +147,14 @@ puts $report [format "ring: %d delay stages, %d taken out; ring mean %.3f ns aga
 # round alone; flow/backend.mk's ECO_REPEATER_SLEW_MARGIN is not read.
 set ::eco_repeater_slew_margin 15
 set forced {}
+# Nets whose pins had no access point in an earlier session of this round are routed afresh from the start
+if {[info exists ::env(ECO_ACCESS_NETS)]} {
+    foreach name $::env(ECO_ACCESS_NETS) {
+        if {[$block findNet $name] eq "NULL"} { error "eco: no net $name to route afresh" }
+        dict set forced $name 1
+    }
+    puts $report "access: routed afresh from the start, after a pin without access point in an earlier session: $::env(ECO_ACCESS_NETS)"
+}
 proc slew_violators {} {
     set file [open constraints/common.sdc]
     if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $file] -> limit]} {
@@ -573,32 +582,34 @@ filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect
 
 # Route in detail; the router keeps the wires that are left and adds the missing ones
-# The router can stop on a pin without access point (DRT-1231) of a net that kept its wires. Those
-# nets then lose their wires too, and the router runs once more.
+# The router can stop on a pin without access point (DRT-1231) of a net that kept its wires. Retried in
+# the same session with those nets' wires taken out, run 23's rounds began from 1,109 to 1,931
+# violations and stalled at 468 to 774, in the channels between the RAM rows, far from the pin; a trial
+# that took out that net's wires ahead of the first route converged to 0. So the round starts again in a
+# new session, with those nets among the ones routed afresh, and fails if that session stops the same way.
 proc route_eco {} {
     set block [ord::get_db_block]
     set drc $::env(BUILD_DIR)/reports/eco_drc.rpt
-    for {set attempt 1} {1} {incr attempt} {
-        file delete $drc
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} return
-        if {$attempt > 1 || ![regexp {DRT-1231} "$message $log"]} { error $message }
-        set nets {}
-        foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$message\n$log"] {
-            foreach token [split $line " ()"] {
-                set iterm [$block findITerm $token]
-                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
-            }
-        }
-        if {![dict size $nets]} { error $message }
-        puts "eco: DRT-1231 on [dict size $nets] nets with kept wires, routing them again"
-        foreach net [dict values $nets] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    file delete $drc
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    if {[info exists ::env(ECO_ACCESS_NETS)] || ![regexp {DRT-1231} "$message $log"]} { error $message }
+    set nets {}
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$message\n$log"] {
+        foreach token [split $line " ()"] {
+            set iterm [$block findITerm $token]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] 1 }
         }
     }
+    if {![dict size $nets]} { error $message }
+    puts "eco: DRT-1231 on [dict size $nets] nets with kept wires; the round starts again in a new session, routing them afresh"
+    puts $::report "access: DRT-1231 on [dict keys $nets]; the round starts again in a new session"
+    close $::report
+    set ::env(ECO_ACCESS_NETS) [dict keys $nets]
+    set status [catch {exec openroad -no_init -exit $::eco_script >@ stdout 2>@ stderr}]
+    exit $status
 }
 # Leave the input as it was when the router fails
 proc route_or_leave {report} {
