@@ -503,7 +503,12 @@ antenna or router miss by the flow's extraction, with hold at +0.054 ns. On
 run 23's layout, though, the round's router stalled at 20% (774 violations),
 at 15% (612), at 15% with the repeaters spread 20 um apart (657) and, in a
 trial, at 10% (468), each time after a retry for a pin without access point
-(run 23's record); that stall is open.
+(``DRT-1231``) that took the pin's net's wires out and routed again in the
+same session (run 23's record). A trial that took those wires out ahead of
+the first route met no such pin and converged to 0. The round therefore
+starts again in a new session when its router stops on such a pin, with the
+nets named routed afresh from the start, and fails if that session stops the
+same way.
 
 * Loads further than ``ECO_REPEATER_NEAR`` (150 um) from the driver are
   grouped. Each group gets a chain of ``ECO_REPEATER_CELL`` (buf_8), a stage

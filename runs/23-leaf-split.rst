@@ -90,6 +90,11 @@ The run
        in the clone, not committed)
      - stopped
      - 42 repeaters on 16 nets; router stalled at 468
+   * - ECO round, 15%, trial at 8 threads (2959c30 with that pin's net,
+       ``net20917``, added in the clone to the nets whose wires go ahead of
+       the first route)
+     - stopped after the route
+     - no ``DRT-1231``; router 911, 271, 227, 66, 0 violations
 
 In every round the violations lay in the channels between the RAM rows
 (x 1,000 to 3,300 um, y 550 to 700 um), 638 of the first round's 774 within
@@ -105,8 +110,11 @@ stalled too, so the margin is not the cause. The first detailed route had
 stopped at 80% of its first pass, and the retry in the same session began
 with 1,109 to 1,931 violations where a clean start had about 600 to 900:
 what the stopped pass leaves behind may be what the router cannot clear.
-That is a reading of the logs, not a tested cause, and the cause of the
-missing access point was not found either.
+The last trial tested that reading: with the net's wires taken out ahead of
+the first route, the router met no pin without access point and converged to
+0. Why the kept wires of that net leave its pin without access point in the
+round was not found. 41801bf makes the round start again in a new session
+when its router stops so, with the nets named routed afresh from the start.
 2959c30 keeps the 15% margin, with the round's own script holding it so that
 a change reruns the round alone, and takes out the spreading and the rip-up,
 which did not help.
@@ -114,13 +122,9 @@ which did not help.
 What stands
 -----------
 
-Main's flow is 2959c30. The tree stage's fixes are in and gave the figures
-above; the ECO round does not finish cleanly on run 23's layout. The
+Main's flow is 41801bf. The tree stage's fixes are in and gave the figures
+above. The
 pending rows for the clock slew and the electrical slew keep run 22's
-figures, since no layout of run 23 reached sign-off. Next: find why
-``drain_select``'s ``RESET_B`` loses its access point in the round (the
-round's fill and decap placed ahead of the detailed route are the first
-suspect), or let the retry start from the database as it was before the
-stopped route rather than in the same session; then rerun the round from
-finish on this build, whose stages before the round are unchanged by
-2959c30.
+figures, since no layout of run 23 reached sign-off. Next: the round of 41801bf from finish on this build, whose stages before
+the round are unchanged since ed6f022, then the views, ``make signoff``,
+``--record`` and ``--release``.
