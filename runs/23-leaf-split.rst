@@ -5,10 +5,12 @@ Run 23 was meant as the release run of 1.2: ``make backend THREADS=12`` in a
 clean clone of ed6f022 with an empty build folder, then ``make signoff`` on
 the same build. It started at 00:30. The tree stage gave what the fixes
 below aimed at, but the ECO round's detailed route stalled with several
-hundred violations, and the round kept finish's database. A database without
-the round has the ring's eleven delay stages (4.9 ns of insertion delay in run
-22) and 96 slew pins over the limit, so sign-off was not run on it and release
-1.2 is not cut.
+hundred violations three times, and the round kept finish's database, which
+has the ring's eleven delay stages (4.9 ns of insertion delay in run 22) and
+96 slew pins over the limit. The cause was a retry in the same session after
+a pin without access point; with the round restarted in a new session
+(41801bf) it routed clean, from finish on the same build. Sign-off has not
+run on that layout in this record, and release 1.2 is not cut.
 
 Fixes at the tree stage (ed6f022)
 ---------------------------------
@@ -125,6 +127,16 @@ What stands
 Main's flow is 41801bf. The tree stage's fixes are in and gave the figures
 above. The
 pending rows for the clock slew and the electrical slew keep run 22's
-figures, since no layout of run 23 reached sign-off. Next: the round of 41801bf from finish on this build, whose stages before
-the round are unchanged since ed6f022, then the views, ``make signoff``,
-``--record`` and ``--release``.
+figures, since no layout of run 23 reached sign-off. The round of 41801bf then ran from finish on this build (``make backend
+THREADS=12``, every earlier stage finding its inputs unchanged; 1,844 s). Its
+first session stopped on the same pin, and the second, with ``net20917``
+routed afresh, converged to 0 router violations; two antenna rounds took the
+antenna nets from 3 to 1 to 0. By the flow's extraction the kept result has
+no slew, capacitance, antenna or router miss and hold at +0.054 ns. Its
+setup figure, -0.278 ns, is the flow-only bound from a port register's clock
+to its pin (``RESET_OUTPUT_NS``; run 22: -0.161 ns), which sign-off does not
+read. The round took out 8 of the ring's 11 delay stages and added 61
+repeaters on 22 nets.
+
+Next: the views, ``make signoff`` on this build, ``--record`` and
+``--release``.

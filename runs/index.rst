@@ -224,10 +224,10 @@ the runs before it have their figures in their records.
      - 618,549 (75,253 cells)
    * - 23
      - :doc:`23-leaf-split`
-     - always-on leaves split and synchronizer removal stage at the tree (ed6f022), empty build folder; three ECO rounds (ed6f022, 08d6f9d, 872b012) stalled in detailed route and kept finish's database; sign-off not run
+     - always-on leaves split and synchronizer removal stage at the tree (ed6f022), empty build folder; three ECO rounds (ed6f022, 08d6f9d, 872b012) stalled in detailed route, the fourth (41801bf, restarted from finish) routed clean; sign-off not run
      - finish: setup +0.797 (flow)
      - 0
      - finish: +0.011 (flow)
      - 0
-     - finish: 0 router violations, 96 slew pins, 1 antenna net; ECO rounds: 774, 612, 657 router violations
+     - finish: 0 router violations, 96 slew pins, 1 antenna net; ECO rounds: 774, 612, 657, then 0 router violations, 0 slew pins, 0 antenna nets, hold +0.054 (flow)
      - 618,657 (75,562 cells)

@@ -44,17 +44,17 @@ electrical`, on two small misses that stand in the pending list, so that
 sign-off reads OPEN on that state: one pin at 1.001 ns of slew against 1.0 ns
 at ss, and 9 always-on clock pins at 160 ps against 150 ps at tt.
 
-Run 23 (flow at ed6f022, then 08d6f9d and 872b012 from finish) carries the
+Run 23 (flow at ed6f022, the ECO round at 41801bf from finish) carries the
 fixes for both into the flow. The tree stage now gives far registers leaves
 of their own, and the always-on clock pins show 33 to 44 ps at tt on its
 estimate; a synchronizer clock stage keeps removal at ff at +0.084 ns. The
-ECO round's repeater list takes a wider slew margin. But on run 23's layout
-the round's detailed router stalled three times (774, 612 and 657
-violations), and at run 22's own margin in a trial (468), each after a
-retry for a pin without access point, so the
-round kept finish's database and sign-off was not run. Main's flow is
-2959c30; release 1.2 is not cut. The integration notes give run 22's clock
-figures and the reset table of main.
+ECO round's repeater list takes a wider slew margin. Its detailed router
+stalled three times on run 23's layout (774, 612 and 657 violations), each
+after a same-session retry for a pin without access point; the round now
+starts again in a new session there, and so routed clean, with no slew,
+capacitance, antenna or router miss by the flow's extraction. Sign-off has
+not run on run 23's layout; release 1.2 is not cut. The integration notes
+give run 22's clock figures and the reset table of main.
 
 ## Targets and results
 
