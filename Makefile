@@ -95,6 +95,7 @@ clean:
 
 # Back end, own checks and CI
 include flow/backend.mk
+include flow/eco_clock.mk
 include flow/eco_shift.mk
 include flow/views.mk
 include flow/checks.mk

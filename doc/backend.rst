@@ -41,6 +41,10 @@ changes: its script, the settings in ``flow/backend.mk`` and
      - ``eco.tcl``
      - ``final.odb`` again
      - last setup, hold and slew misses on the routed database
+   * - ``eco-clock``
+     - ``eco_clock.tcl``
+     - ``final.odb`` again
+     - clock skew over its target on the routed database
    * - ``eco-shift``
      - ``eco_shift.tcl``
      - ``final.odb`` again
@@ -540,11 +544,46 @@ change:
 
    make eco ECO_SPEF_DIR=build/signoff/cmmb_sync/parasitics
 
+Clock skew round
+----------------
+
+``eco_clock.tcl`` (``make eco-clock``, in ``flow/eco_clock.mk``) runs between
+the functional round and the shift-mode round. The specification bounds each
+domain's clock skew at 0.6 ns at ss, register and RAM clock pins included,
+without the OCV derates (``make check-tree``). Run 23's layout read 0.615 ns
+in the sample domain there: its latest pins, ``u_sample_bridge`` on
+``clkbuf_leaf_250``, arrive at 3.479 ns behind a ``clkbuf_5_1_0`` that the
+tree builder placed north of the sync RAM while all nine of its loads lie
+south and west of it (0.616 ns of slew at their inputs); its earliest,
+``u_pilot``'s window and score registers on ``clkbuf_leaf_190``, at 2.864 ns.
+A probe moved that buffer south of the RAM on run 23's final database and
+timed it on placement estimates, which do not see the route round the RAM:
+they put the domain's latest arrival 0.165 ns later. The move was not taken
+further, and the buffer's place is left to the tree stage.
+
+The round measures each domain on the extracted wires with the derates taken
+out. Where the skew exceeds ``CLOCK_SKEW_TARGET`` (0.56 ns), each leaf buffer
+whose earliest register arrives before the domain's latest arrival less that
+target takes a smaller clock buffer on its own site: the largest of
+``CLOCK_SWAP_MASTERS`` (``clkbuf_8``, then ``clkbuf_4``) that lifts its
+earliest register to that floor, else the smallest whose output slew stays
+within ``CLOCK_SWAP_SLEW`` (0.20 ns at ss). Against the 150 ps clock-path
+limit at tt: a probe that swapped four of run 23's early leaves, timed with
+sign-off's tt and ss parasitics, read 0.63 to 0.64 times the ss slew at tt,
+so 0.20 ns at ss is about 0.13 ns at tt. With the derates set again, a swap is taken back
+when hold at any data pin of its registers falls below ``HOLD_MARGIN``. The
+swapped cells keep their origin, so nothing else moves; their two nets are
+routed again, antennas are repaired as in the other rounds, and the result
+is kept on the same terms as the shift-mode round, with the skew before and
+after in ``reports/eco_clock.txt``. The settings live in
+``flow/eco_clock.mk``, so a change to them reruns this round and the ones
+after it only.
+
 Shift-mode ECO round
 --------------------
 
 ``eco_shift.tcl`` (``make eco-shift``, in ``flow/eco_shift.mk``) follows the
-functional round and repairs hold in the scan shift mode alone, with
+functional and clock skew rounds and repairs hold in the scan shift mode alone, with
 ``constraints/shift.sdc`` and the functional round's extracted wires. One
 OpenSTA session cannot hold both modes: ``read_sdc -mode shift`` after
 ``func.sdc`` stopped with ``smp_valid already has an input delay with a

@@ -1,10 +1,10 @@
-# ECO round of the scan shift mode, after the functional round (flow/scripts/eco_shift.tcl)
+# ECO round of the scan shift mode, after the functional and clock skew rounds (flow/scripts/eco_shift.tcl)
 # It rewrites final.odb, final.def, final.v, final.gds and final_*.spef when it keeps its result. It runs
 # again when its inputs change, and also when final.odb is no longer the one it left, since a new
-# functional round rewrites final.odb with the same report.
+# functional or clock skew round rewrites final.odb with the same report.
 .PHONY: eco-shift
-ECO_SHIFT_INPUTS := $(B)/reports/eco.txt $(SCRIPTS)/eco_shift.tcl $(SCRIPTS)/backend_stream.py $(BACKEND_SETUP) $(SDC_FILES)
-eco-shift: eco
+ECO_SHIFT_INPUTS := $(B)/reports/eco.txt $(B)/reports/eco_clock.txt $(SCRIPTS)/eco_shift.tcl $(SCRIPTS)/backend_stream.py $(BACKEND_SETUP) $(SDC_FILES)
+eco-shift: eco-clock
 	@mkdir -p $(B)/logs $(B)/reports
 	@hash=$$({ cat $(ECO_SHIFT_INPUTS); echo "$(RTL_FILES)"; } | sha256sum | cut -c1-32); \
 	left=$$(sha256sum $(B)/final.odb | cut -c1-32); \

@@ -1,0 +1,324 @@
+# Clock skew round on the routed cmmb_sync, after the functional ECO round (eco.tcl) and ahead of the
+# shift-mode round (eco_shift.tcl)
+# The specification bounds each domain's clock skew at the slow corner, register and RAM clock pins
+# included (measured without the OCV derates, as make check-tree measures it). Where a domain's skew on
+# the extracted wires exceeds CLOCK_SKEW_TARGET, the leaf buffers whose registers are clocked earliest get
+# a smaller clock buffer on the same site, which clocks them later: the largest of CLOCK_SWAP_MASTERS
+# that lifts their earliest register to the domain's latest arrival less the target, else the smallest
+# whose output slew stays within CLOCK_SWAP_SLEW at the slow corner. A swap is taken back when hold at a
+# data pin of its registers falls below HOLD_MARGIN. The swapped cells keep their origin, and their two
+# nets are routed again. The choice runs in up to CLOCK_SWAP_PASSES passes. Run 23: 3.479 ns latest and
+# 2.864 ns earliest sample clock arrival at ss, a skew of 0.615 ns against 0.6 ns; the earliest leaves drive
+# u_sample.u_pilot's window and score registers.
+
+set build $::env(BUILD_DIR)
+if {![file exists $build/reports/eco.txt]} {
+    error "eco_clock: the functional round has not run (no reports/eco.txt)"
+}
+read_db $build/final.odb
+source flow/scripts/setup.tcl
+source flow/scripts/reports.tcl
+source flow/scripts/backend_common.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+load_settings
+set block [ord::get_db_block]
+set reports $build/reports
+set report [open $reports/eco_clock.txt w]
+
+set target $::env(CLOCK_SKEW_TARGET)
+set swap_masters $::env(CLOCK_SWAP_MASTERS)
+set slew_bound $::env(CLOCK_SWAP_SLEW)
+set domains {sample clk_sample decoder clk_decoder ring clk_ring}
+puts $report "target skew $target ns, masters $swap_masters, output slew bound $slew_bound ns at ss"
+
+# Read the parasitics of final.odb, as eco_shift.tcl does
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner $build/final_$corner.spef
+}
+puts $report "parasitics: final_*.spef"
+
+# Measure the figures that decide whether the round is kept
+proc layout_figures {name drc_report} {
+    set figures [misses]
+    dict set figures antennas [check_antennas -report_file $::env(BUILD_DIR)/reports/${name}_antennas.txt]
+    if {![file exists $drc_report]} { error "eco_clock: no router report $drc_report" }
+    set file [open $drc_report]
+    dict set figures router [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $figures
+}
+set file [open $reports/eco.txt]
+set input_drc [expr {[regexp {result kept} [read $file]] ? "$reports/eco_drc.rpt" : "$reports/8_route_drc.rpt"}]
+close $file
+set before [layout_figures eco_clock_input $input_drc]
+puts $report "before: $before"
+puts "eco_clock: before $before"
+
+# The OCV derates of the constraints, taken out to measure the tree and set again to time it
+set derates {}
+foreach sdc [glob constraints/*.sdc] {
+    set file [open $sdc]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*set_timing_derate\s} $line]} { lappend derates $line }
+    }
+    close $file
+}
+if {![llength $derates]} { error "eco_clock: no set_timing_derate found in constraints/" }
+proc restore_derates {} {
+    foreach line $::derates { uplevel #0 $line }
+}
+
+# Each domain's register and RAM clock pins, their earliest and latest rising arrival at ss, and the leaf
+# buffers that drive them
+proc domain_clock {port} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $port} { return $clock }
+        }
+    }
+    error "eco_clock: no clock on port $port"
+}
+proc measure {port} {
+    set early 1e9
+    set late -1e9
+    set leaves {}
+    foreach pin [all_registers -clock [domain_clock $port] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $early} { set early $arrival }
+        if {$arrival > $late} { set late $arrival }
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set leaf [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $leaves $leaf] || $arrival < [dict get $leaves $leaf]} { dict set leaves $leaf $arrival }
+    }
+    return [list $early $late $leaves]
+}
+
+# A leaf qualifies when it is a clock buffer that drives register clock pins and diodes only
+proc swappable {leaf} {
+    set inst [[ord::get_db_block] findInst $leaf]
+    if {$inst eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $::env(DIODE_CELL)} continue
+        if {![$master isSequential] && ![$master isBlock]} { return 0 }
+    }
+    return 1
+}
+proc leaf_figures {leaf} {
+    set pins [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]] -filter "direction == input"]
+    set early 1e9
+    set slew 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $early} { set early $arrival }
+        set pin_slew [get_property $pin slew_max]
+        if {$pin_slew > $slew} { set slew $pin_slew }
+    }
+    return [list $early $slew]
+}
+proc swap {leaf master} {
+    replace_cell [get_cells $leaf] [lindex [get_lib_cells */$master] 0]
+}
+
+# Choose the swaps without the derates, in passes: a smaller leaf buffer loads its parent less, which
+# clocks its sibling leaves earlier, so each pass measures again (run 23's layout: 6 swaps in the first
+# pass left the earliest register at 2.890 ns, on a sibling)
+unset_timing_derate
+set swaps {}
+foreach {domain port} $domains {
+    lassign [measure $port] early late leaves
+    puts $report [format "%s before: earliest %.3f latest %.3f skew %.3f ns" $domain $early $late [expr {$late - $early}]]
+    for {set pass 1} {$pass <= $::env(CLOCK_SWAP_PASSES)} {incr pass} {
+        lassign [measure $port] early late leaves
+        set floor [expr {$late - $target}]
+        if {$late - $early <= $target} break
+        set count 0
+        foreach {leaf arrival} $leaves {
+            if {$arrival >= $floor || ![swappable $leaf]} continue
+            set current [[[$block findInst $leaf] getMaster] getName]
+            set position [lsearch -exact $swap_masters $current]
+            set chosen $current
+            foreach master [lrange $swap_masters [expr {$position + 1}] end] {
+                swap $leaf $master
+                lassign [leaf_figures $leaf] leaf_early slew
+                if {$slew > $slew_bound} break
+                set chosen $master
+                if {$leaf_early >= $floor} break
+            }
+            swap $leaf $chosen
+            if {$chosen ne $current} {
+                incr count
+                lassign [leaf_figures $leaf] leaf_early slew
+                set original [expr {[dict exists $swaps $leaf] ? [lindex [dict get $swaps $leaf] 0] : $current}]
+                dict set swaps $leaf [list $original $chosen $arrival $leaf_early $slew]
+            }
+        }
+        puts $report "$domain pass $pass: floor [format %.3f $floor] ns, [expr {$count}] leaves swapped"
+        if {!$count} break
+    }
+}
+
+# Take back a swap whose registers' data pins miss hold by HOLD_MARGIN, with the derates set again
+restore_derates
+foreach leaf [dict keys $swaps] {
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]] -filter "direction == input"] {
+        foreach data [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+            set slack [get_property $data slack_min]
+            if {$slack ne "" && $slack < $worst} { set worst $slack }
+        }
+    }
+    lassign [dict get $swaps $leaf] original chosen arrival leaf_early slew
+    if {$worst < $::env(HOLD_MARGIN)} {
+        swap $leaf $original
+        puts $report [format "%s: %s kept, hold %.3f ns at its registers with %s" $leaf $original $worst $chosen]
+        dict unset swaps $leaf
+    } else {
+        puts $report [format "%s: %s to %s, earliest register %.3f to %.3f ns, slew %.3f ns, hold %.3f ns" \
+            $leaf $original $chosen $arrival $leaf_early $slew $worst]
+    }
+}
+puts $report "leaves swapped: [dict size $swaps]"
+puts "eco_clock: [dict size $swaps] leaves swapped"
+
+# Stop here when nothing is left to do
+proc leave_input {report reason} {
+    puts $report "$reason, final.odb left as it was"
+    close $report
+    puts "eco_clock: $reason, final.odb left as it was"
+    stage_summary eco_clock
+    exit
+}
+if {![dict size $swaps]} {
+    leave_input $report "no swap"
+}
+
+# The rest follows eco_shift.tcl: fill out, the swapped cells legalized alone, their nets routed again
+remove_fillers
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+global_route -start_incremental
+set changed [dict keys $swaps]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+legalize 0
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set rerouted {}
+foreach leaf $changed {
+    foreach iterm [[$block findInst $leaf] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set rerouted [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+puts $report "nets rerouted: [dict size $rerouted]"
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $reports/eco_clock_congestion.rpt -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+if {[regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
+    puts $report "global route overflow: $overflow"
+}
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+global_connect
+
+# Route in detail; on a pin without access point (DRT-1231) of a net that kept its wires, those nets lose
+# their wires too and the router runs once more (as in eco_shift.tcl)
+proc route_eco {} {
+    set block [ord::get_db_block]
+    set drc $::env(BUILD_DIR)/reports/eco_clock_drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $drc
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        if {$attempt > 1 || ![regexp {DRT-1231} "$message $log"]} { error $message }
+        set nets {}
+        foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$message\n$log"] {
+            foreach token [split $line " ()"] {
+                set iterm [$block findITerm $token]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+            }
+        }
+        if {![dict size $nets]} { error $message }
+        puts "eco_clock: DRT-1231 on [dict size $nets] nets with kept wires, routing them again"
+        foreach net [dict values $nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+}
+proc route_or_leave {report} {
+    if {[catch route_eco message]} {
+        leave_input $report "the round's detailed route failed ([lindex [split $message \n] 0])"
+    }
+}
+route_or_leave $report
+
+# Repair antennas with diodes while any net breaks the rule, and route again (as in eco_shift.tcl)
+set antennas [check_antennas -report_file $reports/eco_clock_antennas.txt]
+puts $report "antenna nets after routing: $antennas"
+for {set round 1} {$antennas > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr round} {
+    remove_fillers
+    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 30
+    filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+    global_connect
+    route_or_leave $report
+    set antennas [check_antennas -report_file $reports/eco_clock_antennas.txt]
+    puts $report "antenna nets after round $round: $antennas"
+}
+
+# Write the round's result under its own name, then extract it
+global_connect
+write_db [file join $::env(BUILD_DIR) eco_clock.odb]
+write_def $build/eco_clock.def
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(DECAP_CELLS) $::env(FILL_CELLS)] $build/eco_clock.v
+extract_corners $build/eco_clock
+set after [layout_figures eco_clock $reports/eco_clock_drc.rpt]
+report_stage_timing eco_clock
+puts $report "after: $after"
+puts "eco_clock: after $after"
+unset_timing_derate
+set skews {}
+foreach {domain port} $domains {
+    lassign [measure $port] early late leaves
+    dict set skews $domain [expr {$late - $early}]
+    puts $report [format "%s after: earliest %.3f latest %.3f skew %.3f ns" $domain $early $late [expr {$late - $early}]]
+}
+restore_derates
+
+# Keep the result unless it left more router violations, or worse setup, hold, slew, capacitance or
+# antennas than the input
+set worse {}
+foreach key {antennas router slew capacitance} {
+    if {[dict get $after $key] > [dict get $before $key]} { lappend worse $key }
+}
+foreach key {setup hold} {
+    if {[dict get $after $key] < min(0.0, [dict get $before $key])} { lappend worse $key }
+}
+if {[llength $worse]} {
+    puts $report "worse than the input: $worse; result left in eco_clock.odb, final.odb left as it was"
+    puts "eco_clock: worse than the input: $worse, final.odb left as it was"
+} else {
+    foreach suffix {.odb .def .v _ss_100C_1v60.spef _ff_n40C_1v95.spef} {
+        file rename -force $build/eco_clock$suffix $build/final$suffix
+    }
+    puts [exec klayout -zz -rd def_file=$build/final.def -rd gds_file=$build/final.gds -r flow/scripts/backend_stream.py 2>@1]
+    puts $report "result kept as final.odb, final.def, final.v, final.gds and final_*.spef"
+    puts "eco_clock: result kept"
+}
+close $report
+stage_summary eco_clock
