@@ -7,7 +7,8 @@ before the tree. Figures that include the SRAM paths rest on the SRAMs'
 typical-only Liberty and are estimates.
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
-holds the main figures of run 20, the first run to end SIGNOFF PASS. Sign-off's
+holds the main figures of run 24, the release run of 1.2 (run 20, the first
+run to end SIGNOFF PASS, wrote it first). Sign-off's
 record check compares later runs with it. Run 18, the release run of 1.0, and
 the runs before it have their figures in their records.
 
