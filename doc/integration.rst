@@ -49,23 +49,24 @@ estimates. The ring's tree reaches no RAM.
      - ss_100C_1v60: min, mean, max
      - ff_n40C_1v95: min, mean, max
    * - ``clk_sample``
-     - 2.887, 3.095, 3.464 ns (estimate)
-     - 1.067, 1.150, 1.280 ns (estimate)
+     - 2.890, 3.070, 3.479 ns (estimate)
+     - 1.068, 1.140, 1.281 ns (estimate)
    * - ``clk_decoder``
-     - 2.935, 3.255, 3.457 ns (estimate)
-     - 1.073, 1.196, 1.273 ns (estimate)
+     - 2.936, 3.255, 3.471 ns (estimate)
+     - 1.074, 1.195, 1.277 ns (estimate)
    * - ``clk_ring``
-     - 3.091, 3.200, 3.227 ns
-     - 1.114, 1.165, 1.177 ns
+     - 3.134, 3.243, 3.268 ns
+     - 1.125, 1.175, 1.187 ns
 
 The figures are arrivals at every register and RAM clock pin of the final
-layout of run 22, from the views' SPEF of each corner, without OCV derates
-(``make insertion-report``). Release 1.1 (run 21) had 2.933, 3.075 and
-3.291 ns for the sample root, 2.861, 3.066 and 3.425 ns for the decoder and
-2.520, 2.572 and 2.599 ns for the ring at ss.
+layout of run 24, release 1.2's, from the views' SPEF of each corner, without
+OCV derates (``make insertion-report``). Release 1.1 (run 21) had 2.933,
+3.075 and 3.291 ns for the sample root, 2.861, 3.066 and 3.425 ns for the
+decoder and 2.520, 2.572 and 2.599 ns for the ring at ss.
 Every domain meets the specification's 3.5 ns of insertion delay and 0.6 ns
-of skew there. The sample domain has the least margin, 36 ps of insertion
-delay at ``u_sample_bridge.reg_wdata[10]`` and 23 ps of skew.
+of skew there. The sample domain has the least margin: 21 ps of insertion
+delay at ``u_sample_bridge.reg_wdata[10]`` and 11 ps of skew, after the
+clock skew round of the back end took its skew from 0.615 to 0.589 ns.
 
 Pins and budgets
 ----------------
@@ -484,8 +485,8 @@ Sign-off holds the block's static drop within 3% of each rail, 48 mV at
 1.60 V, at ``ss_100C_1v60`` on the workload run, with ideal supplies on the
 met5 pins. It assumes 5 mW for each of the ten RAMs, so the drop rises if the
 RAMs draw more in your use. The check passes on the final layout of release
-1.1 (run 21) with 0.057% of drop, 0.9 mV, while the block draws 136.1 mW on
-the workload (estimate). The drop in your grid up to the straps
+1.2 (run 24) with 0.0565% of drop, 0.90 mV, while the block draws 137.0 mW on
+the workload (estimate); release 1.1 (run 21) read the same drop at 136.1 mW. The drop in your grid up to the straps
 adds to the block's, so share the limit between the two levels.
 
 The notch holds no rows, grid or wires of the block. The floorplan obstructs
@@ -625,21 +626,20 @@ chip.
      - 273
      - within 0.0001
      - -0.132 (-0.415)
-     - 2.966
+     - 3.479
    * - tt_025C_1v80
      - 273
      - within 0.0001
      - -0.081 (-0.333)
-     - 1.534
+     - 1.826
    * - ff_n40C_1v95
      - 273
      - within 0.0001
      - -0.060 (-0.279)
-     - 0.976
+     - 1.082
 
 The figures are differences of slack in ns, measured on the layout that the
-committed views were built from (run 22; the earliest-output column is from
-the check's first run, on release 1.0's views), so a negative difference means that the model
+committed views were built from (run 24, release 1.2's layout), so a negative difference means that the model
 reads the path later than the layout. At each corner the seven ``pm_*`` and
 ``rst_*`` ports are judged on their paths only. The RAM macros have a
 typical-only Liberty, so any figure that includes a RAM path, in the model

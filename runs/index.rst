@@ -232,3 +232,12 @@ the runs before it have their figures in their records.
      - 0
      - finish: 0 router violations, 96 slew pins, 1 antenna net; ECO rounds: 774, 612, 657, then 0 router violations, 0 slew pins, 0 antenna nets, hold +0.054 (flow)
      - 618,657 (75,562 cells)
+   * - 24
+     - :doc:`24-release-1-2`
+     - release run of 1.2: clean clone of 92cf94f, empty build folder, stopped once to add the clock skew round (697fb4a); full sign-off, SIGNOFF PASS, and ``--release``
+     - sign-off setup +0.841
+     - 0
+     - sign-off +0.051 (shift mode, ff)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass; 0 antenna nets; 0 slew misses; sample skew 0.589 ns
+     - 619,607 (75,657 cells)

@@ -14,80 +14,81 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Final layout](doc/images/routed.png)
 
-The picture is the final layout of run 22, main after release 1.1
+The picture is the final layout of run 24, release 1.2
 (`flow/scripts/backend_picture.tcl`, then `make readme-picture`). The RAMs
 are pink and the notch is blue.
 
 ## Status
 
-**Release 1.1 (48e50f7) is signed off.** Its release run, run 21, is `make
-signoff THREADS=12` in a clean clone with an empty build folder, run once
-without a stop. It ended `SIGNOFF PASS cmmb_sync: 31 passed; not applicable:
+**Release 1.2 (RELEASE_COMMIT) is signed off.** Its release run, run 24, is
+`make signoff THREADS=12` in a clean clone of 92cf94f with an empty build
+folder. Its make was stopped once, at the start of the shift-mode ECO round,
+to take in the clock skew round (697fb4a), and then ran on to the end at
+90b8544 with every earlier stage finding its inputs unchanged (run 24's
+record). It ended `SIGNOFF PASS cmmb_sync: 31 passed; not applicable:
 frozen, levels, record` and `make signoff: every part passed`. `signoff run
 signoff/cmmb_sync.toml --release` on that build ended `SIGNOFF PASS
 cmmb_sync: 32 passed; not applicable: frozen, levels`; it adds the record
-check (21 of 21 items) and refused nothing. Open in release 1.1, outside
-sign-off's checks: reset assertion to the `sb_`, `byte_` and `est_`
-outputs, which left the chip's reset flip-flop 0.12 ns (run 20's probe).
+check (21 of 21 items) and refused nothing. Figures below come from this run unless the row names another.
 
-**Main after release 1.1 is not signed off.** Its last signed layout is run
-22's (flow at 9552a5d and 6128676, sign-off at 267fb37). It closes reset
-assertion at its cause: each fast reset clears its port registers over a
-short branch of its own (9552a5d), and `make check-reset-assertion` passes on
-run 22's final layout with the chip's 2.5 ns share, the block taking 3.005 ns
-of 3.325 to `est_`, 2.889 of 3.533 to `byte_` and 3.538 of 4.833 to `sb_` at
-ss. Sign-off's timer does not time these paths (the clear arcs are off), so
-the pending row `reset_to_output` starts with `tool:` and names that check.
-Run 22 ended
-`SIGNOFF FAIL cmmb_sync (not signed off): 29 passed; failed: clocks,
-electrical`, on two small misses that stand in the pending list, so that
-sign-off reads OPEN on that state: one pin at 1.001 ns of slew against 1.0 ns
-at ss, and 9 always-on clock pins at 160 ps against 150 ps at tt.
+Release 1.2 closes reset assertion to the outputs at its cause: each fast
+reset clears its port registers over a short branch of its own (9552a5d),
+and `make check-reset-assertion` passes on run 24's final layout with the
+chip's 2.5 ns share, the block taking 2.938 ns of 3.325 to `est_`, 3.145 of
+3.533 to `byte_` and 3.922 of 4.833 to `sb_` at ss. Sign-off's timer does not
+time these paths (it leaves the clear arcs off; run 24's sign-off was checked
+for it again), so the pending row `reset_to_output` starts with `tool:` and
+names that check. It is the one open row, and the project's own: sign-off
+does not judge it, and the release bars did not refuse it.
 
-Run 23 (flow at ed6f022, the ECO round at 41801bf from finish) carries the
-fixes for both into the flow. The tree stage now gives far registers leaves
-of their own, and the always-on clock pins show 33 to 44 ps at tt on its
-estimate; a synchronizer clock stage keeps removal at ff at +0.084 ns. The
-ECO round's repeater list takes a wider slew margin. Its detailed router
-stalled three times on run 23's layout (774, 612 and 657 violations), each
-after a same-session retry for a pin without access point; the round now
-starts again in a new session there, and so routed clean, with no slew,
-capacitance, antenna or router miss by the flow's extraction. Sign-off has
-not run on run 23's layout; release 1.2 is not cut. The integration notes
-give run 22's clock figures and the reset table of main.
+Run 22's two sign-off misses are closed: the tree stage gives far registers
+leaves of their own (ed6f022), and the worst clock-path slew at tt is now
+128 ps against 150; the ECO round's repeater list takes a 15% margin, and no
+pin is over the slew limit. The ECO round's router restarts in a new session
+after a pin without access point (41801bf). The clock skew round (697fb4a)
+took the sample domain's skew at ss from 0.615 to 0.589 ns against 0.6, by
+swapping 8 early leaf buffers for smaller ones on their own sites.
+
+Passing, with little margin, and listed: the sample domain keeps 11 ps of
+skew margin and 21 ps of insertion-delay margin (its latest leaves sit behind
+a tree buffer that the tree builder placed across the sync RAM from its
+loads, which the flow has not moved); four mutants survive sign-off's draw
+(86.7% against 85%), as the test plan gives (Verification, Known misses);
+the ring bridge's reset synchronizer in the sample domain has the least
+removal slack at sign-off, +0.097 ns at ff, and is not under the tree
+stage's removal margin.
 
 ## Targets and results
 
-The table gives release 1.1's figures, from run 21 unless the row names
+The table gives release 1.2's figures, from run 24 unless the row names
 another run. Figures marked *estimate* rest on the SRAMs' typical-only
 Liberty. Flow figures are the flow's own extraction (OpenRCX) after the ECO
-rounds. On main, run 22 gives 3.464, 3.457 and 3.227 ns of insertion delay
-and 0.577, 0.522 and 0.135 ns of skew (sample, decoder, ring; estimate),
-75,253 cells with 9,388 diodes, and the two sign-off misses of the status.
+rounds.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box | 21 |
-| Starting utilization on the L | 46% | 46.84% at the start, 47.67% with repair buffers | 21 |
-| Cells | about 38,000; sign-off allows 1.5 times the limits' 76,000 | 57,600 after synthesis (9,449 flops); 73,116 on the final layout, 7,786 of them antenna diodes | 21 |
-| Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | 21, bench workload |
-| Estimate latency | 40 sample cycles | 33 | 21, bench workload and edge |
-| Restart after the clock returns | 16 cycles | 3 | 21, bench workload |
-| Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | 21, bench workload |
-| Line and branch coverage | 90% each | 99.43% and 98.58% | 21 |
-| Mutants, all and control | 85% and 70% | 90.0% and 100% | 21 |
-| Setup, hold, recovery and removal, every mode and corner | met | 111 of 111 items; setup +1.144 ns (decoder, ss), hold +0.049 ns (shift, ff) (estimate) | 21 |
-| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.291 sample, 3.425 decoder, 2.599 ring at ss (tree check) (estimate) | 21 |
-| Clock skew per domain | 0.6 ns | 0.358 sample, 0.564 decoder, 0.079 ring at ss (estimate) | 21 |
-| Reset release at every flop | 6 ns | 3.600 sample, 4.209 decoder, 0.709 ring (estimate) | 21 |
-| Port registers within 0.5 ns of the domain's mean clock arrival | 0.5 ns | 49 of 49 items | 21 |
-| Slew and capacitance | Liberty and SDC | 46 of 46 items; worst slew 0.198 ns at ss | 21 |
-| Antennas | none | 0 nets | 21 |
-| IR drop, power | 3% per rail | 0.057% on vccd1; 136.1 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | 21 |
-| DRC, LVS | clean | 0 markers; 10 of 10 LVS items | 21 |
-| Design faults | each caught | 3 of 3 | 21 |
-| Reset assertion to the outputs | chip 2.5 ns, block 3.325 / 3.533 / 4.833 ns (`est_`, `byte_`, `sb_`) | not timed by sign-off; release 1.1: 6.08 and 5.44 ns in the block (`est_`, `byte_`), open (run 20's probe); main: 3.005 / 2.889 / 3.538 ns, `make check-reset-assertion` passes | run 22 for main |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks (record added) | 21 |
+| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box | 24 |
+| Utilization on the L | 46% at the start | 45.98% at the floorplan, 47.82% on the final layout | 24 |
+| Cells | about 38,000; sign-off allows 1.5 times the limits' 76,000 | 57,579 after synthesis (9,449 flops); 75,657 on the final layout, 9,747 of them antenna diodes | 24 |
+| Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | 24, bench workload |
+| Estimate latency | 40 sample cycles | 33 | 24, bench workload and edge |
+| Restart after the clock returns | 16 cycles | 3 | 24, bench workload |
+| Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | 24, bench workload |
+| Line and branch coverage | 90% each | 99.43% and 98.72% | 24 |
+| Mutants, all and control | 85% and 70% | 86.7% and 100% | 24 |
+| Setup, hold, recovery and removal, every mode and corner | met | 111 of 111 items; setup +0.841 ns (`byte_ready` to `byte_last`, func, ss), hold +0.051 ns (shift, ff) (estimate) | 24 |
+| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.479 sample, 3.471 decoder, 3.268 ring at ss (tree check) (estimate) | 24 |
+| Clock skew per domain | 0.6 ns | 0.589 sample, 0.534 decoder, 0.134 ring at ss (tree check, after the clock skew round) (estimate) | 24 |
+| Reset release at every flop | 6 ns | 4.137 sample, 4.062 decoder, 0.709 ring (estimate) | 24 |
+| Port registers within 0.5 ns of the domain's mean clock arrival | 0.5 ns | 0.240 sample, 0.214 decoder at ss; none of their 315 port registers over | 24 |
+| Clock-path slew | 150 ps at tt | 128 ps | 24 |
+| Slew and capacitance | Liberty and SDC | 46 of 46 items; worst slew 0.214 ns at ss | 24 |
+| Antennas | none | 0 nets | 24 |
+| IR drop, power | 3% per rail | 0.0565% on vccd1; 137.0 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | 24 |
+| DRC, LVS | clean | 0 markers; 10 of 10 LVS items | 24 |
+| Design faults | each caught | 3 of 3 | 24 |
+| Reset assertion to the outputs | chip 2.5 ns, block 3.325 / 3.533 / 4.833 ns (`est_`, `byte_`, `sb_`) | not timed by sign-off; `make check-reset-assertion` passes: 2.938 / 3.145 / 3.922 ns in the block at ss (slack +0.387 / +0.389 / +0.911 ns); release 1.1 took 6.08 and 5.44 ns (`est_`, `byte_`, run 20's probe) | 24 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks (record added) | 24 |
 
 ## Building and handing off
 
@@ -102,7 +103,9 @@ views and the picture, each stage restarting from its own checkpoint when
 the content of its inputs changes. It then runs `signoff run
 signoff/cmmb_sync.toml --record` and the project's own checks, and fails
 where any part fails. From an empty build folder it took 2 hours 25 minutes
-at 12 threads in run 21.
+at 12 threads in run 21; run 24's stages took
+2 hours 51 minutes to the views, global route 44 minutes and the functional
+ECO round 34 of them.
 
 The hand-off views are described in the integration notes (Deliverable
 views): GDS, a LEF abstract whose OVERLAP outline is the L, a Liberty model
@@ -115,12 +118,33 @@ pin map, resets, stop and restart protocol, supplies and the notch.
 
 ## Releases
 
-### Release 1.2, not cut
+### Release 1.2
 
-Run 22 builds main's reset split (9552a5d, 6128676, 267fb37) from an empty
-build folder and ends SIGNOFF FAIL on the two misses in Status above, so no
-`--release` was run and release 1.2 is not cut. Its make was restarted once
-from finish, after the ring fix of the ECO round (run 22's record).
+Release 1.2 is the design of run 24: the reset split (9552a5d) with the flow
+of 697fb4a, its views and picture (90b8544) and its record (6f7473b). Its
+release run is run 24 (run 24's record):
+
+- `make signoff THREADS=12`, clean clone of 92cf94f, empty build folder,
+  stopped once at the start of the shift-mode ECO round and run on at
+  697fb4a, then at 90b8544 with the views committed; every stage before the
+  clock skew round ran once. `SIGNOFF PASS cmmb_sync: 31 passed; not
+  applicable: frozen, levels, record` and `make signoff: every part passed`.
+  Its `--record` wrote `runs/signoff.csv`.
+- `signoff run signoff/cmmb_sync.toml --release` on that build:
+  `SIGNOFF PASS cmmb_sync: 32 passed; not applicable: frozen, levels`.
+  It adds the record check (21 of 21 items) and refuses nothing, the
+  project's own pending row included.
+
+Signed off: every check of sign-off, DRC and LVS among them, and every own
+check (scan shift, four-state reset, clock trees, reset assertion,
+floorplan, views read-back and their bad inputs). Open: the project's row
+`reset_to_output`, a `tool:` row that `make check-reset-assertion` stands in
+for and passes; the narrow sample-domain clock margins of Status above.
+
+Before it, run 22 built the reset split from an empty build folder and ended
+SIGNOFF FAIL on two small slew misses; run 23 carried their fixes and
+reached sign-off only on its own build, where the tree check's skew failed
+(run 23's and run 24's records).
 
 ### Release 1.1
 
