@@ -20,7 +20,7 @@ are pink and the notch is blue.
 
 ## Status
 
-**Release 1.2 (RELEASE_COMMIT) is signed off.** Its release run, run 24, is
+**Release 1.2 (c7f2925) is signed off.** Its release run, run 24, is
 `make signoff THREADS=12` in a clean clone of 92cf94f with an empty build
 folder. Its make was stopped once, at the start of the shift-mode ECO round,
 to take in the clock skew round (697fb4a), and then ran on to the end at
@@ -120,8 +120,9 @@ pin map, resets, stop and restart protocol, supplies and the notch.
 
 ### Release 1.2
 
-Release 1.2 is the design of run 24: the reset split (9552a5d) with the flow
-of 697fb4a, its views and picture (90b8544) and its record (6f7473b). Its
+Release 1.2 is commit c7f2925: the design of run 24, the reset split
+(9552a5d) with the flow of 697fb4a, its views and picture (90b8544), its
+sign-off record (6f7473b) and its documents. Its
 release run is run 24 (run 24's record):
 
 - `make signoff THREADS=12`, clean clone of 92cf94f, empty build folder,
