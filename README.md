@@ -98,7 +98,7 @@ rounds.
     make ci                    # the test command that CI runs
 
 `make signoff` runs synthesis, floorplan, power grid, placement, scan, clock
-trees, routing, finishing, the functional and shift-mode ECO rounds, the
+trees, routing, finishing, the functional, clock skew and shift-mode ECO rounds, the
 views and the picture, each stage restarting from its own checkpoint when
 the content of its inputs changes. It then runs `signoff run
 signoff/cmmb_sync.toml --record` and the project's own checks, and fails
