@@ -64,7 +64,11 @@ runs on the thread count of ``THREADS`` in ``flow/config.mk``, which
 the same count, so keep it fixed when you compare runs. Each session appends
 its run time, peak memory, cell count and utilization to
 ``reports/backend_stages.txt``, and writes its slack by clock to
-``reports/STAGE_timing.txt``.
+``reports/STAGE_timing.txt``. Those tables and the mode's worst setup and hold
+(the ``setup`` and ``hold`` lines) time the constraints alone, as sign-off
+does. The bounds that only steer repair (Reset assertion below) each follow
+on a ``flow`` line with their worst slack at ss, and their worst paths are in
+``reports/STAGE_bound_paths.txt``.
 
 Scan chains
 -----------
@@ -352,6 +356,9 @@ registers' clock pins to their outputs (``RESET_OUTPUT_NS``). A flip-flop's
 clock to output stands in for its clear to output, which is about as long.
 The bounds are tighter than the recovery checks and output budgets that they
 replace in those sessions, and the constraints themselves are unchanged.
+``set_flow_bound`` in ``reports.tcl`` sets each of them and
+``RESET_RELEASE_NS``, so that the stage reports can take them out to time
+the constraints and then time each bound as it is set again.
 
 The short branch brings the release to the port registers soon after the
 synchronizer's edge, so their removal check needs the synchronizer clocked no
@@ -457,7 +464,8 @@ other cell is locked. It drops the wires of the nets whose pins changed or
 moved, routes them with an incremental global route and the detailed router,
 and repairs antennas in up to ``ANTENNA_ROUNDS`` - 1 rounds. The result goes to
 ``eco.odb`` and is extracted. It replaces ``final.*`` and the GDS only when no
-figure is worse than the input's: setup and hold slack, slew and capacitance
+figure is worse than the input's: setup slack of the constraints, the worst
+slack of the flow-only bounds (``bounds``), hold slack, slew and capacitance
 misses, antenna nets and router violations. ``reports/eco.txt`` gives the
 figures before and after and the verdict. On run 12's finished layout the
 round repaired 1,360 slew misses down to 201, but new repair buffers, sized

@@ -125,11 +125,17 @@ proc extract_corners {prefix} {
     }
 }
 
-# Count the setup, hold, slew and capacitance misses left
+# Count the setup, hold, slew and capacitance misses left, with the worst flow-only bound apart
 # The constraints set no fanout limit, and the fanout count then crashes.
 proc misses {} {
-    return [list setup [expr {[sta::worst_slack_cmd max] * 1e9}] hold [expr {[sta::worst_slack_cmd min] * 1e9}] \
-        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+    without_flow_bounds {
+        set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+        set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+    }
+    set figures [list setup $setup]
+    if {[llength $::flow_bounds]} { lappend figures bounds $::flow_bound_worst }
+    return [concat $figures [list hold $hold slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count]]]
 }
 
 # Take out the fill and decap placed ahead of routing
@@ -232,22 +238,23 @@ proc bound_reset_assertion {} {
     set bounded 0
     foreach {control reset_port} {u_sample_control rst_sample_n u_decoder_control rst_decoder_n} {
         set stages [get_cells $control.u_reset_sync.stage*]
-        set_max_delay $::env(RESET_PIN_NS) -ignore_clock_latency -from [get_ports $reset_port] \
-            -to [get_pins -of_objects $stages -filter "lib_pin_name == RESET_B"]
+        set_flow_bound "RESET_PIN_NS $reset_port" $::env(RESET_PIN_NS) [get_ports $reset_port] \
+            [get_pins -of_objects $stages -filter "lib_pin_name == RESET_B"] -ignore_clock_latency
         set launch [get_pins $control.u_reset_sync.stage2*/CLK]
         foreach prefix [dict get $::domain_port_groups $control] {
             # Find each by its exact name, since a list of names with bus brackets reads back escaped twice
             set registers [lmap name [port_registers $prefix] { sta::find_instance $name }]
             if {![llength $registers]} { error "no port registers found for $prefix" }
-            set_max_delay [dict get $::env(RESET_BRANCH_NS) $prefix] -ignore_clock_latency -from $launch \
-                -to [get_pins -of_objects $registers -filter "lib_pin_name == RESET_B"]
+            set_flow_bound "RESET_BRANCH_NS $prefix" [dict get $::env(RESET_BRANCH_NS) $prefix] $launch \
+                [get_pins -of_objects $registers -filter "lib_pin_name == RESET_B"] -ignore_clock_latency
             set outputs {}
             foreach bterm [[ord::get_db_block] getBTerms] {
                 if {[$bterm getIoType] eq "OUTPUT" && [string match ${prefix}* [$bterm getName]]} { lappend outputs [$bterm getName] }
             }
             # A bound to an output counts after the port's external delay, so that delay is added back
-            set_max_delay [expr {$::env(RESET_OUTPUT_NS) + [dict get $::env(PORT_OUTPUT_DELAY_NS) $prefix]}] \
-                -ignore_clock_latency -from $registers -to [get_ports $outputs]
+            set_flow_bound "RESET_OUTPUT_NS $prefix" \
+                [expr {$::env(RESET_OUTPUT_NS) + [dict get $::env(PORT_OUTPUT_DELAY_NS) $prefix]}] \
+                $registers [get_ports $outputs] -ignore_clock_latency
             incr bounded [llength $registers]
         }
     }

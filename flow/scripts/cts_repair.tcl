@@ -287,8 +287,7 @@ report_stage_timing 6_cts_tree
 # Hold reset release to RESET_RELEASE_NS in this session only, so that repair sizes the reset trees
 # The specification allows 6 ns from the synchronizer's clock edge to every flop; the rest is left
 # for routed wires. The recovery check that this bound replaces is looser.
-set reset_synchronizers [get_cells {*u_reset_sync.stage2*}]
-set_max_delay $::env(RESET_RELEASE_NS) -from $reset_synchronizers -to [all_registers -async_pins]
+set_flow_bound RESET_RELEASE_NS $::env(RESET_RELEASE_NS) [get_cells {*u_reset_sync.stage2*}] [all_registers -async_pins]
 bound_reset_assertion
 
 # Repair setup at the slow corner and hold at the fast one

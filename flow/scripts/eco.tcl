@@ -53,7 +53,7 @@ proc leave_input {report reason} {
     stage_summary eco
     exit
 }
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+if {[dict get $before setup] >= 0 && [dict get $before bounds] >= 0 && [dict get $before hold] >= 0
         && [dict get $before slew] == 0 && [dict get $before capacitance] == 0
         && [dict get $before antennas] == 0} {
     leave_input $report "nothing to fix"
@@ -680,7 +680,7 @@ set worse {}
 foreach key {antennas router slew capacitance} {
     if {[dict get $after $key] > [dict get $before $key]} { lappend worse $key }
 }
-foreach key {setup hold} {
+foreach key {setup bounds hold} {
     if {[dict get $after $key] < [dict get $before $key]} { lappend worse $key }
 }
 if {[llength $worse]} {
