@@ -503,12 +503,12 @@ routed 1,550 to 2,750 um for loads 100 to 1,180 um from their drivers
 estimated parasitics it repairs on wire load models (``EST-0027``). The
 round therefore finds such nets itself before repair. It lists every net
 with a pin over the slew limit, on the extracted
-wires at ss, less a margin of 15% that the round's own script holds
-(``flow/backend.mk``'s ``ECO_REPEATER_SLEW_MARGIN`` is not read, so that a
-change reruns the round alone). That margin is wider than repair's, since the
-router moves the neighbours of the nets that it routes again: in run 22 a RAM
-output net at 0.894 ns, left alone by the 10% margin that the list then used,
-came out of the round at 1.001 ns beside three repeated nets of the same RAM.
+wires at ss, less a margin of 15% that the round's own script holds rather
+than ``flow/backend.mk``, so that a change reruns the round alone. That
+margin is wider than repair's, since the router moves the neighbours of the
+nets that it routes again: in run 22 a RAM output net at 0.894 ns, left
+alone by the 10% margin that the list then used, came out of the round at
+1.001 ns beside three repeated nets of the same RAM.
 A trial of the round at 20% on run 22's finished layout (3 threads, 27
 minutes) added 78 repeaters on 31 nets and left no slew, capacitance,
 antenna or router miss by the flow's extraction, with hold at +0.054 ns. On

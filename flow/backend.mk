@@ -76,8 +76,6 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 export ECO_SPEF_DIR ?=
 # Slew and load margins (%) of the ECO round, which repairs on extracted wires
 export ECO_SLEW_MARGIN := 10
-# Nets over the slew limit less ECO_REPEATER_SLEW_MARGIN (%) on the extracted wires get repeaters
-export ECO_REPEATER_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN  := 10
 # Repeaters of the ECO round on nets over the slew limit on the extracted wires (flow/scripts/eco.tcl):
 # loads beyond ECO_REPEATER_NEAR (um) of the driver get a chain with a stage at least every

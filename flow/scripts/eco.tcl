@@ -144,7 +144,7 @@ puts $report [format "ring: %d delay stages, %d taken out; ring mean %.3f ns aga
 # stalled after the retry below, while the rounds that routed clean (run 22, and a trial at 20% on run
 # 22's layout) met none; spreading the repeaters 20 um apart did not help. The margin is set here
 # rather than in flow/backend.mk, which every back-end stage reads, so that a change to it reruns this
-# round alone; flow/backend.mk's ECO_REPEATER_SLEW_MARGIN is not read.
+# round alone.
 set ::eco_repeater_slew_margin 15
 set forced {}
 # Nets whose pins had no access point in an earlier session of this round are routed afresh from the start
