@@ -19,7 +19,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 all: place place-report
 
 # Run a stage only when the content of its inputs changed
-# $(1) output, $(2) inputs, $(3) command; the log goes to logs/ under the output's name.
+# $(1) output, $(2) inputs, $(3) command; the log goes to logs/ under the output's name. The command
+# runs through run_tool.sh, which ends it when make is stopped.
 define stage
 	@mkdir -p $(B)/logs $(B)/reports
 	@hash=$$({ cat $(2); echo "$(RTL_FILES)"; } | sha256sum | cut -c1-32); \
@@ -30,7 +31,7 @@ define stage
 		echo "$(notdir $(1)): running, log in $$log"; \
 		rm -f $(1).hash; \
 		start=$$(date +%s); \
-		if ! $(3) > $$log 2>&1; then tail -n 30 $$log; echo "$(notdir $(1)): FAILED"; exit 1; fi; \
+		if ! $(SCRIPTS)/run_tool.sh $$PPID $$log '$(3)'; then tail -n 30 $$log; echo "$(notdir $(1)): FAILED"; exit 1; fi; \
 		echo $$hash > $(1).hash; \
 		echo "$(notdir $(1)): done in $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/stage_times.txt; \
 	fi

@@ -7,7 +7,12 @@ views. Each stage is one OpenROAD script in ``flow/scripts/`` and one make
 target in ``flow/backend.mk``, and each writes a checkpoint under
 ``build/cmmb_sync/``. A stage runs again only when the content of its inputs
 changes: its script, the settings in ``flow/backend.mk`` and
-``flow/config.mk``, the constraints, or the checkpoint before it.
+``flow/config.mk``, the constraints, or the checkpoint before it. Each
+stage's tool runs in a session of its own through ``run_tool.sh``, which ends
+it as soon as make is stopped by SIGTERM, SIGINT or SIGHUP, so a stopped stage
+leaves no tool running and writes no hash. A make started with ``nohup``
+ignores SIGHUP, and SIGINT too when a script starts it with ``&``, so stop
+such a run with a plain ``kill``.
 
 .. list-table::
    :header-rows: 1

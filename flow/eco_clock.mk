@@ -27,7 +27,7 @@ eco-clock: eco
 		echo "eco_clock.txt: running, log in $$log"; \
 		rm -f $(B)/reports/eco_clock.txt.hash $(B)/reports/eco_clock.final $(B)/reports/eco_shift.final; \
 		start=$$(date +%s); \
-		if ! $(OPENROAD) $(SCRIPTS)/eco_clock.tcl > $$log 2>&1; then tail -n 30 $$log; echo "eco_clock.txt: FAILED"; exit 1; fi; \
+		if ! $(SCRIPTS)/run_tool.sh $$PPID $$log '$(OPENROAD) $(SCRIPTS)/eco_clock.tcl'; then tail -n 30 $$log; echo "eco_clock.txt: FAILED"; exit 1; fi; \
 		echo $$hash > $(B)/reports/eco_clock.txt.hash; \
 		sha256sum $(B)/final.odb | cut -c1-32 > $(B)/reports/eco_clock.final; \
 		echo "eco_clock.txt: done in $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/stage_times.txt; \

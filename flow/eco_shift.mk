@@ -16,7 +16,7 @@ eco-shift: eco-clock
 		echo "eco_shift.txt: running, log in $$log"; \
 		rm -f $(B)/reports/eco_shift.txt.hash $(B)/reports/eco_shift.final; \
 		start=$$(date +%s); \
-		if ! $(OPENROAD) $(SCRIPTS)/eco_shift.tcl > $$log 2>&1; then tail -n 30 $$log; echo "eco_shift.txt: FAILED"; exit 1; fi; \
+		if ! $(SCRIPTS)/run_tool.sh $$PPID $$log '$(OPENROAD) $(SCRIPTS)/eco_shift.tcl'; then tail -n 30 $$log; echo "eco_shift.txt: FAILED"; exit 1; fi; \
 		echo $$hash > $(B)/reports/eco_shift.txt.hash; \
 		sha256sum $(B)/final.odb | cut -c1-32 > $(B)/reports/eco_shift.final; \
 		echo "eco_shift.txt: done in $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/stage_times.txt; \
