@@ -7,7 +7,12 @@ views. Each stage is one OpenROAD script in ``flow/scripts/`` and one make
 target in ``flow/backend.mk``, and each writes a checkpoint under
 ``build/cmmb_sync/``. A stage runs again only when the content of its inputs
 changes: its script, the settings in ``flow/backend.mk`` and
-``flow/config.mk``, the constraints, or the checkpoint before it.
+``flow/config.mk``, the constraints, or the checkpoint before it. Each
+stage's tool runs in a session of its own through ``run_tool.sh``, which ends
+it as soon as make is stopped by SIGTERM, SIGINT or SIGHUP, so a stopped stage
+leaves no tool running and writes no hash. A make started with ``nohup``
+ignores SIGHUP, and SIGINT too when a script starts it with ``&``, so stop
+such a run with a plain ``kill``.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +69,11 @@ runs on the thread count of ``THREADS`` in ``flow/config.mk``, which
 the same count, so keep it fixed when you compare runs. Each session appends
 its run time, peak memory, cell count and utilization to
 ``reports/backend_stages.txt``, and writes its slack by clock to
-``reports/STAGE_timing.txt``.
+``reports/STAGE_timing.txt``. Those tables and the mode's worst setup and hold
+(the ``setup`` and ``hold`` lines) time the constraints alone, as sign-off
+does. The bounds that only steer repair (Reset assertion below) each follow
+on a ``flow`` line with their worst slack at ss, and their worst paths are in
+``reports/STAGE_bound_paths.txt``.
 
 Scan chains
 -----------
@@ -352,6 +361,9 @@ registers' clock pins to their outputs (``RESET_OUTPUT_NS``). A flip-flop's
 clock to output stands in for its clear to output, which is about as long.
 The bounds are tighter than the recovery checks and output budgets that they
 replace in those sessions, and the constraints themselves are unchanged.
+``set_flow_bound`` in ``reports.tcl`` sets each of them and
+``RESET_RELEASE_NS``, so that the stage reports can take them out to time
+the constraints and then time each bound as it is set again.
 
 The short branch brings the release to the port registers soon after the
 synchronizer's edge, so their removal check needs the synchronizer clocked no
@@ -457,7 +469,8 @@ other cell is locked. It drops the wires of the nets whose pins changed or
 moved, routes them with an incremental global route and the detailed router,
 and repairs antennas in up to ``ANTENNA_ROUNDS`` - 1 rounds. The result goes to
 ``eco.odb`` and is extracted. It replaces ``final.*`` and the GDS only when no
-figure is worse than the input's: setup and hold slack, slew and capacitance
+figure is worse than the input's: setup slack of the constraints, the worst
+slack of the flow-only bounds (``bounds``), hold slack, slew and capacitance
 misses, antenna nets and router violations. ``reports/eco.txt`` gives the
 figures before and after and the verdict. On run 12's finished layout the
 round repaired 1,360 slew misses down to 201, but new repair buffers, sized
@@ -495,12 +508,12 @@ routed 1,550 to 2,750 um for loads 100 to 1,180 um from their drivers
 estimated parasitics it repairs on wire load models (``EST-0027``). The
 round therefore finds such nets itself before repair. It lists every net
 with a pin over the slew limit, on the extracted
-wires at ss, less a margin of 15% that the round's own script holds
-(``flow/backend.mk``'s ``ECO_REPEATER_SLEW_MARGIN`` is not read, so that a
-change reruns the round alone). That margin is wider than repair's, since the
-router moves the neighbours of the nets that it routes again: in run 22 a RAM
-output net at 0.894 ns, left alone by the 10% margin that the list then used,
-came out of the round at 1.001 ns beside three repeated nets of the same RAM.
+wires at ss, less a margin of 15% that the round's own script holds rather
+than ``flow/backend.mk``, so that a change reruns the round alone. That
+margin is wider than repair's, since the router moves the neighbours of the
+nets that it routes again: in run 22 a RAM output net at 0.894 ns, left
+alone by the 10% margin that the list then used, came out of the round at
+1.001 ns beside three repeated nets of the same RAM.
 A trial of the round at 20% on run 22's finished layout (3 threads, 27
 minutes) added 78 repeaters on 31 nets and left no slew, capacitance,
 antenna or router miss by the flow's extraction, with hold at +0.054 ns. On
