@@ -308,12 +308,47 @@ Synthesis
 
 Yosys reads the RTL with ``read_slang``, keeps the hierarchy through mapping,
 and flattens before writing, so every cell name starts with its unit's
-instance path. Adders are built as Kogge-Stone trees, and ABC maps with its
-delay-driven ``map`` and gate sizing against the sample period at the slow
-corner. The stock ABC script gave 38,209 cells and left the sample clock 2.1 ns
-short after placement on the ripple carries of the CORDIC and the window
-sums. The delay-driven script gives 57,345 cells in the same area. The
-SRAM and the clock-gate cell are black boxes from Liberty.
+instance path. The SRAM and the clock-gate cell are black boxes from Liberty.
+
+Most units are mapped for area: adders get Brent-Kung carry trees, and ABC
+runs its stock script against the sample period at the slow corner. Units
+whose slack after global placement needs it are mapped for delay instead,
+with Kogge-Stone carry trees and ABC's delay-driven ``map`` with gate sizing.
+They are listed in ``flow/synth.mk`` as ``DELAY_MAP_UNITS`` and
+``FAST_ADDER_UNITS``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Unit
+     - Worst setup slack, area-mapped
+     - Mapping
+   * - ``correlator`` (window sums)
+     - -6.490 ns
+     - delay, Kogge-Stone
+   * - ``cordic_angle``, ``peak_unit``, ``peak_divider``
+     - -2.759 ns
+     - delay (``cordic_angle`` Kogge-Stone)
+   * - ``pilot_power`` (squares)
+     - +0.442 ns
+     - delay, Kogge-Stone
+   * - every other unit
+     - +0.983 ns or more
+     - area
+
+The slacks are at ss on placement's wire estimates, from a histogram of
+endpoint slack per unit and domain, read after global placement with every
+unit area-mapped and then with the first three rows mapped for delay. The
+decoder domain kept +1.485 ns with every unit area-mapped, against +0.596 ns
+with the delay-driven mapping of release 1.2. The pilot power squares are
+mapped for delay because 0.44 ns leaves too little for the tree's skew.
+
+The whole design mapped for delay gave 57,579 cells, and mapped for area
+40,917 in the same area (419,688 against 421,415 um\ :sup:`2` before the scan
+swap). The delay-driven script uses many more and smaller gates, and 7,433
+of them are ``clkinv`` and ``clkbuf`` cells used as plain inverters and
+buffers.
 
 Every array is mapped to one register per word right after ``proc``, and the
 generic passes run with ``-keepdc`` and leave registers out of ``wreduce``.

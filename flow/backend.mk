@@ -15,7 +15,7 @@ export CTS_LEAF_REACH       := 150
 # Clock pins of these gated nets beyond CTS_CORE_REACH (um) of their gate go to satellites of at most
 # CTS_SATELLITE_SIZE pins and CTS_SATELLITE_SPAN (um) across. Each is fed by a chain of at least
 # CTS_SATELLITE_STAGES buffers at most CTS_TRUNK_HOP (um) apart and split into leaves of about
-# CTS_SATELLITE_LEAF pins (doc/backend.rst, Decoder tree).
+# CTS_SATELLITE_LEAF pins (Back end, Decoder tree).
 export CTS_SATELLITE_NETS   := decoder_clk
 export CTS_CORE_REACH       := 900
 export CTS_SATELLITE_SIZE   := 100
@@ -51,7 +51,7 @@ export SYNC_REMOVAL_MARGIN  := 0.05
 # First stage of each fast domain's reset tree, so that the flops by the synchronizer meet removal
 export RESET_ROOT_BUFFER    := sky130_fd_sc_hd__buf_8
 # Repair bounds (ns) on the parts of each fast reset's assertion to its port outputs: pin to synchronizer,
-# synchronizer to port registers by port group, and port registers to pins (doc/backend.rst, Reset assertion)
+# synchronizer to port registers by port group, and port registers to pins (Back end, Reset assertion)
 export RESET_PIN_NS         := 0.25
 export RESET_BRANCH_NS      := est_ 1.3 byte_ 1.5 sb_ 2.8
 export RESET_OUTPUT_NS      := 1.1

@@ -11,5 +11,9 @@ export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 
                          sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 export PORT_BUFFER    := sky130_fd_sc_hd__buf_2
 
-# carry tree of every adder and comparator: kogge-stone, sklansky, han-carlson
-export ADDER_TREE := kogge-stone
+# Units mapped for delay, and units given Kogge-Stone carry trees (module names, wildcards allowed)
+# Mapped for area, the correlator's accumulators missed by 6.5 ns and the peak unit's angle by 2.8 ns
+# after global placement, and the pilot power squarer kept only 0.44 ns; every other unit kept at least
+# 0.98 ns (Physical design, Synthesis).
+export DELAY_MAP_UNITS  := correlator* cordic_angle* peak_unit* peak_divider* pilot_power*
+export FAST_ADDER_UNITS := correlator* cordic_angle* pilot_power*

@@ -47,7 +47,9 @@ share
 opt -keepdc
 
 # Build adders as parallel-prefix trees, since a ripple carry is too slow at the slow corner
-techmap -map +/techmap.v -map +/choices/$::env(ADDER_TREE).v
+# Brent-Kung trees everywhere but in the units whose placed slack needs the shallower Kogge-Stone tree.
+if {$::env(FAST_ADDER_UNITS) ne ""} { techmap -map +/techmap.v -map +/choices/kogge-stone.v {*}$::env(FAST_ADDER_UNITS) }
+techmap -map +/techmap.v
 opt -fast -full -keepdc
 techmap
 opt -fast -keepdc
@@ -59,15 +61,20 @@ yosys rename -wire t:\$_*DFF* t:\$_*DFFE* t:\$_SDFF* t:\$_ALDFF* t:\$_DLATCH*
 # Map registers at the slow corner
 dfflibmap -liberty $lib {*}$dont_use
 
-# Map logic with ABC's delay-driven mapper and gate sizing
-# The stock script keeps the adders' carry chains and left the sample clock 2 ns short
-# after placement; this one meets it in the same area, with more and smaller gates.
+# Map logic for area, and for delay only in the units whose placed slack needs it
+# ABC's stock script maps to fewer and larger gates in about the same area; the delay script, with
+# gate sizing, gave 1.4 times the cells over the whole design.
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell $::env(ABC_DRIVER)"
 puts $constraints "set_load $::env(ABC_LOAD_FF)"
 close $constraints
-abc -script "+strash;dch;map {D};topo;stime -c;upsize -c {D};dnsize -c {D}" -constr $out/abc.constr \
-    -D $::env(CLOCK_PERIOD_PS) -liberty $lib {*}$dont_use
+if {$::env(DELAY_MAP_UNITS) ne ""} {
+    abc -script "+strash;dch;map {D};topo;stime -c;upsize -c {D};dnsize -c {D}" -constr $out/abc.constr \
+        -D $::env(CLOCK_PERIOD_PS) -liberty $lib {*}$dont_use {*}$::env(DELAY_MAP_UNITS)
+}
+
+# Map the rest, which the first pass left as generic gates
+abc -constr $out/abc.constr -D $::env(CLOCK_PERIOD_PS) -liberty $lib {*}$dont_use
 opt_clean -purge
 
 # Release the registers, and drop those whose outputs nothing reads
