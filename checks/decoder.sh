@@ -15,9 +15,9 @@ rtl_dir=${DECODER_RTL_DIR:-rtl}
 cases=${DECODER_CASES_DIR:-tests/cases}
 limit=${DECODER_TIMEOUT:-120}
 assertions=${DECODER_ASSERT-"--assert"}
-rtl="ldpc_rotator.sv ldpc_cnu.sv ldpc_edge_buffer.sv ldpc_posterior_access.sv ldpc_check_state_access.sv
+rtl="clock_gate.sv ldpc_rotator.sv ldpc_cnu.sv ldpc_edge_buffer.sv ldpc_posterior_access.sv ldpc_check_state_access.sv
      sram_512x32.sv ldpc_decoder.sv"
-bench="tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/decoder_code_rom.sv tb/decoder_tb.sv"
+bench="checks/sky130_fd_sc_hd__sdlclkp_4.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/decoder_code_rom.sv tb/decoder_tb.sv"
 
 # Runs: case, then plusargs
 runs=(

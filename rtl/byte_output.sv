@@ -4,6 +4,7 @@ module byte_output (
     input  logic       clk,
     input  logic       rst_n,
     input  logic       port_rst_n,
+    input  logic       scan_mode,
     input  logic       stop_request,
     output logic       holding,
     output logic       codeword_sent,
@@ -26,6 +27,7 @@ module byte_output (
     localparam logic [3:0] LAST_CODEWORD = 4'd14;
 
     logic [511:0]          column_bits;
+    logic                  column_clk;
     logic [1:0]            buffer_full;
     logic [1:0]            buffer_last;
     logic                  fill_select;
@@ -45,8 +47,16 @@ module byte_output (
     assign fill = unload_valid && unload_ready;
     assign fill_done = fill && unload_line[4:0] == LAST_LINE;
 
+    // Gate the buffers to the fills
+    clock_gate u_column_gate (
+        .clk      (clk),
+        .enable   (fill),
+        .scan_mode(scan_mode),
+        .gated_clk(column_clk)
+    );
+
     // Keep line l of buffer b in bits 8 (32b + l) to 8 (32b + l) + 7
-    always_ff @(posedge clk) begin
+    always_ff @(posedge column_clk) begin
         for (int line = 0; line < 64; line++) begin
             if (fill && {fill_select, unload_line[4:0]} == 6'(line)) begin
                 column_bits[8 * line +: 8] <= unload_bits;

@@ -3,6 +3,7 @@
 module cordic_angle (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_mode,
     input  logic               clear,
     input  logic               start,
     input  logic signed [20:0] re,
@@ -15,6 +16,7 @@ module cordic_angle (
 
     logic               busy;
     logic               adding;
+    logic               data_clk;
     logic [3:0]         step;
     logic signed [22:0] x;
     logic signed [22:0] y;
@@ -70,8 +72,16 @@ module cordic_angle (
         end
     end
 
+    // Gate the data registers to a start and the iterations
+    clock_gate u_data_gate (
+        .clk      (clk),
+        .enable   (start || busy),
+        .scan_mode(scan_mode),
+        .gated_clk(data_clk)
+    );
+
     // Shift in a cycle of its own, since shifter and adder together miss the period
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
         if (busy && !adding) begin
             x_shifted <= x >>> step;
             y_shifted <= y >>> step;
@@ -80,7 +90,7 @@ module cordic_angle (
     end
 
     // Turn the left half-plane by half a turn; the one's complement costs one LSB
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
         if (start) begin
             if (re[20]) begin
                 x <= 23'(~re);

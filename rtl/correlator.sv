@@ -297,7 +297,16 @@ module correlator (
     end
 
     // Shift the block history; blocks of an earlier search are never subtracted
-    always_ff @(posedge clk) begin
+    logic history_clk;
+
+    clock_gate u_history_gate (
+        .clk      (clk),
+        .enable   (block_done),
+        .scan_mode(scan_mode),
+        .gated_clk(history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
         if (block_done) begin
             history_re[0] <= block_re;
             history_im[0] <= block_im;

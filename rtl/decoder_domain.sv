@@ -101,6 +101,7 @@ module decoder_domain (
         .clk          (clk),
         .rst_n        (rst_n),
         .port_rst_n   (port_rst_n),
+        .scan_mode    (scan_mode),
         .stop_request (stop_request),
         .holding      (holding),
         .codeword_sent(codeword_sent),

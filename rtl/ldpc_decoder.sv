@@ -535,6 +535,7 @@ module ldpc_decoder (
     ldpc_edge_buffer u_buffer (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_mode        (scan_mode),
         .allocate         (issue),
         .allocate_slot    (issue_slot),
         .allocate_line    (iss_line),

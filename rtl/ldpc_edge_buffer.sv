@@ -3,6 +3,7 @@
 module ldpc_edge_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     // allocate at issue
     input  logic        allocate,
@@ -40,6 +41,7 @@ module ldpc_edge_buffer (
     logic [63:0]      values [SLOTS];
     logic [7:0]       signs [SLOTS];
     logic [SLOTS-1:0] hits;
+    logic [SLOTS-1:0] store_here;
 
     // Track edges in flight
     always_ff @(posedge clk or negedge rst_n) begin
@@ -55,15 +57,40 @@ module ldpc_edge_buffer (
         end
     end
 
+    // Keep the line and rotation of each edge on the domain clock
+    // Allocate settles late, after the read-after-write compare, and a gate
+    // needs its enable earlier than a register does, so these stay ungated.
     always_ff @(posedge clk) begin
         if (allocate) begin
             lines[allocate_slot] <= allocate_line;
             rotations[allocate_slot] <= allocate_rotation;
         end
-        if (store) begin
-            values[store_slot] <= store_q;
-            signs[store_slot] <= store_sign_old;
+    end
+
+    // Gate each slot's values to its own store
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        logic        store_clk;
+        logic [63:0] value;
+        logic [7:0]  sign;
+
+        assign store_here[slot] = store && store_slot == 4'(slot);
+
+        clock_gate u_store_gate (
+            .clk      (clk),
+            .enable   (store_here[slot]),
+            .scan_mode(scan_mode),
+            .gated_clk(store_clk)
+        );
+
+        always_ff @(posedge store_clk) begin
+            if (store_here[slot]) begin
+                value <= store_q;
+                sign <= store_sign_old;
+            end
         end
+
+        assign values[slot] = value;
+        assign signs[slot] = sign;
     end
 
     assign read_line = lines[read_slot];

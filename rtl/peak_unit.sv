@@ -4,6 +4,7 @@ module peak_unit (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               port_rst_n,
+    input  logic               scan_mode,
     input  logic               search_start,
     input  logic               stop_request,
     input  logic               final_sample,
@@ -21,6 +22,7 @@ module peak_unit (
 );
 
     // Magnitude pipeline
+    logic        magnitude_clk;
     logic        absolute_valid;
     logic        absolute_first;
     logic        absolute_last;
@@ -80,7 +82,15 @@ module peak_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the pipeline's data to its three strobes
+    clock_gate u_magnitude_gate (
+        .clk      (clk),
+        .enable   (window_valid || absolute_valid || magnitude_valid),
+        .scan_mode(scan_mode),
+        .gated_clk(magnitude_clk)
+    );
+
+    always_ff @(posedge magnitude_clk) begin
         if (window_valid) begin
             absolute_re <= window_re[20] ? 20'(-window_re) : 20'(window_re);
             absolute_im <= window_im[20] ? 20'(-window_im) : 20'(window_im);
@@ -91,7 +101,7 @@ module peak_unit (
     end
 
     // Add them into the magnitude measure
-    always_ff @(posedge clk) begin
+    always_ff @(posedge magnitude_clk) begin
         if (absolute_valid) begin
             magnitude <= {1'b0, absolute_re} + {1'b0, absolute_im};
             magnitude_first <= absolute_first;
@@ -147,7 +157,7 @@ module peak_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge magnitude_clk) begin
         if (magnitude_valid) begin
             previous <= magnitude;
             if (new_peak) begin
@@ -171,14 +181,15 @@ module peak_unit (
 
     // Find the angle of every window sum, keep the peak's
     cordic_angle u_cordic (
-        .clk  (clk),
-        .rst_n(rst_n),
-        .clear(search_start),
-        .start(window_valid && !search_start),
-        .re   (window_re),
-        .im   (window_im),
-        .done (cordic_done),
-        .angle(cordic_angle_value)
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .scan_mode(scan_mode),
+        .clear    (search_start),
+        .start    (window_valid && !search_start),
+        .re       (window_re),
+        .im       (window_im),
+        .done     (cordic_done),
+        .angle    (cordic_angle_value)
     );
 
     always_ff @(posedge clk) begin

@@ -139,8 +139,16 @@ module pilot_search (
 
     // Shift powers into the window, newest at entry 0
     logic [POWER_WIDTH-1:0] window [OFFSETS];
+    logic                   window_clk;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_window_gate (
+        .clk      (clk),
+        .enable   (square_valid),
+        .scan_mode(scan_mode),
+        .gated_clk(window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
         if (square_valid) begin
             window[0] <= power;
             for (int k = 1; k < OFFSETS; k++)
@@ -197,7 +205,27 @@ module pilot_search (
             carry_pending <= add_pilot;
     end
 
-    always_ff @(posedge clk) begin
+    // Gate each half of the scores to its shifts and adds
+    // The gates open for the shifts as well as the adds, because the shifts
+    // clear the scores at a symbol's start and read them out at its end.
+    logic low_clk;
+    logic high_clk;
+
+    clock_gate u_low_gate (
+        .clk      (clk),
+        .enable   (shifting || add_pilot),
+        .scan_mode(scan_mode),
+        .gated_clk(low_clk)
+    );
+
+    clock_gate u_high_gate (
+        .clk      (clk),
+        .enable   (shifting || carry_pending),
+        .scan_mode(scan_mode),
+        .gated_clk(high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
         if (shifting) begin
             for (int k = 0; k < OFFSETS - 1; k++)
                 score_low[k] <= score_low[k+1];
@@ -208,7 +236,7 @@ module pilot_search (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge high_clk) begin
         if (shifting) begin
             for (int k = 0; k < OFFSETS - 1; k++)
                 score_high[k] <= score_high[k+1];

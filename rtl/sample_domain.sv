@@ -103,6 +103,7 @@ module sample_domain (
         .clk                 (clk),
         .rst_n               (rst_n),
         .port_rst_n          (port_rst_n),
+        .scan_mode           (scan_mode),
         .search_start        (search_start),
         .stop_request        (stop_request),
         .final_sample        (final_sample),
