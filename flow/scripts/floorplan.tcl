@@ -236,8 +236,8 @@ proc place_gate {pattern x y} {
     $inst setPlacementStatus FIRM
     return [$inst getName]
 }
-set sample_gate [place_gate *sample* [expr {($x0 + $notch_x) / 2}] [expr {($notch_y + $y1) / 2}]]
-set decoder_gate [place_gate *decoder* $half_width [expr {$lower_y + $ram_height + $middle_channel / 2}]]
+set sample_gate [place_gate *sample_control* [expr {($x0 + $notch_x) / 2}] [expr {($notch_y + $y1) / 2}]]
+set decoder_gate [place_gate *decoder_control* $half_width [expr {$lower_y + $ram_height + $middle_channel / 2}]]
 puts $report "root gates: $sample_gate and $decoder_gate at their regions' centres"
 
 # Cut rows around the RAMs and add taps
