@@ -52,6 +52,10 @@ step_fails decoder-bad make --no-print-directory check-decoder-bad
 step divider make --no-print-directory check-divider
 step divider-bad make --no-print-directory check-divider-bad
 
+# Register-bank clock gates against copies with the gates open, and the same bench on a copy that loses the score shifts
+step clock-gates make --no-print-directory check-clock-gates
+step clock-gates-bad make --no-print-directory check-clock-gates-bad
+
 # Flow through global placement, and the floorplan check on its database
 step place make --no-print-directory ci-place
 step floorplan-bad make --no-print-directory floorplan-check-bad

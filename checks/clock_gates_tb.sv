@@ -1,0 +1,785 @@
+// Register-bank clock gate testbench
+
+`timescale 1ns/1ps
+
+module clock_gates_tb;
+
+    localparam real PERIOD_NS = 12.5;
+    localparam int REPORTED_ERRORS = 20;
+    localparam int OFFSETS = 65;
+    localparam int HISTORY = 32;
+    localparam int SLOTS = 16;
+
+    // Run settings and counts
+    int seed = 1;
+    int first_seed;
+    int errors = 0;
+    int cycles = 0;
+    int stops = 0;
+    int units_done = 0;
+    bit comparing = 1'b0;
+
+    function automatic int random_below(int limit);
+        int value;
+        value = $random(seed);
+        if (value < 0) begin
+            value = -(value + 1);
+        end
+        return value % limit;
+    endfunction
+
+    function automatic bit chance(int percent);
+        return random_below(100) < percent;
+    endfunction
+
+    task automatic fail(string message);
+        errors++;
+        $display("GATES FAIL %0t ns: %s", $time, message);
+        if (errors == REPORTED_ERRORS) begin
+            $display("GATES FAIL stopped after %0d mismatches", errors);
+            $finish;
+        end
+    endtask
+
+    // Clock, and a root gate that stops the units at random points
+    logic clk = 1'b0;
+    logic running = 1'b1;
+    logic unit_clk;
+
+    always #(PERIOD_NS / 2) clk = ~clk;
+
+    clock_gate u_root_gate (
+        .clk      (clk),
+        .enable   (running),
+        .scan_mode(1'b0),
+        .gated_clk(unit_clk)
+    );
+
+    // Stop now and then, more often while a score shift or the CORDIC runs, and as a block ends
+    logic [6:0] open_at_restart;
+    int         restarts_open [7];
+
+    initial begin
+        if ($value$plusargs("seed=%d", seed)) begin
+        end
+        first_seed = seed;
+        for (int gate = 0; gate < 7; gate++) begin
+            restarts_open[gate] = 0;
+        end
+        forever begin
+            @(posedge clk);
+            if (chance(1) && chance(20) || (pilot_gated.shifting || peak_gated.u_cordic.busy) && chance(2)
+                || correlator_gated.product_valid && correlator_gated.product_last && chance(50)) begin
+                running <= 1'b0;
+                stops++;
+                repeat (1 + random_below(40)) @(posedge clk);
+                running <= 1'b1;
+
+                // Note which gates must pass the first edge after the restart
+                @(negedge clk);
+                open_at_restart = {pilot_gated.u_window_gate.enable, pilot_gated.u_low_gate.enable,
+                                   pilot_gated.u_high_gate.enable, correlator_gated.u_history_gate.enable,
+                                   peak_gated.u_magnitude_gate.enable, peak_gated.u_cordic.u_data_gate.enable,
+                                   bytes_gated.u_column_gate.enable};
+                for (int gate = 0; gate < 7; gate++) begin
+                    restarts_open[gate] += int'(open_at_restart[6 - gate] === 1'b1);
+                end
+            end
+        end
+    end
+
+    always @(posedge unit_clk) begin
+        cycles++;
+    end
+
+    // Pilot search pair
+    logic        pilot_rst_n = 1'b0;
+    logic        pilot_arm = 1'b0;
+    logic        pilot_stop = 1'b0;
+    logic        fft_valid = 1'b0;
+    logic        fft_first = 1'b0;
+    logic [11:0] fft_i = '0;
+    logic [11:0] fft_q = '0;
+    logic        pilot_valid [2];
+    logic [6:0]  pilot_offset [2];
+    logic        pilot_interrupted [2];
+    logic        pilot_armed [2];
+    logic        pilot_idle [2];
+
+    pilot_search pilot_gated (
+        .clk               (unit_clk),
+        .rst_n             (pilot_rst_n),
+        .scan_mode         (1'b0),
+        .arm               (pilot_arm),
+        .stop_seen         (pilot_stop),
+        .fft_valid         (fft_valid),
+        .fft_first         (fft_first),
+        .fft_i             (fft_i),
+        .fft_q             (fft_q),
+        .result_valid      (pilot_valid[0]),
+        .result_offset     (pilot_offset[0]),
+        .result_interrupted(pilot_interrupted[0]),
+        .armed             (pilot_armed[0]),
+        .idle              (pilot_idle[0])
+    );
+
+    pilot_search pilot_open (
+        .clk               (unit_clk),
+        .rst_n             (pilot_rst_n),
+        .scan_mode         (1'b0),
+        .arm               (pilot_arm),
+        .stop_seen         (pilot_stop),
+        .fft_valid         (fft_valid),
+        .fft_first         (fft_first),
+        .fft_i             (fft_i),
+        .fft_q             (fft_q),
+        .result_valid      (pilot_valid[1]),
+        .result_offset     (pilot_offset[1]),
+        .result_interrupted(pilot_interrupted[1]),
+        .armed             (pilot_armed[1]),
+        .idle              (pilot_idle[1])
+    );
+
+    // Send one symbol of bins, cut short after count bins
+    task automatic pilot_symbol(int count, int gap_percent);
+        for (int bin = 0; bin < count; bin++) begin
+            while (chance(gap_percent)) begin
+                fft_valid = 1'b0;
+                fft_first = chance(50);
+                @(posedge unit_clk);
+                #1;
+            end
+            fft_valid = 1'b1;
+            fft_first = bin == 0;
+            fft_i = 12'($random(seed));
+            fft_q = 12'($random(seed));
+            pilot_stop = chance(1) && chance(5);
+            @(posedge unit_clk);
+            #1;
+        end
+        fft_valid = 1'b0;
+        fft_first = 1'b0;
+        pilot_stop = 1'b0;
+    endtask
+
+    task automatic pilot_pulse_arm();
+        pilot_arm = 1'b1;
+        @(posedge unit_clk);
+        #1;
+        pilot_arm = 1'b0;
+    endtask
+
+    task automatic pilot_wait(int count);
+        repeat (count) @(posedge unit_clk);
+        #1;
+    endtask
+
+    initial begin
+        pilot_wait(4);
+        pilot_rst_n = 1'b1;
+        pilot_wait(4);
+
+        // Whole symbol, then one with gaps cut by the next fft_first
+        pilot_pulse_arm();
+        pilot_symbol(4096, 0);
+        pilot_wait(200);
+        pilot_pulse_arm();
+        pilot_symbol(1500, 20);
+        pilot_symbol(4096, 20);
+        pilot_wait(200);
+
+        // Reset during a symbol, then arm during the next one
+        pilot_pulse_arm();
+        fork
+            pilot_symbol(4096, 0);
+            begin
+                pilot_wait(2500);
+                pilot_rst_n = 1'b0;
+                pilot_wait(3);
+                pilot_rst_n = 1'b1;
+            end
+        join
+        fork
+            pilot_symbol(4096, 10);
+            begin
+                pilot_wait(700);
+                pilot_pulse_arm();
+            end
+        join
+        pilot_wait(200);
+        $display("clock_gates_tb: pilot search done at cycle %0d, offset %0d", cycles, pilot_offset[0]);
+        units_done++;
+    end
+
+    // Correlator pair
+    logic        correlator_rst_n = 1'b0;
+    logic        search_start = 1'b0;
+    logic [9:0]  search_blocks = 10'd1;
+    logic        smp_valid = 1'b0;
+    logic [9:0]  smp_i = '0;
+    logic [9:0]  smp_q = '0;
+    logic        final_sample [2];
+    logic        window_valid [2];
+    logic [20:0] window_re [2];
+    logic [20:0] window_im [2];
+    logic [9:0]  window_position [2];
+    logic        window_last [2];
+
+    correlator correlator_gated (
+        .clk            (unit_clk),
+        .rst_n          (correlator_rst_n),
+        .scan_mode      (1'b0),
+        .search_start   (search_start),
+        .search_blocks  (search_blocks),
+        .smp_valid      (smp_valid),
+        .smp_i          (smp_i),
+        .smp_q          (smp_q),
+        .final_sample   (final_sample[0]),
+        .window_valid   (window_valid[0]),
+        .window_re      (window_re[0]),
+        .window_im      (window_im[0]),
+        .window_position(window_position[0]),
+        .window_last    (window_last[0])
+    );
+
+    correlator correlator_open (
+        .clk            (unit_clk),
+        .rst_n          (correlator_rst_n),
+        .scan_mode      (1'b0),
+        .search_start   (search_start),
+        .search_blocks  (search_blocks),
+        .smp_valid      (smp_valid),
+        .smp_i          (smp_i),
+        .smp_q          (smp_q),
+        .final_sample   (final_sample[1]),
+        .window_valid   (window_valid[1]),
+        .window_re      (window_re[1]),
+        .window_im      (window_im[1]),
+        .window_position(window_position[1]),
+        .window_last    (window_last[1])
+    );
+
+    // Send samples eight or nine cycles apart
+    task automatic correlator_samples(int count);
+        for (int sample = 0; sample < count; sample++) begin
+            smp_valid = 1'b1;
+            smp_i = 10'($random(seed));
+            smp_q = 10'($random(seed));
+            @(posedge unit_clk);
+            #1;
+            smp_valid = 1'b0;
+            repeat (7 + random_below(2)) @(posedge unit_clk);
+            #1;
+        end
+    endtask
+
+    task automatic correlator_start(int blocks);
+        search_blocks = 10'(blocks);
+        search_start = 1'b1;
+        @(posedge unit_clk);
+        #1;
+        search_start = 1'b0;
+    endtask
+
+    initial begin
+        repeat (4) @(posedge unit_clk);
+        #1;
+        correlator_rst_n = 1'b1;
+
+        // A search cut by a reset, one restarted, then a whole one of two positions
+        correlator_start(1);
+        correlator_samples(300);
+        correlator_rst_n = 1'b0;
+        #20;
+        correlator_rst_n = 1'b1;
+        correlator_start(2);
+        correlator_samples(200);
+        correlator_start(2);
+        correlator_samples(2 * 2048 + 64 + 8);
+        $display("clock_gates_tb: correlator done at cycle %0d, last window sum %0d", cycles, $signed(window_re[0]));
+        units_done++;
+    end
+
+    // Peak unit pair
+    logic        peak_rst_n = 1'b0;
+    logic        peak_start = 1'b0;
+    logic        peak_stop = 1'b0;
+    logic        peak_final = 1'b0;
+    logic        peak_window = 1'b0;
+    logic [20:0] peak_re = '0;
+    logic [20:0] peak_im = '0;
+    logic [9:0]  peak_position = '0;
+    logic        peak_last = 1'b0;
+    logic        peak_busy [2];
+    logic        est_sync_valid [2];
+    logic [19:0] est_timing [2];
+    logic [15:0] est_frac [2];
+    logic        est_sync_edge [2];
+    logic        est_sync_interrupted [2];
+
+    peak_unit peak_gated (
+        .clk                 (unit_clk),
+        .rst_n               (peak_rst_n),
+        .port_rst_n          (peak_rst_n),
+        .scan_mode           (1'b0),
+        .search_start        (peak_start),
+        .stop_request        (peak_stop),
+        .final_sample        (peak_final),
+        .window_valid        (peak_window),
+        .window_re           (peak_re),
+        .window_im           (peak_im),
+        .window_position     (peak_position),
+        .window_last         (peak_last),
+        .busy                (peak_busy[0]),
+        .est_sync_valid      (est_sync_valid[0]),
+        .est_timing          (est_timing[0]),
+        .est_frac            (est_frac[0]),
+        .est_sync_edge       (est_sync_edge[0]),
+        .est_sync_interrupted(est_sync_interrupted[0])
+    );
+
+    peak_unit peak_open (
+        .clk                 (unit_clk),
+        .rst_n               (peak_rst_n),
+        .port_rst_n          (peak_rst_n),
+        .scan_mode           (1'b0),
+        .search_start        (peak_start),
+        .stop_request        (peak_stop),
+        .final_sample        (peak_final),
+        .window_valid        (peak_window),
+        .window_re           (peak_re),
+        .window_im           (peak_im),
+        .window_position     (peak_position),
+        .window_last         (peak_last),
+        .busy                (peak_busy[1]),
+        .est_sync_valid      (est_sync_valid[1]),
+        .est_timing          (est_timing[1]),
+        .est_frac            (est_frac[1]),
+        .est_sync_edge       (est_sync_edge[1]),
+        .est_sync_interrupted(est_sync_interrupted[1])
+    );
+
+    // Send one search of window sums, 30 to 90 cycles apart, the last after final_sample
+    task automatic peak_search(int windows);
+        peak_start = 1'b1;
+        @(posedge unit_clk);
+        #1;
+        peak_start = 1'b0;
+        for (int position = 0; position < windows; position++) begin
+            repeat (26 + random_below(60)) @(posedge unit_clk);
+            #1;
+            if (position == windows - 1) begin
+                peak_final = 1'b1;
+                @(posedge unit_clk);
+                #1;
+                peak_final = 1'b0;
+                repeat (3) @(posedge unit_clk);
+                #1;
+            end
+            peak_window = 1'b1;
+            peak_re = 21'($signed(18'($random(seed))));
+            peak_im = 21'($signed(18'($random(seed))));
+            peak_position = 10'(position);
+            peak_last = position == windows - 1;
+            peak_stop = chance(2);
+            @(posedge unit_clk);
+            #1;
+            peak_window = 1'b0;
+            peak_last = 1'b0;
+            peak_stop = 1'b0;
+        end
+        repeat (60) @(posedge unit_clk);
+        #1;
+    endtask
+
+    initial begin
+        repeat (4) @(posedge unit_clk);
+        #1;
+        peak_rst_n = 1'b1;
+
+        // Searches of 1 to 12 positions, one cut by a reset and one by a new start
+        for (int search = 0; search < 60; search++) begin
+            if (search == 20) begin
+                fork
+                    peak_search(8);
+                    begin
+                        repeat (150) @(posedge unit_clk);
+                        #1;
+                        peak_rst_n = 1'b0;
+                        #20;
+                        peak_rst_n = 1'b1;
+                    end
+                join
+            end else if (search == 40) begin
+                fork
+                    peak_search(8);
+                    begin
+                        repeat (130) @(posedge unit_clk);
+                        #1;
+                        peak_start = 1'b1;
+                        @(posedge unit_clk);
+                        #1;
+                        peak_start = 1'b0;
+                    end
+                join
+            end else begin
+                peak_search(1 + random_below(12));
+            end
+        end
+        $display("clock_gates_tb: peak unit done at cycle %0d, timing 0x%05x", cycles, est_timing[0]);
+        units_done++;
+    end
+
+    // Byte output pair
+    logic        bytes_rst_n = 1'b0;
+    logic        bytes_stop = 1'b0;
+    logic        unload_valid = 1'b0;
+    logic [7:0]  unload_bits = '0;
+    logic [9:0]  unload_line = '0;
+    logic        byte_ready = 1'b0;
+    logic        unload_ready [2];
+    logic        holding [2];
+    logic        codeword_sent [2];
+    logic        slot_sent [2];
+    logic        byte_valid [2];
+    logic [7:0]  byte_data [2];
+    logic        byte_last [2];
+
+    byte_output bytes_gated (
+        .clk          (unit_clk),
+        .rst_n        (bytes_rst_n),
+        .port_rst_n   (bytes_rst_n),
+        .scan_mode    (1'b0),
+        .stop_request (bytes_stop),
+        .holding      (holding[0]),
+        .codeword_sent(codeword_sent[0]),
+        .slot_sent    (slot_sent[0]),
+        .unload_valid (unload_valid),
+        .unload_ready (unload_ready[0]),
+        .unload_bits  (unload_bits),
+        .unload_line  (unload_line),
+        .byte_valid   (byte_valid[0]),
+        .byte_ready   (byte_ready),
+        .byte_data    (byte_data[0]),
+        .byte_last    (byte_last[0])
+    );
+
+    byte_output bytes_open (
+        .clk          (unit_clk),
+        .rst_n        (bytes_rst_n),
+        .port_rst_n   (bytes_rst_n),
+        .scan_mode    (1'b0),
+        .stop_request (bytes_stop),
+        .holding      (holding[1]),
+        .codeword_sent(codeword_sent[1]),
+        .slot_sent    (slot_sent[1]),
+        .unload_valid (unload_valid),
+        .unload_ready (unload_ready[1]),
+        .unload_bits  (unload_bits),
+        .unload_line  (unload_line),
+        .byte_valid   (byte_valid[1]),
+        .byte_ready   (byte_ready),
+        .byte_data    (byte_data[1]),
+        .byte_last    (byte_last[1])
+    );
+
+    // Offer lines in order with random gaps, take bytes with random ready
+    int bytes_sent = 0;
+
+    initial begin
+        repeat (4) @(posedge unit_clk);
+        #1;
+        bytes_rst_n = 1'b1;
+        while (units_done < 3) begin
+            if (unload_valid && unload_ready[0]) begin
+                unload_line = unload_line == 10'd575 ? 10'd0 : unload_line + 10'd1;
+            end
+            if (byte_valid[0] && byte_ready) begin
+                bytes_sent++;
+            end
+            unload_valid = chance(60);
+            unload_bits = 8'($random(seed));
+            byte_ready = chance(70);
+            if (chance(1) && chance(20)) begin
+                bytes_stop = !bytes_stop;
+            end
+            if (chance(1) && chance(2)) begin
+                bytes_rst_n = 1'b0;
+                unload_line = '0;
+                #20;
+                bytes_rst_n = 1'b1;
+            end
+            @(posedge unit_clk);
+            #1;
+        end
+        $display("clock_gates_tb: byte output done at cycle %0d, %0d bytes", cycles, bytes_sent);
+        units_done++;
+    end
+
+    // Edge buffer pair
+    logic        buffer_rst_n = 1'b0;
+    logic        allocate = 1'b0;
+    logic [3:0]  allocate_slot = '0;
+    logic [10:0] allocate_line = '0;
+    logic [2:0]  allocate_rotation = '0;
+    logic        store = 1'b0;
+    logic [3:0]  store_slot = '0;
+    logic [63:0] store_q = '0;
+    logic [7:0]  store_sign_old = '0;
+    logic [3:0]  read_slot = '0;
+    logic        retire = 1'b0;
+    logic [3:0]  retire_slot = '0;
+    logic [10:0] check_line = '0;
+    logic [10:0] read_line [2];
+    logic [2:0]  read_rotation [2];
+    logic [63:0] read_q [2];
+    logic [7:0]  read_sign_old [2];
+    logic        check_match [2];
+
+    ldpc_edge_buffer buffer_gated (
+        .clk              (unit_clk),
+        .rst_n            (buffer_rst_n),
+        .scan_mode        (1'b0),
+        .allocate         (allocate),
+        .allocate_slot    (allocate_slot),
+        .allocate_line    (allocate_line),
+        .allocate_rotation(allocate_rotation),
+        .store            (store),
+        .store_slot       (store_slot),
+        .store_q          (store_q),
+        .store_sign_old   (store_sign_old),
+        .read_slot        (read_slot),
+        .read_line        (read_line[0]),
+        .read_rotation    (read_rotation[0]),
+        .read_q           (read_q[0]),
+        .read_sign_old    (read_sign_old[0]),
+        .retire           (retire),
+        .retire_slot      (retire_slot),
+        .check_line       (check_line),
+        .check_match      (check_match[0])
+    );
+
+    ldpc_edge_buffer buffer_open (
+        .clk              (unit_clk),
+        .rst_n            (buffer_rst_n),
+        .scan_mode        (1'b0),
+        .allocate         (allocate),
+        .allocate_slot    (allocate_slot),
+        .allocate_line    (allocate_line),
+        .allocate_rotation(allocate_rotation),
+        .store            (store),
+        .store_slot       (store_slot),
+        .store_q          (store_q),
+        .store_sign_old   (store_sign_old),
+        .read_slot        (read_slot),
+        .read_line        (read_line[1]),
+        .read_rotation    (read_rotation[1]),
+        .read_q           (read_q[1]),
+        .read_sign_old    (read_sign_old[1]),
+        .retire           (retire),
+        .retire_slot      (retire_slot),
+        .check_line       (check_line),
+        .check_match      (check_match[1])
+    );
+
+    // Allocate slots in turn, store each 6 cycles later and retire it 4 after that
+    logic [9:0]  pipeline_valid = '0;
+    logic [3:0]  pipeline_slot [10];
+    logic [3:0]  next_slot = '0;
+
+    initial begin
+        repeat (4) @(posedge unit_clk);
+        #1;
+        buffer_rst_n = 1'b1;
+        while (units_done < 3) begin
+            allocate = chance(85);
+            allocate_slot = next_slot;
+            allocate_line = 11'($random(seed));
+            allocate_rotation = 3'($random(seed));
+            store = pipeline_valid[5];
+            store_slot = pipeline_slot[5];
+            store_q = {$random(seed), $random(seed)};
+            store_sign_old = 8'($random(seed));
+            retire = pipeline_valid[9];
+            retire_slot = pipeline_slot[9];
+            read_slot = 4'($random(seed));
+            check_line = chance(50) ? allocate_line : buffer_gated.lines[4'($random(seed))];
+            if (chance(1) && chance(2)) begin
+                buffer_rst_n = 1'b0;
+                pipeline_valid = '0;
+                next_slot = '0;
+                allocate = 1'b0;
+                store = 1'b0;
+                retire = 1'b0;
+                #20;
+                buffer_rst_n = 1'b1;
+            end
+            @(posedge unit_clk);
+            #1;
+            pipeline_valid = {pipeline_valid[8:0], allocate};
+            for (int stage = 9; stage > 0; stage--) begin
+                pipeline_slot[stage] = pipeline_slot[stage-1];
+            end
+            pipeline_slot[0] = allocate_slot;
+            if (allocate) begin
+                next_slot = next_slot + 4'd1;
+            end
+        end
+        allocate = 1'b0;
+        store = 1'b0;
+        retire = 1'b0;
+        $display("clock_gates_tb: edge buffer done at cycle %0d", cycles);
+        units_done++;
+    end
+
+    // Force every gate of the reference copies open
+    // The force acts on the kit model's inverted latch output (m0n), which nothing outside the cell
+    // shares. Icarus joins a port with the net that it connects, so forcing a gate's enable would also
+    // force the unit's own load condition.
+    initial begin
+        force pilot_open.u_window_gate.u_cell.m0n = 1'b1;
+        force pilot_open.u_low_gate.u_cell.m0n = 1'b1;
+        force pilot_open.u_high_gate.u_cell.m0n = 1'b1;
+        force correlator_open.u_history_gate.u_cell.m0n = 1'b1;
+        force peak_open.u_magnitude_gate.u_cell.m0n = 1'b1;
+        force peak_open.u_cordic.u_data_gate.u_cell.m0n = 1'b1;
+        force bytes_open.u_column_gate.u_cell.m0n = 1'b1;
+    end
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_open_slot
+        initial force buffer_open.g_slot[slot].u_store_gate.u_cell.m0n = 1'b1;
+    end
+
+    // Count the edges that each gate of the gated copies passes
+    int window_edges = 0;
+    int low_edges = 0;
+    int high_edges = 0;
+    int history_edges = 0;
+    int magnitude_edges = 0;
+    int cordic_edges = 0;
+    int column_edges = 0;
+    int store_edges [SLOTS];
+
+    always @(posedge pilot_gated.window_clk) window_edges++;
+    always @(posedge pilot_gated.low_clk) low_edges++;
+    always @(posedge pilot_gated.high_clk) high_edges++;
+    always @(posedge correlator_gated.history_clk) history_edges++;
+    always @(posedge peak_gated.magnitude_clk) magnitude_edges++;
+    always @(posedge peak_gated.u_cordic.data_clk) cordic_edges++;
+    always @(posedge bytes_gated.column_clk) column_edges++;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_count_slot
+        initial store_edges[slot] = 0;
+        always @(posedge buffer_gated.g_slot[slot].store_clk) store_edges[slot]++;
+    end
+
+    // Compare one value of the gated copy with the open copy
+    task automatic compare(string name, int index, logic [63:0] gated, logic [63:0] open);
+        if (gated !== open) begin
+            fail($sformatf("%s[%0d]: gated copy 0x%0h, open copy 0x%0h", name, index, gated, open));
+        end
+    endtask
+
+    // Compare every gated register and every output in the middle of each cycle
+    always @(negedge clk) begin
+        if (comparing) begin
+            for (int k = 0; k < OFFSETS; k++) begin
+                compare("pilot window", k, pilot_gated.window[k], pilot_open.window[k]);
+                compare("pilot score_low", k, pilot_gated.score_low[k], pilot_open.score_low[k]);
+                compare("pilot score_carry", k, pilot_gated.score_carry[k], pilot_open.score_carry[k]);
+                compare("pilot score_high", k, pilot_gated.score_high[k], pilot_open.score_high[k]);
+            end
+            compare("pilot outputs", 0, {pilot_valid[0], pilot_offset[0], pilot_interrupted[0], pilot_armed[0], pilot_idle[0]},
+                    {pilot_valid[1], pilot_offset[1], pilot_interrupted[1], pilot_armed[1], pilot_idle[1]});
+
+            for (int k = 0; k < HISTORY; k++) begin
+                compare("correlator history_re", k, correlator_gated.history_re[k], correlator_open.history_re[k]);
+                compare("correlator history_im", k, correlator_gated.history_im[k], correlator_open.history_im[k]);
+            end
+            compare("correlator outputs", 0, {final_sample[0], window_valid[0], window_position[0], window_last[0]},
+                    {final_sample[1], window_valid[1], window_position[1], window_last[1]});
+            compare("correlator window_re", 0, window_re[0], window_re[1]);
+            compare("correlator window_im", 0, window_im[0], window_im[1]);
+
+            compare("peak absolute", 0, {peak_gated.absolute_re, peak_gated.absolute_im, peak_gated.absolute_first,
+                                         peak_gated.absolute_last, peak_gated.absolute_position},
+                    {peak_open.absolute_re, peak_open.absolute_im, peak_open.absolute_first,
+                     peak_open.absolute_last, peak_open.absolute_position});
+            compare("peak magnitude", 0, {peak_gated.magnitude, peak_gated.magnitude_first, peak_gated.magnitude_last,
+                                          peak_gated.magnitude_position},
+                    {peak_open.magnitude, peak_open.magnitude_first, peak_open.magnitude_last, peak_open.magnitude_position});
+            compare("peak previous", 0, {peak_gated.previous, peak_gated.peak_magnitude},
+                    {peak_open.previous, peak_open.peak_magnitude});
+            compare("peak neighbours", 0, {peak_gated.peak_left, peak_gated.peak_gap}, {peak_open.peak_left, peak_open.peak_gap});
+            compare("cordic x and y", 0, {peak_gated.u_cordic.x, peak_gated.u_cordic.y}, {peak_open.u_cordic.x, peak_open.u_cordic.y});
+            compare("cordic shifted", 0, {peak_gated.u_cordic.x_shifted, peak_gated.u_cordic.y_shifted},
+                    {peak_open.u_cordic.x_shifted, peak_open.u_cordic.y_shifted});
+            compare("cordic angle", 0, {peak_gated.u_cordic.angle, peak_gated.u_cordic.arctangent_step},
+                    {peak_open.u_cordic.angle, peak_open.u_cordic.arctangent_step});
+            compare("peak outputs", 0, {peak_busy[0], est_sync_valid[0], est_timing[0], est_frac[0], est_sync_edge[0],
+                                        est_sync_interrupted[0]},
+                    {peak_busy[1], est_sync_valid[1], est_timing[1], est_frac[1], est_sync_edge[1], est_sync_interrupted[1]});
+
+            for (int k = 0; k < 64; k++) begin
+                compare("byte column_bits line", k, bytes_gated.column_bits[8 * k +: 8], bytes_open.column_bits[8 * k +: 8]);
+            end
+            compare("byte outputs", 0, {unload_ready[0], holding[0], codeword_sent[0], slot_sent[0], byte_valid[0],
+                                        byte_data[0], byte_last[0]},
+                    {unload_ready[1], holding[1], codeword_sent[1], slot_sent[1], byte_valid[1], byte_data[1], byte_last[1]});
+
+            for (int k = 0; k < SLOTS; k++) begin
+                compare("edge buffer values", k, buffer_gated.values[k], buffer_open.values[k]);
+                compare("edge buffer signs", k, buffer_gated.signs[k], buffer_open.signs[k]);
+            end
+            compare("edge buffer outputs", 0, {read_line[0], read_rotation[0], read_sign_old[0], check_match[0]},
+                    {read_line[1], read_rotation[1], read_sign_old[1], check_match[1]});
+            compare("edge buffer read_q", 0, read_q[0], read_q[1]);
+        end
+    end
+
+    // Report each gate's edges; a gate that never opened was not tested
+    task automatic report_gate(string name, int edges, int restarts = -1);
+        if (restarts < 0) begin
+            $display("clock_gates_tb: %-28s %6d of %0d edges", name, edges, cycles);
+        end else begin
+            $display("clock_gates_tb: %-28s %6d of %0d edges, open at %0d restarts", name, edges, cycles, restarts);
+        end
+        if (edges == 0) begin
+            fail($sformatf("gate %s never opened, so the run does not test it", name));
+        end
+    endtask
+
+    initial begin
+        repeat (8) @(posedge unit_clk);
+        comparing = 1'b1;
+        $display("clock_gates_tb: seed %0d, comparing each gated unit with a copy whose gates are forced open", first_seed);
+        wait (units_done == 5);
+        repeat (4) @(posedge unit_clk);
+        report_gate("pilot window", window_edges, restarts_open[0]);
+        report_gate("pilot score_low", low_edges, restarts_open[1]);
+        report_gate("pilot score_high", high_edges, restarts_open[2]);
+        report_gate("correlator history", history_edges, restarts_open[3]);
+        report_gate("peak magnitude pipeline", magnitude_edges, restarts_open[4]);
+        report_gate("cordic data", cordic_edges, restarts_open[5]);
+        report_gate("byte column_bits", column_edges, restarts_open[6]);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            report_gate($sformatf("edge buffer slot %0d", slot), store_edges[slot]);
+        end
+        $display("clock_gates_tb: %0d cycles, %0d stops, %0d mismatches", cycles, stops, errors);
+        if (errors == 0) begin
+            $display("GATES PASS");
+        end else begin
+            $display("GATES FAIL %0d mismatches", errors);
+        end
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #(PERIOD_NS * 200000);
+        fail("watchdog: the units did not finish within 200,000 cycles");
+        $display("GATES FAIL watchdog");
+        $finish;
+    end
+
+endmodule
