@@ -8,8 +8,9 @@ domain, and the scan chains, which sign-off does not trace. The project checks
 these with short scripts of its own in ``checks/``, run from the make fragment
 ``flow/checks.mk``. The same fragment runs the decoder unit testbench, whose
 made-up code tables reach the hazard logic that the stand-in table never
-exercises, and the divider unit testbench, which sees the quotient register
-in cycles that no port of the top level shows.
+exercises, the divider unit testbench, which sees the quotient register
+in cycles that no port of the top level shows, and the clock-gate testbench,
+which sees every register behind a register-bank clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +53,12 @@ in cycles that no port of the top level shows.
      - The interpolation divider's ``busy``, step count and quotient register
        as its model's in every cycle
      - Icarus
+   * - ``check-clock-gates``
+     - ``checks/clock_gates_tb.sv``, ``checks/clock_gates.sh``
+     - Each unit with register-bank clock gates as a copy of itself whose
+       gates are forced open, in every cycle (Register-bank clock gates in
+       :doc:`plan`)
+     - Icarus
    * - ``check-views``
      - ``checks/views_readback.tcl``
      - The LEF and each corner's Liberty model agree with the layout and its
@@ -69,16 +76,18 @@ Each check has a target that feeds it a bad input and must fail:
 netlist's first scan input tied low), ``check-tree-bad`` (targets of 50 ps
 of skew and 0.5 ns of insertion delay, which no tree meets),
 ``check-decoder-bad`` (one expected unload bit inverted),
+``check-clock-gates-bad`` (a score gate that misses the shifts),
 ``check-reset-assertion-bad`` (a chip share of 9 ns, which no layout leaves) and
 ``check-views-bad`` (a pin of the abstract moved by 20 um, then a setup arc
 dropped from the ss model). ``make signoff`` runs the flow to the views,
 ``signoff run signoff/cmmb_sync.toml``, the scan, xprop, tree, reset
 assertion and views checks on the final database, netlist and views, the floorplan check, and
 their bad-input targets, and fails where any part fails. CI runs
-``check-decoder`` and ``check-decoder-bad``, and ``check-divider`` and
-``check-divider-bad``. The divider's bad-input target works the other way
-round: it passes only when the bench fails on its bad input (Divider unit
-testbench below).
+``check-decoder`` and ``check-decoder-bad``, ``check-divider`` and
+``check-divider-bad``, and ``check-clock-gates`` and
+``check-clock-gates-bad``. The divider's and the clock gates' bad-input
+targets work the other way round: each passes only when its bench fails on
+the bad input (Divider unit testbench and Clock-gate testbench below).
 
 You set the inputs on the make command line:
 
@@ -493,6 +502,61 @@ alive to a copy in ``build/checks/divider_bad/``: ``quotient[1]`` is set to 1
 in the start cycle. It runs the same bench on that copy and passes only when
 the bench fails there with a quotient bit 1 that did not hold in a start
 cycle. With seed 1 the first such line comes at the second division.
+
+Clock-gate testbench
+--------------------
+
+``check-clock-gates`` compiles ``checks/clock_gates_tb.sv`` with the gated
+units (``pilot_search``, ``correlator``, ``peak_unit`` with
+``cordic_angle``, ``byte_output`` and ``ldpc_edge_buffer``), the SRAM model
+and the kit's clock-gate model in Icarus. Each unit is instantiated twice and
+both copies get the same inputs. In the second copy the bench forces every
+bank gate open at the kit model's latch output, so that copy loads as the
+units did before they had bank gates. The bench compares every gated register
+and every output of the two copies in the middle of each cycle, and reports a
+difference with the register's name and index. Unknown values count, so a
+bank that the gated copy never loaded shows against the open copy.
+
+Both copies run on one clock behind a root gate of the bench's own, which it
+closes for 1 to 40 cycles at random, more often while a score shift or the
+CORDIC runs and in the cycle before a block of the correlator ends. The
+stimulus follows each unit's protocol:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Stimulus
+   * - ``pilot_search``
+     - Five symbols of 4,096 random bins, two with gaps, one cut short by the
+       next ``fft_first``, one cut by a reset and one re-armed in its middle
+   * - ``correlator``
+     - A search cut by a reset, one started again, then a whole search of two
+       positions, with samples 8 or 9 cycles apart
+   * - ``peak_unit``
+     - 60 searches of 1 to 12 window sums 26 to 85 cycles apart, with
+       ``final_sample`` before the last, random stop requests, one search cut
+       by a reset and one by a new start
+   * - ``byte_output``
+     - Lines in order with random gaps, random ``byte_ready``, stop requests
+       and resets, until the others end
+   * - ``ldpc_edge_buffer``
+     - An allocate in most cycles, slots in turn, each stored 6 cycles and
+       retired 10 cycles after its allocate, random reads and line checks,
+       and resets
+
+At the end the bench prints how many edges each bank gate passed and, for the
+seven gates outside the edge buffer, at how many restarts it was open on the
+first edge. A gate that never opened fails the run. With seed 1 the run takes
+39,697 cycles with 309 stops and 71 s, and ends with GATES PASS. The bench
+stops at the 20th difference.
+
+``check-clock-gates-bad`` copies the RTL to ``build/checks/clock_gates_bad/``,
+removes ``shifting`` from the enable of the pilot search's ``score_low``
+gate, and runs the same bench on that copy. It passes only when the bench
+fails there on ``score_low``. With seed 1 the first difference comes at
+163 ns, in the first clearing shift.
 
 Design faults
 -------------

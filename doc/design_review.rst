@@ -8,7 +8,8 @@ from a second review after the first fixes, and DR14 to DR21 from a review of
 the plan against :doc:`interface` once both were written. DR22 is the case
 that changed the ring crossing and the resets after those reviews, and DR23 a
 fault that the testbench found in the ring node. DR24 and DR25 come from a
-review of the reset split that closes DR12 (Reset withdrawal in :doc:`plan`). The runs named below are the
+review of the reset split that closes DR12 (Reset withdrawal in :doc:`plan`). DR26 is a case worked
+through for the register-bank clock gates (Register-bank clock gates in :doc:`plan`). The runs named below are the
 top-level testbench's runs, which the Runs section of :doc:`verification`
 describes.
 
@@ -348,3 +349,24 @@ describes.
      - The integration notes ask for each reset flip-flop on its pin's side,
        ``rst_decoder_n``'s south of the block by the byte receivers.
      - None in the block; the chip's own timing.
+   * - DR26
+     - A pilot symbol's first bin starts the 65-cycle clearing shift of the
+       65 scores, which ends before the first pilot window completes. A
+       score gate that opens on the pilot strobes alone (``add_pilot``,
+       ``carry_pending``), as an accumulator suggests, passes no edge during
+       the shift. The last symbol's scores are never cleared, the new symbol
+       adds onto them, the readout shift at the symbol's end is lost too, and
+       the offset is wrong.
+     - serious
+     - Each score gate also opens while ``shifting``. Every gated register
+       keeps its own load condition, so a gate that opens too often changes
+       nothing. Each bank gate takes the root gate's output, so its latch
+       follows the frozen enable through a stop and passes the first edge
+       after the restart when a load is due, as a slot's store can be when
+       the decoder domain stops in the middle of a codeword.
+     - ``make check-clock-gates``: each gated unit against a copy with its
+       gates forced open, in every cycle, under random stops (with seed 1 the
+       score gates are open on the first edge after 13 and 16 restarts).
+       ``make check-clock-gates-bad`` plants this case and fails at 163 ns,
+       on the first clearing shift. The ``pilot`` run compares every
+       symbol's offset.

@@ -121,6 +121,151 @@ always-on part and the ring's error path are still timed. In ``shift`` the
 eight chains run at 25 MHz: chains 0 to 2 in the sample domain, 3 to 6 in the
 decoder domain and 7 on the ring.
 
+Register-bank clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nearly all register power is clock-pin energy, which a flip-flop draws on
+every edge whether its data changes or not. In release 1.2 (run 24) sign-off
+gives the registers 21.4 mW on the workload run, about 2.3 uW for each of the
+9,449 flip-flops, and the clock tree 17.9 mW. The sample clock runs at eight
+times the sample rate, and several large banks load only on one strobe, so
+each such bank sits behind a clock gate of its own. The table gives the banks,
+their enables, and the share of its domain's edges that each gate passes in
+the workload run, which sends no FFT symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 33 11 22 17
+
+   * - Unit
+     - Registers
+     - Flip-flops
+     - Enable
+     - Edges passed (workload)
+   * - ``pilot_search``
+     - ``window``
+     - 1,040
+     - ``square_valid``
+     - 0
+   * - ``pilot_search``
+     - ``score_low``, ``score_carry``
+     - 1,105
+     - ``shifting`` or ``add_pilot``
+     - 0
+   * - ``pilot_search``
+     - ``score_high``
+     - 390
+     - ``shifting`` or ``carry_pending``
+     - 0
+   * - ``correlator``
+     - ``history_re``, ``history_im``
+     - 1,024
+     - ``block_done``
+     - 39 of 50,846
+   * - ``peak_unit``
+     - ``absolute_``, ``magnitude`` registers, ``previous``,
+       ``peak_magnitude``, ``peak_left``, ``peak_gap``
+     - 169
+     - ``window_valid``, ``absolute_valid`` or ``magnitude_valid``
+     - 24 of 50,846
+   * - ``cordic_angle``
+     - ``x``, ``y``, ``angle``, ``x_shifted``, ``y_shifted``,
+       ``arctangent_step``
+     - 124
+     - ``start`` or ``busy``
+     - 216 of 50,846
+   * - ``byte_output``
+     - ``column_bits``
+     - 512
+     - ``fill``
+     - 576 of 45,194
+   * - ``ldpc_edge_buffer``, one gate for each of 16 slots
+     - the slot's value and sign
+     - 72 each
+     - a store to that slot
+     - 2,592 of 45,194 each
+
+Every register behind a bank gate keeps its own load condition. A gate
+therefore only removes edges at which nothing would load, and an edge that it
+passes without need changes nothing. An enable must be true in every cycle in
+which a register behind its gate can change. For the scores that includes the
+shifts, which clear them at a symbol's start and read them out at its end, and
+not only the adds (DR26 in :doc:`design_review`). No gated register has a
+reset, so a reset needs no edge. Every enable comes from registers that reset
+to 0, so the bank gates are closed while their domain is in reset.
+
+Each bank gate takes its domain's gated clock from the root gate, so a stop
+freezes the banks with the rest of the domain. While the root gate is closed,
+a bank gate's latch is open and follows its enable, so the first edge after a
+restart passes exactly when the frozen state needs it, and a restart still
+takes one cycle (`Restart latency`_). This case occurs in the decoder domain,
+which stops in the middle of a codeword, so a slot's store can fall due on
+that first edge.
+
+The bank gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind the
+``clock_gate`` wrapper, like the root gates, with the test enable tied to
+``scan_mode``. They are open in scan shift, and the chains shift through the
+gated flip-flops. Port registers stay on the domain's clock, because they must
+sit within 0.5 ns of the domain's mean clock arrival. These are the ``est_``,
+``byte_`` and ``sb_`` output registers and the registers that sample the
+``smp_``, ``fft_`` and ``sb_`` inputs. RAM clocks are never gated. The edge
+buffer's line and rotation registers stay ungated too, because they load on an
+allocate that comes through the read-after-write compare, and a gate needs its
+enable earlier than a register does.
+
+Smaller banks stay on the domain's clock, since each would save under 0.2 mW:
+the correlator's per-sample registers (74 flip-flops), the check-node units'
+result registers (144, loaded once in six decoder cycles), the decoder's load
+and unload registers (69 and 64), the best score (36), the divider (53) and
+the peak angle (16). Registers that load in every cycle, such as the bin
+power pipeline and the decoder's edge pipeline, have no enable to gate.
+
+The saving in the table below is an estimate: the flip-flops behind each gate,
+times 2.3 uW, times the share of the domain's edges that the gate removes in
+the workload run. Sign-off has not yet measured power on a layout with the
+bank gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Gate
+     - Edges removed
+     - Saving (mW, estimate)
+   * - Pilot window
+     - 100%
+     - 2.39
+   * - Pilot score, low half
+     - 100%
+     - 2.54
+   * - Pilot score, high half
+     - 100%
+     - 0.90
+   * - Correlator history
+     - 99.9%
+     - 2.35
+   * - Peak magnitude pipeline
+     - 99.95%
+     - 0.39
+   * - CORDIC data
+     - 99.6%
+     - 0.28
+   * - Byte column buffers
+     - 98.7%
+     - 1.16
+   * - Edge buffer slots, 16 gates
+     - 94.3%
+     - 2.50
+   * - Registers, total
+     - 
+     - 12.5
+
+The clock tree falls roughly in proportion to the leaf edges that the gates
+remove, which are 58% of the flip-flops' edges, so it should drop from
+17.9 mW to about 7.6 mW. Logic and clock together would then fall from
+51.2 mW to about 28 mW, also an estimate. The 23 gate cells draw clock power
+of their own on every edge, which these figures leave out.
+
 Units
 -----
 
@@ -422,7 +567,12 @@ Clock and reset trees
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each fast domain's root gate sits near the centre of its region, with the
-always-on part beside it. The reset synchronizer sits by its reset pin, and
+always-on part beside it. The register-bank gates (`Register-bank clock
+gates`_) sit beside the root gate, one stage below it, and each one's subtree
+is balanced with the rest of the domain, so the gated flip-flops keep to the
+same skew and insertion delay. The tree stage has not yet been run with them,
+and its repair script still takes every clock-gate cell for a root gate. The
+reset synchronizer sits by its reset pin, and
 the port registers of the ``est_``, ``sb_`` and ``byte_`` outputs by their
 pins. Each domain must keep
 its skew within 0.6 ns and its insertion delay within 3.5 ns, RAM clock pins

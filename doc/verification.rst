@@ -255,6 +255,48 @@ on the RTL of the current commit it gives the following.
      - 87, 99
      - 50 each
 
+Unit testbenches
+----------------
+
+Three unit testbenches in ``checks/`` reach what the top-level runs cannot
+show. Their make targets are in ``flow/checks.mk``, CI runs each with its
+bad-input target, and :doc:`checks` describes them. Times are wall-clock
+seconds on the project machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 10 10
+
+   * - Make target
+     - What it covers
+     - Tool
+     - Time
+   * - ``check-decoder``
+     - The decoder against the model's unload and cycle counts, with code
+       tables that make the hazard logic act
+     - Verilator
+     - 16
+   * - ``check-divider``
+     - The interpolation divider's ``busy``, step count and quotient in every
+       cycle against its model, over 4,000 divisions
+     - Icarus
+     - 1
+   * - ``check-clock-gates``
+     - Each unit with register-bank clock gates (Register-bank clock gates
+       in :doc:`plan`) against a copy whose gates are forced open, every
+       gated register and output in every cycle, under random stops and
+       resets
+     - Icarus
+     - 71
+
+The clock-gate testbench fails as soon as a gate loses an edge at which a
+register behind it would have loaded a new value. With seed 1 it runs 39,697
+cycles with 309 stops, and every one of the 23 bank gates opens. Each of the
+seven gates outside the edge buffer is open on the first edge after at least
+8 of the restarts. ``check-clock-gates-bad`` runs it on a pilot search whose
+``score_low`` gate lacks the shift term (DR26 in :doc:`design_review`), and
+the bench fails at 163 ns, on the first clearing shift.
+
 Known misses
 ------------
 
@@ -315,6 +357,9 @@ Known misses
   survives. The crossings check would reject the change on a netlist, since
   the raw reset then reaches the clears in functional mode, but the mutant
   check runs only this bench. No catching test is written for it.
+* The clock-gate testbench compares each unit with its own copy, so a wrong
+  load condition, which both copies share, passes there. The top-level runs
+  cover the load conditions.
 * Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
   With ``scan_mode`` high the RAMs are deselected and the functional outputs
   have no defined value, and the chains exist only in the netlist, so a
