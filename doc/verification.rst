@@ -360,6 +360,13 @@ Known misses
 * The clock-gate testbench compares each unit with its own copy, so a wrong
   load condition, which both copies share, passes there. The top-level runs
   cover the load conditions.
+* A register behind a bank gate sees an edge with its load condition false
+  only when its gate opens for another register or in scan mode. Where the
+  gate's enable equals the load condition, only scan mode reaches that arm,
+  so coverage counts five branches as missed: the ``else`` arms of the load conditions of the pilot
+  window and both score halves, the correlator's history and the edge
+  buffer's slots. Branch coverage is 98.1% (769 of 784), against 98.7%
+  before the bank gates.
 * Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
   With ``scan_mode`` high the RAMs are deselected and the functional outputs
   have no defined value, and the chains exist only in the netlist, so a
