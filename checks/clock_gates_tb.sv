@@ -41,7 +41,7 @@ module clock_gates_tb;
         end
     endtask
 
-    // Clock, and a root gate that stops the units at random points
+    // Run the units behind a root gate of their own
     logic clk = 1'b0;
     logic running = 1'b1;
     logic unit_clk;
@@ -92,7 +92,7 @@ module clock_gates_tb;
         cycles++;
     end
 
-    // Pilot search pair
+    // Pair the pilot searches
     logic        pilot_rst_n = 1'b0;
     logic        pilot_arm = 1'b0;
     logic        pilot_stop = 1'b0;
@@ -179,7 +179,7 @@ module clock_gates_tb;
         pilot_rst_n = 1'b1;
         pilot_wait(4);
 
-        // Whole symbol, then one with gaps cut by the next fft_first
+        // Send a whole symbol, then one with gaps cut by the next fft_first
         pilot_pulse_arm();
         pilot_symbol(4096, 0);
         pilot_wait(200);
@@ -188,7 +188,7 @@ module clock_gates_tb;
         pilot_symbol(4096, 20);
         pilot_wait(200);
 
-        // Reset during a symbol, then arm during the next one
+        // Reset in a symbol, then arm in the next one
         pilot_pulse_arm();
         fork
             pilot_symbol(4096, 0);
@@ -211,7 +211,7 @@ module clock_gates_tb;
         units_done++;
     end
 
-    // Correlator pair
+    // Pair the correlators
     logic        correlator_rst_n = 1'b0;
     logic        search_start = 1'b0;
     logic [9:0]  search_blocks = 10'd1;
@@ -286,7 +286,7 @@ module clock_gates_tb;
         #1;
         correlator_rst_n = 1'b1;
 
-        // A search cut by a reset, one restarted, then a whole one of two positions
+        // Run a search cut by a reset, one started again, then a whole one of two positions
         correlator_start(1);
         correlator_samples(300);
         correlator_rst_n = 1'b0;
@@ -300,7 +300,7 @@ module clock_gates_tb;
         units_done++;
     end
 
-    // Peak unit pair
+    // Pair the peak units
     logic        peak_rst_n = 1'b0;
     logic        peak_start = 1'b0;
     logic        peak_stop = 1'b0;
@@ -359,7 +359,7 @@ module clock_gates_tb;
         .est_sync_interrupted(est_sync_interrupted[1])
     );
 
-    // Send one search of window sums, 30 to 90 cycles apart, the last after final_sample
+    // Send one search of window sums, 26 to 85 cycles apart, the last after final_sample
     task automatic peak_search(int windows);
         peak_start = 1'b1;
         @(posedge unit_clk);
@@ -397,7 +397,7 @@ module clock_gates_tb;
         #1;
         peak_rst_n = 1'b1;
 
-        // Searches of 1 to 12 positions, one cut by a reset and one by a new start
+        // Run searches of 1 to 12 positions, one cut by a reset and one by a new start
         for (int search = 0; search < 60; search++) begin
             if (search == 20) begin
                 fork
@@ -430,7 +430,7 @@ module clock_gates_tb;
         units_done++;
     end
 
-    // Byte output pair
+    // Pair the byte outputs
     logic        bytes_rst_n = 1'b0;
     logic        bytes_stop = 1'b0;
     logic        unload_valid = 1'b0;
@@ -516,7 +516,7 @@ module clock_gates_tb;
         units_done++;
     end
 
-    // Edge buffer pair
+    // Pair the edge buffers
     logic        buffer_rst_n = 1'b0;
     logic        allocate = 1'b0;
     logic [3:0]  allocate_slot = '0;
@@ -737,7 +737,7 @@ module clock_gates_tb;
         end
     end
 
-    // Report each gate's edges; a gate that never opened was not tested
+    // Report each gate's edges, and fail a gate that never opened
     task automatic report_gate(string name, int edges, int restarts = -1);
         if (restarts < 0) begin
             $display("clock_gates_tb: %-28s %6d of %0d edges", name, edges, cycles);
@@ -774,7 +774,7 @@ module clock_gates_tb;
         $finish;
     end
 
-    // Watchdog
+    // Stop a run that hangs
     initial begin
         #(PERIOD_NS * 200000);
         fail("watchdog: the units did not finish within 200,000 cycles");

@@ -549,7 +549,7 @@ stimulus follows each unit's protocol:
 At the end the bench prints how many edges each bank gate passed and, for the
 seven gates outside the edge buffer, at how many restarts it was open on the
 first edge. A gate that never opened fails the run. With seed 1 the run takes
-39,697 cycles with 309 stops and 71 s, and ends with GATES PASS. The bench
+39,697 cycles with 309 stops in 62 to 71 s, and ends with GATES PASS. The bench
 stops at the 20th difference.
 
 ``check-clock-gates-bad`` copies the RTL to ``build/checks/clock_gates_bad/``,
