@@ -280,7 +280,7 @@ seconds on the project machine.
      - The interpolation divider's ``busy``, step count and quotient in every
        cycle against its model, over 4,000 divisions
      - Icarus
-     - 1
+     - 2
    * - ``check-clock-gates``
      - Each unit with register-bank clock gates (Register-bank clock gates
        in :doc:`plan`) against a copy whose gates are forced open, every
