@@ -153,6 +153,32 @@ buffer's net, which drives the root gate too, keeps its load: with the first
 stage taken, the next one's input came onto that net and the whole gated
 decoder tree stood 28 ps later in a trial on run 22's placement.
 
+The register-bank gates (the plan's Register-bank clock gates) stand in
+columns of ``BANK_GATE_COLUMN`` just east of their domain's root gate, fixed
+there by the floorplan stage. Left on their domain's tree, each bank gate
+counted as a macro sink, and the builder delayed the whole register tree of
+the decoder to the deepest bank's subtree, 4.9 ns of insertion delay. The
+script therefore takes the bank gates off before the build and hangs them
+straight on their root gate's output afterwards, one stage below it and
+level with the domain tree's first buffer. ``cts_banks.tcl`` then builds
+each bank's subtree in a session of its own (a second build in the first
+session stopped with CTS-0065), with the bank gates locked where they stand:
+placed only, the builder moved them up to 550 um towards their registers.
+The same leaf repairs as above (``cts_leaves.tcl``) then run over the new
+subtrees.
+
+``cts_repair.tcl`` balances the subtrees. The builder roots each tree at its
+sinks' centre, so each gate first drove a long wire to its tree's first
+buffer. The sample root gate drove 500 um and six bank gates, with 0.69 ns
+of slew at the far end, and each bank gate then took 0.89 ns. Each tree's
+first buffer is therefore moved beside its gate. Gates of banks under
+``BANK_GATE_SHARED`` registers hang on one ``CTS_ROOT_BUFFER`` beside their
+root gate: their subtrees are shallow, and with all sixteen edge-buffer
+gates on it the decoder's root gate drove 22 loads and its tree stood
+0.4 ns later. Then, in rounds, every gate whose bank's mean arrival stands
+more than ``CTS_SATELLITE_LAG`` ahead of its domain's mean gets one more
+``CTS_ROOT_BUFFER`` stage at its output, at most ``BANK_GATE_STAGES``.
+
 In shift all three roots carry the tester clock, and sign-off holds the
 registers on the scan and ring ports within 1.2 ns of their mean arrival. The
 ring's tree is much shallower than the fast domains' (2.3 ns apart in run

@@ -28,6 +28,10 @@ export CTS_SATELLITE_DIRECT := 2000
 # Satellites more than this (ns) ahead of their core's mean arrival get a delay stage, and those more
 # than this after it start their chain at the gate
 export CTS_SATELLITE_LAG    := 0.2
+# Delay stages at most behind a register-bank gate, whose subtree is shallower than its domain's tree
+export BANK_GATE_STAGES     := 4
+# Bank gates of fewer registers than this share one buffer beside their root gate
+export BANK_GATE_SHARED     := 200
 # A chain point with macros within this reach (um) above and below lies in a channel between RAM rows
 export CTS_CHANNEL_REACH    := 200
 export CTS_MAX_SLEW         := 0.25
@@ -96,7 +100,7 @@ scan: place
 	$(call stage,$(B)/5_scan.odb,$(B)/4_place.odb $(SCRIPTS)/scan_stitch.tcl $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl)
 
 cts: scan
-	$(call stage,$(B)/6_cts.odb,$(B)/5_scan.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/backend_shift_hold.tcl $(BACKEND_SETUP) $(SDC_FILES),{ $(OPENROAD) $(SCRIPTS)/cts.tcl && $(OPENROAD) $(SCRIPTS)/cts_repair.tcl && $(OPENROAD) $(SCRIPTS)/backend_shift_hold.tcl; })
+	$(call stage,$(B)/6_cts.odb,$(B)/5_scan.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/cts_leaves.tcl $(SCRIPTS)/cts_banks.tcl $(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/backend_shift_hold.tcl $(BACKEND_SETUP) $(SDC_FILES),{ $(OPENROAD) $(SCRIPTS)/cts.tcl && $(OPENROAD) $(SCRIPTS)/cts_banks.tcl && $(OPENROAD) $(SCRIPTS)/cts_repair.tcl && $(OPENROAD) $(SCRIPTS)/backend_shift_hold.tcl; })
 
 # Routing
 route-global: cts

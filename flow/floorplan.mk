@@ -16,6 +16,9 @@ export MACRO_HALO_Y   := 7
 # pins
 export EST_PIN_PITCH := 5
 
+# register-bank gates beside each root gate, in columns of
+export BANK_GATE_COLUMN := 6
+
 # taps
 export TAP_CELL     := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE := 14

@@ -260,3 +260,15 @@ proc bound_reset_assertion {} {
     }
     puts "reset assertion: $bounded port registers bounded"
 }
+
+# Add a clock buffer at a point, driven from a net, and return its output net
+proc add_buffer {block master name input point} {
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}[lmap value $point { expr {int($value)} }]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    return $output
+}

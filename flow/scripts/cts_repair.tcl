@@ -2,7 +2,7 @@
 
 # This runs in a session of its own: in the tree builder's session, which read the constraints with
 # ideal clocks first, the timer kept ideal slews on the clock network after they were read again.
-read_db $::env(BUILD_DIR)/6_1_tree.odb
+read_db $::env(BUILD_DIR)/6_2_banks.odb
 source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/backend_common.tcl
@@ -17,7 +17,7 @@ read_built_constraints
 # them, the timer left out the path ahead of the gate until the next edit.
 set gate_trees {}
 foreach inst [$block getInsts] {
-    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    if {![string match *sdlclkp* [[$inst getMaster] getName]] || ![string match *_control.* [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
     set port ""
@@ -37,6 +37,32 @@ foreach inst [$block getInsts] {
     }
     dict set gate_trees $port [[$inst findITerm GCLK] getNet]
 }
+
+# Find each domain's register-bank gates
+set bank_gates {}
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]] || [string match *_control.* [$inst getName]]} continue
+    dict lappend bank_gates [expr {[string match u_sample.* [$inst getName]] ? "clk_sample" : "clk_decoder"}] $inst
+}
+
+# Put the first buffer of each gated tree beside its gate
+# The builder roots each tree at its sinks' centre, so the gate itself drove the wire there: the sample
+# root gate drove 500 um to its tree's first buffer and six bank gates, and took 0.77 ns, with 0.69 ns
+# of slew at the far end, where each bank gate then took 0.89 ns (the bank gates' first trial).
+set moved_first 0
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] gate_x gate_y
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![string match clkbuf_0_* [$load getName]]} continue
+        $load setLocation $gate_x [expr {$gate_y + [[$inst getMaster] getHeight]}]
+        incr moved_first
+    }
+}
+legalize
+puts "cts: $moved_first first tree buffers put beside their gates"
 
 # Find the registers that a clock net reaches through buffers, past none whose name matches skip
 proc tree_registers {net {skip ""}} {
@@ -72,6 +98,33 @@ proc mean_arrival {pins} {
     foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
     return [expr {$total / [llength $pins]}]
 }
+
+# Hang the gates of small banks on one buffer beside their root gate
+# A small bank's subtree is shallow and needs a stage anyway, and with every bank gate on it the
+# decoder's root gate drove 22 loads with 0.68 ns of slew, which made its whole tree 0.6 ns later.
+dict for {port gates} $bank_gates {
+    set small {}
+    foreach gate $gates {
+        if {[llength [tree_registers [[$gate findITerm GCLK] getNet]]] < $::env(BANK_GATE_SHARED)} { lappend small $gate }
+    }
+    if {[llength $small] < 2} continue
+    set root_net [dict get $gate_trees $port]
+    set root_gate [[driver_of $root_net] getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] ${port}_small_banks]
+    set net [odb::dbNet_create $block ${port}_small_banks]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $net
+    lassign [$root_gate getLocation] x y
+    $buffer setLocation $x [expr {$y - [[$root_gate getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    foreach gate $small {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+    }
+    puts "cts: [llength $small] bank gates of $port under $::env(BANK_GATE_SHARED) registers on ${port}_small_banks"
+}
+legalize
 
 # Delay the satellites of each gated tree to its core's mean arrival
 # A chain's length follows its distance alone, so most satellites came about 0.4 ns ahead of the core
@@ -129,6 +182,46 @@ dict for {port gated_net} $gate_trees {
         puts [format "cts: %s at %.3f ns against its core's %.3f ns after %d delay stages%s" \
             $satellite [mean_arrival $registers] $target $added $direct]
     }
+}
+
+# Delay each bank gate's subtree to its domain's mean arrival
+# A bank's subtree covers less than its domain's tree and has fewer levels. In each round, a stage of
+# CTS_ROOT_BUFFER goes in at the output of every gate whose bank stands more than CTS_SATELLITE_LAG early.
+estimate_parasitics -placement
+set bank_state {}
+dict for {port gates} $bank_gates {
+    set target [mean_arrival [spread_sample [tree_registers [dict get $gate_trees $port]] 400]]
+    foreach gate $gates {
+        set registers [tree_registers [[$gate findITerm GCLK] getNet]]
+        if {![llength $registers]} { error "bank gate [$gate getName] clocks no register" }
+        dict set bank_state $gate [list $target $registers [[$gate findITerm GCLK] getNet] 0]
+    }
+}
+for {set round 0} {$round < $::env(BANK_GATE_STAGES)} {incr round} {
+    set added 0
+    dict for {gate state} $bank_state {
+        lassign $state target registers net stages
+        if {[mean_arrival $registers] >= $target - $::env(CTS_SATELLITE_LAG)} continue
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] [$gate getName]_delay[incr stages]]
+        set output [odb::dbNet_create $block [$gate getName]_delay$stages]
+        $output setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $output }
+        }
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $output
+        $delay setLocation {*}[$gate getLocation]
+        $delay setPlacementStatus PLACED
+        dict set bank_state $gate [list $target $registers $output $stages]
+        incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+}
+dict for {gate state} $bank_state {
+    lassign $state target registers net stages
+    puts [format "cts: bank gate %s, %d registers at %.3f ns against the domain's %.3f ns after %d delay stages" \
+        [$gate getName] [llength $registers] [mean_arrival $registers] $target $stages]
 }
 
 # Bring each domain's always-on registers back level with its gated ones

@@ -240,6 +240,32 @@ set sample_gate [place_gate *sample_control* [expr {($x0 + $notch_x) / 2}] [expr
 set decoder_gate [place_gate *decoder_control* $half_width [expr {$lower_y + $ram_height + $middle_channel / 2}]]
 puts $report "root gates: $sample_gate and $decoder_gate at their regions' centres"
 
+# Stack each domain's register-bank gates beside its root gate, fixed through global placement
+# A bank gate takes its clock straight from the root gate, so its subtree starts level with the
+# domain's first tree buffer; columns of BANK_GATE_COLUMN gates stand east of the root gate.
+foreach {root unit} [list $sample_gate u_sample. $decoder_gate u_decoder.] {
+    set root_inst [$block findInst $root]
+    lassign [$root_inst getLocation] root_x root_y
+    set width [[$root_inst getMaster] getWidth]
+    set height [[$root_inst getMaster] getHeight]
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {![string match *sdlclkp* [[$inst getMaster] getName]] || ![string match $unit* [$inst getName]]} continue
+        set column [expr {$index / $::env(BANK_GATE_COLUMN) + 1}]
+        set row [expr {$index % $::env(BANK_GATE_COLUMN) - $::env(BANK_GATE_COLUMN) / 2}]
+        set x [expr {$root_x + $column * ($width + round(0.92 * $dbu))}]
+        set y [expr {$root_y + $row * $height}]
+        foreach site_row [$block getRows] {
+            set box [$site_row getBBox]
+            if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} { $inst setOrient [$site_row getOrient] }
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+    puts $report "bank gates: $index beside $root"
+}
+
 # Cut rows around the RAMs and add taps
 # Rows stop a gcell short of the RAMs' pin faces: the router gives the gcell row that holds a RAM's edge
 # no vertical capacity, and cells placed in it overflowed global route by one track each.
