@@ -16,7 +16,8 @@ module cordic_angle (
 
     logic               busy;
     logic               adding;
-    logic               data_clk;
+    logic               shift_clk;
+    logic               vector_clk;
     logic [3:0]         step;
     logic signed [22:0] x;
     logic signed [22:0] y;
@@ -72,25 +73,31 @@ module cordic_angle (
         end
     end
 
-    // Gate the data registers to a start and the iterations
-    clock_gate u_data_gate (
+    // Gate the shifted copies to the shift cycles
+    clock_gate u_shift_gate (
         .clk      (clk),
-        .enable   (start || busy),
+        .enable   (busy && !adding),
         .scan_mode(scan_mode),
-        .gated_clk(data_clk)
+        .gated_clk(shift_clk)
     );
 
     // Shift in a cycle of its own, since shifter and adder together miss the period
-    always_ff @(posedge data_clk) begin
-        if (busy && !adding) begin
-            x_shifted <= x >>> step;
-            y_shifted <= y >>> step;
-            arctangent_step <= arctangent;
-        end
+    always_ff @(posedge shift_clk) begin
+        x_shifted <= x >>> step;
+        y_shifted <= y >>> step;
+        arctangent_step <= arctangent;
     end
 
+    // Gate the vector and angle to a start and the add cycles
+    clock_gate u_vector_gate (
+        .clk      (clk),
+        .enable   (start || (busy && adding)),
+        .scan_mode(scan_mode),
+        .gated_clk(vector_clk)
+    );
+
     // Turn the left half-plane by half a turn; the one's complement costs one LSB
-    always_ff @(posedge data_clk) begin
+    always_ff @(posedge vector_clk) begin
         if (start) begin
             if (re[20]) begin
                 x <= 23'(~re);
@@ -101,16 +108,14 @@ module cordic_angle (
                 y <= 23'(im);
                 angle <= 16'h0000;
             end
-        end else if (busy && adding) begin
-            if (!y[22]) begin
-                x <= x + y_shifted;
-                y <= y - x_shifted;
-                angle <= angle + arctangent_step;
-            end else begin
-                x <= x - y_shifted;
-                y <= y + x_shifted;
-                angle <= angle - arctangent_step;
-            end
+        end else if (!y[22]) begin
+            x <= x + y_shifted;
+            y <= y - x_shifted;
+            angle <= angle + arctangent_step;
+        end else begin
+            x <= x - y_shifted;
+            y <= y + x_shifted;
+            angle <= angle - arctangent_step;
         end
     end
 

@@ -307,13 +307,11 @@ module correlator (
     );
 
     always_ff @(posedge history_clk) begin
-        if (block_done) begin
-            history_re[0] <= block_re;
-            history_im[0] <= block_im;
-            for (int k = 1; k < WINDOW_BLOCKS; k++) begin
-                history_re[k] <= history_re[k - 1];
-                history_im[k] <= history_im[k - 1];
-            end
+        history_re[0] <= block_re;
+        history_im[0] <= block_im;
+        for (int k = 1; k < WINDOW_BLOCKS; k++) begin
+            history_re[k] <= history_re[k - 1];
+            history_im[k] <= history_im[k - 1];
         end
     end
 

@@ -83,10 +83,8 @@ module ldpc_edge_buffer (
         );
 
         always_ff @(posedge store_clk) begin
-            if (store_here[slot]) begin
-                value <= store_q;
-                sign <= store_sign_old;
-            end
+            value <= store_q;
+            sign <= store_sign_old;
         end
 
         assign values[slot] = value;

@@ -22,6 +22,7 @@ module peak_unit (
 );
 
     // Magnitude pipeline
+    logic        absolute_clk;
     logic        magnitude_clk;
     logic        absolute_valid;
     logic        absolute_first;
@@ -46,6 +47,8 @@ module peak_unit (
     logic        waiting_right;
     logic        negative;
     logic [20:0] previous;
+    logic        previous_clk;
+    logic        peak_clk;
 
     // Comparison with the peak
     logic        greater;
@@ -82,32 +85,35 @@ module peak_unit (
         end
     end
 
-    // Gate the pipeline's data to its three strobes
+    // Load each stage on its own strobe
+    clock_gate u_absolute_gate (
+        .clk      (clk),
+        .enable   (window_valid),
+        .scan_mode(scan_mode),
+        .gated_clk(absolute_clk)
+    );
+
+    always_ff @(posedge absolute_clk) begin
+        absolute_re <= window_re[20] ? 20'(-window_re) : 20'(window_re);
+        absolute_im <= window_im[20] ? 20'(-window_im) : 20'(window_im);
+        absolute_first <= window_position == 10'd0;
+        absolute_last <= window_last;
+        absolute_position <= window_position;
+    end
+
+    // Add them into the magnitude measure
     clock_gate u_magnitude_gate (
         .clk      (clk),
-        .enable   (window_valid || absolute_valid || magnitude_valid),
+        .enable   (absolute_valid),
         .scan_mode(scan_mode),
         .gated_clk(magnitude_clk)
     );
 
     always_ff @(posedge magnitude_clk) begin
-        if (window_valid) begin
-            absolute_re <= window_re[20] ? 20'(-window_re) : 20'(window_re);
-            absolute_im <= window_im[20] ? 20'(-window_im) : 20'(window_im);
-            absolute_first <= window_position == 10'd0;
-            absolute_last <= window_last;
-            absolute_position <= window_position;
-        end
-    end
-
-    // Add them into the magnitude measure
-    always_ff @(posedge magnitude_clk) begin
-        if (absolute_valid) begin
-            magnitude <= {1'b0, absolute_re} + {1'b0, absolute_im};
-            magnitude_first <= absolute_first;
-            magnitude_last <= absolute_last;
-            magnitude_position <= absolute_position;
-        end
+        magnitude <= {1'b0, absolute_re} + {1'b0, absolute_im};
+        magnitude_first <= absolute_first;
+        magnitude_last <= absolute_last;
+        magnitude_position <= absolute_position;
     end
 
     // Compare with the peak; the earliest of equal magnitudes stays the peak
@@ -157,15 +163,29 @@ module peak_unit (
         end
     end
 
-    always_ff @(posedge magnitude_clk) begin
-        if (magnitude_valid) begin
-            previous <= magnitude;
-            if (new_peak) begin
-                peak_magnitude <= magnitude;
-                peak_left <= previous;
-                peak_gap <= gap;
-            end
-        end
+    // Keep the previous magnitude, and the peak with its left neighbour
+    clock_gate u_previous_gate (
+        .clk      (clk),
+        .enable   (magnitude_valid),
+        .scan_mode(scan_mode),
+        .gated_clk(previous_clk)
+    );
+
+    clock_gate u_peak_gate (
+        .clk      (clk),
+        .enable   (magnitude_valid && new_peak),
+        .scan_mode(scan_mode),
+        .gated_clk(peak_clk)
+    );
+
+    always_ff @(posedge previous_clk) begin
+        previous <= magnitude;
+    end
+
+    always_ff @(posedge peak_clk) begin
+        peak_magnitude <= magnitude;
+        peak_left <= previous;
+        peak_gap <= gap;
     end
 
     peak_divider u_divider (

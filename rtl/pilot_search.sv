@@ -149,11 +149,9 @@ module pilot_search (
     );
 
     always_ff @(posedge window_clk) begin
-        if (square_valid) begin
-            window[0] <= power;
-            for (int k = 1; k < OFFSETS; k++)
-                window[k] <= window[k-1];
-        end
+        window[0] <= power;
+        for (int k = 1; k < OFFSETS; k++)
+            window[k] <= window[k-1];
     end
 
     // Sequence the score shifts
@@ -208,8 +206,10 @@ module pilot_search (
     // Gate each half of the scores to its shifts and adds
     // The gates open for the shifts as well as the adds, because the shifts
     // clear the scores at a symbol's start and read them out at its end.
-    logic low_clk;
-    logic high_clk;
+    logic                   low_clk;
+    logic                   carry_clk;
+    logic                   high_clk;
+    logic [POWER_WIDTH:0]   low_sum [OFFSETS];
 
     clock_gate u_low_gate (
         .clk      (clk),
@@ -225,17 +225,41 @@ module pilot_search (
         .gated_clk(high_clk)
     );
 
+    // Gate the carries to the adds alone
+    // A shift moves the low halves but leaves the carries, so the carries
+    // need a gate of their own to drop their hold arm.
+    clock_gate u_carry_gate (
+        .clk      (clk),
+        .enable   (add_pilot && !shifting),
+        .scan_mode(scan_mode),
+        .gated_clk(carry_clk)
+    );
+
+    // Add each window entry to its score's low half
+    always_comb begin
+        for (int k = 0; k < OFFSETS; k++)
+            low_sum[k] = score_low[k] + (POWER_WIDTH+1)'(window[OFFSETS-1-k]);
+    end
+
     always_ff @(posedge low_clk) begin
         if (shifting) begin
             for (int k = 0; k < OFFSETS - 1; k++)
                 score_low[k] <= score_low[k+1];
             score_low[OFFSETS-1] <= '0;
-        end else if (add_pilot) begin
+        end else begin
             for (int k = 0; k < OFFSETS; k++)
-                {score_carry[k], score_low[k]} <= score_low[k] + (POWER_WIDTH+1)'(window[OFFSETS-1-k]);
+                score_low[k] <= low_sum[k][POWER_WIDTH-1:0];
         end
     end
 
+    always_ff @(posedge carry_clk) begin
+        for (int k = 0; k < OFFSETS; k++)
+            score_carry[k] <= low_sum[k][POWER_WIDTH];
+    end
+
+    // Keep the hold arm on the high halves
+    // Without it, a select stuck at the shift would go unseen, because no
+    // top-level run has a result that depends on a carry into them.
     always_ff @(posedge high_clk) begin
         if (shifting) begin
             for (int k = 0; k < OFFSETS - 1; k++)
