@@ -163,23 +163,32 @@ check-views-bad: $(TECH_LEF_OVERLAP)
 	    echo "check-views-bad: the check failed, but not on the dropped arc"; tail -n 5 $(VIEWS_BAD)/arc.log; exit 1; fi
 	@echo "check-views-bad: the dropped setup arc fails, as it must"
 
-# Register-bank clock gates: each gated unit against a copy with its gates forced open, with random stops
+# Register-bank clock gates: each gated unit against its release 1.2 copy, with random stops
 .PHONY: check-clock-gates check-clock-gates-bad
 check-clock-gates:
 	CHECK_DIR=$(CHECK_DIR) checks/clock_gates.sh
 
-# Same bench on a copy of the pilot search whose score_low gate opens for the adds but not the shifts
-# The bench must fail on that copy, and this target passes only when it does.
+# Same bench on two copies: a score_low gate that misses the shifts, and a store gate that also opens on allocates
+# The bench must fail on each copy, on the bank concerned, and this target passes only when it does.
 CLOCK_GATES_BAD := $(CHECK_DIR)/clock_gates_bad
 check-clock-gates-bad:
 	rm -rf $(CLOCK_GATES_BAD)
-	mkdir -p $(CLOCK_GATES_BAD)/rtl
-	cp rtl/*.sv $(CLOCK_GATES_BAD)/rtl/
-	sed -i "s/\.enable   (shifting || add_pilot),/.enable   (add_pilot),/" $(CLOCK_GATES_BAD)/rtl/pilot_search.sv
-	@if cmp -s rtl/pilot_search.sv $(CLOCK_GATES_BAD)/rtl/pilot_search.sv; then \
+	mkdir -p $(CLOCK_GATES_BAD)/missing/rtl $(CLOCK_GATES_BAD)/extra/rtl
+	cp rtl/*.sv $(CLOCK_GATES_BAD)/missing/rtl/
+	cp rtl/*.sv $(CLOCK_GATES_BAD)/extra/rtl/
+	sed -i "s/\.enable   (shifting || add_pilot),/.enable   (add_pilot),/" $(CLOCK_GATES_BAD)/missing/rtl/pilot_search.sv
+	sed -i "s/\.enable   (store_here\[slot\]),/.enable   (store_here[slot] || allocate),/" $(CLOCK_GATES_BAD)/extra/rtl/ldpc_edge_buffer.sv
+	@if cmp -s rtl/pilot_search.sv $(CLOCK_GATES_BAD)/missing/rtl/pilot_search.sv; then \
 	    echo "check-clock-gates-bad: no score_low gate enable found in rtl/pilot_search.sv"; exit 1; fi
-	@if CLOCK_GATES_RTL_DIR=$(CLOCK_GATES_BAD)/rtl CHECK_DIR=$(CLOCK_GATES_BAD) checks/clock_gates.sh \
-	    > $(CLOCK_GATES_BAD)/run.log 2>&1; then echo "check-clock-gates-bad: the bench passed the lost shift edges"; exit 1; fi
-	@if ! grep -m 3 "GATES FAIL .*pilot score_low" $(CLOCK_GATES_BAD)/run.log; then \
-	    echo "check-clock-gates-bad: the bench failed, but not on the scores"; tail -n 5 $(CLOCK_GATES_BAD)/run.log; exit 1; fi
+	@if cmp -s rtl/ldpc_edge_buffer.sv $(CLOCK_GATES_BAD)/extra/rtl/ldpc_edge_buffer.sv; then \
+	    echo "check-clock-gates-bad: no store gate enable found in rtl/ldpc_edge_buffer.sv"; exit 1; fi
+	@if CLOCK_GATES_RTL_DIR=$(CLOCK_GATES_BAD)/missing/rtl CHECK_DIR=$(CLOCK_GATES_BAD)/missing checks/clock_gates.sh \
+	    > $(CLOCK_GATES_BAD)/missing/run.log 2>&1; then echo "check-clock-gates-bad: the bench passed the lost shift edges"; exit 1; fi
+	@if ! grep -m 3 "GATES FAIL .*pilot score_low" $(CLOCK_GATES_BAD)/missing/run.log; then \
+	    echo "check-clock-gates-bad: the bench failed, but not on the scores"; tail -n 5 $(CLOCK_GATES_BAD)/missing/run.log; exit 1; fi
 	@echo "check-clock-gates-bad: the lost shift edges fail, as they must"
+	@if CLOCK_GATES_RTL_DIR=$(CLOCK_GATES_BAD)/extra/rtl CHECK_DIR=$(CLOCK_GATES_BAD)/extra checks/clock_gates.sh \
+	    > $(CLOCK_GATES_BAD)/extra/run.log 2>&1; then echo "check-clock-gates-bad: the bench passed the extra store edges"; exit 1; fi
+	@if ! grep -m 3 "GATES FAIL .*edge buffer values" $(CLOCK_GATES_BAD)/extra/run.log; then \
+	    echo "check-clock-gates-bad: the bench failed, but not on the stored values"; tail -n 5 $(CLOCK_GATES_BAD)/extra/run.log; exit 1; fi
+	@echo "check-clock-gates-bad: the extra store edges fail, as they must"

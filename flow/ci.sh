@@ -52,7 +52,7 @@ step_fails decoder-bad make --no-print-directory check-decoder-bad
 step divider make --no-print-directory check-divider
 step divider-bad make --no-print-directory check-divider-bad
 
-# Register-bank clock gates against copies with the gates open, and the same bench on a copy that loses the score shifts
+# Register-bank clock gates against release 1.2's units, and the same bench on copies that lose the score shifts or gain store edges
 step clock-gates make --no-print-directory check-clock-gates
 step clock-gates-bad make --no-print-directory check-clock-gates-bad
 
