@@ -55,8 +55,8 @@ which sees every register behind a register-bank clock gate.
      - Icarus
    * - ``check-clock-gates``
      - ``checks/clock_gates_tb.sv``, ``checks/clock_gates.sh``
-     - Each unit with register-bank clock gates as a copy of itself whose
-       gates are forced open, in every cycle (Register-bank clock gates in
+     - Each unit with register-bank clock gates as release 1.2's copy of it,
+       every register in every cycle (Register-bank clock gates in
        :doc:`plan`)
      - Icarus
    * - ``check-views``
@@ -76,7 +76,8 @@ Each check has a target that feeds it a bad input and must fail:
 netlist's first scan input tied low), ``check-tree-bad`` (targets of 50 ps
 of skew and 0.5 ns of insertion delay, which no tree meets),
 ``check-decoder-bad`` (one expected unload bit inverted),
-``check-clock-gates-bad`` (a score gate that misses the shifts),
+``check-clock-gates-bad`` (a score gate that misses the shifts, then a store
+gate that also opens on allocates),
 ``check-reset-assertion-bad`` (a chip share of 9 ns, which no layout leaves) and
 ``check-views-bad`` (a pin of the abstract moved by 20 um, then a setup arc
 dropped from the ss model). ``make signoff`` runs the flow to the views,
@@ -506,21 +507,35 @@ cycle. With seed 1 the first such line comes at the second division.
 Clock-gate testbench
 --------------------
 
-``check-clock-gates`` compiles ``checks/clock_gates_tb.sv`` with the gated
-units (``pilot_search``, ``correlator``, ``peak_unit`` with
-``cordic_angle``, ``byte_output`` and ``ldpc_edge_buffer``), the SRAM model
-and the kit's clock-gate model in Icarus. Each unit is instantiated twice and
-both copies get the same inputs. In the second copy the bench forces every
-bank gate open at the kit model's latch output, so that copy loads as the
-units did before they had bank gates. The bench compares every gated register
-and every output of the two copies in the middle of each cycle, and reports a
-difference with the register's name and index. Unknown values count, so a
-bank that the gated copy never loaded shows against the open copy.
+Most registers behind a bank gate have no hold arm, so they load on every edge
+that their gate passes. A gate that passes one edge too few loses a load, and
+one that passes an edge too many loads a value that the unit should not yet
+hold. The bench catches both by comparing each gated unit with the same unit
+as release 1.2 had it, before the bank gates.
 
-Both copies run on one clock behind a root gate of the bench's own, which it
-closes for 1 to 40 cycles at random, more often while a score shift or the
-CORDIC runs and in the cycle before a block of the correlator ends. The
-stimulus follows each unit's protocol:
+``check-clock-gates`` first writes the reference copies. For each gated unit
+(``pilot_search``, ``correlator``, ``peak_unit``, ``cordic_angle``,
+``byte_output`` and ``ldpc_edge_buffer``) it takes the unit's source from
+release 1.2's commit (``c7f2925``) with ``git show``, renames the module with
+a ``_reference`` suffix and writes it to
+``build/checks/clock_gates/reference/``. The renaming covers every gated
+unit, so the reference peak unit instantiates the reference CORDIC. You can
+name another commit with ``CLOCK_GATES_RELEASE``. The check fails when the
+clone lacks that commit. It then compiles ``checks/clock_gates_tb.sv`` with
+the current units, the reference copies, the SRAM model and the kit's
+clock-gate model in Icarus. Both copies of a unit get the same inputs, and the
+bench compares every register of the unit's own module and every output in
+the middle of each cycle. A difference is reported with the register's name
+and index. Unknown values count, so a bank that one copy loaded and the other
+did not shows at once. The bench asserts every reset before the first edge,
+since a gate whose enable is still unknown passes an unknown edge.
+
+Both copies run on one clock behind a root gate of the bench's own. The bench
+closes it in the middle of a cycle for 1 to 40 cycles at random, more often
+while a score shift or the CORDIC runs, while a window sum passes through the
+peak unit and after a block of the correlator ends. Some resets come with the
+root gate closed, and the run counts them. The stimulus follows each unit's
+protocol:
 
 .. list-table::
    :header-rows: 1
@@ -529,34 +544,58 @@ stimulus follows each unit's protocol:
    * - Unit
      - Stimulus
    * - ``pilot_search``
-     - Five symbols of 4,096 random bins, two with gaps, one cut short by the
-       next ``fft_first``, one cut by a reset and one re-armed in its middle
+     - Four symbols of 4,096 random bins, two with gaps, one cut by a reset
+       with the clock stopped and one re-armed in its middle, and one symbol
+       cut by the next ``fft_first`` just after its first pilot, so that the
+       pilot's add falls in the next symbol's clearing shift
    * - ``correlator``
-     - A search cut by a reset, one started again, then a whole search of two
-       positions, with samples 8 or 9 cycles apart
+     - A search cut by a reset with the clock stopped, one started again, then
+       a whole search of two positions, with samples 8 or 9 cycles apart
    * - ``peak_unit``
      - 60 searches of 1 to 12 window sums 26 to 85 cycles apart, with
-       ``final_sample`` before the last, random stop requests, one search cut
-       by a reset and one by a new start
+       ``final_sample`` before the last, random stop requests, two searches
+       cut by a reset (one with the clock stopped) and one by a new start
    * - ``byte_output``
      - Lines in order with random gaps, random ``byte_ready``, stop requests
-       and resets, until the others end
+       and resets, half of them with the clock stopped, until the others end
    * - ``ldpc_edge_buffer``
      - An allocate in most cycles, slots in turn, each stored 6 cycles and
        retired 10 cycles after its allocate, random reads and line checks,
-       and resets
+       and resets, half of them with the clock stopped
 
 At the end the bench prints how many edges each bank gate passed and, for the
-seven gates outside the edge buffer, at how many restarts it was open on the
+twelve gates outside the edge buffer, at how many restarts it was open on the
 first edge. A gate that never opened fails the run. With seed 1 the run takes
-39,697 cycles with 309 stops in 62 to 71 s, and ends with GATES PASS. The bench
-stops at the 20th difference.
+39,727 cycles with 612 stops and 10 resets with the clock stopped. Every one of
+the twelve gates is open at 2 or more restarts (the carries at 2, the score
+halves at 11 and 13, the others at 19 or more), and the run ends with GATES
+PASS in 66 to 91 s. The bench stops at the 20th difference.
 
-``check-clock-gates-bad`` copies the RTL to ``build/checks/clock_gates_bad/``,
-removes ``shifting`` from the enable of the pilot search's ``score_low``
-gate, and runs the same bench on that copy. It passes only when the bench
-fails there on ``score_low``. With seed 1 the first difference comes at
-163 ns, in the first clearing shift.
+``check-clock-gates-bad`` copies the RTL twice to
+``build/checks/clock_gates_bad/`` and plants one fault in each copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Copy
+     - Fault
+     - First difference (seed 1)
+   * - ``missing``
+     - ``shifting`` removed from the enable of the pilot search's
+       ``score_low`` gate, which loses the shift edges
+     - 163 ns, ``score_low`` in the first clearing shift
+   * - ``extra``
+     - ``allocate`` added to the enable of each edge-buffer slot's store
+       gate, which passes edges where no store is due
+     - 100 ns, the slots' ``values``
+
+It passes only when the bench fails on each copy, on the registers named
+above. Three more enables with a term too many or too few were tried by hand
+on the same bench, and each failed: the correlator's history gate with
+``product_valid`` added (396,338 ns, ``history_re``), the carry gate without
+``!shifting`` (90,225 ns, ``score_carry``, at the cut symbol's add) and the
+peak registers' gate without ``new_peak`` (2,713 ns, ``peak_magnitude``).
 
 Design faults
 -------------

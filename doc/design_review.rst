@@ -356,17 +356,25 @@ describes.
        ``carry_pending``), as an accumulator suggests, passes no edge during
        the shift. The last symbol's scores are never cleared, the new symbol
        adds onto them, the readout shift at the symbol's end is lost too, and
-       the offset is wrong.
+       the offset is wrong. Since most gated banks have no hold arm, an edge
+       too many fails as well. Peak registers behind a gate on
+       ``magnitude_valid`` alone would take every magnitude, not only a new
+       peak, so the unit would compare each magnitude with the one before it
+       and report the last rise instead of the peak.
      - serious
-     - Each score gate also opens while ``shifting``. Every gated register
-       keeps its own load condition, so a gate that opens too often changes
-       nothing. Each bank gate takes the root gate's output, so its latch
-       follows the frozen enable through a stop and passes the first edge
-       after the restart when a load is due, as a slot's store can be when
-       the decoder domain stops in the middle of a codeword.
-     - ``make check-clock-gates``: each gated unit against a copy with its
-       gates forced open, in every cycle, under random stops (with seed 1 the
-       score gates are open on the first edge after 13 and 16 restarts).
-       ``make check-clock-gates-bad`` plants this case and fails at 163 ns,
-       on the first clearing shift. The ``pilot`` run compares every
+     - Each score gate also opens while ``shifting``. Each enable is exactly
+       its registers' load condition, and registers that load under only part
+       of an enable have a gate of their own (the score carries, the peak
+       registers on ``magnitude_valid`` and ``new_peak``, the CORDIC's shifted
+       copies and its vector). Each bank gate takes the root gate's output,
+       so its latch follows the frozen enable through a stop and passes the
+       first edge after the restart when a load is due, as a slot's store can
+       be when the decoder domain stops in the middle of a codeword.
+     - ``make check-clock-gates``: each gated unit against release 1.2's
+       copy of it, every register in every cycle, under random stops and
+       resets with the clock stopped (with seed 1 the low and high score
+       gates are open on the first edge after 11 and 13 restarts).
+       ``make check-clock-gates-bad`` plants this case, which fails at
+       163 ns on the first clearing shift, and a store gate that also opens
+       on allocates, which fails at 100 ns. The ``pilot`` run compares every
        symbol's offset.

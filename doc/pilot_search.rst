@@ -32,7 +32,7 @@ inputs directly, and the unit registers them before any logic.
      - Sample-domain reset, asynchronous assertion
    * - ``scan_mode``
      - in
-     - Not used inside the unit, which has no clock gate or RAM
+     - Holds the unit's bank clock gates open in scan shift
    * - ``arm``
      - in
      - One-cycle pulse: score the next symbol that starts with ``fft_first``

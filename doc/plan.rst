@@ -148,9 +148,14 @@ the workload run, which sends no FFT symbol.
      - ``square_valid``
      - 0
    * - ``pilot_search``
-     - ``score_low``, ``score_carry``
-     - 1,105
+     - ``score_low``
+     - 1,040
      - ``shifting`` or ``add_pilot``
+     - 0
+   * - ``pilot_search``
+     - ``score_carry``
+     - 65
+     - ``add_pilot`` and not ``shifting``
      - 0
    * - ``pilot_search``
      - ``score_high``
@@ -163,17 +168,37 @@ the workload run, which sends no FFT symbol.
      - ``block_done``
      - 39 of 50,846
    * - ``peak_unit``
-     - ``absolute_``, ``magnitude`` registers, ``previous``,
-       ``peak_magnitude``, ``peak_left``, ``peak_gap``
-     - 169
-     - ``window_valid``, ``absolute_valid`` or ``magnitude_valid``
-     - 24 of 50,846
+     - ``absolute_re``, ``absolute_im``, ``absolute_first``,
+       ``absolute_last``, ``absolute_position``
+     - 52
+     - ``window_valid``
+     - 8 of 50,846
+   * - ``peak_unit``
+     - ``magnitude``, ``magnitude_first``, ``magnitude_last``,
+       ``magnitude_position``
+     - 33
+     - ``absolute_valid``
+     - 8 of 50,846
+   * - ``peak_unit``
+     - ``previous``
+     - 21
+     - ``magnitude_valid``
+     - 8 of 50,846
+   * - ``peak_unit``
+     - ``peak_magnitude``, ``peak_left``, ``peak_gap``
+     - 63
+     - ``magnitude_valid`` and ``new_peak``
+     - 4 of 50,846
    * - ``cordic_angle``
-     - ``x``, ``y``, ``angle``, ``x_shifted``, ``y_shifted``,
-       ``arctangent_step``
-     - 124
-     - ``start`` or ``busy``
-     - 216 of 50,846
+     - ``x_shifted``, ``y_shifted``, ``arctangent_step``
+     - 62
+     - ``busy`` and not ``adding``
+     - 104 of 50,846
+   * - ``cordic_angle``
+     - ``x``, ``y``, ``angle``
+     - 62
+     - ``start``, or ``busy`` and ``adding``
+     - 112 of 50,846
    * - ``byte_output``
      - ``column_bits``
      - 512
@@ -185,14 +210,66 @@ the workload run, which sends no FFT symbol.
      - a store to that slot
      - 2,592 of 45,194 each
 
-Every register behind a bank gate keeps its own load condition. A gate
-therefore only removes edges at which nothing would load, and an edge that it
-passes without need changes nothing. An enable must be true in every cycle in
-which a register behind its gate can change. For the scores that includes the
-shifts, which clear them at a symbol's start and read them out at its end, and
-not only the adds (DR26 in :doc:`design_review`). No gated register has a
-reset, so a reset needs no edge. Every enable comes from registers that reset
-to 0, so the bank gates are closed while their domain is in reset.
+Apart from the two banks named below, a register behind a bank gate has no
+hold arm. It loads on every edge that its gate passes, so each enable is
+exactly the condition under which its registers load. An enable that misses a term loses loads, and one with a term too many
+loads a value that the register must not yet hold. The flow maps no enable
+flip-flops, since scan is inserted later, so a hold arm would cost a
+multiplexer or its equivalent in front of each flip-flop, and behind a gate
+whose enable is the load condition it holds nothing. Where a bank has two
+load cases, its registers still choose between them, without a final hold:
+the score halves shift while ``shifting`` and add otherwise, and the CORDIC's
+vector takes the new window sum on ``start`` and adds otherwise. The scores'
+gates open for the shifts as well as the adds, because the shifts clear the
+scores at a symbol's start and read them out at its end (DR26 in
+:doc:`design_review`). Registers that load under only part of an enable sit
+behind a gate of their own. The carries stay as they are during a shift, the
+peak unit's stages each load on their own strobe and its peak registers only
+on a new peak, and the CORDIC's shifted copies load in the shift cycles while
+its vector loads in the add cycles.
+
+Two banks keep a hold arm:
+
+* ``column_bits`` loads one 8-bit line of its 512 bits on a fill, so each line
+  keeps its select as its load condition behind the one gate on ``fill``.
+  Without the hold it would need a gate for each of the 64 lines. A trial synthesis of
+  that took 4,467 um2 off the cells, but its 63 extra gate cells would draw
+  clock power on every decoder edge, about 0.13 mW together (estimate),
+  against the 1.16 mW that the one gate saves.
+* ``score_high`` keeps ``carry_pending`` as its load condition. No top-level
+  run has an offset that depends on a carry into the high halves, so without
+  the hold the mutant check drew ``shifting`` stuck at 1 in their select, and
+  no run caught it. The hold costs 921 um2 in synthesis.
+
+Synthesis gives the following with these gates, against the same flow on the
+RTL that had 25 gate cells and kept every hold arm. The figures come from
+``reports/synth_flat_stat.txt`` and ``1_synth.v``. The layout has not yet
+been built with either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - With hold arms
+     - Without
+   * - Cells
+     - 45,005
+     - 38,390
+   * - Standard-cell area (um2)
+     - 422,708
+     - 377,769
+   * - ``mux2`` and ``mux2i`` cells
+     - 4,431
+     - 2,347
+   * - Clock-gate cells
+     - 25
+     - 30
+
+No gated register has a reset, so a reset needs no edge. Every enable is
+qualified by a register that resets to 0, so the bank gates are closed while
+their domain is in reset, and a reset with the clock stopped leaves them
+closed for the restart.
 
 Each bank gate takes its domain's gated clock from the root gate, so a stop
 freezes the banks with the rest of the domain. While the root gate is closed,
@@ -205,13 +282,16 @@ that first edge.
 The bank gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind the
 ``clock_gate`` wrapper, like the root gates, with the test enable tied to
 ``scan_mode``. They are open in scan shift, and the chains shift through the
-gated flip-flops. Port registers stay on the domain's clock, because they must
-sit within 0.5 ns of the domain's mean clock arrival. These are the ``est_``,
-``byte_`` and ``sb_`` output registers and the registers that sample the
-``smp_``, ``fft_`` and ``sb_`` inputs. RAM clocks are never gated. The edge
-buffer's line and rotation registers stay ungated too, because they load on an
-allocate that comes through the read-after-write compare, and a gate needs its
-enable earlier than a register does.
+gated flip-flops, which may then load in every cycle. Port registers stay on
+the domain's clock, because they must sit within 0.5 ns of the domain's mean
+clock arrival. These are the ``est_``, ``byte_`` and ``sb_`` output registers
+and the registers that sample the ``smp_``, ``fft_`` and ``sb_`` inputs. RAM
+clocks are never gated. The edge buffer's line and rotation registers stay
+ungated too, because they load on an allocate that comes through the
+read-after-write compare, and a gate needs its enable earlier than a register
+does. The peak registers' enable passes through the 21-bit ``new_peak``
+compare, so it arrives later than the other enables. Placement has not yet
+been timed with it.
 
 Smaller banks stay on the domain's clock, since each would save under 0.2 mW:
 the correlator's per-sample registers (74 flip-flops), the check-node units'
@@ -237,18 +317,21 @@ bank gates.
      - 2.39
    * - Pilot score, low half
      - 100%
-     - 2.54
+     - 2.39
+   * - Pilot score, carries
+     - 100%
+     - 0.15
    * - Pilot score, high half
      - 100%
      - 0.90
    * - Correlator history
      - 99.9%
      - 2.35
-   * - Peak magnitude pipeline
-     - 99.95%
+   * - Peak unit, four gates
+     - 99.98%
      - 0.39
-   * - CORDIC data
-     - 99.6%
+   * - CORDIC, two gates
+     - 99.8%
      - 0.28
    * - Byte column buffers
      - 98.7%
@@ -263,8 +346,8 @@ bank gates.
 The clock tree falls roughly in proportion to the leaf edges that the gates
 remove, which are 58% of the flip-flops' edges, so it should drop from
 17.9 mW to about 7.6 mW. Logic and clock together would then fall from
-51.2 mW to about 28 mW, also an estimate. The 23 gate cells draw clock power
-of their own on every edge, which these figures leave out.
+51.2 mW to about 28 mW, also an estimate. The 28 bank gate cells draw clock
+power of their own on every edge, which these figures leave out.
 
 Units
 -----

@@ -283,19 +283,22 @@ seconds on the project machine.
      - 2
    * - ``check-clock-gates``
      - Each unit with register-bank clock gates (Register-bank clock gates
-       in :doc:`plan`) against a copy whose gates are forced open, every
-       gated register and output in every cycle, under random stops and
-       resets
+       in :doc:`plan`) against release 1.2's copy of it, which had no bank
+       gates, every register and output in every cycle, under random stops
+       and resets, some with the clock stopped
      - Icarus
-     - 71
+     - 66 to 91
 
-The clock-gate testbench fails as soon as a gate loses an edge at which a
-register behind it would have loaded a new value. With seed 1 it runs 39,697
-cycles with 309 stops, and every one of the 23 bank gates opens. Each of the
-seven gates outside the edge buffer is open on the first edge after at least
-8 of the restarts. ``check-clock-gates-bad`` runs it on a pilot search whose
-``score_low`` gate lacks the shift term (DR26 in :doc:`design_review`), and
-the bench fails at 163 ns, on the first clearing shift.
+The gated banks have no hold arm, so the clock-gate testbench fails when a
+gate loses an edge at which a register behind it loads and also when it
+passes an edge at which the register must hold. With seed 1 it runs 39,727
+cycles with 612 stops and 10 resets with the clock stopped, and every one of
+the 28 bank gates opens. Each of the twelve gates outside the edge buffer is
+open on the first edge after at least 2 of the restarts.
+``check-clock-gates-bad`` runs it on a pilot search whose ``score_low`` gate
+lacks the shift term (DR26 in :doc:`design_review`), which fails at 163 ns on
+the first clearing shift, and on an edge buffer whose store gates also open
+on allocates, which fails at 100 ns.
 
 Known misses
 ------------
@@ -357,16 +360,21 @@ Known misses
   survives. The crossings check would reject the change on a netlist, since
   the raw reset then reaches the clears in functional mode, but the mutant
   check runs only this bench. No catching test is written for it.
-* The clock-gate testbench compares each unit with its own copy, so a wrong
-  load condition, which both copies share, passes there. The top-level runs
-  cover the load conditions.
-* A register behind a bank gate sees an edge with its load condition false
-  only when its gate opens for another register or in scan mode. Where the
-  gate's enable equals the load condition, only scan mode reaches that arm,
-  so coverage counts five branches as missed: the ``else`` arms of the load conditions of the pilot
-  window and both score halves, the correlator's history and the edge
-  buffer's slots. Branch coverage is 98.1% (769 of 784), against 98.7%
-  before the bank gates.
+* The clock-gate testbench takes its reference copies from release 1.2's
+  commit, so it needs that commit in the clone, and a later change to the
+  function of a gated unit needs a reference commit that has it. It catches
+  an extra edge only where the register would load a value other than the one
+  it holds.
+* The top-level runs never give an offset that depends on a carry into the
+  high halves of the pilot scores. With the high halves' hold arm removed,
+  the mutant check drew ``shifting`` stuck at 1 in their select, and it
+  survived, so ``score_high`` keeps its hold arm (Register-bank clock gates
+  in :doc:`plan`). Behind its gate only scan mode reaches that hold arm, so
+  coverage counts its ``else`` as missed. Branch coverage is 98.6% (754 of
+  765) and line coverage 99.4% (1,752 of 1,762). The clock-gate testbench
+  compares ``score_high`` in every cycle and fails on that select stuck at
+  the shift (12,713 ns with seed 1), but sign-off's mutant check runs only
+  the top-level bench.
 * Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
   With ``scan_mode`` high the RAMs are deselected and the functional outputs
   have no defined value, and the chains exist only in the netlist, so a
