@@ -243,8 +243,9 @@ Two banks keep a hold arm:
 
 Synthesis gives the following with these gates, against the same flow on the
 RTL that had 25 gate cells and kept every hold arm. The figures come from
-``reports/synth_flat_stat.txt`` and ``1_synth.v``. The layout has not yet
-been built with either.
+``reports/synth_flat_stat.txt`` and ``1_synth.v``. Only the second has been
+placed, and only through global placement, so the final cell area is not yet
+known.
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +291,9 @@ clocks are never gated. The edge buffer's line and rotation registers stay
 ungated too, because they load on an allocate that comes through the
 read-after-write compare, and a gate needs its enable earlier than a register
 does. The peak registers' enable passes through the 21-bit ``new_peak``
-compare, so it arrives later than the other enables. Placement has not yet
-been timed with it.
+compare, so it arrives last of the enables. After global placement it keeps
+5.57 ns of setup slack at ss with ideal clocks, and the other bank enables
+8.16 to 10.99 ns.
 
 Smaller banks stay on the domain's clock, since each would save under 0.2 mW:
 the correlator's per-sample registers (74 flip-flops), the check-node units'

@@ -232,6 +232,15 @@ proc place_gate {pattern x y} {
     set inst [lindex $found 0]
     set x [expr {$::x0 + 0.46 * round(($x - $::x0) / 0.46)}]
     set y [expr {$::y0 + 2.72 * round(($y - $::y0) / 2.72)}]
+
+    # Take the orientation of the row below the gate
+    # A gate left at R0 in a flipped row has its rails the wrong way up, and its supply pins reach no rail.
+    foreach row [[ord::get_db_block] getRows] {
+        if {[[$row getBBox] yMin] == round($y * $dbu)} {
+            $inst setOrient [$row getOrient]
+            break
+        }
+    }
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     return [$inst getName]
