@@ -121,6 +121,236 @@ always-on part and the ring's error path are still timed. In ``shift`` the
 eight chains run at 25 MHz: chains 0 to 2 in the sample domain, 3 to 6 in the
 decoder domain and 7 on the ring.
 
+Register-bank clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nearly all register power is clock-pin energy, which a flip-flop draws on
+every edge whether its data changes or not. In release 1.2 (run 24) sign-off
+gives the registers 21.4 mW on the workload run, about 2.3 uW for each of the
+9,449 flip-flops, and the clock tree 17.9 mW. The sample clock runs at eight
+times the sample rate, and several large banks load only on one strobe, so
+each such bank sits behind a clock gate of its own. The table gives the banks,
+their enables, and the share of its domain's edges that each gate passes in
+the workload run, which sends no FFT symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 33 11 22 17
+
+   * - Unit
+     - Registers
+     - Flip-flops
+     - Enable
+     - Edges passed (workload)
+   * - ``pilot_search``
+     - ``window``
+     - 1,040
+     - ``square_valid``
+     - 0
+   * - ``pilot_search``
+     - ``score_low``
+     - 1,040
+     - ``shifting`` or ``add_pilot``
+     - 0
+   * - ``pilot_search``
+     - ``score_carry``
+     - 65
+     - ``add_pilot`` and not ``shifting``
+     - 0
+   * - ``pilot_search``
+     - ``score_high``
+     - 390
+     - ``shifting`` or ``carry_pending``
+     - 0
+   * - ``correlator``
+     - ``history_re``, ``history_im``
+     - 1,024
+     - ``block_done``
+     - 39 of 50,846
+   * - ``peak_unit``
+     - ``absolute_re``, ``absolute_im``, ``absolute_first``,
+       ``absolute_last``, ``absolute_position``
+     - 52
+     - ``window_valid``
+     - 8 of 50,846
+   * - ``peak_unit``
+     - ``magnitude``, ``magnitude_first``, ``magnitude_last``,
+       ``magnitude_position``
+     - 33
+     - ``absolute_valid``
+     - 8 of 50,846
+   * - ``peak_unit``
+     - ``previous``
+     - 21
+     - ``magnitude_valid``
+     - 8 of 50,846
+   * - ``peak_unit``
+     - ``peak_magnitude``, ``peak_left``, ``peak_gap``
+     - 63
+     - ``magnitude_valid`` and ``new_peak``
+     - 4 of 50,846
+   * - ``cordic_angle``
+     - ``x_shifted``, ``y_shifted``, ``arctangent_step``
+     - 62
+     - ``busy`` and not ``adding``
+     - 104 of 50,846
+   * - ``cordic_angle``
+     - ``x``, ``y``, ``angle``
+     - 62
+     - ``start``, or ``busy`` and ``adding``
+     - 112 of 50,846
+   * - ``byte_output``
+     - ``column_bits``
+     - 512
+     - ``fill``
+     - 576 of 45,194
+   * - ``ldpc_edge_buffer``, one gate for each of 16 slots
+     - the slot's value and sign
+     - 72 each
+     - a store to that slot
+     - 2,592 of 45,194 each
+
+Apart from the two banks named below, a register behind a bank gate has no
+hold arm. It loads on every edge that its gate passes, so each enable is
+exactly the condition under which its registers load. An enable that misses a term loses loads, and one with a term too many
+loads a value that the register must not yet hold. The flow maps no enable
+flip-flops, since scan is inserted later, so a hold arm would cost a
+multiplexer or its equivalent in front of each flip-flop, and behind a gate
+whose enable is the load condition it holds nothing. Where a bank has two
+load cases, its registers still choose between them, without a final hold:
+the score halves shift while ``shifting`` and add otherwise, and the CORDIC's
+vector takes the new window sum on ``start`` and adds otherwise. The scores'
+gates open for the shifts as well as the adds, because the shifts clear the
+scores at a symbol's start and read them out at its end (DR26 in
+:doc:`design_review`). Registers that load under only part of an enable sit
+behind a gate of their own. The carries stay as they are during a shift, the
+peak unit's stages each load on their own strobe and its peak registers only
+on a new peak, and the CORDIC's shifted copies load in the shift cycles while
+its vector loads in the add cycles.
+
+Two banks keep a hold arm:
+
+* ``column_bits`` loads one 8-bit line of its 512 bits on a fill, so each line
+  keeps its select as its load condition behind the one gate on ``fill``.
+  Without the hold it would need a gate for each of the 64 lines. A trial synthesis of
+  that took 4,467 um2 off the cells, but its 63 extra gate cells would draw
+  clock power on every decoder edge, about 0.13 mW together (estimate),
+  against the 1.16 mW that the one gate saves.
+* ``score_high`` keeps ``carry_pending`` as its load condition. No top-level
+  run has an offset that depends on a carry into the high halves, so without
+  the hold the mutant check drew ``shifting`` stuck at 1 in their select, and
+  no run caught it. The hold costs 921 um2 in synthesis.
+
+Synthesis gives the following with these gates, against the same flow on the
+RTL that had 25 gate cells and kept every hold arm. The figures come from
+``reports/synth_flat_stat.txt`` and ``1_synth.v``. Only the second has been
+placed, and only through global placement, so the final cell area is not yet
+known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - With hold arms
+     - Without
+   * - Cells
+     - 45,005
+     - 38,390
+   * - Standard-cell area (um2)
+     - 422,708
+     - 377,769
+   * - ``mux2`` and ``mux2i`` cells
+     - 4,431
+     - 2,347
+   * - Clock-gate cells
+     - 25
+     - 30
+
+No gated register has a reset, so a reset needs no edge. Every enable is
+qualified by a register that resets to 0, so the bank gates are closed while
+their domain is in reset, and a reset with the clock stopped leaves them
+closed for the restart.
+
+Each bank gate takes its domain's gated clock from the root gate, so a stop
+freezes the banks with the rest of the domain. While the root gate is closed,
+a bank gate's latch is open and follows its enable, so the first edge after a
+restart passes exactly when the frozen state needs it, and a restart still
+takes one cycle (`Restart latency`_). This case occurs in the decoder domain,
+which stops in the middle of a codeword, so a slot's store can fall due on
+that first edge.
+
+The bank gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind the
+``clock_gate`` wrapper, like the root gates, with the test enable tied to
+``scan_mode``. They are open in scan shift, and the chains shift through the
+gated flip-flops, which may then load in every cycle. Port registers stay on
+the domain's clock, because they must sit within 0.5 ns of the domain's mean
+clock arrival. These are the ``est_``, ``byte_`` and ``sb_`` output registers
+and the registers that sample the ``smp_``, ``fft_`` and ``sb_`` inputs. RAM
+clocks are never gated. The edge buffer's line and rotation registers stay
+ungated too, because they load on an allocate that comes through the
+read-after-write compare, and a gate needs its enable earlier than a register
+does. The peak registers' enable passes through the 21-bit ``new_peak``
+compare, so it arrives last of the enables. After global placement it keeps
+5.57 ns of setup slack at ss with ideal clocks, and the other bank enables
+8.16 to 10.99 ns.
+
+Smaller banks stay on the domain's clock, since each would save under 0.2 mW:
+the correlator's per-sample registers (74 flip-flops), the check-node units'
+result registers (144, loaded once in six decoder cycles), the decoder's load
+and unload registers (69 and 64), the best score (36), the divider (53) and
+the peak angle (16). Registers that load in every cycle, such as the bin
+power pipeline and the decoder's edge pipeline, have no enable to gate.
+
+The saving in the table below is an estimate: the flip-flops behind each gate,
+times 2.3 uW, times the share of the domain's edges that the gate removes in
+the workload run. Sign-off has not yet measured power on a layout with the
+bank gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Gate
+     - Edges removed
+     - Saving (mW, estimate)
+   * - Pilot window
+     - 100%
+     - 2.39
+   * - Pilot score, low half
+     - 100%
+     - 2.39
+   * - Pilot score, carries
+     - 100%
+     - 0.15
+   * - Pilot score, high half
+     - 100%
+     - 0.90
+   * - Correlator history
+     - 99.9%
+     - 2.35
+   * - Peak unit, four gates
+     - 99.98%
+     - 0.39
+   * - CORDIC, two gates
+     - 99.8%
+     - 0.28
+   * - Byte column buffers
+     - 98.7%
+     - 1.16
+   * - Edge buffer slots, 16 gates
+     - 94.3%
+     - 2.50
+   * - Registers, total
+     - 
+     - 12.5
+
+The clock tree falls roughly in proportion to the leaf edges that the gates
+remove, which are 58% of the flip-flops' edges, so it should drop from
+17.9 mW to about 7.6 mW. Logic and clock together would then fall from
+51.2 mW to about 28 mW, also an estimate. The 28 bank gate cells draw clock
+power of their own on every edge, which these figures leave out.
+
 Units
 -----
 
@@ -422,7 +652,12 @@ Clock and reset trees
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each fast domain's root gate sits near the centre of its region, with the
-always-on part beside it. The reset synchronizer sits by its reset pin, and
+always-on part beside it. The register-bank gates (`Register-bank clock
+gates`_) sit beside the root gate, one stage below it, and each one's subtree
+is balanced with the rest of the domain, so the gated flip-flops keep to the
+same skew and insertion delay. The tree stage has not yet been run with them,
+and its repair script still takes every clock-gate cell for a root gate. The
+reset synchronizer sits by its reset pin, and
 the port registers of the ``est_``, ``sb_`` and ``byte_`` outputs by their
 pins. Each domain must keep
 its skew within 0.6 ns and its insertion delay within 3.5 ns, RAM clock pins

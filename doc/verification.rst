@@ -255,6 +255,51 @@ on the RTL of the current commit it gives the following.
      - 87, 99
      - 50 each
 
+Unit testbenches
+----------------
+
+Three unit testbenches in ``checks/`` reach what the top-level runs cannot
+show. Their make targets are in ``flow/checks.mk``, CI runs each with its
+bad-input target, and :doc:`checks` describes them. Times are wall-clock
+seconds on the project machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 10 10
+
+   * - Make target
+     - What it covers
+     - Tool
+     - Time
+   * - ``check-decoder``
+     - The decoder against the model's unload and cycle counts, with code
+       tables that make the hazard logic act
+     - Verilator
+     - 16
+   * - ``check-divider``
+     - The interpolation divider's ``busy``, step count and quotient in every
+       cycle against its model, over 4,000 divisions
+     - Icarus
+     - 2
+   * - ``check-clock-gates``
+     - Each unit with register-bank clock gates (Register-bank clock gates
+       in :doc:`plan`) against release 1.2's copy of it, which had no bank
+       gates, every register and output in every cycle, under random stops
+       and resets, some with the clock stopped
+     - Icarus
+     - 66 to 91
+
+The gated banks have no hold arm, so the clock-gate testbench fails when a
+gate loses an edge at which a register behind it loads and also when it
+passes an edge at which the register must hold. With seed 1 it runs 39,727
+cycles with 612 stops and 10 resets with the clock stopped, and every one of
+the 28 bank gates opens. Each of the twelve gates outside the edge buffer is
+open on the first edge after at least 2 of the restarts.
+``check-clock-gates-bad`` runs it on a pilot search whose ``score_low`` gate
+lacks the shift term (DR26 in :doc:`design_review`), which fails at 163 ns on
+the first clearing shift, and on an edge buffer whose store gates also open
+on allocates, which fails at 100 ns.
+
 Known misses
 ------------
 
@@ -315,6 +360,21 @@ Known misses
   survives. The crossings check would reject the change on a netlist, since
   the raw reset then reaches the clears in functional mode, but the mutant
   check runs only this bench. No catching test is written for it.
+* The clock-gate testbench takes its reference copies from release 1.2's
+  commit, so it needs that commit in the clone, and a later change to the
+  function of a gated unit needs a reference commit that has it. It catches
+  an extra edge only where the register would load a value other than the one
+  it holds.
+* The top-level runs never give an offset that depends on a carry into the
+  high halves of the pilot scores. With the high halves' hold arm removed,
+  the mutant check drew ``shifting`` stuck at 1 in their select, and it
+  survived, so ``score_high`` keeps its hold arm (Register-bank clock gates
+  in :doc:`plan`). Behind its gate only scan mode reaches that hold arm, so
+  coverage counts its ``else`` as missed. Branch coverage is 98.6% (754 of
+  765) and line coverage 99.4% (1,752 of 1,762). The clock-gate testbench
+  compares ``score_high`` in every cycle and fails on that select stuck at
+  the shift (12,713 ns with seed 1), but sign-off's mutant check runs only
+  the top-level bench.
 * Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
   With ``scan_mode`` high the RAMs are deselected and the functional outputs
   have no defined value, and the chains exist only in the netlist, so a

@@ -297,14 +297,21 @@ module correlator (
     end
 
     // Shift the block history; blocks of an earlier search are never subtracted
-    always_ff @(posedge clk) begin
-        if (block_done) begin
-            history_re[0] <= block_re;
-            history_im[0] <= block_im;
-            for (int k = 1; k < WINDOW_BLOCKS; k++) begin
-                history_re[k] <= history_re[k - 1];
-                history_im[k] <= history_im[k - 1];
-            end
+    logic history_clk;
+
+    clock_gate u_history_gate (
+        .clk      (clk),
+        .enable   (block_done),
+        .scan_mode(scan_mode),
+        .gated_clk(history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+        history_re[0] <= block_re;
+        history_im[0] <= block_im;
+        for (int k = 1; k < WINDOW_BLOCKS; k++) begin
+            history_re[k] <= history_re[k - 1];
+            history_im[k] <= history_im[k - 1];
         end
     end
 
