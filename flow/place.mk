@@ -18,6 +18,9 @@ export DONT_USE_PLACE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 
                          sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 
 # signal layers, and the global router's derating of each
+# With met3 and met4 derated by 0.1, the area-mapped netlist overflowed by one track in 27 gcells at the
+# check-state RAMs' east and north edges after 50 extra iterations; underated, it routed with none after
+# 19 (run 25). Derating met1 and met2 further moved wire up but gave 8% more diodes.
 export MIN_ROUTING_LAYER := met1
 export MAX_ROUTING_LAYER := met4
-export ROUTE_ADJUSTMENT  := met1 0.45 met2 0.35 met3 0.1 met4 0.1
+export ROUTE_ADJUSTMENT  := met1 0.45 met2 0.35 met3 0 met4 0
