@@ -345,7 +345,7 @@ with the delay-driven mapping of release 1.2. The pilot power squares are
 mapped for delay because 0.44 ns leaves too little for the tree's skew.
 
 The whole design mapped for delay gave 57,579 cells, and mapped for area
-40,917 in the same area (419,688 against 421,415 um\ :sup:`2` before the scan
+40,917 in the same area (419,537 against 421,265 um\ :sup:`2` before the scan
 swap). The delay-driven script uses many more and smaller gates, and 7,433
 of them are ``clkinv`` and ``clkbuf`` cells used as plain inverters and
 buffers.

@@ -241,3 +241,12 @@ the runs before it have their figures in their records.
      - 0
      - 0 router violations; sign-off DRC and LVS pass; 0 antenna nets; 0 slew misses; sample skew 0.589 ns
      - 619,607 (75,657 cells)
+   * - 25
+     - :doc:`25-area-map-and-bank-gates`
+     - area mapping (2b23b64) and register-bank gates (58e8c22): build A to global route (overflow 27 with met3 and met4 derated, then restarted underated), build G to the tree stage; no sign-off
+     - tree stage: +1.478 (A), +0.701 (G)
+     - 0
+     - tree stage: +0.050 (A), +0.038 (G)
+     - 27 at 0.1, 0 at 0 derating of met3 and met4
+     - \-
+     - tree stage: 573,575 (A, 50,850 cells), 530,374 (G, 44,243 cells)

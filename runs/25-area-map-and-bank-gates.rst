@@ -1,0 +1,222 @@
+Area mapping and register-bank gates
+====================================
+
+Run 25 is the first work towards release 1.3, which asks for fewer cells,
+less area, fewer antenna diodes and less power than release 1.2 (run 24). It
+is a set of builds and probes, not one run from an empty folder to sign-off:
+
+* build A: main at 2b23b64 (area mapping, no bank gates), ``make backend
+  THREADS=6`` in a clean clone, started at 12:00;
+* build G: the bank gates on the flow of e06ab5a, through the tree stage,
+  first on the RTL of 0ec1489 (gates with hold arms) and then on the final
+  RTL of 4ba54e2 (hold arms removed);
+* build B: ``make backend THREADS=8`` in a clean clone of ff7d00b, started at
+  14:12, not finished in this record;
+* probes of global routing and antenna repair on build A's tree database.
+
+Nothing here was signed off, and no power figure was measured: the power
+figures below are run 24's.
+
+Synthesis
+---------
+
+Release 1.2 mapped every unit with ABC's delay script and Kogge-Stone
+adders. A histogram of setup slack per unit and domain after global
+placement, with every unit mapped for area (stock ABC script, Brent-Kung
+adders), read:
+
+.. code-block:: text
+
+   domain/unit                 <-4 -4..-2 -2..-1  -1..0 0..0.5  .5..1   1..2     >2  worst
+   clk_decoder u_decoder.u_bytes   0      0      0      0      0      0      1   1077  1.928
+   clk_decoder u_decoder.u_decoder 0      0      0      0      0      0      8   7894  1.753
+   clk_sample u_sample.u_correlator 12    4      2      2      0      4      5   2697  -6.490
+   clk_sample u_sample.u_peak      0      4      6      7     12     53     82    700  -2.759
+   clk_sample u_sample.u_pilot     0      0      0      0      0      3      4   5517  0.590
+
+The correlator, the CORDIC, the peak unit and its divider went back to
+delay mapping (the correlator and CORDIC with Kogge-Stone trees), and then
+every unit kept at least +0.442 ns, the pilot power squares least; those
+were mapped for delay too (``flow/synth.mk``, Physical design, Synthesis).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Netlist
+     - Cells
+     - Area before scan (um\ :sup:`2`)
+     - mux2 and mux2i
+   * - release 1.2 (run 24), delay mapping
+     - 57,579
+     - 421,265
+     - 482
+   * - area mapping, main at 2b23b64
+     - 44,872
+     - 422,159
+     - 4,493
+   * - area mapping with the bank gates, main at 58e8c22
+     - 38,390
+     - 377,769
+     - 2,347
+
+Area mapping alone changes the count and not the area. The delay script uses
+more and smaller gates (7,433 of run 24's cells are ``clkinv`` and
+``clkbuf`` cells used as inverters and buffers), and folds each register's
+hold multiplexer into AOI and OAI gates; the area script leaves it a mux2.
+
+Register-bank gates
+-------------------
+
+Sign-off's per-instance power table of run 24 (``power/instances.tsv``),
+summed by unit, gave the registers' share (clock-pin energy on every edge):
+
+.. code-block:: text
+
+   reg     u_decoder.u_decoder      3699   8.902 mW
+   reg     u_sample.u_pilot         2764   6.284 mW
+   reg     u_sample.u_correlator    1335   3.009 mW
+   reg     u_decoder.u_bytes         539   1.069 mW
+   reg     u_sample.u_peak           432   0.986 mW
+
+Run 24's totals were 137.0 mW: RAMs 85.8, clock 17.9, registers 21.4,
+combinational logic 11.9 (estimates). Banks that load on one strobe now sit
+behind 28 gates (the plan's Register-bank clock gates, DR26), and their
+registers load on every edge that the gate passes, so the hold multiplexers
+go: 5,516 of the 9,449 flops, and 45,000 um\ :sup:`2` less after synthesis.
+The clock-gate bench (``make check-clock-gates``) compares each gated unit
+with release 1.2's copy in every cycle and fails on a lost and on an extra
+edge.
+
+The tree stage with bank gates
+------------------------------
+
+The first build of the bank gates' trees failed the intent in three ways,
+each seen in the tree stage's log and a trace of the clock paths:
+
+* Left on the domain's tree, each bank gate was a macro sink, and the builder
+  delayed the decoder's register tree to the deepest bank: 4.9 ns of mean
+  arrival. The bank gates now come off before the build and get their
+  subtrees in a session of their own.
+* Placed only, the builder moved the bank gates towards their registers, up to
+  550 um from the root gate: they are locked for the build.
+* Each gate drove a long wire to its tree's first buffer at its sinks'
+  centre (the sample root gate 500 um, 0.77 ns, 0.69 ns of slew), and with
+  sixteen edge-buffer gates on it the decoder's root gate drove 22 loads.
+  First buffers now stand beside their gates, small banks share one buffer,
+  and delay stages go in by rounds.
+
+The tree check on the tree stage's estimates (no derates, no extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Tree database
+     - Sample insertion
+     - Sample skew
+     - Decoder insertion
+     - Decoder skew
+   * - run 24, release 1.2
+     - 3.337
+     - 0.391
+     - 3.406
+     - 0.422
+   * - build A, no bank gates
+     - 3.352
+     - 0.479
+     - 3.521
+     - 0.443
+   * - build G, gates with hold arms, first buffers moved
+     - 3.220
+     - 0.916
+     - 3.854
+     - 0.515
+   * - build G, final RTL and tree stage
+     - 3.145
+     - 0.471
+     - 3.652
+     - 0.465
+
+The ring's insertion delay reads 4.8 to 5.5 ns on every tree database,
+since the ECO round takes out its delay stages to the fast domains' depth on
+the extracted wires. Run 24's sign-off extraction gave 3.479 ns (sample) and
+3.471 ns (decoder), 0.14 and 0.07 ns over its tree stage's estimates. With
+the bank gates the decoder stands 0.25 ns later than in run 24, which the
+release's 50 ps margin does not allow. Its core mean is 3.533 ns against
+3.387 ns in build A. Build G's tree database has 44,243 cells and
+530,374 um\ :sup:`2`, against 50,850 and 573,575 in build A and 65,780 and
+582,715 in run 24.
+
+Global route
+------------
+
+Build A's global route overflowed: 27 after 50 extra iterations (6:43 min),
+at one track over in gcells at the east edge of the check-state RAM column
+and the north face of ``g_ram[3]``, and 43 after repair. Repair on that route
+took 31 minutes, and the timing repair then ran 279 iterations on the
+flow-only reset bounds (5 minutes). The make was stopped, since the stage
+stops on overflow.
+
+Probes on build A's tree database, first route only, then one round of
+antenna repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Layer derating (met1 to met4)
+     - Time (s)
+     - Overflow
+     - met3 / met4 demand
+     - Diodes
+   * - 0.45 0.35 0.1 0.1 (release 1.2)
+     - 403
+     - 27
+     - 101,565 / 34,394
+     - not run
+   * - 0.45 0.35 0 0
+     - 116
+     - 0
+     - 99,880 / 33,548
+     - 4,687
+   * - 0.5 0.4 0 0
+     - 180
+     - 0
+     - 106,240 / 37,395
+     - 5,072
+
+The flow now leaves met3 and met4 underated (e321b32). Pushing wire up by
+derating met1 and met2 gave 8% more diodes, and global-route options did not
+move wire up at all on run 24's tree database (``-resistance_aware`` and
+``-critical_nets_percentage``: within 0.5% per layer). Build A was restarted
+from global route with the 0.5 / 0.4 derating, on the command line: its
+first route took 2:19 min with no overflow, repair 8 minutes, and the first
+antenna round found 1,066 violations, 710 after jumpers, and added 4,552
+diodes.
+
+Antenna diodes
+--------------
+
+Run 24's final layout has 9,747 diodes on 889 nets, and most sit on long
+nets with few sinks: ``g_ram[3]``'s ``read_data[26]``, one sink 1,040 um from
+its RAM output buffer with 909 um of met3, carries 60. The kit's rule
+allows a side-area ratio of 400 on each metal without diffusion and up to
+11,600 with 22.5 um\ :sup:`2` of it, so a long wire on any one layer into a
+small gate needs many diodes whatever the layer. A trial with repeaters on
+every wire over 300 um (``repair_design -max_wire_length``, 2,329 buffers)
+cut the violations only from 1,080 to 1,022, and jumpers first (``-jumper_only``
+for three rounds) gave 4,194 diodes against 4,213 on run 24's tree
+database. Neither was taken.
+
+What stays open
+---------------
+
+* The decoder's insertion delay with the bank gates: 3.652 ns on the tree
+  stage's estimates, against 3.406 ns in run 24.
+* Diodes: about 4,500 after the first antenna round, against the target of
+  2,000 for the whole flow.
+* Cell area after routing, power and sign-off: not measured with the bank
+  gates. Build B carries them to GDS.
+* The grt stage's time: repair on an overflowed route took 31 minutes; the
+  flow-only reset bounds keep timing repair busy for 279 iterations.

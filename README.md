@@ -20,6 +20,24 @@ are pink and the notch is blue.
 
 ## Status
 
+Main is ahead of release 1.2 (c7f2925), which stays the signed-off release.
+Since then main carries the first work towards release 1.3 (run 25's record):
+area mapping of every unit whose placed slack allows it (44,872 cells after
+synthesis against 57,579, in the same area), register-bank clock gates on
+5,516 flops whose hold multiplexers are gone (38,390 cells and
+377,769 um2 after synthesis against 421,265), their tree stage, met3 and met4
+underated at global route (the area-mapped netlist overflowed otherwise),
+and three flow repairs: stage reports give the flow-only reset bounds apart
+from the constraints' own slack, the unread ECO_REPEATER_SLEW_MARGIN is gone,
+and a stopped make ends its stage's tool. No build of main has reached
+sign-off, so the table below still gives release 1.2's figures. Open on main:
+the decoder's insertion delay with the bank gates (3.652 ns on the tree
+stage's estimates, against 3.406 ns for run 24), antenna diodes (about 4,500
+after the first repair round, against a target of 2,000), and routed area,
+power and sign-off with the bank gates.
+
+Release 1.2's status:
+
 **Release 1.2 (c7f2925) is signed off.** Its release run, run 24, is
 `make signoff THREADS=12` in a clean clone of 92cf94f with an empty build
 folder. Its make was stopped once, at the start of the shift-mode ECO round,
@@ -181,7 +199,10 @@ It runs the models' self-tests, `signoff run signoff/cmmb_sync.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset run (and the same
 run on a copy of the RTL with one reset removed, which must fail), the
 decoder unit testbench (and the same runs with one expected bit inverted,
-which must fail), the divider unit testbench (and the same bench on a copy of
+which must fail), the clock-gate unit testbench, which compares each gated
+unit with release 1.2's in every cycle (and the same bench with one gate
+enable missing a term and one with an extra term, each of which must fail),
+the divider unit testbench (and the same bench on a copy of
 the divider with a quotient bit forced at start, which passes only when the
 bench fails there), the flow through global placement with the floorplan check
 (and the same check on a wrong floorplan, which must fail), and `signoff run
@@ -191,12 +212,13 @@ Other targets: `make place` (synthesis to detailed placement), `make
 place-report` (congestion and pictures), `make backend` (scan, clock trees,
 routing, finish, ECO, views and the layout picture), `make check-xprop`,
 `make check-tree`, `make check-reset-assertion`, `make check-scan`, `make
-check-decoder`, `make check-divider`, `make check-views`, and the bad-input
+check-decoder`, `make check-divider`, `make check-clock-gates`, `make
+check-views`, and the bad-input
 targets `make check-xprop-bad`, `make check-scan-bad`, `make
 check-tree-bad`, `make check-reset-assertion-bad`, `make check-decoder-bad`
 and `make check-views-bad`, each of which must fail.
-`make check-divider-bad` passes only when the divider bench fails on its
-bad input.
+`make check-divider-bad` and `make check-clock-gates-bad` pass only when
+their benches fail on their bad inputs.
 
 ## Tools
 
