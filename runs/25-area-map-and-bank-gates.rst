@@ -193,7 +193,8 @@ move wire up at all on run 24's tree database (``-resistance_aware`` and
 from global route with the 0.5 / 0.4 derating, on the command line: its
 first route took 2:19 min with no overflow, repair 8 minutes, and the first
 antenna round found 1,066 violations, 710 after jumpers, and added 4,552
-diodes.
+diodes. It was stopped in the second round, at 14:20, to leave the cores to
+build B and CI.
 
 Antenna diodes
 --------------
