@@ -263,9 +263,15 @@ of met3 guides with 134 um on met1. Antenna repair then gave the net a diode
 and routed it again with 17,314 other nets whose cells its legalization had
 touched: the net came out with 1,883 um of met1 and 1,304 um of met2 guides,
 round the top of the upper RAM row, about 2.3 mm of wire. ``cts_repair.tcl``
-therefore gives every satellite buffer a diode at its input from the start
-and fixes the buffers and their diodes in place once they are legal, so that
-neither antenna repair nor legalization has cause to route a hop again.
+therefore gives each satellite buffer fed over a hop a diode at its input
+from the start and fixes the buffers and their diodes in place once they are
+legal, so that neither antenna repair nor legalization has cause to route a
+hop again. A buffer whose input net spans less than
+``CTS_SATELLITE_DIODE_SPAN`` (200 um) gets none: at the rule's side-area
+ratio of 400 without diffusion, a ``clkbuf_16`` input takes 213 um of met3,
+and such a net holds no longer piece of one layer. The nets beside the gate
+and the leaves' short inputs carried 18 of these diodes on the shared
+satellite buffer's output alone.
 ``route_global.tcl`` writes each satellite net's guides by layer against the
 span of its pins to ``reports/7_grt_chains.txt``.
 

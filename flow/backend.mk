@@ -32,6 +32,9 @@ export CTS_SATELLITE_LAG    := 0.2
 export BANK_GATE_STAGES     := 4
 # Bank gates of fewer registers than this share one buffer beside their root gate
 export BANK_GATE_SHARED     := 200
+# Satellite buffers whose input nets span this (um) or more get a diode at their input: at a side-area
+# ratio of 400 a clkbuf_16 input (0.852 um2 of gate) takes at most 213 um of met3 without diffusion
+export CTS_SATELLITE_DIODE_SPAN := 200
 # A chain point with macros within this reach (um) above and below lies in a channel between RAM rows
 export CTS_CHANNEL_REACH    := 200
 export CTS_MAX_SLEW         := 0.25

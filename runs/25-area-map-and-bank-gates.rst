@@ -137,6 +137,11 @@ The tree check on the tree stage's estimates (no derates, no extraction):
      - 0.471
      - 3.652
      - 0.465
+   * - build G, satellite diodes only on hops
+     - 3.145
+     - 0.471
+     - 3.549
+     - 0.403
 
 The ring's insertion delay reads 4.8 to 5.5 ns on every tree database,
 since the ECO round takes out its delay stages to the fast domains' depth on
@@ -147,6 +152,14 @@ release's 50 ps margin does not allow. Its core mean is 3.533 ns against
 3.387 ns in build A. Build G's tree database has 44,243 cells and
 530,374 um\ :sup:`2`, against 50,850 and 573,575 in build A and 65,780 and
 582,715 in run 24.
+
+The decoder's latest pins sat behind ``decoder_clk_satellites``, the buffer
+that the nearer satellite chains share, which drove 18 chain buffers and the
+18 diodes that the tree stage gave every satellite buffer's input
+(0.59 ns through it). A diode now goes only on inputs whose nets span
+200 um or more (``CTS_SATELLITE_DIODE_SPAN``): 81 of the 146 satellite
+buffers keep one, and the decoder's insertion delay on the estimates fell
+from 3.652 to 3.549 ns, with setup and hold unchanged (+0.701 and +0.044 ns).
 
 Global route
 ------------
@@ -213,8 +226,13 @@ database. Neither was taken.
 What stays open
 ---------------
 
-* The decoder's insertion delay with the bank gates: 3.652 ns on the tree
+* The decoder's insertion delay with the bank gates: 3.549 ns on the tree
   stage's estimates, against 3.406 ns in run 24.
+* The reset-assertion bounds of the tree stage are further off with the bank
+  gates: on build G's tree database RESET_OUTPUT_NS reads -0.586 ns for
+  ``est_`` and RESET_BRANCH_NS -0.396 ns, against -0.193 and -0.001 ns in
+  build A. The own reset-assertion check has not run on a layout with the
+  gates.
 * Diodes: about 4,500 after the first antenna round, against the target of
   2,000 for the whole flow.
 * Cell area after routing, power and sign-off: not measured with the bank

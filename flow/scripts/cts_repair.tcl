@@ -388,29 +388,43 @@ repair_design_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# Give each satellite buffer's input a diode of its own, and fix the chains in place once legal
+# Give each satellite buffer fed over a long hop a diode at its input, and fix the chains in place once legal
 # Global route put satellite 4's first 840 um hop on met3 (880 um of guides, 134 on met1), but antenna
 # repair gave that net a diode and rerouted it with 17,314 others, on met1 and met2, round a RAM row:
 # 2.3 mm of wire, 0.428 pF and 1.84 ns for the hop in run 13. A diode that stands from the start keeps the
 # hops within the rule, and fixed buffers keep legalization from moving their pins, so that no later
-# repair has cause to route a hop again.
+# repair has cause to route a hop again. Inputs whose nets span less than CTS_SATELLITE_DIODE_SPAN
+# carry no piece of one layer long enough to break the rule, and get none.
 set chain_cells {}
+set fixed 0
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set dbu [$block getDefUnits]
 foreach net_name $::env(CTS_SATELLITE_NETS) {
     foreach inst [$block getInsts] {
         if {![string match ${net_name}_satellite* [$inst getName]]} continue
         if {![regexp {__clkbuf} [[$inst getMaster] getName]]} continue
+        lappend chain_cells $inst
+        incr fixed
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            lassign [$iterm getAvgXY] - x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span < $::env(CTS_SATELLITE_DIODE_SPAN)} continue
         set diode [odb::dbInst_create $block $diode_master [$inst getName]_diode]
         lassign [$inst getLocation] x y
         $diode setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect [[$inst findITerm A] getNet]
-        lappend chain_cells $inst $diode
+        lappend chain_cells $diode
     }
 }
 legalize
 foreach inst $chain_cells { $inst setPlacementStatus FIRM }
-puts "cts: [expr {[llength $chain_cells] / 2}] satellite buffers fixed in place, each with a diode at its input"
+puts "cts: $fixed satellite buffers fixed in place, [expr {[llength $chain_cells] - $fixed}] of them with a diode at their input"
 
 # Clock each fast reset synchronizer later while removal from it at ff has less than SYNC_REMOVAL_MARGIN
 # The corners do not scale alike: with the always-on leaves split, a decoder synchronizer 9 ps after
