@@ -249,9 +249,17 @@ set sample_gate [place_gate *sample_control* [expr {($x0 + $notch_x) / 2}] [expr
 set decoder_gate [place_gate *decoder_control* $half_width [expr {$lower_y + $ram_height + $middle_channel / 2}]]
 puts $report "root gates: $sample_gate and $decoder_gate at their regions' centres"
 
+# Cut rows around the RAMs and add taps
+# Rows stop a gcell short of the RAMs' pin faces: the router gives the gcell row that holds a RAM's edge
+# no vertical capacity, and cells placed in it overflowed global route by one track each.
+tapcell -tapcell_master $::env(TAP_CELL) -distance $::env(TAP_DISTANCE) \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO_Y) -row_min_width 14
+
 # Stack each domain's register-bank gates beside its root gate, fixed through global placement
 # A bank gate takes its clock straight from the root gate, so its subtree starts level with the
-# domain's first tree buffer; columns of BANK_GATE_COLUMN gates stand east of the root gate.
+# domain's first tree buffer; columns of BANK_GATE_COLUMN gates stand east of the root gate. They go in
+# after the taps: placed before them, the column kept the taps out of its rows, and seven cells beside it
+# stood over 15 um from a tap. Detailed placement legalizes them beside the taps.
 foreach {root unit} [list $sample_gate u_sample. $decoder_gate u_decoder.] {
     set root_inst [$block findInst $root]
     lassign [$root_inst getLocation] root_x root_y
@@ -274,12 +282,6 @@ foreach {root unit} [list $sample_gate u_sample. $decoder_gate u_decoder.] {
     }
     puts $report "bank gates: $index beside $root"
 }
-
-# Cut rows around the RAMs and add taps
-# Rows stop a gcell short of the RAMs' pin faces: the router gives the gcell row that holds a RAM's edge
-# no vertical capacity, and cells placed in it overflowed global route by one track each.
-tapcell -tapcell_master $::env(TAP_CELL) -distance $::env(TAP_DISTANCE) \
-    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO_Y) -row_min_width 14
 
 # Spread a group of pins evenly along one edge
 # West-edge pins are met3; south and notch-edge pins are met2.
