@@ -155,7 +155,8 @@ decoder tree stood 28 ps later in a trial on run 22's placement.
 
 The register-bank gates (the plan's Register-bank clock gates) stand in
 columns of ``BANK_GATE_COLUMN`` just east of their domain's root gate, fixed
-there by the floorplan stage. Left on their domain's tree, each bank gate
+there by the floorplan stage after the taps are in (placed before them, the
+column kept the taps out of its rows). Left on their domain's tree, each bank gate
 counted as a macro sink, and the builder delayed the whole register tree of
 the decoder to the deepest bank's subtree, 4.9 ns of insertion delay. The
 script therefore takes the bank gates off before the build and hangs them

@@ -10,8 +10,9 @@ is a set of builds and probes, not one run from an empty folder to sign-off:
 * build G: the bank gates on the flow of e06ab5a, through the tree stage,
   first on the RTL of 0ec1489 (gates with hold arms) and then on the final
   RTL of 4ba54e2 (hold arms removed);
-* build B: ``make backend THREADS=8`` in a clean clone of ff7d00b, started at
-  14:12, not finished in this record;
+* build B: ``make backend THREADS=8`` in a clean clone of main, started at
+  14:12 at ff7d00b, stopped at its tree stage and restarted at 14:52 at
+  c3b707e, not finished in this record;
 * probes of global routing and antenna repair on build A's tree database.
 
 Nothing here was signed off, and no power figure was measured: the power
@@ -105,6 +106,11 @@ each seen in the tree stage's log and a trace of the clock paths:
   sixteen edge-buffer gates on it the decoder's root gate drove 22 loads.
   First buffers now stand beside their gates, small banks share one buffer,
   and delay stages go in by rounds.
+
+The floorplan first placed the bank gates before the taps, and the column
+kept the taps out of its rows: ``signoff run --early`` in CI then failed on
+seven cells over 15 um from a tap. They now go in after the taps (c3b707e),
+and ``--early`` and the floorplan check pass.
 
 The tree check on the tree stage's estimates (no derates, no extraction):
 
