@@ -229,6 +229,46 @@ cut the violations only from 1,080 to 1,022, and jumpers first (``-jumper_only``
 for three rounds) gave 4,194 diodes against 4,213 on run 24's tree
 database. Neither was taken.
 
+Build B
+-------
+
+Build B runs main's flow of c3b707e from synthesis. Its stages to global
+route took 21 minutes (run 24: 79 minutes), global route 438 s against
+2,624 s:
+
+.. code-block:: text
+
+   6_cts         265 s  peak   1049 MB  cells  43907  diodes     88  cell area   528695 um2  utilization 47.17%
+   7_grt         435 s  peak   1737 MB  cells  54717  diodes  10366  cell area   566939 um2  utilization 47.70%
+
+At global route setup is +0.695 ns and hold +0.048 ns, both routes ended
+without overflow, and the flow-only reset bounds are within 0.052 ns. On the
+tree stage's estimates the tree check reads 3.029 / 0.403 ns for the sample
+domain and 3.589 / 0.440 ns for the decoder (insertion / skew).
+
+The diodes are the gap to the area target: 10,366 of them, 26,000 um\ :sup:`2`,
+came in the five antenna rounds. 9,676 sit on nets with one sink besides
+the driver, mostly 500 to 1,000 um long and driven by large buffers; one
+``read_data`` net of ``g_ram[0]`` carries 55. A probe of one antenna round on
+build B's tree database, at three ratio margins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - ``-ratio_margin``
+     - Diodes after one round
+   * - 30 (the flow's)
+     - 4,608
+   * - 10
+     - 3,510
+   * - 0
+     - 3,047
+
+The margin keeps the detailed route's wires inside the rule; with less of it,
+more violations are left to the routing rounds after detailed route. That
+trade was not tried.
+
 What stays open
 ---------------
 
@@ -239,9 +279,10 @@ What stays open
   ``est_`` and RESET_BRANCH_NS -0.396 ns, against -0.193 and -0.001 ns in
   build A. The own reset-assertion check has not run on a layout with the
   gates.
-* Diodes: about 4,500 after the first antenna round, against the target of
-  2,000 for the whole flow.
+* Diodes: 10,366 after global route in build B, against the target of 2,000
+  for the whole flow.
 * Cell area after routing, power and sign-off: not measured with the bank
-  gates. Build B carries them to GDS.
-* The grt stage's time: repair on an overflowed route took 31 minutes; the
-  flow-only reset bounds keep timing repair busy for 279 iterations.
+  gates. Build B reached detailed route in this record; 566,939 um\ :sup:`2`
+  at global route against the target of 557,000.
+* The grt stage's time is 7 minutes in build B. On build A's overflowed
+  route, repair took 31 minutes.
