@@ -246,6 +246,33 @@ without overflow, and the flow-only reset bounds are within 0.052 ns. On the
 tree stage's estimates the tree check reads 3.029 / 0.403 ns for the sample
 domain and 3.589 / 0.440 ns for the decoder (insertion / skew).
 
+Detailed route took 1,579 s (run 24: 2,139 s) and ended with no router
+violation and 7 antenna violations for the later rounds:
+
+.. code-block:: text
+
+   8_route      1571 s  peak   8917 MB  cells  55366  diodes  11015  cell area   568563 um2  utilization 47.72%
+
+.. list-table:: Signal wire by layer after detailed route (router log)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Run
+     - met1
+     - met2
+     - met3
+     - met4
+   * - 24
+     - 1.389 m
+     - 1.085 m
+     - 0.652 m
+     - 0.190 m
+   * - 25, build B
+     - 1.135 m
+     - 0.946 m
+     - 0.630 m
+     - 0.206 m
+
 The diodes are the gap to the area target: 10,366 of them, 26,000 um\ :sup:`2`,
 came in the five antenna rounds. 9,676 sit on nets with one sink besides
 the driver, mostly 500 to 1,000 um long and driven by large buffers; one
@@ -282,7 +309,7 @@ What stays open
 * Diodes: 10,366 after global route in build B, against the target of 2,000
   for the whole flow.
 * Cell area after routing, power and sign-off: not measured with the bank
-  gates. Build B reached detailed route in this record; 566,939 um\ :sup:`2`
-  at global route against the target of 557,000.
+  gates. Build B reached finishing in this record: 568,563 um\ :sup:`2` after
+  detailed route, against the target of 557,000.
 * The grt stage's time is 7 minutes in build B. On build A's overflowed
   route, repair took 31 minutes.

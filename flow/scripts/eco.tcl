@@ -171,7 +171,9 @@ proc slew_violators {} {
     set nets {}
     set count 0
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        # A port stands in the report under its own name
         set sta_pin [get_pins -quiet $pin]
+        if {$sta_pin eq ""} { set sta_pin [get_ports -quiet $pin] }
         if {$sta_pin eq ""} { error "eco: slew report names an unknown pin $pin" }
         incr count
         set sta_net [get_nets -of_objects $sta_pin]
