@@ -273,6 +273,28 @@ violation and 7 antenna violations for the later rounds:
      - 0.630 m
      - 0.206 m
 
+On finishing's layout, before the ECO rounds, with its ss and ff
+extraction, the own checks read:
+
+.. code-block:: text
+
+   Domain sample   Insertion delay, ss   3.096 ns   3.500 ns  pass
+                   Skew, ss              0.524 ns   0.600 ns  pass
+   Domain decoder  Insertion delay, ss   3.563 ns   3.500 ns  FAIL  at u_decoder.u_decoder.u_check_state.write_data[3][27]$_DFF_P_/CLK
+                   Skew, ss              0.591 ns   0.600 ns  pass
+   rst_sample_n -> est_timing[11]  ss  func  arrival 8.21  required 8.74  slack +0.53
+   rst_decoder_n -> byte_last      ss  func  arrival 8.86  required 9.53  slack +0.67
+   RESET ASSERTION PASS
+
+The ring's 4.960 ns is the ECO round's to take out, as in run 24. The
+sample domain has 404 ps of insertion-delay margin (run 24: 21 ps) and the
+reset assertion 0.53 ns at ``est_`` (run 24: 0.387 ns); the decoder is 63 ps
+over its insertion limit and 9 ps under its skew limit.
+
+The ECO round first stopped on a port in its slew report
+(``ring_out_data[6]``, 0.89 ns against the round's 0.85 ns) and now takes a
+port by its port name (17f277d); it was restarted on build B at 15:44.
+
 The diodes are the gap to the area target: 10,366 of them, 26,000 um\ :sup:`2`,
 came in the five antenna rounds. 9,676 sit on nets with one sink besides
 the driver, mostly 500 to 1,000 um long and driven by large buffers; one
@@ -299,13 +321,14 @@ trade was not tried.
 What stays open
 ---------------
 
-* The decoder's insertion delay with the bank gates: 3.549 ns on the tree
-  stage's estimates, against 3.406 ns in run 24.
+* The decoder's insertion delay with the bank gates: 3.563 ns on build B's
+  finished layout, against the limit of 3.5 ns, and 3.45 ns with the
+  release's margin.
 * The reset-assertion bounds of the tree stage are further off with the bank
   gates: on build G's tree database RESET_OUTPUT_NS reads -0.586 ns for
   ``est_`` and RESET_BRANCH_NS -0.396 ns, against -0.193 and -0.001 ns in
-  build A. The own reset-assertion check has not run on a layout with the
-  gates.
+  build A. On build B's finished layout the bounds are within 0.003 ns and
+  the own reset-assertion check passes.
 * Diodes: 10,366 after global route in build B, against the target of 2,000
   for the whole flow.
 * Cell area after routing, power and sign-off: not measured with the bank

@@ -31,8 +31,8 @@ and three flow repairs: stage reports give the flow-only reset bounds apart
 from the constraints' own slack, the unread ECO_REPEATER_SLEW_MARGIN is gone,
 and a stopped make ends its stage's tool. No build of main has reached
 sign-off, so the table below still gives release 1.2's figures. Open on main:
-the decoder's insertion delay with the bank gates (3.589 ns on the tree
-stage's estimates in run 25's build B, against 3.406 ns for run 24),
+the decoder's insertion delay with the bank gates (3.563 ns on run 25's
+build B after finishing, against 3.5; the sample domain reads 3.096 ns),
 antenna diodes (10,366 after global route in build B, against a target of
 2,000, which also keeps its cell area at 566,939 um2 against 557,000), and
 routed area, power and sign-off with the bank gates. Build B's global route
