@@ -171,9 +171,13 @@ proc slew_violators {} {
     set nets {}
     set count 0
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-        # A port stands in the report under its own name
+        # A port stands in the report under its own name; its driver, the port buffer, is left to repair_design
         set sta_pin [get_pins -quiet $pin]
-        if {$sta_pin eq ""} { set sta_pin [get_ports -quiet $pin] }
+        if {$sta_pin eq "" && [get_ports -quiet $pin] ne ""} {
+            puts "eco: port $pin over the slew limit less the margin, left to repair_design"
+            incr count
+            continue
+        }
         if {$sta_pin eq ""} { error "eco: slew report names an unknown pin $pin" }
         incr count
         set sta_net [get_nets -of_objects $sta_pin]
