@@ -291,9 +291,11 @@ sample domain has 404 ps of insertion-delay margin (run 24: 21 ps) and the
 reset assertion 0.53 ns at ``est_`` (run 24: 0.387 ns); the decoder is 63 ps
 over its insertion limit and 9 ps under its skew limit.
 
-The ECO round first stopped on a port in its slew report
-(``ring_out_data[6]``, 0.89 ns against the round's 0.85 ns) and now takes a
-port by its port name (17f277d); it was restarted on build B at 15:44.
+The ECO round stopped on a port in its slew report (``ring_out_data[6]``,
+0.89 ns against the round's 0.85 ns), since it took every name there for a
+cell pin, and then on the port's net, which the timer does not give for a
+port. It now counts a port and leaves its driver to the round's
+``repair_design`` (3a14e36), and was restarted on build B at 15:49.
 
 The diodes are the gap to the area target: 10,366 of them, 26,000 um\ :sup:`2`,
 came in the five antenna rounds. 9,676 sit on nets with one sink besides
