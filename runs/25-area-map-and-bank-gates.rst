@@ -295,7 +295,20 @@ The ECO round stopped on a port in its slew report (``ring_out_data[6]``,
 0.89 ns against the round's 0.85 ns), since it took every name there for a
 cell pin, and then on the port's net, which the timer does not give for a
 port. It now counts a port and leaves its driver to the round's
-``repair_design`` (3a14e36), and was restarted on build B at 15:49.
+``repair_design`` (3a14e36), and was restarted on build B at 15:49. The
+round then added 81 repeaters on 30 nets and 8 diodes, resized 116 cells,
+and routed 162 nets again, but its incremental global route left 6 gcells
+over by one track, and the detailed route stopped on them:
+
+.. code-block:: text
+
+   eco: before setup 0.8546168217549166 bounds -0.002597033699203166 hold 0.017650103600885814 slew 228 capacitance 4 antennas 7 router 0
+   [ERROR DRT-0352] Input route guides are congested.
+   eco: the round's detailed route failed (DRT-0352), final.odb left as it was
+
+So build B's final database is finishing's, with 228 pins over the ECO
+round's slew limit (85% of the SDC's 1.0 ns), 4 capacitance misses and 7
+antenna violations.
 
 The diodes are the gap to the area target: 10,366 of them, 26,000 um\ :sup:`2`,
 came in the five antenna rounds. 9,676 sit on nets with one sink besides
@@ -336,5 +349,7 @@ What stays open
 * Cell area after routing, power and sign-off: not measured with the bank
   gates. Build B reached finishing in this record: 568,563 um\ :sup:`2` after
   detailed route, against the target of 557,000.
+* The ECO round's incremental global route on build B overflowed by 6 and
+  its detailed route stopped (DRT-0352), so its repairs did not land.
 * The grt stage's time is 7 minutes in build B. On build A's overflowed
   route, repair took 31 minutes.
