@@ -34,9 +34,10 @@ sign-off, so the table below still gives release 1.2's figures. Open on main:
 the decoder's insertion delay with the bank gates (3.563 ns on run 25's
 build B after finishing, against 3.5; the sample domain reads 3.096 ns),
 antenna diodes (10,366 after global route in build B, against a target of
-2,000, which also keeps its cell area at 566,939 um2 against 557,000), and
-routed area, power and sign-off with the bank gates. Build B's global route
-took 7 minutes, against 44 in run 24.
+2,000, which also keeps its cell area at 566,939 um2 against 557,000), the ECO
+round, whose incremental global route overflowed by 6 on build B so that its
+repairs did not land, and routed area, power and sign-off with the bank
+gates. Build B's global route took 7 minutes, against 44 in run 24.
 
 Release 1.2's status:
 
