@@ -308,7 +308,11 @@ over by one track, and the detailed route stopped on them:
 
 So build B's final database is finishing's, with 228 pins over the ECO
 round's slew limit (85% of the SDC's 1.0 ns), 4 capacitance misses and 7
-antenna violations.
+antenna violations. The clock skew round then swapped 6 leaves and kept its
+result (antenna violations 7 to 2), and the tree check on its layout reads
+as on finishing's: sample 3.096 / 0.524 ns, decoder 3.563 / 0.590 ns, and
+the ring 4.960 ns, whose delay stages the ECO round did not get to take out.
+The shift-mode round was running when this record was written.
 
 The diodes are the gap to the area target: 10,366 of them, 26,000 um\ :sup:`2`,
 came in the five antenna rounds. 9,676 sit on nets with one sink besides
