@@ -299,6 +299,27 @@ reads 3.425 ns of insertion delay and 0.565 ns of skew at ss by the tree
 check on the flow's extraction, inside 3.5 and 0.6 ns but with less margin
 than the 3.2 and 0.45 ns that the design aimed at.
 
+With the register-bank gates of release 1.3, the decoder's root gate came to
+drive seven loads: the core tree's first buffer, the satellites' shared
+buffer, two direct chains, the small banks' buffer, the column gate and the
+late chains' buffer, 0.073 pF at 0.37 ns of slew. On run 25's build B the
+gate took 0.60 ns from its clock pin, and the shared buffer, with 19 chains,
+0.56 ns; the core's mean arrival on the finished layout was 3.34 ns, and the
+latest register stood at 3.563 ns against 3.5, on a satellite with a delay
+stage. ``cts_repair.tcl`` therefore hangs every branch of a root gate in
+``CTS_BRANCH_PORTS`` other than its core tree on one buffer beside the gate
+(``clk_decoder_branches``), since those branches take delay stages or long
+chains after it anyway, and splits the shared buffer so that none drives
+more than ``CTS_SATELLITE_SHARED`` chains. On build T, built with these two
+changes from build B's bank database and routed and finished by the flow,
+the core's mean arrival fell to 3.03 ns and the latest register to 3.422 ns,
+at 0.596 ns of skew. The latest registers then stood on the two late chains
+and on a satellite 0.18 ns after the core's estimate, behind the branches'
+buffer. The late chains' buffer now hangs on the root gate's net, and takes
+every chain more than ``CTS_SATELLITE_LATE`` after the core's estimate. On
+the tree stage's placement estimates (build T2), the decoder then reads
+3.349 ns and 0.485 ns, against 3.589 ns and 0.440 ns on build B.
+
 The tree stage names each satellite net after its buffer. ``finish.tcl``
 renames every net that shares a cell's name before extraction, because the
 SPEF name map then holds the name twice and the reader took the net's nodes
@@ -333,6 +354,14 @@ for the buffer's pins (``STA-1652``), which dropped those nets' parasitics.
    * - ``CTS_SATELLITE_LAG``
      - 0.2 ns
      - half a ``clkbuf_16`` stage
+   * - ``CTS_SATELLITE_LATE``
+     - 0.1 ns
+     - the chains that stood last on build T came 0.15 to 0.3 ns after the
+       core's estimate
+   * - ``CTS_BRANCH_PORTS``, ``CTS_SATELLITE_SHARED``
+     - ``clk_decoder``, 7
+     - the decoder's root gate drives two loads; a shared buffer takes
+       about 0.3 ns for seven chains, against 0.56 ns for 19
    * - ``-apply_ndr none``
      - no wider rule on clock nets
      - when congested, the global router drops such rules one net at a time

@@ -124,6 +124,63 @@ dict for {port gates} $bank_gates {
     }
     puts "cts: [llength $small] bank gates of $port under $::env(BANK_GATE_SHARED) registers on ${port}_small_banks"
 }
+# Drive the branches of a root gate other than its core tree from one buffer beside the gate
+# The decoder's root gate drove the core tree's first buffer, the satellites' shared buffer, two direct
+# chains, the small banks' buffer, the column gate and the late chains' buffer: 0.073 pF, 0.37 ns of
+# slew and 0.60 ns from its clock pin, on every path of the domain (run 25 build B's finished layout,
+# where the decoder's latest register stood at 3.563 ns against 3.5). Those branches get delay stages
+# or long chains after this anyway, so one stage more costs them little.
+# The satellites' shared buffer, which drove 19 chains and took 0.56 ns there, is split so that none
+# drives more than CTS_SATELLITE_SHARED of them.
+foreach port $::env(CTS_BRANCH_PORTS) {
+    set root_net [dict get $gate_trees $port]
+    set root_gate [[driver_of $root_net] getInst]
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal] || [string match clkbuf_0_* [[$iterm getInst] getName]]} continue
+        lappend loads $iterm
+    }
+    if {[llength $loads] < 2} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] ${port}_branches]
+    set net [odb::dbNet_create $block ${port}_branches]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $net
+    lassign [$root_gate getLocation] x y
+    $buffer setLocation $x [expr {$y + 2 * [[$root_gate getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $loads] branches of $port's root gate on ${port}_branches"
+}
+dict for {port gated_net} $gate_trees {
+    set shared [$block findInst [$gated_net getName]_satellites]
+    if {$shared eq "NULL"} continue
+    set chains {}
+    foreach iterm [[[$shared findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend chains $iterm }
+    }
+    set parts [expr {int(ceil([llength $chains] / double($::env(CTS_SATELLITE_SHARED))))}]
+    for {set part 1} {$part < $parts} {incr part} {
+        set name [$gated_net getName]_satellites_part$part
+        set buffer [odb::dbInst_create $block [$shared getMaster] $name]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$shared findITerm A] getNet]
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}[$shared getLocation]
+        $buffer setPlacementStatus PLACED
+        # Every parts-th chain, so that each buffer's chains leave in all directions
+        for {set index $part} {$index < [llength $chains]} {incr index $parts} {
+            set iterm [lindex $chains $index]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    puts "cts: [llength $chains] chains of [$gated_net getName]_satellites on $parts buffers"
+}
 legalize
 
 # Delay the satellites of each gated tree to its core's mean arrival
@@ -143,17 +200,22 @@ dict for {port gated_net} $gate_trees {
         # Move a late satellite's chain from the buffer that the nearer chains share to one of its own kind
         # That buffer drove 42 loads (0.25 pF, 0.62 ns), and four satellites behind it stood 0.2 to 0.3 ns
         # after their core in a trial of the reset branch. Moved to the gate itself, their chains loaded
-        # the gate and made the whole core tree later.
+        # the gate and made the whole core tree later. The late chains' buffer hangs on the root gate's
+        # net, ahead of the branches' buffer: behind that buffer, with CTS_SATELLITE_LAG as the bound, the
+        # decoder's latest registers stood on two late chains and on a satellite 0.18 ns after the core's
+        # estimate, at 3.41 to 3.42 ns on build T's finished layout, where the core's latest was 3.16 ns.
         set shared [$block findInst [$gated_net getName]_satellites]
         set direct ""
-        if {$shared ne "NULL" && [mean_arrival $registers] > $target + $::env(CTS_SATELLITE_LAG)
-                && [[$inst findITerm A] getNet] eq [[$shared findITerm X] getNet]} {
+        set feed [[driver_of [[$inst findITerm A] getNet]] getInst]
+        if {$shared ne "NULL" && [mean_arrival $registers] > $target + $::env(CTS_SATELLITE_LATE)
+                && [string match [$gated_net getName]_satellites* [$feed getName]]
+                && ![string match *_late [$feed getName]]} {
             set late [$block findInst [$gated_net getName]_satellites_late]
             if {$late eq "NULL"} {
                 set late [odb::dbInst_create $block [$shared getMaster] [$gated_net getName]_satellites_late]
                 set late_net [odb::dbNet_create $block [$gated_net getName]_satellites_late]
                 $late_net setSigType CLOCK
-                [$late findITerm A] connect [[$shared findITerm A] getNet]
+                [$late findITerm A] connect $gated_net
                 [$late findITerm X] connect $late_net
                 $late setLocation {*}[$shared getLocation]
                 $late setPlacementStatus PLACED
