@@ -423,8 +423,9 @@ Routing
 
 Signals route on met1 to met4, and met5 carries only the grid.
 ``route_global.tcl`` derates the layers with ``ROUTE_ADJUSTMENT`` of
-``flow/place.mk`` (0.45, 0.35, 0.1 and 0.1 on met1 to met4), routes, repairs
-timing on the routed wires, routes again, and repairs antennas (``repair_antennas -iterations 5 -ratio_margin 30``). Slew and load are
+``flow/place.mk`` (0.45 and 0.35 on met1 and met2, none on met3 and met4),
+routes, repairs timing on the routed wires, routes again, replaces diodes by
+antenna sink buffers (below), and repairs antennas (``repair_antennas -iterations 5 -ratio_margin 30``). Slew and load are
 repaired after the tree and again in the ECO round, not here. With the router
 following each change (``global_route -start_incremental``),
 ``repair_design`` had not finished its first pass over 65,000 nets in 45
@@ -439,6 +440,42 @@ overflow is left after repair, and keeps the database as
 ``7_grt_overflow.odb`` so that you can inspect the congestion map and
 ``reports/7_grt_congestion_repaired.rpt``. Go on to detailed routing only
 with no overflow and with setup nearly met.
+
+Antenna sink buffers
+~~~~~~~~~~~~~~~~~~~~
+
+After the first round of antenna repair on run 25's build B, 9,676 of its
+10,366 diodes sat on nets with one gate beyond their driver, 500 to
+1,000 um long, ending at a register's data input or a repeater's input of
+0.13 to 0.16 um2 of gate: RAM read data to its capture register, and the
+ends of placement's repeater chains. The kit's rule bounds each layer's side
+area on met1 to met4 at 400 times the gate area, and at 2,609 to 11,600 times
+once diffusion joins the net, in proportion to its area. A ``diode_2`` adds
+0.43 um2 of diffusion, about 175 to that bound, so 1,000 um of met3 into
+0.126 um2 took some 60 diodes, and a buffer between two repeater stages
+took dozens. Their load then put those nets over the slew limit after
+routing (228 pins on build B's finished layout), and the ECO round's
+repeaters on them overflowed its global route. Diodes cannot end that: the
+long wire has to end on enough gate.
+
+``antenna_sinks.tcl`` therefore runs in ``ANTENNA_SINK_PASSES`` passes
+between the stage's routing and its antenna repair. Each pass runs one round
+of ``repair_antennas``, then looks at every signal net that got at least
+``ANTENNA_SINK_DIODES`` diodes and whose gates lie within
+``ANTENNA_SINK_SPREAD`` of each other. From the net's guides it takes the
+side area of its longest layer, and against the bound for its driver's
+diffusion less the repair's 30% margin it finds the gate area that the net
+needs, taken half as large again. The estimate from guides read too little on
+build C, where five repeaters that it found large enough had diodes all the
+same. Where the gates have ``ANTENNA_SINK_SLACK`` of setup slack, the net gets the smallest of
+``ANTENNA_SINK_BUFFERS`` with that gate beside them (``antenna_sink_N``), or
+its lone repeater is sized up to it, and its diodes go. The design is then
+legalized and routed again. Every choice is made before the first edit, and
+the edits run on placement parasitics. Otherwise the resizer stopped with
+``EST-0104`` ("inconsistent parasitics state"), either when ``insert_buffer``
+followed an edit made through the database or when it ran on the global
+route's parasitics outside an incremental route. Each pass writes its choices
+to ``reports/7_grt_antenna_sinks_N.txt``.
 
 While global route still overflows, ``make route-trial`` gives sign-off a
 routed layout to judge: ``route_trial.tcl`` routes globally with three

@@ -69,6 +69,17 @@ export RING_TREE_LAG        := 0.4
 
 # routing
 export DIODE_CELL   := sky130_fd_sc_hd__diode_2
+# Antenna sink buffers at global route (flow/scripts/antenna_sinks.tcl), in up to ANTENNA_SINK_PASSES
+# passes: a net that got at least ANTENNA_SINK_DIODES diodes in a pass's antenna round, whose gates lie
+# within ANTENNA_SINK_SPREAD (um) of each other and have ANTENNA_SINK_SLACK (ns) of setup slack, gets
+# beside them the smallest of ANTENNA_SINK_BUFFERS whose gate carries the net's longest layer; a lone
+# repeater there is sized up to it instead, and the net's diodes go
+export ANTENNA_SINK_PASSES  := 3
+export ANTENNA_SINK_DIODES  := 1
+export ANTENNA_SINK_SPREAD  := 50
+export ANTENNA_SINK_SLACK   := 0.3
+export ANTENNA_SINK_BUFFERS := sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 \
+                               sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 # Routing rounds of the ECO round, with antenna repair between them
 export ANTENNA_ROUNDS    := 3
 export DECAP_CELLS  := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
@@ -107,7 +118,7 @@ cts: scan
 
 # Routing
 route-global: cts
-	$(call stage,$(B)/7_grt.odb,$(B)/6_cts.odb $(SRAM_LEF_RUN) $(SCRIPTS)/route_global.tcl $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/route_global.tcl)
+	$(call stage,$(B)/7_grt.odb,$(B)/6_cts.odb $(SRAM_LEF_RUN) $(SCRIPTS)/route_global.tcl $(SCRIPTS)/antenna_sinks.tcl $(BACKEND_SETUP) $(SDC_FILES),$(OPENROAD) $(SCRIPTS)/route_global.tcl)
 
 route-detail: route-global
 	$(call stage,$(B)/8_route.odb,$(B)/7_grt.odb $(SCRIPTS)/route_detail.tcl $(BACKEND_SETUP),$(OPENROAD) $(SCRIPTS)/route_detail.tcl)

@@ -69,6 +69,27 @@ foreach net [[ord::get_db_block] getNets] {
     if {[string match *_ramnet [$net getName]]} { $net setDoNotTouch 0 }
 }
 
+# Give the gates that break the antenna rule at the end of a long net a buffer in place of diodes
+# (flow/scripts/antenna_sinks.tcl)
+source flow/scripts/antenna_sinks.tcl
+# Each pass runs one round of antenna repair, replaces diodes, and routes again; the route that the
+# buffers change finds further nets over the ratio (build C: 729 after one pass)
+for {set pass 1} {$pass <= $::env(ANTENNA_SINK_PASSES)} {incr pass} {
+    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 30
+    estimate_parasitics -global_routing
+    set file [open $reports/7_grt_antenna_sinks_$pass.txt w]
+    set changed [antenna_sink_buffers $file]
+    close $file
+    if {!$changed} break
+    legalize
+    utl::teeStringBegin
+    global_route -congestion_report_file $reports/7_grt_congestion_sinks_$pass.rpt -allow_congestion -verbose
+    set repaired_overflow [overflow [utl::teeStringEnd]]
+    puts "global route: overflow $repaired_overflow after pass $pass of antenna sink buffers"
+    estimate_parasitics -global_routing
+    report_stage_timing 7_grt_sinks_$pass
+}
+
 # Repair antennas with diodes and jumpers, then count what is left
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/7_grt_antennas.txt
