@@ -674,7 +674,7 @@ they put the domain's latest arrival 0.165 ns later. The move was not taken
 further, and the buffer's place is left to the tree stage.
 
 The round measures each domain on the extracted wires with the derates taken
-out. Where the skew exceeds ``CLOCK_SKEW_TARGET`` (0.56 ns), each leaf buffer
+out. Where the skew exceeds ``CLOCK_SKEW_TARGET`` (0.53 ns), each leaf buffer
 whose earliest register arrives before the domain's latest arrival less that
 target takes a smaller clock buffer on its own site: the largest of
 ``CLOCK_SWAP_MASTERS`` (``clkbuf_8``, then ``clkbuf_4``) that lifts its

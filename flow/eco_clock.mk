@@ -3,10 +3,12 @@
 # again when its inputs change, and when final.odb is neither the one that it left nor the one that the
 # shift-mode round left after it, since a new functional round rewrites final.odb with the same report.
 
-# Skew that the round aims at, against the specification's 0.6 ns; the masters that an early leaf may take,
-# largest first; the output slew that a swapped leaf may reach at ss (about 0.13 ns at tt, under the 150 ps
-# clock-path limit: a probe on run 23's leaves read 0.63 to 0.64 times the ss slew at tt)
-export CLOCK_SKEW_TARGET  := 0.56
+# Skew that the round aims at: the specification's 0.6 ns less the 50 ps of margin that release 1.3
+# keeps, and 20 ps for the difference between the round's measure and the tree check's. The masters
+# that an early leaf may take, largest first. The output slew that a swapped leaf may reach at ss (about
+# 0.13 ns at tt, under the 150 ps clock-path limit: a probe on run 23's leaves read 0.63 to 0.64 times
+# the ss slew at tt).
+export CLOCK_SKEW_TARGET  := 0.53
 export CLOCK_SWAP_MASTERS := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
 export CLOCK_SWAP_SLEW    := 0.20
 # Passes of the choice, each measured again, since a smaller leaf clocks its siblings earlier
