@@ -26,6 +26,22 @@ proc side_ratio_limit {diff} {
     if {$diff < 0.0225} { return [expr {400.0 + ($diff - 0.0125) / 0.01 * 2209.0}] }
     return [expr {2609.0 + (min($diff, 22.5) - 0.0225) / 22.4775 * 8991.0}]
 }
+# Number antenna repair's diodes ANTENNA_1 to ANTENNA_N again, keeping their order
+# The repair names each new diode after the count of its diodes, so once some were removed it met a name
+# already taken and crashed (SIGSEGV in RepairAntennas::setDiodeLoc, build C's detailed route).
+proc renumber_antenna_diodes {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} { lappend names [list $index $inst] }
+    }
+    set names [lsort -integer -index 0 $names]
+    set count 0
+    foreach entry $names { [lindex $entry 1] rename antenna_renumbered_[incr count] }
+    set count 0
+    foreach entry $names { [lindex $entry 1] rename ANTENNA_[incr count] }
+    return $count
+}
+
 proc antenna_sink_buffers {report} {
     global antenna_gate antenna_diff
     set block [ord::get_db_block]
@@ -163,6 +179,8 @@ proc antenna_sink_buffers {report} {
         odb::dbInst_destroy $diode
         incr removed
     }
+    set renumbered [renumber_antenna_diodes]
+    puts $report "diodes of antenna repair numbered again: $renumbered"
     puts $report "sink buffers: $count added, $resized repeaters sized up, $removed diodes removed, $kept nets kept their diodes"
     puts "global route: $count antenna sink buffers, $resized repeaters sized up, $removed diodes removed, $kept nets kept their diodes"
     return [expr {$count + $resized}]
