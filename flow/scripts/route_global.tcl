@@ -91,7 +91,10 @@ for {set pass 1} {$pass <= $::env(ANTENNA_SINK_PASSES)} {incr pass} {
 }
 
 # Repair antennas with diodes and jumpers, then count what is left
+# Within a session the repair names its diodes from its own count on, so after the sink buffers' removals
+# the names are numbered once more, for the next stage's repair (flow/scripts/antenna_sinks.tcl)
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+puts "global route: [renumber_antenna_diodes] diodes of antenna repair numbered again"
 check_antennas -report_file $reports/7_grt_antennas.txt
 
 # Report each satellite chain net's guides by layer against the span of its pins
