@@ -313,12 +313,14 @@ chains after it anyway, and splits the shared buffer so that none drives
 more than ``CTS_SATELLITE_SHARED`` chains. On build T, built with these two
 changes from build B's bank database and routed and finished by the flow,
 the core's mean arrival fell to 3.03 ns and the latest register to 3.422 ns,
-at 0.596 ns of skew. The latest registers then stood on the two late chains
-and on a satellite 0.18 ns after the core's estimate, behind the branches'
-buffer. The late chains' buffer now hangs on the root gate's net, and takes
-every chain more than ``CTS_SATELLITE_LATE`` after the core's estimate. On
-the tree stage's placement estimates (build T2), the decoder then reads
-3.349 ns and 0.485 ns, against 3.589 ns and 0.440 ns on build B.
+at 0.596 ns of skew, and the clock skew round (Clock skew round) lifts the
+earliest leaves from there. A trial that hung the late chains' buffer on the
+gate's net and moved every chain more than 0.1 ns after the core's estimate
+to it (build T2) read 3.349 ns and 0.485 ns on the tree stage's estimates
+but 3.452 ns and 0.662 ns on the finished layout: the extra load on the gate
+made the core 0.1 ns later and the latest chain no earlier. The late chains'
+buffer therefore shares the input of the satellites' buffers, and takes the
+chains more than ``CTS_SATELLITE_LATE`` (0.2 ns) after the core's estimate.
 
 The tree stage names each satellite net after its buffer. ``finish.tcl``
 renames every net that shares a cell's name before extraction, because the
@@ -355,9 +357,9 @@ for the buffer's pins (``STA-1652``), which dropped those nets' parasitics.
      - 0.2 ns
      - half a ``clkbuf_16`` stage
    * - ``CTS_SATELLITE_LATE``
-     - 0.1 ns
-     - the chains that stood last on build T came 0.15 to 0.3 ns after the
-       core's estimate
+     - 0.2 ns
+     - as ``CTS_SATELLITE_LAG``; at 0.1 ns, with the late chains' buffer on
+       the gate's net, the decoder's skew rose to 0.662 ns (run 26, build T2)
    * - ``CTS_BRANCH_PORTS``, ``CTS_SATELLITE_SHARED``
      - ``clk_decoder``, 7
      - the decoder's root gate drives two loads; a shared buffer takes

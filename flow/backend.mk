@@ -26,9 +26,9 @@ export CTS_SATELLITE_LEAF   := 12
 # Chains to satellites farther than this (um) start at the gate, the rest behind one shared buffer
 export CTS_SATELLITE_DIRECT := 2000
 # Satellites more than CTS_SATELLITE_LAG (ns) ahead of their core's mean arrival get a delay stage, and
-# those more than CTS_SATELLITE_LATE after it start their chain from a buffer on the root gate's net
+# those more than CTS_SATELLITE_LATE after it start their chain from a buffer of their own
 export CTS_SATELLITE_LAG    := 0.2
-export CTS_SATELLITE_LATE   := 0.1
+export CTS_SATELLITE_LATE   := 0.2
 # Root gates whose branches other than the core tree hang on one buffer beside the gate, and the most
 # satellite chains that one shared buffer drives (Back end, Decoder tree)
 export CTS_BRANCH_PORTS     := clk_decoder

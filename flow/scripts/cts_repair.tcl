@@ -200,10 +200,10 @@ dict for {port gated_net} $gate_trees {
         # Move a late satellite's chain from the buffer that the nearer chains share to one of its own kind
         # That buffer drove 42 loads (0.25 pF, 0.62 ns), and four satellites behind it stood 0.2 to 0.3 ns
         # after their core in a trial of the reset branch. Moved to the gate itself, their chains loaded
-        # the gate and made the whole core tree later. The late chains' buffer hangs on the root gate's
-        # net, ahead of the branches' buffer: behind that buffer, with CTS_SATELLITE_LAG as the bound, the
-        # decoder's latest registers stood on two late chains and on a satellite 0.18 ns after the core's
-        # estimate, at 3.41 to 3.42 ns on build T's finished layout, where the core's latest was 3.16 ns.
+        # the gate and made the whole core tree later. The late chains' buffer shares the input of that
+        # buffer. On the root gate's net instead, with CTS_SATELLITE_LATE at 0.1 ns (run 26 build T2),
+        # it loaded the gate: the core came 0.1 ns later and the latest chain no earlier, and the
+        # decoder's skew on the finished layout rose from 0.596 to 0.662 ns.
         set shared [$block findInst [$gated_net getName]_satellites]
         set direct ""
         set feed [[driver_of [[$inst findITerm A] getNet]] getInst]
@@ -215,7 +215,7 @@ dict for {port gated_net} $gate_trees {
                 set late [odb::dbInst_create $block [$shared getMaster] [$gated_net getName]_satellites_late]
                 set late_net [odb::dbNet_create $block [$gated_net getName]_satellites_late]
                 $late_net setSigType CLOCK
-                [$late findITerm A] connect $gated_net
+                [$late findITerm A] connect [[$shared findITerm A] getNet]
                 [$late findITerm X] connect $late_net
                 $late setLocation {*}[$shared getLocation]
                 $late setPlacementStatus PLACED
