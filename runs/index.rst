@@ -250,3 +250,12 @@ the runs before it have their figures in their records.
      - 27 at 0.1, 0 at 0 derating of met3 and met4
      - \-
      - tree stage: 573,575 (A, 50,850 cells), 530,374 (G, 44,243 cells)
+   * - 26
+     - :doc:`26-antenna-sinks-and-decoder-branches`
+     - power of run 25 build B (116.48 mW, estimate); antenna sink buffers (builds C, C2) and the decoder's branches' buffer (builds T, T2) from build B's databases; no sign-off
+     - global route: +0.629 (C2); finished: +1.04 (T)
+     - 0
+     - global route: +0.044 (C2); finished: -0.061 (T, before the ECO round)
+     - 0
+     - \-
+     - global route: 553,115 (C2, 1,890 diodes)
