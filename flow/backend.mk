@@ -97,6 +97,9 @@ export SC_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_f
 export SRAM_GDS     := $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 export ECO_SPEF_DIR ?=
+# Rounds of the functional ECO round at most, each on the result of the one before, while slew or
+# load misses are left on the extracted wires
+export ECO_ROUNDS := 3
 # Slew and load margins (%) of the ECO round, which repairs on extracted wires
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN  := 10

@@ -2,9 +2,11 @@
 
 # Start only from finish's own database, never from an earlier round's result
 # A kept round writes final.odb after finish wrote final.odb.hash.
+# A round after the first (ECO_ROUND, below) starts from the round before it.
 set build $::env(BUILD_DIR)
 set ::eco_script [file normalize [info script]]
-if {[file mtime $build/final.odb] > [file mtime $build/final.odb.hash]} {
+set ::eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$::eco_round == 1 && [file mtime $build/final.odb] > [file mtime $build/final.odb.hash]} {
     error "eco: final.odb holds an earlier round; remove $build/final.odb.hash and run make finish"
 }
 read_db $build/final.odb
@@ -48,6 +50,11 @@ puts "eco: before $before"
 # Stop here when nothing is left to fix
 proc leave_input {report reason} {
     puts $report "$reason, final.odb left as it was"
+    if {$::eco_round > 1} {
+        set previous [expr {$::eco_round - 1}]
+        file copy -force $::env(BUILD_DIR)/reports/eco_drc_round$previous.rpt $::env(BUILD_DIR)/reports/eco_drc.rpt
+        puts $report "round $previous's result kept as final.odb (reports/eco_round$previous.txt)"
+    }
     close $report
     puts "eco: $reason, final.odb left as it was"
     stage_summary eco
@@ -656,7 +663,10 @@ for {set round 1} {$antennas > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr round
     set start [clock seconds]
     remove_fillers
     puts $report "antenna round $round: $cleared fill and decap cells cleared beside the pins, the rest of the fill in [expr {[clock seconds] - $start}] s"
-    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 30
+    # The repair routes its nets again with the congestion allowed, as the round's global route did:
+    # without it, the incremental route's overflow (2 gcells) marked the guides congested and the
+    # detailed router refused them (DRT-0352, run 27's first ECO round and run 25 build B's)
+    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 30 -allow_congestion
     filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
     global_connect
     route_or_leave $report
@@ -703,6 +713,22 @@ if {[dict get $after router] > [dict get $before router]} {
     puts [exec klayout -zz -rd def_file=$build/final.def -rd gds_file=$build/final.gds -r flow/scripts/backend_stream.py 2>@1]
     puts $report "result kept as final.odb, final.def, final.v, final.gds and final_*.spef"
     puts "eco: result kept"
+    set kept 1
 }
+puts $report "round $::eco_round of at most $::env(ECO_ROUNDS)"
 close $report
 stage_summary eco
+
+# Run the round again, in a new session on its own result, while slew or load misses are left
+# The repeaters of a round can themselves be routed round the crowded channel between the RAM rows: run
+# 27's first round took 89 slew pins to 7, and left 0.50 pF on two gates whose nets it had rerouted.
+if {[info exists kept] && ([dict get $after slew] > 0 || [dict get $after capacitance] > 0)
+        && $::eco_round < $::env(ECO_ROUNDS)} {
+    file copy -force $reports/eco.txt $reports/eco_round$::eco_round.txt
+    file copy -force $reports/eco_drc.rpt $reports/eco_drc_round$::eco_round.rpt
+    set ::env(ECO_ROUND) [expr {$::eco_round + 1}]
+    unset -nocomplain ::env(ECO_ACCESS_NETS)
+    puts "eco: [dict get $after slew] slew and [dict get $after capacitance] capacitance misses left; round $::env(ECO_ROUND) in a new session"
+    set status [catch {exec openroad -no_init -exit $::eco_script >@ stdout 2>@ stderr}]
+    exit $status
+}

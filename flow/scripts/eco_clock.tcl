@@ -273,7 +273,8 @@ set antennas [check_antennas -report_file $reports/eco_clock_antennas.txt]
 puts $report "antenna nets after routing: $antennas"
 for {set round 1} {$antennas > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr round} {
     remove_fillers
-    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 30
+    # With the congestion allowed, as in the functional round (flow/scripts/eco.tcl)
+    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 30 -allow_congestion
     filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
     global_connect
     route_or_leave $report

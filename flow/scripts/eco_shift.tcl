@@ -274,7 +274,8 @@ for {set round 1} {$antennas > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr round
     set start [clock seconds]
     remove_fillers
     puts $report "antenna round $round: $cleared fill and decap cells cleared beside the pins, the rest of the fill in [expr {[clock seconds] - $start}] s"
-    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 30
+    # With the congestion allowed, as in the functional round (flow/scripts/eco.tcl)
+    repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin 30 -allow_congestion
     filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
     global_connect
     route_or_leave $report
