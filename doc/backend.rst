@@ -651,6 +651,26 @@ buffer. Its two antenna rounds went from 3 nets to 1 and then none. By the
 flow's extraction it left no slew, capacitance or antenna miss and no router
 violation, with setup at +1.101 ns and hold at +0.051 ns.
 
+The antenna rounds repair with the congestion allowed
+(``repair_antennas -allow_congestion``), as the round's incremental global
+route does, and so do the clock skew and shift-mode rounds. Without it, the
+repair's own reroute marked the guides congested wherever the round's
+repeaters had left a few gcells over, and the detailed router refused them
+(``DRT-0352``, "Input route guides are congested"): in run 25's build B,
+after an overflow of 6, and in run 27's first attempt, after an overflow of 2.
+Either time the round kept finishing's database, with its hold and slew
+misses and the ring's delay stages.
+
+The round also runs again, in a new session on its own result, while slew
+or load misses are left, up to ``ECO_ROUNDS`` (3) rounds in all; each
+round's report is kept as ``reports/eco_roundN.txt`` before the next one
+starts. Its repeaters in the channel between the RAM rows can themselves be
+routed round it: on a copy of run 27's finished layout (build E) the first
+round took slew pins from 89 to 7, but left 0.50 and 0.45 pF on two
+``mux4_4`` outputs whose nets it had rerouted, 260 um from their loads. The
+second round left 3 slew pins and 1 load miss, and the third none, with setup
+at +1.039 ns and hold at +0.054 ns by the flow's extraction.
+
 The target reruns only when ``finish`` has run again or the SPEF files
 change:
 
