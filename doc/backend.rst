@@ -713,6 +713,26 @@ after in ``reports/eco_clock.txt``. The settings live in
 ``flow/eco_clock.mk``, so a change to them reruns this round and the ones
 after it only.
 
+A leaf with a light load gains little from a smaller master. On run 27's
+first attempt (build E, the functional round run three times), the decoder
+read 2.806 to 3.446 ns at ss, and 26 swaps left it at 2.815 ns and 0.631 ns
+of skew: ``clkbuf_16`` to ``clkbuf_4`` took satellite 5's RAM leaf from 2.806
+to 2.828 ns. Each leaf still under the floor after the swaps therefore gets
+a ``CLOCK_DELAY_MASTER`` (``clkbuf_2``) ahead of it, on its site, in passes
+measured again like the swaps: a stage's input loads the leaf's parent less
+than the leaf did, which clocks its siblings earlier. A stage is taken out
+again when the leaf's latest register would come after the domain's latest,
+its output slew passes ``CLOCK_SWAP_SLEW``, or hold at the leaf's registers
+falls below ``HOLD_MARGIN``. The decap around the stages is cleared before
+they are legalized alone, since with only the fill out legalization found no
+room (``DPL-0036``). On build E with one pass, 24 leaves took a stage
+(0.10 to 0.19 ns each) and the decoder read 0.586 ns, its earliest register
+then on a sibling of seven delayed leaves of the column bank. With passes
+(build E2), 24 and then 8 leaves took a stage, the round routed with no
+router or antenna violation, and the tree check read the decoder at
+3.446 ns and 0.530 ns, the sample domain at 3.055 and 0.480 ns and the ring
+at 3.047 and 0.144 ns (CLOCK TREE PASS), with hold at +0.062 ns.
+
 Shift-mode ECO round
 --------------------
 

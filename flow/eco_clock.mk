@@ -11,6 +11,9 @@
 export CLOCK_SKEW_TARGET  := 0.53
 export CLOCK_SWAP_MASTERS := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
 export CLOCK_SWAP_SLEW    := 0.20
+# Clock buffer put ahead of a leaf that a smaller master left under the floor (about 0.1 to 0.15 ns at ss
+# into a clkbuf_16 input)
+export CLOCK_DELAY_MASTER := sky130_fd_sc_hd__clkbuf_2
 # Passes of the choice, each measured again, since a smaller leaf clocks its siblings earlier
 export CLOCK_SWAP_PASSES  := 4
 

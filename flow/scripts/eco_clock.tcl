@@ -162,6 +162,49 @@ foreach {domain port} $domains {
     }
 }
 
+# Put a delay stage ahead of each leaf that a smaller master did not lift to the floor
+# A leaf with a light load, such as a RAM clock pin's own, gains little from a smaller master: on run 27
+# build E's layout, clkbuf_16 to clkbuf_4 took satellite 5's RAM leaf from 2.806 to 2.828 ns and
+# satellite 10's first leaf from 2.830 to 2.837 ns, against a floor of 2.916 ns. A CLOCK_DELAY_MASTER
+# then drives the leaf from its site; it is taken out again when the leaf's latest register would come
+# after the domain's latest, or its output slew would pass CLOCK_SWAP_SLEW.
+proc delay_of {leaf} {
+    return [[driver_of [[[[ord::get_db_block] findInst $leaf] findITerm A] getNet]] getInst]
+}
+set delays {}
+set dbu [$block getDefUnits]
+# Like the swaps, the stages go in by passes, each measured again: a stage's input loads the leaf's parent
+# less than the leaf did, which clocks its siblings earlier (build E2: a sibling of seven delayed leaves
+# of the column bank came out at 2.861 ns after one pass).
+foreach {domain port} $domains {
+  for {set pass 1} {$pass <= $::env(CLOCK_SWAP_PASSES)} {incr pass} {
+    lassign [measure $port] early late leaves
+    if {$pass == 1} { set domain_late $late }
+    set floor [expr {$domain_late - $target}]
+    if {$late - $early <= $target} break
+    set count 0
+    foreach {leaf arrival} $leaves {
+        if {$arrival >= $floor || ![swappable $leaf] || [dict exists $delays $leaf]} continue
+        lassign [[$block findInst $leaf] getLocation] x y
+        regsub -all {[^A-Za-z0-9_]} ${leaf}_eco_delay _ name
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_MASTER) -load_pins [get_pins $leaf/A] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+        set delay [delay_of $leaf]
+        lassign [leaf_figures $leaf] leaf_early slew
+        set leaf_late 0.0
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]] -filter "direction == input"] {
+            set leaf_late [expr {max($leaf_late, [get_property $pin arrival_max_rise])}]
+        }
+        set delay_slew [get_property [get_pins [$delay getName]/X] slew_max]
+        dict set delays $leaf [list [$delay getName] $arrival $leaf_early $leaf_late [expr {max($slew, $delay_slew)}] $domain_late]
+        incr count
+    }
+    puts $report "$domain delay stages, pass $pass: floor [format %.3f $floor] ns, $count leaves delayed"
+    if {!$count} break
+  }
+}
+
 # Take back a swap whose registers' data pins miss hold by HOLD_MARGIN, with the derates set again
 restore_derates
 foreach leaf [dict keys $swaps] {
@@ -185,6 +228,39 @@ foreach leaf [dict keys $swaps] {
 puts $report "leaves swapped: [dict size $swaps]"
 puts "eco_clock: [dict size $swaps] leaves swapped"
 
+# Take back a delay stage that overshoots the domain's latest, passes the slew bound or breaks hold
+set takeback {}
+dict for {leaf entry} $delays {
+    lassign $entry delay arrival leaf_early leaf_late slew late
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]] -filter "direction == input"] {
+        foreach data [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+            set slack [get_property $data slack_min]
+            if {$slack ne "" && $slack < $worst} { set worst $slack }
+        }
+    }
+    set line [format "%s: delay stage %s, earliest register %.3f to %.3f ns, latest %.3f ns against %.3f, slew %.3f ns, hold %.3f ns" \
+        $leaf $delay $arrival $leaf_early $leaf_late $late $slew $worst]
+    if {$leaf_late > $late || $slew > $slew_bound || $worst < $::env(HOLD_MARGIN)} {
+        puts $report "$line: taken out"
+        lappend takeback $leaf
+    } else {
+        puts $report $line
+    }
+}
+foreach leaf $takeback {
+    set delay [delay_of $leaf]
+    set input [[$delay findITerm A] getNet]
+    set output [[$delay findITerm X] getNet]
+    [[$block findInst $leaf] findITerm A] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    [[$block findInst $leaf] findITerm A] connect $input
+    dict unset delays $leaf
+}
+puts $report "leaves delayed: [dict size $delays]"
+puts "eco_clock: [dict size $delays] leaves delayed"
+
 # Stop here when nothing is left to do
 proc leave_input {report reason} {
     puts $report "$reason, final.odb left as it was"
@@ -193,8 +269,50 @@ proc leave_input {report reason} {
     stage_summary eco_clock
     exit
 }
-if {![dict size $swaps]} {
-    leave_input $report "no swap"
+if {![dict size $swaps] && ![dict size $delays]} {
+    leave_input $report "no swap and no delay stage"
+}
+
+# Clear the fill and decap around the given cells (as flow/scripts/eco.tcl does), leaving the rest of the rows as they are
+# The rows hold decap wherever three sites are free, so new and moved cells find room only where it leaves.
+proc clear_fill_near {names {reach_um 10} {rows 1}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set reach_x [expr {int($reach_um * $dbu)}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set reach_y [expr {int(($rows - 1) * $row_height + 3 * $dbu)}]
+    set bin [expr {5 * $dbu}]
+    set windows {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        set window [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+        lassign $window x0 y0 x1 y1
+        for {set bx [expr {($x0 - 2 * $bin) / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {($y0 - $bin) / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend windows "$bx $by" $window
+            }
+        }
+    }
+    set cleared 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isFiller] && [$master getName] ni $::env(DECAP_CELLS)} continue
+        set box [$inst getBBox]
+        set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
+        if {![dict exists $windows $key]} continue
+        foreach window [dict get $windows $key] {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr cleared
+                break
+            }
+        }
+    }
+    return $cleared
 }
 
 # The rest follows eco_shift.tcl: fill out, the swapped cells legalized alone, their nets routed again
@@ -205,6 +323,15 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 global_route -start_incremental
 set changed [dict keys $swaps]
+set new_cells {}
+dict for {leaf entry} $delays {
+    if {$leaf ni $changed} { lappend changed $leaf }
+    lappend changed [lindex $entry 0]
+    lappend new_cells [lindex $entry 0]
+}
+# The delay stages need room beside their leaves: with only the fill out, legalization found none
+# (DPL-0036, run 27 build E2), so the decap around them goes too, as in the functional round
+puts $report "decap cleared around the delay stages: [clear_fill_near $new_cells]"
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
