@@ -259,3 +259,12 @@ the runs before it have their figures in their records.
      - 0
      - \-
      - global route: 553,115 (C2, 1,890 diodes)
+   * - 27
+     - :doc:`27-release-attempt-1-3`
+     - release attempt of 1.3 at c1d105e: ``make backend`` from an empty folder, then ``make signoff``; ECO round run three times; not a release (the clock skew round left decoder skew at 0.631 ns, views not committed)
+     - finish +1.039; ECO +1.039
+     - 0
+     - finish -0.092; ECO +0.054; clock skew round +0.046
+     - 0 (global route), 2 (ECO round 1)
+     - 0 router violations; 0 antenna nets
+     - 553,802 (46,743 cells, 1,958 diodes)

@@ -21,23 +21,63 @@ are pink and the notch is blue.
 ## Status
 
 Main is ahead of release 1.2 (c7f2925), which stays the signed-off release.
-Since then main carries the first work towards release 1.3 (run 25's record):
-area mapping of every unit whose placed slack allows it (44,872 cells after
-synthesis against 57,579, in the same area), register-bank clock gates on
-5,516 flops whose hold multiplexers are gone (38,390 cells and
-377,769 um2 after synthesis against 421,265), their tree stage, met3 and met4
-underated at global route (the area-mapped netlist overflowed otherwise),
-and three flow repairs: stage reports give the flow-only reset bounds apart
-from the constraints' own slack, the unread ECO_REPEATER_SLEW_MARGIN is gone,
-and a stopped make ends its stage's tool. No build of main has reached
-sign-off, so the table below still gives release 1.2's figures. Open on main:
-the decoder's insertion delay with the bank gates (3.563 ns on run 25's
-build B after finishing, against 3.5; the sample domain reads 3.096 ns),
-antenna diodes (10,366 after global route in build B, against a target of
-2,000, which also keeps its cell area at 566,939 um2 against 557,000), the ECO
-round, whose incremental global route overflowed by 6 on build B so that its
-repairs did not land, and routed area, power and sign-off with the bank
-gates. Build B's global route took 7 minutes, against 44 in run 24.
+Release 1.3 is not cut. Run 27, meant as its release run, is `make backend
+THREADS=12` in a clean clone of c1d105e with an empty build folder, then
+`make signoff THREADS=12` on it (run 27's record). It met the cell, area,
+diode and power targets of release 1.3 and ended `SIGNOFF FAIL cmmb_sync
+(not signed off): 29 passed; failed: drc, rebuilt`. DRC found four `npc.2`
+markers, each where an `and2_0` of the area-mapped netlist abuts a
+`decap_12`; `rebuilt` failed because the views were not committed for a
+run that was not to be released. Its clock skew round left the decoder's
+skew at 0.631 ns against 0.6, and the own tree check failed. The delay
+stages that main adds to that round since (13cda92) bring it to 0.530 ns on a
+copy of its layout (build E2). The next steps are a fix for the `npc.2`
+pairs and a release run of main from an empty folder.
+
+Landed towards release 1.3 (runs 25 to 27), each with its reason in the
+back-end notes (Back end) and the run records:
+
+- area mapping of every unit whose placed slack allows it, and register-bank
+  clock gates on 5,516 flops: 38,380 cells after synthesis against 57,579;
+- antenna sink buffers at global route: a long net into small gates gets a
+  buffer there, or its repeater is sized up, in place of dozens of diodes;
+- the decoder's root gate drives its core tree and one buffer for its other
+  branches, and no shared satellite buffer drives more than seven chains;
+- the ECO rounds' antenna repair allows the congestion (it stopped the
+  round with `DRT-0352` in run 25 and in run 27's first attempt), and the
+  functional round runs again on its own result while slew or load misses
+  are left, up to three rounds;
+- the clock skew round aims at 0.53 ns and puts a delay stage ahead of a
+  light leaf that a smaller master cannot lift;
+- flow hygiene: flow-only reset bounds apart from the constraints' slack in
+  stage reports, no unread exported setting, a stopped make ends its tool.
+
+Figures of run 27 (c1d105e) against release 1.2 (run 24), from sign-off
+unless named; power and the RAM paths rest on the SRAMs' typical-only
+Liberty (estimate):
+
+| Figure | Release 1.2 (run 24) | Run 27 | Release 1.3 target |
+|---|---|---|---|
+| Cells after synthesis | 57,579 | 38,380 | at most 46,000 |
+| Cells on the final layout, diodes among them | 75,657, 9,747 | 46,743, 1,958 | diodes at most 2,000 |
+| Cell area | 619,607 um2 | 553,802 um2 | at most 557,000 um2 |
+| Signal wire met1 / met2 / met3 / met4 | 1.389 / 1.085 / 0.652 / 0.190 m | 1.086 / 0.911 / 0.656 / 0.219 m | |
+| Power at ss on the workload (estimate) | 137.0 mW | 116.37 mW | at most 127 mW |
+| RAMs / clock / registers / combinational | 85.8 / 17.9 / 21.4 / 11.9 mW | 85.77 / 10.03 / 10.14 / 10.43 mW | logic and clock at most 41 mW (30.6) |
+| Setup (func, ss) / hold (ff) | +0.841 / +0.051 ns | +1.039 / +0.061 ns | met |
+| Tree check at ss, sample: insertion / skew | 3.479 / 0.589 ns | 3.055 / 0.480 ns | 50 ps of margin |
+| Tree check at ss, decoder: insertion / skew | 3.471 / 0.534 ns | 3.446 / 0.631 ns (build E2 with 13cda92: 3.446 / 0.530) | 50 ps of margin |
+| Reset assertion, worst slack at ss (`est_`, `byte_`, `sb_`) | +0.387 / +0.389 / +0.911 ns | +0.53 / +0.64 / +0.852 ns | chip's 2.5 ns share kept |
+| DRC, LVS | clean | 4 `npc.2` markers; LVS 10 of 10 | clean |
+| Stages to the views | 2 h 51 min | 79 min | |
+
+Open on main: the `npc.2` pairs and the release run of 1.3 (above); the
+decoder's insertion delay keeps 54 ps of margin on run 27's layout
+(3.446 ns), 4 ps more than the 50 ps that release 1.3 asks for; the channel between
+the RAM rows, where the ECO round's repeaters were routed round it and
+needed three rounds. The pending list is unchanged: its one row,
+`reset_to_output`, is the project's own `tool:` row, and sign-off 1.6d's
+timing scripts were read again in run 27 (the clear arcs are still off).
 
 Release 1.2's status:
 
