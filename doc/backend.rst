@@ -517,7 +517,13 @@ its layout breaks the rules wherever the router was short of tracks. It is
 not part of ``make backend``.
 
 ``route_detail.tcl`` fills the free rows with decap and fill cells first,
-because decap placed after routing can break spacing to the wires. It then
+because decap placed after routing can break spacing to the wires. The decap
+cells leave out ``decap_12``: its nitride poly cut reaches its right edge up
+to 1.475 um, and ``and2_0``'s cut has a step that starts 0.16 um inside its
+left edge, so each ``decap_12`` abutting an ``and2_0`` on its left broke
+``npc.2`` (0.27 um) in run 27's sign-off DRC (4 markers). A probe that
+abutted each decap with each cell of run 25 build B's layout in KLayout, on
+both sides, found no other pair that breaks the rule. It then
 routes, checks antennas, and for a second round clears the rows, repairs the
 antennas, fills the rows again and routes again. Each round takes longer than
 its routing, because removing the fill with the router loaded updates the

@@ -87,7 +87,11 @@ export ANTENNA_SINK_BUFFERS := sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky
                                sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 # Routing rounds of the ECO round, with antenna repair between them
 export ANTENNA_ROUNDS    := 3
-export DECAP_CELLS  := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+# No decap_12: its nitride poly cut reaches its right edge up to 1.475 um, beside the and2_0's step that
+# starts 0.16 um in, and sign-off's DRC found npc.2 (0.27 um) at each decap_12 abutting an and2_0 on
+# its left (4 markers, run 27). Abutted two by two in KLayout, no other decap with any cell on run 25 build
+# B's layout broke the rule.
+export DECAP_CELLS  := sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 export FILL_CELLS   := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 

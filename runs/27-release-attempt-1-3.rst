@@ -10,9 +10,9 @@ fixes that its first attempt called for (below). Its clock skew round had not
 yet the delay stages that 13cda92 adds after it, so its tree check fails on
 the decoder's skew; sign-off's DRC found four ``npc.2`` markers where an
 ``and2_0`` abuts a ``decap_12``; and the views were not committed, so
-sign-off's ``rebuilt`` check fails too. Release 1.3 is not cut. The next
-step is a fix for the ``npc.2`` pairs, then a release run of main from an
-empty folder.
+sign-off's ``rebuilt`` check fails too. Release 1.3 is not cut. Main leaves
+``decap_12`` out of the decap cells since (below); a release run of main
+from an empty folder is the next step.
 
 First attempt
 -------------
@@ -288,8 +288,14 @@ clear arcs at OpenSTA's default, off, so the row stands.
 What stays open
 ---------------
 
-* ``npc.2`` between ``and2_0`` and an abutting ``decap_12`` (above).
-* The release run of 1.3, from an empty folder, once that is fixed.
+* ``npc.2`` between ``and2_0`` and an abutting ``decap_12`` (above). A
+  probe in KLayout then abutted each decap cell with each cell of run 25
+  build B's layout, on both sides, and merged their nitride poly cut: only
+  ``decap_12`` left of ``and2_0`` broke the rule, since ``decap_12``'s cut
+  reaches its right edge up to 1.475 um and ``and2_0``'s has a step from
+  0.16 um inside its left edge up to 1.9 um. Main leaves ``decap_12`` out of
+  the decap cells since (flow/backend.mk); no run has used that yet.
+* The release run of 1.3, from an empty folder.
 * The decoder's insertion delay at 3.446 ns keeps 54 ps of margin, against
   the 50 ps asked for; its latest registers are on satellite 15 and the late
   chains' buffer.

@@ -31,8 +31,10 @@ markers, each where an `and2_0` of the area-mapped netlist abuts a
 run that was not to be released. Its clock skew round left the decoder's
 skew at 0.631 ns against 0.6, and the own tree check failed. The delay
 stages that main adds to that round since (13cda92) bring it to 0.530 ns on a
-copy of its layout (build E2). The next steps are a fix for the `npc.2`
-pairs and a release run of main from an empty folder.
+copy of its layout (build E2), and main leaves `decap_12` out of the decap
+cells since, the only decap that broke `npc.2` beside a cell of the layout
+in a KLayout probe. No run has used these two changes yet; a release run of
+main from an empty folder is the next step.
 
 Landed towards release 1.3 (runs 25 to 27), each with its reason in the
 back-end notes (Back end) and the run records:
@@ -49,6 +51,7 @@ back-end notes (Back end) and the run records:
   are left, up to three rounds;
 - the clock skew round aims at 0.53 ns and puts a delay stage ahead of a
   light leaf that a smaller master cannot lift;
+- no `decap_12` among the decap cells, against `npc.2` beside `and2_0`;
 - flow hygiene: flow-only reset bounds apart from the constraints' slack in
   stage reports, no unread exported setting, a stopped make ends its tool.
 
@@ -71,7 +74,8 @@ Liberty (estimate):
 | DRC, LVS | clean | 4 `npc.2` markers; LVS 10 of 10 | clean |
 | Stages to the views | 2 h 51 min | 79 min | |
 
-Open on main: the `npc.2` pairs and the release run of 1.3 (above); the
+Open on main: the release run of 1.3 (above), with the two changes that
+no run has used yet; the
 decoder's insertion delay keeps 54 ps of margin on run 27's layout
 (3.446 ns), 4 ps more than the 50 ps that release 1.3 asks for; the channel between
 the RAM rows, where the ECO round's repeaters were routed round it and
