@@ -174,8 +174,8 @@ rerouted lie.
 Sign-off
 --------
 
-``make signoff THREADS=12`` on that build, from 20:40, with the views not
-committed:
+``make signoff THREADS=12`` on that build, from 20:40 to 21:23 (2,577 s,
+the own checks included), with the views not committed:
 
 .. code-block:: text
 

@@ -170,7 +170,9 @@ signoff/cmmb_sync.toml --record` and the project's own checks, and fails
 where any part fails. From an empty build folder it took 2 hours 25 minutes
 at 12 threads in run 21; run 24's stages took
 2 hours 51 minutes to the views, global route 44 minutes and the functional
-ECO round 34 of them.
+ECO round 34 of them. Run 27's stages took 79 minutes to the views (global
+route 10, detailed route 19, the functional ECO round's three rounds 23),
+and `make signoff` 43 more, sign-off and the own checks.
 
 The hand-off views are described in the integration notes (Deliverable
 views): GDS, a LEF abstract whose OVERLAP outline is the L, a Liberty model
