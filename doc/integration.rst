@@ -230,8 +230,8 @@ depends on the state of the addressed domain.
    * - running
      - OK or NO_REGISTER
      - the access was done, or no register has that address
-   * - closing or stopped as the node sees it, and up to about 700 ns
-       after the acknowledge falls
+   * - closing or stopped as the node sees it, or just restarted (Stop and
+       restart in the Interface specification)
      - STOPPED, decided at byte 3
      - nothing was sent to the domain
    * - in reset when the access arrives

@@ -254,10 +254,10 @@ as follows.
    it until ``sb_slot_ready``.
 2. The decoder requests beats on ``sb_req_*``. The slot buffer answers each
    accepted request with exactly one response, in request order.
-3. After the last byte of the slot's fifteenth codeword has been taken on
-   the byte port, the decoder raises ``sb_slot_ready`` for one cycle. The
-   slot is then released, and the slot buffer may overwrite it. The next slot
-   may be offered in the next cycle. The slot is held about 0.6 ms after its
+3. ``sb_slot_ready`` is high for one cycle, the second cycle after the one
+   in which the last byte of the slot's fifteenth codeword is taken on the
+   byte port. The slot is then released, and the slot buffer may overwrite
+   it. The next slot may be offered in the next cycle. The slot is held about 0.6 ms after its
    last response, while its last codeword is decoded, so that a decoder reset
    in that time can still read it again.
 
@@ -357,7 +357,8 @@ Registers
 ---------
 
 Registers are 16 bits wide. A bit that the table does not name reads 0 and
-ignores writes. Where a ring write and a hardware update meet on one register
+ignores writes. A write to a read-only register is answered OK and changes
+nothing. Where a ring write and a hardware update meet on one register
 in one cycle, the table gives the outcome.
 
 Sample domain
@@ -388,15 +389,17 @@ Sample domain
      - SEARCH_BLOCKS
      - RW
      - 32
-     - Bits 9 to 0: window positions per search, 1 to 1,023 (0 is taken as 1).
-       A write during a search applies to the next one.
+     - Bits 9 to 0: window positions per search, 1 to 1,023 (a written 0
+       reads back as 0 and is taken as 1). A write during a search applies
+       to the next one.
    * - 0x03
      - SMP_STATUS
      - R/W1C
      - 0
      - Bit 0 SYNC_DONE, bit 1 INT_DONE, bit 2 SYNC_INTERRUPTED, bit 3
-       INT_INTERRUPTED, bit 4 SYNC_EDGE, each set with its result. Writing
-       1 clears a bit; a set in the same cycle wins.
+       INT_INTERRUPTED, bit 4 SYNC_EDGE, each set in the cycle after its
+       ``est_sync_valid`` or ``est_int_valid``. Writing 1 clears a bit; a
+       set in the same cycle wins.
    * - 0x04
      - EST_TIMING_HI
      - RO
@@ -445,13 +448,14 @@ Decoder domain
      - RW
      - 1
      - Bit 0 ENABLE: take slots. Cleared, the decoder finishes the slot that
-       it is reading and takes no new one.
+       it is reading and takes no new one. A slot that a decoder reset
+       interrupted is read again only while ENABLE is set.
    * - 0x82
      - DEC_ITER
      - RW
      - 12
-     - Bits 3 to 0: iterations per codeword, 1 to 15 (0 is taken as 1). A
-       write applies from the next codeword.
+     - Bits 3 to 0: iterations per codeword, 1 to 15 (a written 0 reads back
+       as 0 and is taken as 1). A write applies from the next codeword.
    * - 0x83
      - DEC_STATUS
      - R/W1C
@@ -513,8 +517,10 @@ The domain restarts as follows.
    its state intact, within 16 cycles of its clock as required.
 3. The ring node sees closing low, lowers closed, and sends nothing to the
    domain for four more ring cycles, answering STOPPED. If closing rises
-   again in those cycles, closed rises again with no access sent. Accesses
-   are served again about 700 ns after the acknowledge falls.
+   again in those cycles, closed rises again with no access sent. An access
+   whose byte 3 is taken before the seventh ``clk_ring`` edge after the
+   acknowledge falls is answered STOPPED, and one taken at the eighth edge or
+   later is served.
 
 The power manager must not lower a request before its acknowledge has risen,
 nor raise it before the acknowledge has fallen. The acknowledge stays high

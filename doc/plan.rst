@@ -830,7 +830,8 @@ The workload run measures at most 3 cycles from the request falling to the
 acknowledge falling as ``FIGURE restart_cycles`` (run 04 in the run records).
 The ring node lowers its closed flag only after it sees closing low and then
 waits four ring cycles, so ring accesses to the domain are answered STOPPED
-for up to about 700 ns after the acknowledge falls.
+for a few ring cycles after the acknowledge falls, as the Interface
+specification (Stop and restart) gives.
 
 A domain reset needs no restart on the ring side. The node keeps no view of
 the domain's reset, and an access whose byte 3 is taken at the first

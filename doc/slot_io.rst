@@ -34,11 +34,11 @@ Reading a slot
 --------------
 
 The reader takes a slot when ``DEC_CTRL.ENABLE`` is set, ``sb_slot_valid`` is
-high and no stop is requested. It then requests the slot's 15 codewords in
-order and each codeword's lines in line order, so that line ``l = 32c + a`` of
-codeword ``w`` is requested at address ``1152w + 36a + c``. The walk steps the
-address by 36 within a block column, and by one column at the end of each
-run of 32.
+high, no stop is requested and the post-reset drain has ended. It then
+requests the slot's 15 codewords in order and each codeword's lines in line
+order, so that line ``l = 32c + a`` of codeword ``w`` is requested at address
+``1152w + 36a + c``. The walk steps the address by 36 within a block column,
+and by one column at the end of each run of 32.
 
 .. list-table:: Start of the request order
    :header-rows: 1
@@ -197,8 +197,7 @@ Registers
 The register map is given in the Interface specification (section Registers,
 Decoder domain). A ring access is answered in the cycle after its request,
 with ``reg_error`` for an address outside 0x00 to 0x06, and a read returns
-the value from the cycle of the request. Writes to ``DEC_ID`` and
-``DEC_STALLS`` are ignored without an error. The hardware events behind the
+the value from the cycle of the request. The hardware events behind the
 registers are as follows.
 
 .. list-table::

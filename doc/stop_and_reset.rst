@@ -108,7 +108,8 @@ The node keeps its own state for each domain. It moves on every ring cycle.
    * - Draining
      - 0
      - STOPPED
-     - The access in flight has been answered. ``closed`` then rises.
+     - The access in flight has been answered (``closed`` then rises), or
+       ``closing`` is seen low (back to Open).
    * - Closed
      - 1
      - STOPPED
@@ -173,8 +174,8 @@ to running.
 
 No state is reloaded, because the gate only froze it. The ring answers
 STOPPED for a while longer, because the node needs two or three ring cycles to
-see ``closing`` low and then holds the guard for four more. Ring accesses to
-the domain are served again about 700 ns after the acknowledge falls.
+see ``closing`` low and then holds the guard for four more. The Interface
+specification (Stop and restart) gives the first access that is served again.
 
 Resets
 ------
@@ -312,8 +313,10 @@ ring cycles from the request toggle to the answer for every access.
 Two frames that follow each other decide at least five cycles apart, and an
 access ends four cycles after its decision (five if the first acknowledge flop
 resolves late), so BUSY can come only after a frame that was cut short at
-byte 4 by a new frame marker. A served frame cut
-before byte 3 starts no access and passes unchanged apart from its done bit.
+byte 4 by a new frame marker. The new frame, decided four cycles after the
+cut one, is served, or answered BUSY if the first acknowledge flop resolves
+late. A served frame cut before byte 3 starts no access and passes unchanged
+apart from its done bit.
 
 If ``clk_X`` stops outside the handshake, an access to the domain cannot end.
 The node answers RESET for it when its answer is due, answers BUSY to later

@@ -126,7 +126,9 @@ LSB in 2^20). Then 13 iterations follow, with the arctangent table
 ``round(atan(2^-i) * 65536 / 2pi)`` for ``i`` = 0 to 12 (8,192 down to 3).
 The CORDIC gain of 1.647 grows only ``x``, which is never used, so it needs
 no correction. ``x`` and ``y`` are 23 bits wide to hold the growth. The
-largest error against an exact arctangent is below 6 units of 65,536 (0.03°).
+error against an exact arctangent is below 6 units of 65,536 (0.03°) where
+``|re| + |im|`` is at least 32,768, and below 6 + 70,000 / (``|re| + |im|``)
+units for smaller sums, because the shifts truncate small components.
 Each iteration takes two cycles, a shift and an add, because a 23-bit shifter
 and adder in series do not fit one cycle at the slow corner.
 
@@ -214,7 +216,7 @@ a result. The estimates then read 0.
 
 ``SMP_CTRL.SEARCH`` reads 1 from the ``reg_ack`` cycle of the write to the
 cycle of ``est_sync_valid``. The ``EST_`` registers change with
-``est_sync_valid``, and the ``SMP_STATUS`` bits are set in the cycle after it.
+``est_sync_valid``.
 A register read returns the value of the ``reg_req`` cycle.
 
 Timing accuracy
