@@ -22,12 +22,14 @@ module ring_bridge_fast (
     input  logic        reg_error
 );
 
-    logic bridge_rst_n;
-    logic request_seen;
-    logic request_taken;
-    logic start;
-    logic issued;
-    logic answer_due;
+    logic       bridge_rst_n;
+    logic       request_seen;
+    logic       request_taken;
+    logic       start;
+    logic [1:0] ring_ready;
+    logic       take;
+    logic       issued;
+    logic       answer_due;
 
     // The ring reset clears this half even with the clock stopped
     reset_sync u_reset_sync (
@@ -38,26 +40,45 @@ module ring_bridge_fast (
         .port_rst_out_n()
     );
 
-    sync_2ff u_request_sync (
+    // Follow the toggle with flops that no reset clears
+    // A ring reset that cleared two of them at slightly different times could
+    // show a start for one edge, and the strobe and the held word would take it.
+    sync_2ff #(
+        .RESETTABLE(1'b0)
+    ) u_request_sync (
         .clk  (clk),
-        .rst_n(bridge_rst_n),
+        .rst_n(1'b1),
         .d    (request_toggle),
         .q    (request_seen)
     );
 
+    always_ff @(posedge clk) begin
+        request_taken <= request_seen;
+    end
+
     // Take the held request on a new toggle
     assign start = request_seen != request_taken;
 
+    // Hold off requests for two edges after the ring reset
+    // The ring node clears its toggle at the reset, and the change needs up to
+    // four edges to leave the synchronizer. The clear of ring_ready is the only
+    // path from the reset's assertion to the strobe, and it can only lower it.
     always_ff @(posedge clk or negedge bridge_rst_n) begin
         if (!bridge_rst_n) begin
-            request_taken <= 1'b0;
-            issued        <= 1'b0;
-            answer_due    <= 1'b0;
+            ring_ready <= 2'b00;
         end else begin
-            if (start) begin
-                request_taken <= request_seen;
-            end
-            issued     <= start;
+            ring_ready <= {ring_ready[0], 1'b1};
+        end
+    end
+
+    assign take = start && ring_ready[1];
+
+    always_ff @(posedge clk or negedge bridge_rst_n) begin
+        if (!bridge_rst_n) begin
+            issued     <= 1'b0;
+            answer_due <= 1'b0;
+        end else begin
+            issued     <= take;
             answer_due <= issued;
         end
     end
@@ -75,7 +96,7 @@ module ring_bridge_fast (
         if (!rst_n) begin
             reg_req <= 1'b0;
         end else begin
-            reg_req <= start;
+            reg_req <= take;
         end
     end
 
