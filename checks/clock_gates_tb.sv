@@ -135,6 +135,8 @@ module clock_gates_tb;
         .stop_seen         (pilot_stop),
         .fft_valid         (fft_valid),
         .fft_first         (fft_first),
+        .missed_bins       (13'd0),
+        .missed_first      (1'b0),
         .fft_i             (fft_i),
         .fft_q             (fft_q),
         .result_valid      (pilot_valid[0]),
@@ -167,14 +169,18 @@ module clock_gates_tb;
             while (chance(gap_percent)) begin
                 fft_valid = 1'b0;
                 fft_first = chance(50);
+                pilot_stop = chance(1) && chance(5);
                 @(posedge unit_clk);
                 #1;
             end
+
+            // Raise stops only between bins, where both copies keep every bin
+            // The unit drops and counts a bin that meets a stop, which release 1.2's did not.
             fft_valid = 1'b1;
             fft_first = bin == 0;
             fft_i = 12'($random(seed));
             fft_q = 12'($random(seed));
-            pilot_stop = chance(1) && chance(5);
+            pilot_stop = 1'b0;
             @(posedge unit_clk);
             #1;
         end

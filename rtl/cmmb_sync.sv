@@ -55,6 +55,8 @@ module cmmb_sync (
     logic             sample_port_rst_n;
     logic             sample_stop_request;
     logic             sample_idle;
+    logic [12:0]      sample_missed_bins;
+    logic             sample_missed_first;
     logic             sample_reg_req;
     logic             sample_reg_write;
     logic [6:0]       sample_reg_addr;
@@ -96,12 +98,16 @@ module cmmb_sync (
         .stop_request_async(pm_sample_stop_req),
         .closed            (closed[0]),
         .idle              (sample_idle),
+        .bin_valid         (fft_valid),
+        .bin_first         (fft_first),
         .rst_n             (sample_rst_n),
         .port_rst_n        (sample_port_rst_n),
         .stop_request      (sample_stop_request),
         .closing           (closing[0]),
         .stop_ack          (pm_sample_stop_ack),
-        .gated_clk         (sample_clk)
+        .gated_clk         (sample_clk),
+        .missed_bins       (sample_missed_bins),
+        .missed_first      (sample_missed_first)
     );
 
     domain_control u_decoder_control (
@@ -111,12 +117,16 @@ module cmmb_sync (
         .stop_request_async(pm_decoder_stop_req),
         .closed            (closed[1]),
         .idle              (decoder_idle),
+        .bin_valid         (1'b0),
+        .bin_first         (1'b0),
         .rst_n             (decoder_rst_n),
         .port_rst_n        (decoder_port_rst_n),
         .stop_request      (decoder_stop_request),
         .closing           (closing[1]),
         .stop_ack          (pm_decoder_stop_ack),
-        .gated_clk         (decoder_clk)
+        .gated_clk         (decoder_clk),
+        .missed_bins       (),
+        .missed_first      ()
     );
 
     // Sample domain
@@ -139,6 +149,8 @@ module cmmb_sync (
         .smp_q               (smp_q),
         .fft_valid           (fft_valid),
         .fft_first           (fft_first),
+        .missed_bins         (sample_missed_bins),
+        .missed_first        (sample_missed_first),
         .fft_i               (fft_i),
         .fft_q               (fft_q),
         .est_sync_valid      (est_sync_valid),

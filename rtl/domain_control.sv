@@ -1,18 +1,22 @@
 // Always-on control of a gated domain
 
 module domain_control (
-    input  logic clk,
-    input  logic rst_port_n,
-    input  logic scan_mode,
-    input  logic stop_request_async,
-    input  logic closed,
-    input  logic idle,
-    output logic rst_n,
-    output logic port_rst_n,
-    output logic stop_request,
-    output logic closing,
-    output logic stop_ack,
-    output logic gated_clk
+    input  logic        clk,
+    input  logic        rst_port_n,
+    input  logic        scan_mode,
+    input  logic        stop_request_async,
+    input  logic        closed,
+    input  logic        idle,
+    input  logic        bin_valid,
+    input  logic        bin_first,
+    output logic        rst_n,
+    output logic        port_rst_n,
+    output logic        stop_request,
+    output logic        closing,
+    output logic        stop_ack,
+    output logic        gated_clk,
+    output logic [12:0] missed_bins,
+    output logic        missed_first
 );
 
     logic closed_seen;
@@ -68,5 +72,21 @@ module domain_control (
         .scan_mode(scan_mode),
         .gated_clk(gated_clk)
     );
+
+    // Count the bins that arrive while the gate is closed
+    // The gated logic misses exactly the root edges at which gate_enable is low.
+    // It takes the count at its first edge back, the edge at which it is cleared.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            missed_bins  <= '0;
+            missed_first <= 1'b0;
+        end else if (gate_enable) begin
+            missed_bins  <= '0;
+            missed_first <= 1'b0;
+        end else if (bin_valid) begin
+            missed_bins  <= missed_bins + {12'd0, !missed_bins[12]};
+            missed_first <= missed_first || bin_first;
+        end
+    end
 
 endmodule

@@ -8,6 +8,8 @@ module pilot_search (
     input  logic        stop_seen,
     input  logic        fft_valid,
     input  logic        fft_first,
+    input  logic [12:0] missed_bins,
+    input  logic        missed_first,
     input  logic [11:0] fft_i,
     input  logic [11:0] fft_q,
     output logic        result_valid,
@@ -33,8 +35,13 @@ module pilot_search (
     state_t state;
 
     // Register the bin port
+    // Bins that arrive while stop_seen is high are dropped but still counted,
+    // together with the bins that arrived while the gate was closed.
     logic        bin_valid;
     logic        bin_first;
+    logic        bin_dropped;
+    logic        bin_lost_first;
+    logic [12:0] bin_missed;
     logic [11:0] bin_i;
     logic [11:0] bin_q;
 
@@ -42,9 +49,15 @@ module pilot_search (
         if (!rst_n) begin
             bin_valid <= 1'b0;
             bin_first <= 1'b0;
+            bin_dropped <= 1'b0;
+            bin_lost_first <= 1'b0;
+            bin_missed <= '0;
         end else begin
-            bin_valid <= fft_valid;
-            bin_first <= fft_valid && fft_first;
+            bin_valid <= fft_valid && !stop_seen;
+            bin_first <= fft_valid && fft_first && !stop_seen;
+            bin_dropped <= fft_valid && stop_seen;
+            bin_lost_first <= (fft_valid && fft_first && stop_seen) || missed_first;
+            bin_missed <= missed_bins;
         end
     end
 
@@ -55,22 +68,30 @@ module pilot_search (
 
     // Count bins and find pilot windows
     logic [11:0] bin_count;
+    logic [12:0] position;
     logic [6:0]  pilot_index;
     logic [11:0] pilot_trigger;
     logic        take_first;
     logic        take_next;
     logic        pilot_hit;
     logic        last_hit;
+    logic        symbol_lost;
 
     pilot_rom u_rom (
         .index  (pilot_index),
         .trigger(pilot_trigger)
     );
 
+    // Place this cycle's bin after the bins missed before it
+    // A symbol whose last bin or whose successor's first bin is lost ends here
+    // without a result, and the search waits for the next fft_first.
+    assign position = {1'b0, bin_count} + bin_missed;
     assign take_first = bin_first && (state == STATE_WAIT || state == STATE_RUN) && !arm;
-    assign take_next = bin_valid && !bin_first && state == STATE_RUN && !arm;
-    assign pilot_hit = take_next && bin_count == pilot_trigger;
-    assign last_hit = take_next && bin_count == LAST_BIN;
+    assign take_next = bin_valid && !bin_first && !bin_lost_first && !position[12] && state == STATE_RUN && !arm;
+    assign pilot_hit = take_next && position[11:0] == pilot_trigger;
+    assign last_hit = take_next && position[11:0] == LAST_BIN;
+    assign symbol_lost = state == STATE_RUN && !arm && !take_first
+                         && (bin_lost_first || position[12] || (bin_dropped && position[11:0] == LAST_BIN));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -79,8 +100,8 @@ module pilot_search (
         end else if (take_first) begin
             bin_count <= 12'd1;
             pilot_index <= '0;
-        end else if (take_next) begin
-            bin_count <= bin_count + 12'd1;
+        end else if (state == STATE_RUN) begin
+            bin_count <= position[11:0] + {11'd0, bin_valid || bin_dropped};
             if (pilot_hit)
                 pilot_index <= pilot_index + 7'd1;
         end
@@ -319,6 +340,8 @@ module pilot_search (
                 STATE_RUN: begin
                     if (last_hit)
                         state <= STATE_RESULT;
+                    else if (symbol_lost)
+                        state <= STATE_WAIT;
                 end
                 STATE_RESULT: begin
                     if (scanning && shift_final)

@@ -19,6 +19,8 @@ module sample_domain (
     input  logic [9:0]  smp_q,
     input  logic        fft_valid,
     input  logic        fft_first,
+    input  logic [12:0] missed_bins,
+    input  logic        missed_first,
     input  logic [11:0] fft_i,
     input  logic [11:0] fft_q,
     output logic        est_sync_valid,
@@ -47,12 +49,11 @@ module sample_domain (
     logic               window_last;
     logic               peak_busy;
     logic               sample_valid;
-    logic               bin_valid;
 
-    // Drop samples and bins while a stop is requested
+    // Drop samples while a stop is requested
     // Nothing can then start a result that the closing gate would freeze on the port.
+    // The pilot search drops its bins itself, because it counts them.
     assign sample_valid = smp_valid && !stop_request;
-    assign bin_valid = fft_valid && !stop_request;
 
     sample_regs u_regs (
         .clk                 (clk),
@@ -126,8 +127,10 @@ module sample_domain (
         .scan_mode         (scan_mode),
         .arm               (pilot_arm),
         .stop_seen         (stop_request),
-        .fft_valid         (bin_valid),
+        .fft_valid         (fft_valid),
         .fft_first         (fft_first),
+        .missed_bins       (missed_bins),
+        .missed_first      (missed_first),
         .fft_i             (fft_i),
         .fft_q             (fft_q),
         .result_valid      (pilot_valid),
