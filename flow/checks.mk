@@ -192,3 +192,42 @@ check-clock-gates-bad:
 	@if ! grep -m 3 "GATES FAIL .*edge buffer values" $(CLOCK_GATES_BAD)/extra/run.log; then \
 	    echo "check-clock-gates-bad: the bench failed, but not on the stored values"; tail -n 5 $(CLOCK_GATES_BAD)/extra/run.log; exit 1; fi
 	@echo "check-clock-gates-bad: the extra store edges fail, as they must"
+
+# Pilot search after a stop: the extra bench and its runs as signoff/cmmb_sync.toml lists them
+# Verilator prints its own lines, starting with "- ", after the bench's last one.
+PILOT_STOP_DIR := $(CHECK_DIR)/pilot_stop
+PILOT_STOP_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+PILOT_STOP_ENTRY := python3 -c "import sys, tomllib; \
+    benches = tomllib.load(open('signoff/cmmb_sync.toml', 'rb')).get('extra_bench', []); \
+    entry = [bench for bench in benches if bench['top'] == 'pilot_stop_tb']; \
+    sys.exit('no pilot_stop_tb bench in signoff/cmmb_sync.toml') if not entry else print('\n'.join(entry[0][sys.argv[1]]))"
+
+.PHONY: check-pilot-stop
+check-pilot-stop:
+	@for tool in verilator python3 timeout; do \
+	    command -v $$tool > /dev/null || { echo "check-pilot-stop: $$tool is not installed"; exit 1; }; done
+	@for file in $(PILOT_STOP_KIT)/primitives.v $(PILOT_STOP_KIT)/sky130_fd_sc_hd.v; do \
+	    [ -r $$file ] || { echo "check-pilot-stop: cannot read $$file"; exit 1; }; done
+	rm -rf $(PILOT_STOP_DIR)
+	mkdir -p $(PILOT_STOP_DIR)
+	$(PILOT_STOP_ENTRY) files > $(PILOT_STOP_DIR)/files.txt
+	$(PILOT_STOP_ENTRY) plusargs > $(PILOT_STOP_DIR)/runs.txt
+	@echo "check-pilot-stop: building pilot_stop_tb, log in $(PILOT_STOP_DIR)/build.log"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	    -j 4 --top-module pilot_stop_tb --Mdir $(PILOT_STOP_DIR)/obj -o pilot_stop_tb \
+	    $(CHECK_RTL) $$(cat $(PILOT_STOP_DIR)/files.txt) -v $(PILOT_STOP_KIT)/primitives.v -v $(PILOT_STOP_KIT)/sky130_fd_sc_hd.v \
+	    > $(PILOT_STOP_DIR)/build.log 2>&1 || { tail -n 20 $(PILOT_STOP_DIR)/build.log; echo "check-pilot-stop: the build failed"; exit 1; }
+	@failed=0; run=0; \
+	while read -r arguments; do \
+	    run=$$((run + 1)); log=$(PILOT_STOP_DIR)/run$$run.log; \
+	    echo "check-pilot-stop: run $$run, $$arguments"; \
+	    timeout 120 $(PILOT_STOP_DIR)/obj/pilot_stop_tb $$arguments > $$log 2>&1; status=$$?; \
+	    sed 's/^/    /' $$log; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error' $$log; then \
+	        echo "check-pilot-stop: run $$run failed (status $$status)"; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(PILOT_STOP_DIR)/runs.txt; \
+	[ $$run -gt 0 ] || { echo "check-pilot-stop: no runs listed"; exit 1; }; \
+	[ $$failed -eq 0 ] || { echo "check-pilot-stop: $$failed of $$run runs failed"; exit 1; }; \
+	echo "check-pilot-stop: $$run runs passed"
