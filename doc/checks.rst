@@ -59,6 +59,13 @@ which sees every register behind a register-bank clock gate.
        every register in every cycle (Register-bank clock gates in
        :doc:`plan`)
      - Icarus
+   * - ``check-ring-reset``
+     - ``checks/ring_reset_tb.sv``, ``checks/ring_reset_cells.v``,
+       ``checks/ring_reset_kit.sv``, ``checks/ring_reset.sh``
+     - A ring reset that meets a fast clock edge makes no register access
+       without one in flight, and otherwise the access in its take cycle
+       whole or not at all (Resets in the interface specification)
+     - Yosys, Icarus
    * - ``check-views``
      - ``checks/views_readback.tcl``
      - The LEF and each corner's Liberty model agree with the layout and its
@@ -596,6 +603,61 @@ on the same bench, and each failed: the correlator's history gate with
 ``product_valid`` added (396,338 ns, ``history_re``), the carry gate without
 ``!shifting`` (90,225 ns, ``score_carry``, at the cut symbol's add) and the
 peak registers' gate without ``new_peak`` (2,713 ns, ``peak_magnitude``).
+
+Ring reset timing
+-----------------
+
+``check-ring-reset`` synthesizes ``ring_bridge_fast`` with its reset
+synchronizer to Yosys's own gates and simulates that netlist in Icarus at 1 ps.
+The two kit cells of ``reset_select`` are read from small models in
+``checks/ring_reset_kit.sv``. You can point the check at other sources with
+``RING_RESET_RTL`` (a list of files) and change the number of seeds with
+``RING_RESET_SEEDS``. The bench names no signal inside the unit, so it runs on
+any RTL with the same ports.
+
+A zero-delay run cannot show what a ring reset does to a running fast half,
+because every clear then acts in the same step. The models in
+``checks/ring_reset_cells.v`` therefore give each flop its own clock-to-Q and
+clear-to-Q delay, drawn from the seed and the instance name between 100 and
+600 ps. A data change or a clear release from 80 ps before to 40 ps after an
+edge makes the flop settle to a random value. Gates have no delay.
+
+The clock runs at 80 MHz, ``rst_n`` stays high after power-up, and a register
+bank answers every strobe at the next edge. Each trial first makes one write
+(address 0x01, data 0x0001) and requires exactly one strobe for it. Then
+``rst_ring_n`` falls at an offset from -1,000 to +1,000 ps about an edge, in
+20 ps steps, is held low for 8 cycles and is released at the same offset. The
+request toggle clears after a delay drawn per seed, as the ring port's does.
+The bench records every strobe (``reg_req`` high at an edge) from the reset's
+fall to 8 cycles after its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Case
+     - Edge swept
+     - Allowed
+   * - 1
+     - The second edge after the write has been answered, with no access in
+       flight
+     - No strobe
+   * - 2
+     - The take edge of a new request (write, address 0x7E, data 0xFFFE),
+       timed from the first write's own take edge
+     - No strobe, or one strobe with exactly the new request's word
+
+``reg_req`` that moves inside an edge's window, or a word that moves inside
+the window of a strobe's edge, is also a fault, because the register flops
+would then settle to random values. The two cases run side by side, 30 seeds
+each, in about 35 seconds. The check fails when no flop ever settles at
+random, since the sweep then never reached a window.
+
+The model cannot show metastability that lasts beyond the clock-to-Q delay,
+glitches on the reset tree or the clear nets, which gates without delay do not
+produce, or the effect of placement on the delays. It samples one set of
+delays per seed, so a rare ordering of clears can be missed. The check is not
+part of CI or of ``make signoff``.
 
 Design faults
 -------------

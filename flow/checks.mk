@@ -27,6 +27,12 @@ check-xprop-bad:
 	XPROP_RTL="$(addprefix $(CHECK_DIR)/xprop_bad/,$(notdir $(CHECK_RTL)))" \
 	    CHECK_DIR=$(CHECK_DIR)/xprop_bad checks/xprop.sh
 
+# Ring reset swept across an edge of the fast clock, on a gate netlist of the fast crossing half
+# Each flop has its own delays and a setup and hold window, which a zero-delay run lacks.
+.PHONY: check-ring-reset
+check-ring-reset:
+	CHECK_DIR=$(CHECK_DIR) checks/ring_reset.sh
+
 # Skew, insertion delay, reset release and clock-path slew on a database with a built tree
 check-tree:
 	ODB=$(CHECK_ODB) SDC=$(CHECK_SDC) SPEF_SS=$(CHECK_SPEF_SS) SPEF_TT=$(CHECK_SPEF_TT) SPEF_FF=$(CHECK_SPEF_FF) \
