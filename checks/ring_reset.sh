@@ -33,7 +33,7 @@ start=$(date +%s)
 
 # Synthesize to Yosys's own gates, enables as multiplexers
 echo "ring_reset: synthesizing ring_bridge_fast from $(echo $rtl | wc -w) RTL files, log in $work/synth.log"
-yosys -m slang -q -l "$work/synth.log" -p "
+yosys -q -l "$work/synth.log" -p "
     read_slang --top ring_bridge_fast $rtl $kit_cells
     hierarchy -check -top ring_bridge_fast
     synth -flatten -top ring_bridge_fast

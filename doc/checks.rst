@@ -656,8 +656,10 @@ random, since the sweep then never reached a window.
 The model cannot show metastability that lasts beyond the clock-to-Q delay,
 glitches on the reset tree or the clear nets, which gates without delay do not
 produce, or the effect of placement on the delays. It samples one set of
-delays per seed, so a rare ordering of clears can be missed. The check is not
-part of CI or of ``make signoff``.
+delays per seed, so a rare ordering of clears can be missed. CI runs the
+check, and ``check-ring-reset-bad``, which runs it on release 1.2's fast half
+and must fail on a strobe. ``make signoff`` does not run it, because it reads
+only the RTL.
 
 Design faults
 -------------

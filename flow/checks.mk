@@ -237,3 +237,19 @@ check-pilot-stop:
 	[ $$run -gt 0 ] || { echo "check-pilot-stop: no runs listed"; exit 1; }; \
 	[ $$failed -eq 0 ] || { echo "check-pilot-stop: $$failed of $$run runs failed"; exit 1; }; \
 	echo "check-pilot-stop: $$run runs passed"
+
+# Same check on release 1.2's fast half, whose ring reset could strobe the registers
+# This target must fail: a pass means that the check no longer sees the skewed clears.
+RING_RESET_BAD := $(CHECK_DIR)/ring_reset_bad
+.PHONY: check-ring-reset-bad
+check-ring-reset-bad:
+	rm -rf $(RING_RESET_BAD)
+	mkdir -p $(RING_RESET_BAD)/rtl
+	git show c7f2925:rtl/ring_bridge_fast.sv > $(RING_RESET_BAD)/rtl/ring_bridge_fast.sv
+	git show c7f2925:rtl/sync_2ff.sv > $(RING_RESET_BAD)/rtl/sync_2ff.sv
+	@if RING_RESET_RTL="$(RING_RESET_BAD)/rtl/ring_bridge_fast.sv rtl/reset_sync.sv rtl/reset_select.sv $(RING_RESET_BAD)/rtl/sync_2ff.sv" \
+	    CHECK_DIR=$(RING_RESET_BAD) checks/ring_reset.sh > $(RING_RESET_BAD)/run.log 2>&1; then \
+	    echo "check-ring-reset-bad: release 1.2's fast half passed"; exit 1; fi
+	@if ! grep -m 2 "RING RESET CASE [12] FAIL" $(RING_RESET_BAD)/run.log; then \
+	    echo "check-ring-reset-bad: the check failed, but not on a strobe"; tail -n 5 $(RING_RESET_BAD)/run.log; exit 1; fi
+	@echo "check-ring-reset-bad: release 1.2's fast half fails, as it must"

@@ -56,6 +56,13 @@ step divider-bad make --no-print-directory check-divider-bad
 step clock-gates make --no-print-directory check-clock-gates
 step clock-gates-bad make --no-print-directory check-clock-gates-bad
 
+# Pilot search bench for symbols that lose bins to a stop
+step pilot-stop make --no-print-directory check-pilot-stop
+
+# Ring reset swept across an edge of the fast crossing half, and the same on release 1.2's half
+step ring-reset make --no-print-directory check-ring-reset
+step ring-reset-bad make --no-print-directory check-ring-reset-bad
+
 # Flow through global placement, and the floorplan check on its database
 step place make --no-print-directory ci-place
 step floorplan-bad make --no-print-directory floorplan-check-bad
