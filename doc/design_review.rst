@@ -9,7 +9,8 @@ the plan against :doc:`interface` once both were written. DR22 is the case
 that changed the ring crossing and the resets after those reviews, and DR23 a
 fault that the testbench found in the ring node. DR24 and DR25 come from a
 review of the reset split that closes DR12 (Reset withdrawal in :doc:`plan`). DR26 is a case worked
-through for the register-bank clock gates (Register-bank clock gates in :doc:`plan`). The runs named below are the
+through for the register-bank clock gates (Register-bank clock gates in :doc:`plan`). DR27 and DR28 are
+faults found in the RTL of release 1.2 after its layout. The runs named below are the
 top-level testbench's runs, which the Runs section of :doc:`verification`
 describes.
 
@@ -378,3 +379,46 @@ describes.
        163 ns on the first clearing shift, and a store gate that also opens
        on allocates, which fails at 100 ns. The ``pilot`` run compares every
        symbol's offset.
+   * - DR27
+     - A pilot search is armed. A stop request reaches the sample domain at
+       bin 4,056 of the symbol S, and bins keep arriving, so bins 4,056 to
+       4,095 of S and 0 to 30 of S+1, its ``fft_first`` among them, are
+       dropped. The search counted accepted bins only, so it ran on into
+       S+1 and gave a result at bin 71 of S+1 from bins of two symbols, and
+       then missed S+2. With bins that arrive only while the domain is
+       stopped, no gated logic saw them at all, and the result came at bin
+       319 of S+1.
+     - serious
+     - The pilot search drops the bins that meet a stop request itself and
+       counts them, and the domain's always-on control counts the bins that
+       arrive while the root gate is closed and hands the count over at the
+       first edge back. A symbol ends with its own last bin. If that bin or a
+       later symbol's ``fft_first`` bin is lost, the symbol gets no result
+       and the search stays armed (Restart, interruption and reset in
+       :doc:`pilot_search`).
+     - The pilot stop bench (``tests/bench/pilot_stop_tb.sv``, ``make
+       check-pilot-stop`` and sign-off's extra bench): both cases, and a
+       symbol that loses bins only in its middle, scored exactly 72 cycles
+       after its last bin. The ``pilot`` run's interrupted symbol.
+   * - DR28
+     - A ring write has completed, so the fast half's request flops both
+       hold 1, and the ring reset clears them with no access in flight.
+       Their clears arrive at slightly different times, and a ``clk_X`` edge
+       between them saw a new request: ``reg_req``, which only the domain
+       reset clears, rose and the held word, which no reset clears, loaded
+       the last request again, so the registers repeated the write. A reset
+       inside the window of the edge that takes a request could also strobe
+       a word torn between two requests. A simulation without delays cannot
+       show either, because all clears act in one step.
+     - serious
+     - The request's synchronizer and its copy have no reset, and only
+       ``ring_ready``, which the ring reset clears and which rises two edges
+       after the fast half leaves reset, qualifies the strobe. The held word
+       loads on the request alone (Minimum reset length in
+       :doc:`stop_and_reset`).
+     - ``make check-ring-reset``: the fast half, synthesized to gates with
+       its own clock-to-output and clear-to-output delay for each flop and a
+       random settle inside each edge's window, with the reset's fall swept
+       across an edge, 30 delay draws a case (Ring reset timing in
+       :doc:`checks`). ``make check-ring-reset-bad`` runs it on release
+       1.2's fast half, which fails in both cases.

@@ -215,8 +215,12 @@ with ``fft_first`` starts a new symbol at once, whatever the last symbol's
 count. Samples and bins that arrive while a stop request is seen by the
 sample domain, while it is stopped, or while it is in reset are dropped. A
 search or symbol that loses samples or bins to a stop is flagged as
-interrupted. A pilot symbol that loses bins gets no result of its own, and the
-armed pilot search scores the next symbol that starts with ``fft_first``.
+interrupted. The pilot search still counts the bins that a stop drops, so a
+scored symbol ends with its 4,096th bin whether or not bins were lost. If that
+last bin is dropped, or a bin with ``fft_first`` is dropped before it, the
+symbol gets no result, and the armed pilot search scores the next symbol whose
+``fft_first`` bin it takes. A symbol that loses only bins before its last one
+gets its result at its last bin, flagged as interrupted.
 
 Estimates
 ---------
@@ -565,7 +569,8 @@ margin rather than a protocol limit (:doc:`stop_and_reset` gives the detail).
        a synchronizer in each fast domain, the fast halves. ``ring_out_*``
        is 0 during the reset, and bytes taken at the first two or three
        ``clk_ring`` edges after it rises are lost. An access in flight may or
-       may not have been done. Closed and the node's view of closing reset to
+       may not have been done, but is never done in part or twice, and the
+       reset makes no register access of its own. Closed and the node's view of closing reset to
        1, so that a domain can stop while the ring is in reset. After the
        reset the node answers STOPPED until it has seen closing low for a
        running domain and has waited four more ring cycles. An access whose

@@ -38,13 +38,21 @@ inputs directly, and the unit registers them before any logic.
      - One-cycle pulse: score the next symbol that starts with ``fft_first``
    * - ``stop_seen``
      - in
-     - High while a stop request is seen in the domain
+     - High while a stop request is seen in the domain. Bins are then
+       dropped, and still counted.
    * - ``fft_valid``
      - in
      - One bin in this cycle
    * - ``fft_first``
      - in
      - With ``fft_valid``: this bin is carrier -2,048
+   * - ``missed_bins[12:0]``
+     - in
+     - Bins that arrived while the root gate was closed, at most 4,096.
+       Nonzero only at the first edge after the gate opens.
+   * - ``missed_first``
+     - in
+     - One of those bins had ``fft_first``
    * - ``fft_i[11:0]``, ``fft_q[11:0]``
      - in
      - Bin, two's complement
@@ -146,11 +154,12 @@ appended below the score, and keeps the largest key. If every score is equal
 Arming and result
 -----------------
 
-An ``arm`` pulse selects the first symbol whose ``fft_first`` bin is at the
-port in the cycle of ``arm`` or later. Bins before it are ignored, and so is
-``fft_first`` without ``fft_valid``. Counting from that bin, the symbol ends
-with its 4,096th bin, carrier +2,047. Later bins and later ``fft_first`` bins
-are ignored until the next ``arm``.
+An ``arm`` pulse selects the first symbol whose ``fft_first`` bin the unit
+takes in the cycle of ``arm`` or later, that is, with ``fft_valid`` high and
+``stop_seen`` low. Bins before it are ignored, and so is ``fft_first`` without
+``fft_valid``. Counting from that bin, the bins that a stop drops included,
+the symbol ends with its 4,096th bin, carrier +2,047. Later bins and later
+``fft_first`` bins are ignored until the next ``arm``.
 
 If the last bin is at the port in cycle *n*, the outputs behave as follows,
 whatever the gaps between the bins.
@@ -190,6 +199,20 @@ has reached it, whether or not it then stops, and the bins that arrive while it
 is stopped are lost, so you must not use an offset flagged as interrupted.
 The stop handshake of the domain waits for ``idle``, which is low for at most
 69 cycles.
+
+A stop loses bins in two ways. While ``stop_seen`` is high, the unit sees the
+bins at the port, drops them and counts them. While the root gate is closed,
+the unit sees no edge, and the domain's always-on control (``domain_control``)
+counts the bins that arrive at the root edges that the gate holds back. It
+passes the count on ``missed_bins``, with ``missed_first`` if one of those
+bins had ``fft_first``, at the unit's first edge after the gate opens, and the
+unit counts them ahead of the bin taken at that edge. The symbol therefore
+ends with its own last bin. If that bin was lost, or a bin with ``fft_first``
+was lost before it, the symbol ends without a result, and the unit waits,
+armed, for the next ``fft_first`` bin that it takes. Otherwise the result
+follows the last bin as the table above gives. Lost bins do not enter the
+window, so the scores of such a symbol mean little, and its offset is flagged
+as interrupted.
 
 ``rst_n`` ends a search at once, without a result. The window and the scores
 are not reset, because every scored symbol starts by clearing its scores.

@@ -221,7 +221,7 @@ an access that was never done.
        own ``closing``, or for a stale one inside the guard.
    * - Fast half of the crossing
      - unchanged, ``reg_req`` held low
-     - cleared
+     - cleared, except the request's synchronizer and held word
      - Idle once it has answered.
    * - Node's ``closed`` and ``closing`` synchronizer
      - not reset, sees ``closing`` fall
@@ -259,9 +259,20 @@ access only on that clock. The gate opens during a domain reset for the same
 reason.
 
 The strobe from the fast half to the domain's registers (``reg_req``) is
-cleared by the domain reset only. A ring reset that lands in the middle of an
-access therefore changes the strobe only through its next-state logic, so the
-domain sees either a whole strobe or none, after one flop of settling time.
+cleared by the domain reset only, and the held word by no reset. The fast half
+sees a new request where its synchronizer's output differs from the copy taken
+one edge later (``request_taken``). These flops have no reset, because two
+clears that arrive at slightly different times would show a request for one
+edge, and the strobe would repeat the last access. The ring reset reaches the
+strobe only through ``ring_ready``, two flops that it clears and that rise
+two edges after the fast half's ``reset_sync`` releases, and that clear can
+only hold the strobe low. A ring reset with no access in flight therefore makes no register access.
+One that lands on the edge at which the fast half takes a request gives either
+that request's strobe, after one flop of settling time, or none. The held word
+loads at that edge whatever the reset does, so the strobe always carries it
+whole. ``ring_ready`` also covers the node's request toggle, which the reset
+clears, until the change has passed the synchronizer, which takes at most four
+edges.
 
 Ring timing
 -----------

@@ -300,6 +300,33 @@ lacks the shift term (DR26 in :doc:`design_review`), which fails at 163 ns on
 the first clearing shift, and on an edge buffer whose store gates also open
 on allocates, which fails at 100 ns.
 
+Pilot stop bench
+----------------
+
+``pilot_stop_tb`` (``tests/bench/pilot_stop_tb.sv``) drives the top level
+like ``cmmb_sync_tb`` and checks which symbol the pilot search scores after a
+stop (Samples and FFT bins in :doc:`interface`). Sign-off runs it as an extra
+bench in its coverage and mutant checks, but not at a release, and ``make
+check-pilot-stop`` builds it with Verilator and runs it in CI. Its runs take
+under a second each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Case
+   * - ``stop_request``
+     - The stop request rises at bin 4,056 of the armed symbol S and falls
+       after bin 30 of S+1, with bins every cycle, so S's last bins and
+       S+1's first bins are dropped. Neither S nor S+1 may give a result,
+       ``SMP_CTRL.PILOT`` must still read 1, and S+2 must be scored 72
+       cycles after its last bin, flagged as interrupted.
+   * - ``stop_closed``
+     - The same, with bins paused while the request is seen, and 320 bins
+       (bin 3,803 of S to bin 26 of S+1) sent only while the domain is
+       stopped.
+
 Known misses
 ------------
 
@@ -362,7 +389,10 @@ Known misses
   check runs only this bench. No catching test is written for it.
 * The clock-gate testbench takes its reference copies from release 1.2's
   commit, so it needs that commit in the clone, and a later change to the
-  function of a gated unit needs a reference commit that has it. It catches
+  function of a gated unit needs a reference commit that has it. The pilot
+  search now drops and counts the bins that meet a stop, which release 1.2's
+  did not, so the testbench raises its stops only between bins, and the
+  counting of lost bins is left to the pilot stop bench. It catches
   an extra edge only where the register would load a value other than the one
   it holds.
 * The top-level runs never give an offset that depends on a carry into the
