@@ -330,6 +330,8 @@ late. A served frame cut before byte 3 starts no access and passes unchanged
 apart from its done bit.
 
 If ``clk_X`` stops outside the handshake, an access to the domain cannot end.
-The node answers RESET for it when its answer is due, answers BUSY to later
-accesses, and lets the access end when the clock returns. A write can then
-land after its RESET answer, which the meaning of RESET allows.
+The node answers RESET for it unless the domain's acknowledge reaches the
+node's first acknowledge flop by the ring edge that starts cycle 8 for a read,
+or cycle 10 for a write. It answers BUSY to later accesses and lets the access
+end when the clock returns. A write can then land after its RESET answer,
+which the meaning of RESET allows.
