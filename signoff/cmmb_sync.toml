@@ -107,11 +107,12 @@ what = "unread_input"
 names = ["smp_i[0]", "smp_i[1]", "smp_i[2]", "smp_i[3]", "smp_i[4]", "smp_q[0]", "smp_q[1]", "smp_q[2]", "smp_q[3]", "smp_q[4]"]
 reason = "the specification's quantizer (Sync estimation, Quantizer) discards bits 4 to 0 of each 10-bit sample component"
 
-# Pilot search after a stop: bins lost while the request is seen, and while the gate is closed
+# Pilot search after a stop: bins lost while the request is seen, and while the gate is closed,
+# then a stop in the middle of a symbol whose bins keep flowing, and a stop while they pause
 [[extra_bench]]
 top = "pilot_stop_tb"
 files = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/cmmb_sync_tb_pkg.sv", "tb/byte_sink.sv", "tb/power_manager.sv", "tb/ring_master.sv", "tb/sample_source.sv", "tb/slot_buffer_model.sv", "tests/bench/pilot_stop_tb.sv"]
-plusargs = ["+test=stop_request +seed=1", "+test=stop_closed +seed=2"]
+plusargs = ["+test=stop_request +seed=1", "+test=stop_closed +seed=2", "+test=stop_middle +seed=3"]
 timescale = "1ns/1ps"
 
 # Design faults

@@ -6,6 +6,7 @@ module pilot_stop_tb;
 
     // Case files
     localparam string SYMBOL_BINS_FILE = "tests/cases/symbol_bins.hex";
+    localparam string SYMBOL_RESULTS_FILE = "tests/cases/symbol_results.hex";
 
     localparam int CARRIERS = 4096;
     localparam int SYMBOL_CASES = 8;
@@ -189,6 +190,7 @@ module pilot_stop_tb;
 
     // Case data
     logic [23:0] symbol_bins [SYMBOL_CASES * CARRIERS];
+    logic [31:0] symbol_results [SYMBOL_CASES];
     int symbol_case [4];
 
     // Generate clocks, each with a strobe 50 ps before its rising edge
@@ -294,16 +296,22 @@ module pilot_stop_tb;
     int  sample_cycle;
     int  cycle_symbol [int];
     int  cycle_bin [int];
+    int  first_bin_cycle [4] = '{-1, -1, -1, -1};
     int  last_bin_cycle [4] = '{-1, -1, -1, -1};
     int  armed_cycle = -1;
     int  expected_cycle = -1;
+    int  scored_symbol = THIRD;
     int  result_count;
-    int  result_cycle = -1;
-    bit  result_interrupted;
+    int  result_cycle [4] = '{-1, -1, -1, -1};
+    bit  result_interrupted [4];
+    int  result_offset [4];
     bit  valid_last;
     int  acknowledge_fall_cycle = -1;
     int  bins_requested;
     int  bins_stopped;
+    int  bins_before_acknowledge;
+    int  first_stopped_bin = -1;
+    int  last_stopped_bin = -1;
     bit  acknowledge_last;
 
     // Name the bin that was at the port in a cycle
@@ -320,12 +328,20 @@ module pilot_stop_tb;
         if (fft_valid === 1'b1) begin
             cycle_symbol[sample_cycle] = port_symbol;
             cycle_bin[sample_cycle] = port_bin;
+            if (port_bin == 0)
+                first_bin_cycle[port_symbol] = sample_cycle;
             if (port_bin == CARRIERS - 1)
                 last_bin_cycle[port_symbol] = sample_cycle;
             if (pm_sample_stop_req === 1'b1)
                 bins_requested++;
-            if (pm_sample_stop_ack === 1'b1)
+            if (pm_sample_stop_req === 1'b1 && pm_sample_stop_ack !== 1'b1)
+                bins_before_acknowledge++;
+            if (pm_sample_stop_ack === 1'b1) begin
                 bins_stopped++;
+                if (first_stopped_bin < 0)
+                    first_stopped_bin = port_bin;
+                last_stopped_bin = port_bin;
+            end
         end
 
         // Judge each integer result by its cycle
@@ -339,12 +355,15 @@ module pilot_stop_tb;
                                bin_at(sample_cycle - RESULT_LATENCY)));
                 if (armed_cycle < 0)
                     fail("est_int_valid with no pilot search armed");
-                else if (last_bin_cycle[THIRD] < 0 || sample_cycle != last_bin_cycle[THIRD] + RESULT_LATENCY)
-                    fail($sformatf("est_int_valid %0d cycles after %s, expected only %0d cycles after bin 4095 of S+2",
-                                   RESULT_LATENCY, bin_at(sample_cycle - RESULT_LATENCY), RESULT_LATENCY));
+                else if (last_bin_cycle[scored_symbol] < 0
+                         || sample_cycle != last_bin_cycle[scored_symbol] + RESULT_LATENCY)
+                    fail($sformatf("est_int_valid %0d cycles after %s, expected only %0d cycles after bin 4095 of %s",
+                                   RESULT_LATENCY, bin_at(sample_cycle - RESULT_LATENCY), RESULT_LATENCY,
+                                   symbol_name(scored_symbol)));
                 else begin
-                    result_cycle = sample_cycle;
-                    result_interrupted = est_int_interrupted;
+                    result_cycle[scored_symbol] = sample_cycle;
+                    result_interrupted[scored_symbol] = est_int_interrupted;
+                    result_offset[scored_symbol] = int'($signed(est_int_offset));
                 end
             end
         end
@@ -452,26 +471,8 @@ module pilot_stop_tb;
         note("bin 4095 of S+2 has passed");
     endtask
 
-    task automatic run_test();
-        bring_up();
-
-        // Play one symbol unarmed, then arm
-        note($sformatf("symbol cases: %0d before the arm, %0d for S, %0d for S+1, %0d for S+2",
-                       symbol_case[BEFORE], symbol_case[FIRST], symbol_case[SECOND], symbol_case[THIRD]));
-        send_bins(BEFORE, 0, CARRIERS - 1);
-        send_idle(SYMBOL_GAP);
-        arm();
-        send_idle(SYMBOL_GAP);
-
-        // Send S, S+1 and S+2 with the stop in S and S+1
-        note("S starts");
-        case (test)
-            "stop_request": symbols_stop_request();
-            "stop_closed": symbols_stop_closed();
-            default: fail($sformatf("no run named %s", test));
-        endcase
-
-        // Count the bins that the stop took
+    // Count the bins that the stop took, then judge S+2
+    task automatic check_third();
         note($sformatf("%0d bins at the port with the request high, %0d with the acknowledge high", bins_requested,
                        bins_stopped));
         if (test == "stop_request" && bins_requested != 71)
@@ -484,15 +485,186 @@ module pilot_stop_tb;
         expected_cycle = last_bin_cycle[THIRD] + RESULT_LATENCY;
         while (sample_cycle < expected_cycle + 200)
             @(posedge clk_sample);
-        if (result_cycle < 0)
+        if (result_cycle[THIRD] < 0)
             fail($sformatf("no est_int_valid %0d cycles after bin 4095 of S+2", RESULT_LATENCY));
-        else if (result_interrupted !== 1'b1)
+        else if (result_interrupted[THIRD] !== 1'b1)
             fail("est_int_interrupted is 0 for S+2, expected 1 after a stop since the arm");
         else
             note($sformatf("S+2 scored %0d cycles after its last bin, interrupted", RESULT_LATENCY));
         if (result_count != 1)
             fail($sformatf("%0d pulses of est_int_valid since the arm, expected 1", result_count));
         expect_pilot(0, "after the result of S+2");
+    endtask
+
+    // Wait for the strobe of a sample cycle
+    task automatic wait_cycle(int cycle);
+        while (sample_cycle < cycle)
+            @(posedge clk_sample);
+    endtask
+
+    // Stop for a while as the bins flow
+    task automatic stop_under_bins(real stopped_ns);
+        sample_power.stop();
+        note($sformatf("pm_sample_stop_ack rose, bin %0d of S at the port", port_bin));
+        #(stopped_ns);
+        note($sformatf("lowering pm_sample_stop_req, bin %0d of S at the port", port_bin));
+        sample_power.restart();
+        note($sformatf("pm_sample_stop_ack fell %0d cycles of clk_sample after the request, bin %0d of S at the port",
+                       sample_power.last_restart_cycles, port_bin));
+    endtask
+
+    // Send S with a stop in its middle and a bin in every cycle
+    task automatic symbol_stop_middle();
+        real stopped_ns;
+        stopped_ns = rng.range(300, 2000);
+        send_bins(FIRST, 0, 1499);
+        send_bin(FIRST, 1500);
+        note($sformatf("bin 1500 of S at the port, raising pm_sample_stop_req for %0.0f ns after the acknowledge",
+                       stopped_ns));
+        fork
+            stop_under_bins(stopped_ns);
+        join_none
+        send_bins(FIRST, 1501, CARRIERS - 1);
+        if (pm_sample_stop_req !== 1'b0 || pm_sample_stop_ack !== 1'b0)
+            fail("bench: the stop had not ended by bin 4095 of S");
+        send_idle(1);
+
+        // Report the bins that the stop took
+        // The first two bins with the request high are taken before the synchronizer passes it on.
+        note($sformatf("%0d bins of S with the request high before the acknowledge, %0d of them dropped",
+                       bins_before_acknowledge, bins_before_acknowledge - 2));
+        note($sformatf("%0d bins of S missed while stopped, bins %0d to %0d", bins_stopped, first_stopped_bin,
+                       last_stopped_bin));
+        if (last_bin_cycle[FIRST] - first_bin_cycle[FIRST] != CARRIERS - 1)
+            fail("bench: the bins of S were not sent in consecutive cycles");
+        if (bins_before_acknowledge <= 2 || bins_stopped == 0)
+            fail("bench: S lost no bins to the stop");
+        if (last_stopped_bin - first_stopped_bin + 1 != bins_stopped)
+            fail("bench: the bins missed while stopped are not consecutive");
+    endtask
+
+    // Send S+2 with a stop while its bins pause
+    task automatic symbol_stop_paused();
+        int pause_bin;
+        int pause;
+        real stopped_ns;
+        pause_bin = rng.range(1000, 3000);
+        pause = rng.range(2, 5);
+        stopped_ns = rng.range(300, 2000);
+        bins_requested = 0;
+        bins_stopped = 0;
+        bins_before_acknowledge = 0;
+        send_bins(THIRD, 0, pause_bin);
+        send_idle(pause);
+
+        // Stop with the port idle
+        note($sformatf("bins paused after bin %0d of S+2 for %0d cycles, raising pm_sample_stop_req for %0.0f ns %s",
+                       pause_bin, pause, stopped_ns, "after the acknowledge"));
+        sample_power.stop();
+        note("pm_sample_stop_ack rose");
+        #(stopped_ns);
+        note("lowering pm_sample_stop_req");
+        sample_power.restart();
+
+        // Resume in the first cycle with the acknowledge low
+        // That bin meets the first edge of the gated clock after the stop.
+        send_bin(THIRD, pause_bin + 1);
+        note($sformatf("bins resume at bin %0d of S+2, %0d cycle after pm_sample_stop_ack fell", pause_bin + 1,
+                       sample_cycle + 1 - acknowledge_fall_cycle));
+        if (sample_cycle + 1 - acknowledge_fall_cycle != 1)
+            fail("bench: the bins of S+2 did not resume in the first cycle after the acknowledge fell");
+        send_bins(THIRD, pause_bin + 2, CARRIERS - 1);
+        send_idle(1);
+        note($sformatf("%0d bins of S+2 with the request high, %0d missed while stopped", bins_requested,
+                       bins_stopped));
+        if (bins_requested != 0 || bins_stopped != 0)
+            fail("bench: S+2 lost bins to the stop");
+    endtask
+
+    // Judge the result of a scored symbol
+    task automatic check_result(int symbol);
+        int expected_offset;
+        expected_offset = int'($signed(symbol_results[symbol_case[symbol]][6:0]));
+        if (result_cycle[symbol] < 0) begin
+            fail($sformatf("no est_int_valid %0d cycles after bin 4095 of %s", RESULT_LATENCY, symbol_name(symbol)));
+            return;
+        end
+        note($sformatf("%s scored %0d cycles after its last bin, offset %0d (%0d with all its bins), interrupted %b",
+                       symbol_name(symbol), result_cycle[symbol] - last_bin_cycle[symbol], result_offset[symbol],
+                       expected_offset, result_interrupted[symbol]));
+        if (result_interrupted[symbol] !== 1'b1)
+            fail($sformatf("est_int_interrupted is 0 for %s, expected 1 after a stop since the arm",
+                           symbol_name(symbol)));
+        if (symbol == THIRD && result_offset[symbol] != expected_offset)
+            fail($sformatf("est_int_offset is %0d for S+2, expected %0d", result_offset[symbol], expected_offset));
+    endtask
+
+    // Send input C, a stop in the middle of S, then a second arm with a paused stop in S+2
+    task automatic symbols_stop_middle();
+        scored_symbol = FIRST;
+        symbol_stop_middle();
+
+        // Read PILOT once S has its result, while S+1 arrives
+        send_idle(SYMBOL_GAP);
+        note("S+1 starts");
+        fork
+            send_bins(SECOND, 0, CARRIERS - 1);
+            begin
+                wait_cycle(last_bin_cycle[FIRST] + RESULT_LATENCY + 2);
+                check_result(FIRST);
+                expect_pilot(0, "after the result of S");
+            end
+        join
+        send_idle(1);
+
+        // Wait past the time at which S+1 would be scored
+        wait_cycle(last_bin_cycle[SECOND] + RESULT_LATENCY + 200);
+        if (result_count == 1 && result_cycle[FIRST] >= 0)
+            note($sformatf("no est_int_valid for S+1 by %0d cycles after its bin 4095", RESULT_LATENCY + 200));
+        else
+            fail($sformatf("est_int_valid pulse count since the first arm is %0d, expected a single one for S",
+                           result_count));
+
+        // Arm again and stop S+2 while its bins pause
+        scored_symbol = THIRD;
+        arm();
+        send_idle(SYMBOL_GAP);
+        note("S+2 starts");
+        symbol_stop_paused();
+
+        // Wait past the result of S+2
+        wait_cycle(last_bin_cycle[THIRD] + RESULT_LATENCY + 200);
+        check_result(THIRD);
+        if (result_count != 2)
+            fail($sformatf("est_int_valid pulse count since the first arm is %0d, expected 2", result_count));
+        expect_pilot(0, "after the result of S+2");
+    endtask
+
+    task automatic run_test();
+        bring_up();
+
+        // Play one symbol unarmed, then arm
+        note($sformatf("symbol cases: %0d before the arm, %0d for S, %0d for S+1, %0d for S+2",
+                       symbol_case[BEFORE], symbol_case[FIRST], symbol_case[SECOND], symbol_case[THIRD]));
+        send_bins(BEFORE, 0, CARRIERS - 1);
+        send_idle(SYMBOL_GAP);
+        arm();
+        send_idle(SYMBOL_GAP);
+
+        // Send the run's symbols and judge their results
+        note("S starts");
+        case (test)
+            "stop_request": begin
+                symbols_stop_request();
+                check_third();
+            end
+            "stop_closed": begin
+                symbols_stop_closed();
+                check_third();
+            end
+            "stop_middle": symbols_stop_middle();
+            default: fail($sformatf("no run named %s", test));
+        endcase
     endtask
 
     // Run selection
@@ -507,6 +679,7 @@ module pilot_stop_tb;
         sink.start(seed);
         samples.start(seed);
         $readmemh(SYMBOL_BINS_FILE, symbol_bins);
+        $readmemh(SYMBOL_RESULTS_FILE, symbol_results);
 
         // Choose four different symbol cases
         for (int symbol = 0; symbol < 4; symbol++) begin
