@@ -326,6 +326,13 @@ under a second each.
      - The same, with bins paused while the request is seen, and 320 bins
        (bin 3,803 of S to bin 26 of S+1) sent only while the domain is
        stopped.
+   * - ``stop_middle``
+     - The stop request rises at bin 1,500 of S with bins every cycle, so
+       some are dropped and more arrive while the domain is stopped. S must
+       be scored exactly 72 cycles after its own last bin, flagged as
+       interrupted, and S+1 not at all. A second arm then scores a symbol
+       whose bins pause through a stop, at its own last bin, with its
+       offset compared. A count one bin short or one bin long fails here.
 
 Known misses
 ------------
