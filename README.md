@@ -253,7 +253,11 @@ unit with release 1.2's in every cycle (and the same bench with one gate
 enable missing a term and one with an extra term, each of which must fail),
 the divider unit testbench (and the same bench on a copy of
 the divider with a quotient bit forced at start, which passes only when the
-bench fails there), the flow through global placement with the floorplan check
+bench fails there), the pilot stop bench (`make check-pilot-stop`, which
+checks the symbol scored after bins are lost to a stop), the ring reset check
+of the fast crossing half on a timed netlist (and the same check on release
+1.2's fast half, which passes only when the check fails there), the flow
+through global placement with the floorplan check
 (and the same check on a wrong floorplan, which must fail), and `signoff run
 --early` on the placed database. It ends with a line `ci: N passed, M failed`.
 
@@ -262,12 +266,12 @@ place-report` (congestion and pictures), `make backend` (scan, clock trees,
 routing, finish, ECO, views and the layout picture), `make check-xprop`,
 `make check-tree`, `make check-reset-assertion`, `make check-scan`, `make
 check-decoder`, `make check-divider`, `make check-clock-gates`, `make
-check-views`, and the bad-input
+check-pilot-stop`, `make check-ring-reset`, `make check-views`, and the bad-input
 targets `make check-xprop-bad`, `make check-scan-bad`, `make
 check-tree-bad`, `make check-reset-assertion-bad`, `make check-decoder-bad`
 and `make check-views-bad`, each of which must fail.
-`make check-divider-bad` and `make check-clock-gates-bad` pass only when
-their benches fail on their bad inputs.
+`make check-divider-bad`, `make check-clock-gates-bad` and `make
+check-ring-reset-bad` pass only when their checks fail on their bad inputs.
 
 ## Tools
 
@@ -296,5 +300,9 @@ under `$PDK_ROOT`. `.ci/run` installs what Debian packages it needs.
 
 The pending list (`signoff/pending`) names each open item with its figure
 and cause, and the status at the top of this file lists them. The RTL was
-frozen at adc782c. The reset split (9552a5d) is the one RTL change after the
-freeze; its commit gives the report and review case behind it.
+frozen at adc782c. The RTL changes after the freeze are the reset split
+(9552a5d), the clock gates on eight register banks (95dfd3a), the bank
+registers without a hold arm (d1d3e1c), the ring crossing's fast half that a
+ring reset can no longer make strobe (2f23802, DR28 in the design review) and
+the pilot search's counting of bins lost to a stop (dd6ace3, DR27). Each
+commit gives the case behind it.
