@@ -14,6 +14,11 @@ export CLOCK_SWAP_SLEW    := 0.20
 # Clock buffer put ahead of a leaf that a smaller master left under the floor (about 0.1 to 0.15 ns at ss
 # into a clkbuf_16 input)
 export CLOCK_DELAY_MASTER := sky130_fd_sc_hd__clkbuf_2
+# Latest register clock arrival at ss above which the busiest buffer on its way is split, 50 ps under the
+# specification's 3.5 ns less 20 ps for the round's measure against the tree check's; only a buffer with at
+# least CLOCK_SPLIT_FANOUT loads is split
+export CLOCK_LATE_TARGET  := 3.43
+export CLOCK_SPLIT_FANOUT := 12
 # Passes of the choice, each measured again, since a smaller leaf clocks its siblings earlier
 export CLOCK_SWAP_PASSES  := 4
 

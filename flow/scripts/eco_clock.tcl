@@ -128,6 +128,133 @@ proc swap {leaf master} {
 # clocks its sibling leaves earlier, so each pass measures again (run 23's layout: 6 swaps in the first
 # pass left the earliest register at 2.890 ns, on a sibling)
 unset_timing_derate
+
+# Split the busiest buffer on the way to a domain's latest registers while the latest passes CLOCK_LATE_TARGET
+# Run 28: decoder satellite 12's third stage drove 18 leaves with 0.354 pF (0.54 ns slew, 0.668 ns), and
+# its registers came last at 3.513 ns against the 3.5 ns limit. A copy of the buffer beside the half of
+# its loads on one side of their median takes that half, from the same input net. The split is taken
+# back when a path from the registers below it then misses hold by HOLD_MARGIN, with the derates set.
+proc clock_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $::env(DIODE_CELL)} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+proc clock_path_buffers {pin} {
+    set buffers {}
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} break
+        lappend buffers [$driver getInst]
+        set iterm [[$driver getInst] findITerm A]
+    }
+    return $buffers
+}
+proc latest_pin {port} {
+    set latest ""
+    set late -1e9
+    foreach pin [all_registers -clock [domain_clock $port] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $late} { set late $arrival; set latest [get_full_name $pin] }
+    }
+    return [list $latest $late]
+}
+proc registers_below {inst} {
+    set registers {}
+    foreach iterm [clock_loads $inst] {
+        set load [$iterm getInst]
+        if {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
+            lappend registers $load
+        } else {
+            set registers [concat $registers [registers_below $load]]
+        }
+    }
+    return $registers
+}
+set splits {}
+foreach {domain port} $domains {
+    lassign [latest_pin $port] pin late
+    if {$late <= $::env(CLOCK_LATE_TARGET)} continue
+    set busiest ""
+    set most 0
+    foreach buffer [clock_path_buffers $pin] {
+        set count [llength [clock_loads $buffer]]
+        if {$count > $most} { set most $count; set busiest $buffer }
+    }
+    if {$busiest eq "" || $most < $::env(CLOCK_SPLIT_FANOUT)} {
+        puts $report [format "%s latest %.3f ns at %s: no buffer on its way drives %d loads" $domain $late $pin $::env(CLOCK_SPLIT_FANOUT)]
+        continue
+    }
+
+    # Cut the loads at the median of the axis on which they spread most, and move the far half
+    set loads [clock_loads $busiest]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads x $xs y $ys { list $iterm [expr {$axis ? $y : $x}] }]]
+    lassign [$busiest getLocation] bx by
+    set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    if {abs([lindex $half 0 1] - ($axis ? $by : $bx)) < abs([lindex $sorted 0 1] - ($axis ? $by : $bx))} {
+        set half [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
+    }
+    set name [$busiest getName]_split
+    set copy [odb::dbInst_create $block [$busiest getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach entry $half {
+        set iterm [lindex $entry 0]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$copy findITerm A] connect [[$busiest findITerm A] getNet]
+    [$copy findITerm X] connect $net
+    $copy setLocation [expr {$sx / [llength $half]}] [expr {$sy / [llength $half]}]
+    $copy setPlacementStatus PLACED
+    lassign [latest_pin $port] new_pin new_late
+    dict set splits [$busiest getName] [list $name $domain $late $new_late [llength $half] $most]
+    puts $report [format "%s latest %.3f ns at %s: %s splits %d of its %d loads to %s, latest %.3f ns at %s before routing" \
+        $domain $late $pin [$busiest getName] [llength $half] $most $name $new_late $new_pin]
+}
+restore_derates
+foreach original [dict keys $splits] {
+    lassign [dict get $splits $original] name domain late new_late moved most
+    set copy [$block findInst $name]
+    set worst 1e9
+    foreach register [registers_below $copy] {
+        foreach iterm [$register getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set name [string map {\\ ""} [$register getName]]/[[$iterm getMTerm] getName]
+            set slack [get_property [sta::find_pin $name] slack_min]
+            if {$slack ne "" && $slack < $worst} { set worst $slack }
+        }
+    }
+    if {$worst < $::env(HOLD_MARGIN)} {
+        set net [[$copy findITerm X] getNet]
+        set loads [clock_loads $copy]
+        set output [[[$block findInst $original] findITerm X] getNet]
+        foreach iterm $loads { $iterm disconnect; $iterm connect $output }
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $net
+        puts $report [format "%s: split taken back, hold %.3f ns from the registers below it" $original $worst]
+        dict unset splits $original
+    } else {
+        puts $report [format "%s: split kept, hold %.3f ns from the registers below it" $original $worst]
+    }
+}
+unset_timing_derate
 set swaps {}
 foreach {domain port} $domains {
     lassign [measure $port] early late leaves
@@ -269,8 +396,8 @@ proc leave_input {report reason} {
     stage_summary eco_clock
     exit
 }
-if {![dict size $swaps] && ![dict size $delays]} {
-    leave_input $report "no swap and no delay stage"
+if {![dict size $swaps] && ![dict size $delays] && ![dict size $splits]} {
+    leave_input $report "no split, no swap and no delay stage"
 }
 
 # Clear the fill and decap around the given cells (as flow/scripts/eco.tcl does), leaving the rest of the rows as they are
@@ -324,6 +451,10 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 global_route -start_incremental
 set changed [dict keys $swaps]
 set new_cells {}
+dict for {original entry} $splits {
+    lappend changed $original [lindex $entry 0]
+    lappend new_cells [lindex $entry 0]
+}
 dict for {leaf entry} $delays {
     if {$leaf ni $changed} { lappend changed $leaf }
     lappend changed [lindex $entry 0]
