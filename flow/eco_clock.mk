@@ -15,10 +15,10 @@ export CLOCK_SWAP_SLEW    := 0.20
 # into a clkbuf_16 input)
 export CLOCK_DELAY_MASTER := sky130_fd_sc_hd__clkbuf_2
 # Latest register clock arrival at ss above which the busiest buffer on its way is split, 50 ps under the
-# specification's 3.5 ns less 20 ps for the round's measure against the tree check's; only a buffer with at
-# least CLOCK_SPLIT_FANOUT loads is split
-export CLOCK_LATE_TARGET  := 3.43
-export CLOCK_SPLIT_FANOUT := 12
+# specification's 3.5 ns less 20 ps for the round's measure against the tree check's; only a buffer whose
+# output slew at ss reaches CLOCK_SPLIT_SLEW is split (a leaf with its registers has about 0.13 ns)
+export CLOCK_LATE_TARGET := 3.43
+export CLOCK_SPLIT_SLEW  := 0.30
 # Passes of the choice, each measured again, since a smaller leaf clocks its siblings earlier
 export CLOCK_SWAP_PASSES  := 4
 

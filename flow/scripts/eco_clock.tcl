@@ -129,11 +129,13 @@ proc swap {leaf master} {
 # pass left the earliest register at 2.890 ns, on a sibling)
 unset_timing_derate
 
-# Split the busiest buffer on the way to a domain's latest registers while the latest passes CLOCK_LATE_TARGET
-# Run 28: decoder satellite 12's third stage drove 18 leaves with 0.354 pF (0.54 ns slew, 0.668 ns), and
-# its registers came last at 3.513 ns against the 3.5 ns limit. A copy of the buffer beside the half of
-# its loads on one side of their median takes that half, from the same input net. The split is taken
-# back when a path from the registers below it then misses hold by HOLD_MARGIN, with the derates set.
+# Split the slowest buffer on the way to a domain's latest registers while the latest passes CLOCK_LATE_TARGET
+# Run 28: decoder satellite 12's third stage drove its leaves with 0.354 pF (0.54 ns slew, 0.668 ns), and
+# their registers came last at 3.513 ns against the 3.5 ns limit. A copy of the buffer beside the half of
+# its loads on one side of their median takes that half, from the same input net. Only a buffer whose
+# output slew at ss reaches CLOCK_SPLIT_SLEW is split: splitting the leaf below that stage, the one with
+# the most loads, left the latest register 43 ps later on a copy of the layout. The split is taken back
+# when a path from the registers below it then misses hold by HOLD_MARGIN, with the derates set.
 proc clock_loads {inst} {
     set loads {}
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
@@ -175,19 +177,24 @@ proc registers_below {inst} {
     return $registers
 }
 set splits {}
+set tree_before {}
 foreach {domain port} $domains {
+    lassign [measure $port] early late leaves
+    dict set tree_before $domain [list $late [expr {$late - $early}]]
     lassign [latest_pin $port] pin late
     if {$late <= $::env(CLOCK_LATE_TARGET)} continue
     set busiest ""
-    set most 0
+    set slowest 0.0
     foreach buffer [clock_path_buffers $pin] {
-        set count [llength [clock_loads $buffer]]
-        if {$count > $most} { set most $count; set busiest $buffer }
+        if {[llength [clock_loads $buffer]] < 2} continue
+        set slew [get_property [sta::find_pin [string map {\\ ""} [$buffer getName]]/X] slew_max]
+        if {$slew > $slowest} { set slowest $slew; set busiest $buffer }
     }
-    if {$busiest eq "" || $most < $::env(CLOCK_SPLIT_FANOUT)} {
-        puts $report [format "%s latest %.3f ns at %s: no buffer on its way drives %d loads" $domain $late $pin $::env(CLOCK_SPLIT_FANOUT)]
+    if {$busiest eq "" || $slowest < $::env(CLOCK_SPLIT_SLEW)} {
+        puts $report [format "%s latest %.3f ns at %s: no buffer on its way reaches %.2f ns of slew" $domain $late $pin $::env(CLOCK_SPLIT_SLEW)]
         continue
     }
+    set most [llength [clock_loads $busiest]]
 
     # Cut the loads at the median of the axis on which they spread most, and move the far half
     set loads [clock_loads $busiest]
@@ -225,8 +232,8 @@ foreach {domain port} $domains {
     $copy setPlacementStatus PLACED
     lassign [latest_pin $port] new_pin new_late
     dict set splits [$busiest getName] [list $name $domain $late $new_late [llength $half] $most]
-    puts $report [format "%s latest %.3f ns at %s: %s splits %d of its %d loads to %s, latest %.3f ns at %s before routing" \
-        $domain $late $pin [$busiest getName] [llength $half] $most $name $new_late $new_pin]
+    puts $report [format "%s latest %.3f ns at %s: %s (%.3f ns of slew) splits %d of its %d loads to %s, latest %.3f ns at %s before routing" \
+        $domain $late $pin [$busiest getName] $slowest [llength $half] $most $name $new_late $new_pin]
 }
 restore_derates
 foreach original [dict keys $splits] {
@@ -551,16 +558,20 @@ report_stage_timing eco_clock
 puts $report "after: $after"
 puts "eco_clock: after $after"
 unset_timing_derate
-set skews {}
+set tree_worse {}
 foreach {domain port} $domains {
     lassign [measure $port] early late leaves
-    dict set skews $domain [expr {$late - $early}]
-    puts $report [format "%s after: earliest %.3f latest %.3f skew %.3f ns" $domain $early $late [expr {$late - $early}]]
+    set skew [expr {$late - $early}]
+    puts $report [format "%s after: earliest %.3f latest %.3f skew %.3f ns" $domain $early $late $skew]
+    lassign [dict get $tree_before $domain] late_before skew_before
+    if {($late > $::env(CLOCK_LATE_TARGET) && $late > $late_before + 0.002) || ($skew > $target && $skew > $skew_before + 0.002)} {
+        lappend tree_worse $domain
+    }
 }
 restore_derates
 
 # Keep the result unless it left more router violations, or worse setup, hold, slew, capacitance or
-# antennas than the input
+# antennas than the input, or a domain's latest arrival or skew worse where it is over its target
 set worse {}
 foreach key {antennas router slew capacitance} {
     if {[dict get $after $key] > [dict get $before $key]} { lappend worse $key }
@@ -568,6 +579,7 @@ foreach key {antennas router slew capacitance} {
 foreach key {setup hold} {
     if {[dict get $after $key] < min(0.0, [dict get $before $key])} { lappend worse $key }
 }
+foreach domain $tree_worse { lappend worse "$domain tree" }
 if {[llength $worse]} {
     puts $report "worse than the input: $worse; result left in eco_clock.odb, final.odb left as it was"
     puts "eco_clock: worse than the input: $worse, final.odb left as it was"
