@@ -235,18 +235,30 @@ foreach {domain port} $domains {
     puts $report [format "%s latest %.3f ns at %s: %s (%.3f ns of slew) splits %d of its %d loads to %s, latest %.3f ns at %s before routing" \
         $domain $late $pin [$busiest getName] $slowest [llength $half] $most $name $new_late $new_pin]
 }
+# Hold from a register's outputs, scan inputs left out: the shift-mode round that follows repairs the
+# paths into scan inputs (on run 28's layout the split's worst was 10 ps, into a scan input below the
+# original stage)
+proc hold_from {register} {
+    set worst 1e9
+    set name [string map {\\ ""} [$register getName]]
+    foreach iterm [$register getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
+        foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 20 -endpoint_path_count 1] {
+            if {[string match */SCD [get_full_name [get_property $path endpoint]]]} continue
+            set slack [get_property $path slack]
+            if {$slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
 restore_derates
 foreach original [dict keys $splits] {
     lassign [dict get $splits $original] name domain late new_late moved most
     set copy [$block findInst $name]
     set worst 1e9
     foreach register [registers_below $copy] {
-        foreach iterm [$register getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set name [string map {\\ ""} [$register getName]]/[[$iterm getMTerm] getName]
-            set slack [get_property [sta::find_pin $name] slack_min]
-            if {$slack ne "" && $slack < $worst} { set worst $slack }
-        }
+        set worst [expr {min($worst, [hold_from $register])}]
     }
     if {$worst < $::env(HOLD_MARGIN)} {
         set net [[$copy findITerm X] getNet]
