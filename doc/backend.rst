@@ -739,6 +739,28 @@ router or antenna violation, and the tree check read the decoder at
 3.446 ns and 0.530 ns, the sample domain at 3.055 and 0.480 ns and the ring
 at 3.047 and 0.144 ns (CLOCK TREE PASS), with hold at +0.062 ns.
 
+Before it lifts the early leaves, the round splits the slowest buffer on the
+way to a domain's latest registers while they arrive after
+``CLOCK_LATE_TARGET`` (3.43 ns, the 3.5 ns limit less 50 ps of margin and
+20 ps for the round's measure against the tree check's). On run 28's
+layout the decoder's latest registers, the check-state RAM write registers,
+arrived at 3.513 ns behind satellite 12's third stage, which drove its ten
+leaves with 0.354 pF at 0.54 ns of slew and 0.668 ns of delay. A buffer is
+split only when its output slew at ss reaches ``CLOCK_SPLIT_SLEW`` (0.30
+ns): a copy of it, on the same input net, takes the half of its loads
+beyond their median on the axis along which they spread most, and stands
+beside the original. Placed at the centre of its loads instead, the copy's
+input wire hung on the stage above, and the decoder's latest register came
+out at 3.605 ns after routing on run 28's layout. On a copy of that layout a split of the leaf below the stage,
+the buffer with the most loads, made the decoder's latest register 43 ps
+later instead. The split is taken back when a path from the registers below
+the copy would miss hold by ``HOLD_MARGIN`` with the derates set. Paths into
+scan inputs are left out of that test, since the shift-mode round repairs
+them: on the copy, the stage's split left 10 ps into a scan input below the
+original stage and at least 0.224 ns elsewhere. The round keeps no result
+in which a domain over its target comes out with a later latest register or
+more skew than before.
+
 Shift-mode ECO round
 --------------------
 

@@ -132,7 +132,9 @@ unset_timing_derate
 # Split the slowest buffer on the way to a domain's latest registers while the latest passes CLOCK_LATE_TARGET
 # Run 28: decoder satellite 12's third stage drove its leaves with 0.354 pF (0.54 ns slew, 0.668 ns), and
 # their registers came last at 3.513 ns against the 3.5 ns limit. A copy of the buffer beside the half of
-# its loads on one side of their median takes that half, from the same input net. Only a buffer whose
+# its loads on one side of their median takes that half, from the same input net, and stands beside it:
+# at the centre of that half, its input wire hung on the stage above, and the latest register came out
+# at 3.605 ns after routing. Only a buffer whose
 # output slew at ss reaches CLOCK_SPLIT_SLEW is split: splitting the leaf below that stage, the one with
 # the most loads, left the latest register 43 ps later on a copy of the layout. The split is taken back
 # when a path from the registers below it then misses hold by HOLD_MARGIN, with the derates set.
@@ -216,19 +218,14 @@ foreach {domain port} $domains {
     set copy [odb::dbInst_create $block [$busiest getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    set sx 0
-    set sy 0
     foreach entry $half {
         set iterm [lindex $entry 0]
-        lassign [[$iterm getInst] getLocation] x y
-        incr sx $x
-        incr sy $y
         $iterm disconnect
         $iterm connect $net
     }
     [$copy findITerm A] connect [[$busiest findITerm A] getNet]
     [$copy findITerm X] connect $net
-    $copy setLocation [expr {$sx / [llength $half]}] [expr {$sy / [llength $half]}]
+    $copy setLocation $bx $by
     $copy setPlacementStatus PLACED
     lassign [latest_pin $port] new_pin new_late
     dict set splits [$busiest getName] [list $name $domain $late $new_late [llength $half] $most]
