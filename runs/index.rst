@@ -268,3 +268,12 @@ the runs before it have their figures in their records.
      - 0 (global route), 2 (ECO round 1)
      - 0 router violations; 0 antenna nets
      - 553,802 (46,743 cells, 1,958 diodes)
+   * - 28
+     - :doc:`28-release-1-3`
+     - layout of the two RTL mends (2f23802, dd6ace3) from an empty folder at 5409ff2; clock skew round again at 3bb1305 with the split of a slow tree buffer; ``make signoff`` stopped in DRC; not a release (7 delay-stage nets open: parasitics, routing and LVS fail)
+     - finish +0.334; ECO +0.334; sign-off slack 111 of 111
+     - 0
+     - ECO +0.054; clock skew round +0.050
+     - 0
+     - 0 router violations; 7 opens (sign-off)
+     - 557,607 (46,744 cells, 1,818 diodes)

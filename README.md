@@ -14,74 +14,68 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Final layout](doc/images/routed.png)
 
-The picture is the final layout of run 24, release 1.2
+The picture is the final layout of run 28
 (`flow/scripts/backend_picture.tcl`, then `make readme-picture`). The RAMs
 are pink and the notch is blue.
 
 ## Status
 
-Main is ahead of release 1.2 (c7f2925), which stays the signed-off release.
-Release 1.3 is not cut. Run 27, meant as its release run, is `make backend
-THREADS=12` in a clean clone of c1d105e with an empty build folder, then
-`make signoff THREADS=12` on it (run 27's record). It met the cell, area,
-diode and power targets of release 1.3 and ended `SIGNOFF FAIL cmmb_sync
-(not signed off): 29 passed; failed: drc, rebuilt`. DRC found four `npc.2`
-markers, each where an `and2_0` of the area-mapped netlist abuts a
-`decap_12`; `rebuilt` failed because the views were not committed for a
-run that was not to be released. Its clock skew round left the decoder's
-skew at 0.631 ns against 0.6, and the own tree check failed. The delay
-stages that main adds to that round since (13cda92) bring it to 0.530 ns on a
-copy of its layout (build E2), and main leaves `decap_12` out of the decap
-cells since, the only decap that broke `npc.2` beside a cell of the layout
-in a KLayout probe. No run has used these two changes yet; a release run of
-main from an empty folder is the next step.
+Figures in this section come from run 28 (record: Release run of 1.3),
+whose layout is committed with its views at 0be3d36.
 
-Landed towards release 1.3 (runs 25 to 27), each with its reason in the
-back-end notes (Back end) and the run records:
+Run 28 lays out the two RTL mends that follow release 1.2. A ring reset can
+no longer make a fast domain's registers strobe a repeated or torn request
+(2f23802, DR28 in the design review). The pilot search now counts the bins
+that a stop loses, so it no longer completes a symbol with the next one's
+bins (dd6ace3, DR27). Each mend has a test that fails on release 1.2's RTL
+and passes on main: `make check-ring-reset` (and `make check-ring-reset-bad`)
+and the pilot stop bench (`make check-pilot-stop`, also sign-off's extra
+bench). No ECO or metal patch was made for either: the mends are in this new
+layout, so no such script exists.
 
-- area mapping of every unit whose placed slack allows it, and register-bank
-  clock gates on 5,516 flops: 38,380 cells after synthesis against 57,579;
-- antenna sink buffers at global route: a long net into small gates gets a
-  buffer there, or its repeater is sized up, in place of dozens of diodes;
-- the decoder's root gate drives its core tree and one buffer for its other
-  branches, and no shared satellite buffer drives more than seven chains;
-- the ECO rounds' antenna repair allows the congestion (it stopped the
-  round with `DRT-0352` in run 25 and in run 27's first attempt), and the
-  functional round runs again on its own result while slew or load misses
-  are left, up to three rounds;
-- the clock skew round aims at 0.53 ns and puts a delay stage ahead of a
-  light leaf that a smaller master cannot lift;
-- no `decap_12` among the decap cells, against `npc.2` beside `and2_0`;
-- flow hygiene: flow-only reset bounds apart from the constraints' slack in
-  stage reports, no unread exported setting, a stopped make ends its tool.
+The run is `make backend THREADS=12` in a clean clone of 5409ff2 with an
+empty build folder, then the clock skew round and the stages after it again
+at 3bb1305, and `make signoff THREADS=12` at 0be3d36 with every stage's
+inputs unchanged. The first pass left the decoder's latest registers at
+3.513 ns against the 3.5 ns limit, behind an overloaded satellite stage. The
+clock skew round now splits such a buffer (Clock skew round in Back end).
 
-Figures of run 27 (c1d105e) against release 1.2 (run 24), from sign-off
-unless named; power and the RAM paths rest on the SRAMs' typical-only
-Liberty (estimate):
+It is not signed off. `make signoff` was stopped in its DRC check at the
+landing time, after sign-off had passed 25 checks (slack 111 of 111, LVS
+aside) and failed three on one cause: seven of the clock skew round's 13
+delay stages are not joined to their leaves, so `parasitics` (7 nets
+without parasitics), `routing` (7 opens) and `lvs` (7 opens) fail. The
+delay stages were added in 13cda92 and meet sign-off here for the first
+time; their cause is not yet found (run 28's record). The tree figures below
+were measured with those seven nets open. CI at 0be3d36 passed (20 of 20
+steps). Release 1.2 (c7f2925) stays the signed-off release, and release 1.3
+is not cut.
 
-| Figure | Release 1.2 (run 24) | Run 27 | Release 1.3 target |
+Figures of run 28 against release 1.2 (run 24) and release 1.3's targets,
+from sign-off unless named; power and the RAM paths rest on the SRAMs'
+typical-only Liberty (estimate):
+
+| Figure | Release 1.2 (run 24) | Run 28 | Release 1.3 target |
 |---|---|---|---|
-| Cells after synthesis | 57,579 | 38,380 | at most 46,000 |
-| Cells on the final layout, diodes among them | 75,657, 9,747 | 46,743, 1,958 | diodes at most 2,000 |
-| Cell area | 619,607 um2 | 553,802 um2 | at most 557,000 um2 |
-| Signal wire met1 / met2 / met3 / met4 | 1.389 / 1.085 / 0.652 / 0.190 m | 1.086 / 0.911 / 0.656 / 0.219 m | |
-| Power at ss on the workload (estimate) | 137.0 mW | 116.37 mW | at most 127 mW |
-| RAMs / clock / registers / combinational | 85.8 / 17.9 / 21.4 / 11.9 mW | 85.77 / 10.03 / 10.14 / 10.43 mW | logic and clock at most 41 mW (30.6) |
-| Setup (func, ss) / hold (ff) | +0.841 / +0.051 ns | +1.039 / +0.061 ns | met |
-| Tree check at ss, sample: insertion / skew | 3.479 / 0.589 ns | 3.055 / 0.480 ns | 50 ps of margin |
-| Tree check at ss, decoder: insertion / skew | 3.471 / 0.534 ns | 3.446 / 0.631 ns (build E2 with 13cda92: 3.446 / 0.530) | 50 ps of margin |
-| Reset assertion, worst slack at ss (`est_`, `byte_`, `sb_`) | +0.387 / +0.389 / +0.911 ns | +0.53 / +0.64 / +0.852 ns | chip's 2.5 ns share kept |
-| DRC, LVS | clean | 4 `npc.2` markers; LVS 10 of 10 | clean |
-| Stages to the views | 2 h 51 min | 79 min | |
+| Cells after synthesis | 57,579 | 38,257 | at most 46,000 |
+| Cells on the final layout, diodes among them | 75,657, 9,747 | 46,744, 1,818 | diodes at most 2,000 |
+| Cell area | 619,607 um2 | 557,607 um2 (flow) | at most 557,000 um2 (missed by 0.1%) |
+| Signal wire met1 / met2 / met3 / met4 | 1.389 / 1.085 / 0.652 / 0.190 m | 1.093 / 0.925 / 0.657 / 0.225 m (router) | |
+| Setup (func, ss) / hold (ff) | +0.841 / +0.051 ns | +0.334 / +0.050 ns (flow); sign-off slack 111 of 111 | met |
+| Decoder tree at ss, latest / skew | 3.471 / 0.534 ns | 3.481 / 0.547 ns (round's measure, seven nets open) | 50 ps of margin (not met) |
+| Sample tree at ss, latest / skew | 3.479 / 0.589 ns | 3.155 / 0.518 ns (round's measure) | 50 ps of margin |
+| DRC, LVS | clean | DRC not finished; LVS 9 of 10 (7 opens) | clean |
 
-Open on main: the release run of 1.3 (above), with the two changes that
-no run has used yet; the
-decoder's insertion delay keeps 54 ps of margin on run 27's layout
-(3.446 ns), 4 ps more than the 50 ps that release 1.3 asks for; the channel between
-the RAM rows, where the ECO round's repeaters were routed round it and
-needed three rounds. The pending list is unchanged: its one row,
-`reset_to_output`, is the project's own `tool:` row, and sign-off 1.6d's
-timing scripts were read again in run 27 (the clear arcs are still off).
+Power was not read: sign-off's power check passed, but the run was stopped
+before its report was written.
+
+Open: the seven open delay-stage nets and a sign-off of the mended layout; the
+cell area, 607 um2 over release 1.3's target; the decoder's insertion margin
+(19 ps on the round's measure, against 50); detailed route's slow fill
+removal between its passes (about 15 minutes, with the router's callbacks
+on the `decap_8` fill). The pending list is unchanged: its one row,
+`reset_to_output`, is the project's own `tool:` row; sign-off 1.6d's timing
+scripts were not read again this time.
 
 Release 1.2's status:
 
