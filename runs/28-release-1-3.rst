@@ -85,7 +85,7 @@ Results
 -------
 
 ``make signoff THREADS=12`` (started 09:15) ran sign-off on the kept layout.
-By 10:20 it had passed lock, design, size, structure, equiv, bench,
+It passed lock, design, size, structure, equiv, bench,
 coverage, antenna, gatesim, crossings, grid, macros, mutants, power,
 placement, electrical, slack (111 of 111), corners, ir, clocks, constrained,
 exceptions, sdc, rtl and rebuilt, and failed three checks on one cause:
@@ -112,9 +112,11 @@ layout did not use them, and its copy E2 was not run through sign-off, so
 this is their first sign-off. The cause is not found: the round inserts the
 stages before ``global_route -start_incremental``, whereas the functional
 round edits after it, and a probe that reconnected the seven nets after
-``-start_incremental`` was stopped unfinished at the landing time. The DRC
-check and the project's own checks had not finished when the run was
-stopped for landing.
+``-start_incremental`` was stopped unfinished at the landing time. DRC then passed (3 of 3 items), so run 27's ``npc.2`` markers are gone without
+``decap_12``. Sign-off ended ``SIGNOFF FAIL cmmb_sync (not signed off): 28
+passed; failed: routing, lvs, parasitics``. SCAN, XPROP and CLOCK TREE passed
+(decoder 3.481 / 0.547 ns with the seven nets open); the make was stopped for
+landing while the reset assertion check ran.
 
 CI (``.ci/run`` in a clean clone of 0be3d36, empty HOME, CI_JOBS=2,
 THREADS=2) ended ``ci: 20 passed, 0 failed``.

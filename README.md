@@ -40,9 +40,9 @@ inputs unchanged. The first pass left the decoder's latest registers at
 3.513 ns against the 3.5 ns limit, behind an overloaded satellite stage. The
 clock skew round now splits such a buffer (Clock skew round in Back end).
 
-It is not signed off. `make signoff` was stopped in its DRC check at the
-landing time, after sign-off had passed 25 checks (slack 111 of 111, LVS
-aside) and failed three on one cause: seven of the clock skew round's 13
+It is not signed off. Sign-off ended `SIGNOFF FAIL cmmb_sync (not signed off): 28 passed;
+failed: routing, lvs, parasitics`, DRC clean and slack 111 of 111 among the
+passes. The three failures have one cause: seven of the clock skew round's 13
 delay stages are not joined to their leaves, so `parasitics` (7 nets
 without parasitics), `routing` (7 opens) and `lvs` (7 opens) fail. The
 delay stages were added in 13cda92 and meet sign-off here for the first
@@ -64,7 +64,7 @@ typical-only Liberty (estimate):
 | Setup (func, ss) / hold (ff) | +0.841 / +0.051 ns | +0.334 / +0.050 ns (flow); sign-off slack 111 of 111 | met |
 | Decoder tree at ss, latest / skew | 3.471 / 0.534 ns | 3.481 / 0.547 ns (round's measure, seven nets open) | 50 ps of margin (not met) |
 | Sample tree at ss, latest / skew | 3.479 / 0.589 ns | 3.155 / 0.518 ns (round's measure) | 50 ps of margin |
-| DRC, LVS | clean | DRC not finished; LVS 9 of 10 (7 opens) | clean |
+| DRC, LVS | clean | DRC clean (3 of 3); LVS 9 of 10 (7 opens) | clean |
 
 Power was not read: sign-off's power check passed, but the run was stopped
 before its report was written.
