@@ -23,7 +23,7 @@ export CLOCK_SPLIT_SLEW  := 0.30
 export CLOCK_SWAP_PASSES  := 4
 
 .PHONY: eco-clock
-ECO_CLOCK_INPUTS := $(B)/reports/eco.txt flow/eco_clock.mk $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/backend_stream.py $(BACKEND_SETUP) $(SDC_FILES)
+ECO_CLOCK_INPUTS := $(B)/reports/eco.txt flow/eco_clock.mk $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/wire_reach.tcl $(SCRIPTS)/backend_stream.py $(BACKEND_SETUP) $(SDC_FILES)
 eco-clock: eco
 	@mkdir -p $(B)/logs $(B)/reports
 	@hash=$$({ cat $(ECO_CLOCK_INPUTS); echo "$(RTL_FILES)"; } | sha256sum | cut -c1-32); \

@@ -19,6 +19,7 @@ read_db $build/final.odb
 source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/backend_common.tcl
+source flow/scripts/wire_reach.tcl
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 load_settings
@@ -123,6 +124,17 @@ proc leaf_figures {leaf} {
 proc swap {leaf master} {
     replace_cell [get_cells $leaf] [lindex [get_lib_cells */$master] 0]
 }
+
+# Take out the fill, then let the global router follow every edit from here on, as the functional round
+# does (flow/scripts/eco.tcl). Run 28 edited first and started the incremental router after: the router
+# never saw the new cells and nets, 7 of the 13 delay stages' output nets got no guide, and the layout
+# went to sign-off with those nets open or short of the leaf's pin.
+remove_fillers
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+global_route -start_incremental
 
 # Choose the swaps without the derates, in passes: a smaller leaf buffer loads its parent less, which
 # clocks its sibling leaves earlier, so each pass measures again (run 23's layout: 6 swaps in the first
@@ -458,13 +470,7 @@ proc clear_fill_near {names {reach_um 10} {rows 1}} {
     return $cleared
 }
 
-# The rest follows eco_shift.tcl: fill out, the swapped cells legalized alone, their nets routed again
-remove_fillers
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-global_route -start_incremental
+# The rest follows eco_shift.tcl: the changed cells legalized alone, their nets routed again
 set changed [dict keys $swaps]
 set new_cells {}
 dict for {original entry} $splits {
@@ -554,6 +560,24 @@ for {set round 1} {$antennas > 0 && $round < $::env(ANTENNA_ROUNDS)} {incr round
     route_or_leave $report
     set antennas [check_antennas -report_file $reports/eco_clock_antennas.txt]
     puts $report "antenna nets after round $round: $antennas"
+}
+
+# Every pin of the round's nets must be reached by its net's wire; otherwise the result is not kept
+# On run 28's final layout this finds the 14 pins of the seven delay-stage nets that had no wire.
+set round_nets {}
+foreach name $changed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set round_nets [$net getName] $net }
+    }
+}
+set missing [unreached_pins [dict values $round_nets]]
+puts $report "nets of the round: [dict size $round_nets], pins their wires do not reach: [llength $missing]"
+if {[llength $missing]} {
+    foreach pin $missing { puts $report "  not reached: $pin" }
+    leave_input $report "[llength $missing] pins of the round's nets not reached by their wires"
 }
 
 # Write the round's result under its own name, then extract it
