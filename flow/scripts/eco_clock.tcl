@@ -282,6 +282,31 @@ foreach original [dict keys $splits] {
         puts $report [format "%s: split kept, hold %.3f ns from the registers below it" $original $worst]
     }
 }
+# The cells below a kept split, on both halves, keep their masters and get no delay stage: the split's
+# nets have no parasitics until they are routed, so their arrivals here are not those of the layout. On
+# run 29's first round the split copy's unrouted net showed satellite 12's leaves 1, 2 and 4 at 2.88 ns;
+# they were swapped and delayed, and after routing the RAM clock pins behind leaves 1 and 2 came last, at
+# 3.534 ns (3.478 ns before the round).
+proc cells_below {inst} {
+    set cells {}
+    foreach iterm [clock_loads $inst] {
+        set load [$iterm getInst]
+        lappend cells [string map {\\ ""} [$load getName]]
+        if {![[$load getMaster] isSequential] && ![[$load getMaster] isBlock]} {
+            set cells [concat $cells [cells_below $load]]
+        }
+    }
+    return $cells
+}
+set below_split {}
+foreach original [dict keys $splits] {
+    foreach inst [list [$block findInst $original] [$block findInst [lindex [dict get $splits $original] 0]]] {
+        foreach cell [cells_below $inst] { dict set below_split $cell 1 }
+    }
+}
+if {[dict size $below_split]} {
+    puts $report "cells below the splits, left as they are: [dict size $below_split]"
+}
 unset_timing_derate
 set swaps {}
 foreach {domain port} $domains {
@@ -293,7 +318,7 @@ foreach {domain port} $domains {
         if {$late - $early <= $target} break
         set count 0
         foreach {leaf arrival} $leaves {
-            if {$arrival >= $floor || ![swappable $leaf]} continue
+            if {$arrival >= $floor || ![swappable $leaf] || [dict exists $below_split $leaf]} continue
             set current [[[$block findInst $leaf] getMaster] getName]
             set position [lsearch -exact $swap_masters $current]
             set chosen $current
@@ -339,7 +364,7 @@ foreach {domain port} $domains {
     if {$late - $early <= $target} break
     set count 0
     foreach {leaf arrival} $leaves {
-        if {$arrival >= $floor || ![swappable $leaf] || [dict exists $delays $leaf]} continue
+        if {$arrival >= $floor || ![swappable $leaf] || [dict exists $delays $leaf] || [dict exists $below_split $leaf]} continue
         lassign [[$block findInst $leaf] getLocation] x y
         regsub -all {[^A-Za-z0-9_]} ${leaf}_eco_delay _ name
         insert_buffer -buffer_cell $::env(CLOCK_DELAY_MASTER) -load_pins [get_pins $leaf/A] \
