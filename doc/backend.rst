@@ -761,6 +761,25 @@ original stage and at least 0.224 ns elsewhere. The round keeps no result
 in which a domain over its target comes out with a later latest register or
 more skew than before.
 
+The cells below a kept split, on both halves, keep their masters and get no
+delay stage. The split's new net has no parasitics until it is routed, so
+the round would see the copy's loads too early: in run 29's first pass of
+the round it read satellite 12's leaves 1, 2 and 4 at 2.88 ns, swapped and
+delayed them, and after routing the RAM clock pins behind leaves 1 and 2
+came last at 3.534 ns, where they had been at 3.478 ns. With those cells
+left alone, run 29's round read the decoder at 2.934 to 3.452 ns (0.518 ns
+of skew) after routing.
+
+Fill removal and ``global_route -start_incremental`` come before the round's
+first edit, so that the incremental router sees every new cell and net, as
+in the functional round. In run 28 they came after the edits: seven of the
+13 delay stages' output nets got no guide and no wire, and sign-off found
+them open. After its antenna rounds the round lists each pin of the nets
+it touched that its net's wire does not reach, a pin being reached when a
+point of the wire lies inside the pin's box (``flow/scripts/wire_reach.tcl``),
+and keeps no result with such a pin. On run 28's final layout that list
+holds the 14 pins of those seven nets and no pin of any other net.
+
 Shift-mode ECO round
 --------------------
 

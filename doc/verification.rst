@@ -412,6 +412,12 @@ Known misses
   compares ``score_high`` in every cycle and fails on that select stuck at
   the shift (12,713 ns with seed 1), but sign-off's mutant check runs only
   the top-level bench.
+* The mutant check's draw at the pilot search's move to its result state
+  (``pilot_search.sv``, bit 1 of the state that ``state <= STATE_RESULT``
+  loads under ``if (last_hit)``, stuck at 1) survives the top-level bench;
+  why that bench misses it was not traced. The pilot stop bench catches it: in run 29 the mutant check read 27 of
+  30 with that bench in ``make signoff`` and 26 of 30 (86.7%, against 85%) at
+  the release, which counts the locked bench alone.
 * Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
   With ``scan_mode`` high the RAMs are deselected and the functional outputs
   have no defined value, and the chains exist only in the netlist, so a

@@ -7,8 +7,9 @@ before the tree. Figures that include the SRAM paths rest on the SRAMs'
 typical-only Liberty and are estimates.
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
-holds the main figures of run 24, the release run of 1.2 (run 20, the first
-run to end SIGNOFF PASS, wrote it first). Sign-off's
+holds the main figures of run 29, the sign-off of the mended layout (run 20,
+the first run to end SIGNOFF PASS, wrote it first; run 24, the release run of
+1.2, wrote it before run 29). Sign-off's
 record check compares later runs with it. Run 18, the release run of 1.0, and
 the runs before it have their figures in their records.
 
@@ -270,10 +271,19 @@ the runs before it have their figures in their records.
      - 553,802 (46,743 cells, 1,958 diodes)
    * - 28
      - :doc:`28-release-1-3`
-     - layout of the two RTL mends (2f23802, dd6ace3) from an empty folder at 5409ff2; clock skew round again at 3bb1305 with the split of a slow tree buffer; ``make signoff`` stopped in DRC; not a release (7 delay-stage nets open: parasitics, routing and LVS fail)
+     - layout of the two RTL mends (2f23802, dd6ace3) from an empty folder at 5409ff2; clock skew round again at 3bb1305 with the split of a slow tree buffer; ``make signoff`` stopped in the own checks; not a release (7 delay-stage nets open: parasitics, routing and LVS fail)
      - finish +0.334; ECO +0.334; sign-off slack 111 of 111
      - 0
      - ECO +0.054; clock skew round +0.050
      - 0
      - 0 router violations; 7 opens (sign-off)
      - 557,607 (46,744 cells, 1,818 diodes)
+   * - 29
+     - :doc:`29-signed-off-mends`
+     - run 28's detailed route; finish, functional ECO round and clock skew round again, the round mended (11cf42a, 9244034); ``make signoff`` at 9b03c1e: SIGNOFF PASS (31); ``--release`` at 0284882: SIGNOFF PASS (32)
+     - finish +0.334; ECO +0.334; sign-off +0.333
+     - 0
+     - ECO +0.054; clock skew round +0.050; sign-off +0.050
+     - 0
+     - 0 (sign-off)
+     - 557,617 (46,730 cells, 1,807 diodes)

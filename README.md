@@ -14,140 +14,119 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Final layout](doc/images/routed.png)
 
-The picture is the final layout of run 28
+The picture is the final layout of run 29
 (`flow/scripts/backend_picture.tcl`, then `make readme-picture`). The RAMs
 are pink and the notch is blue.
 
 ## Status
 
-Figures in this section come from run 28 (record: Release run of 1.3),
-whose layout is committed with its views at 0be3d36.
+Figures in this section come from run 29 (record: Sign-off of the mended
+layout), whose layout is committed with its views at 9b03c1e, with its
+sign-off figures in `runs/signoff.csv` at 0284882.
 
-Run 28 lays out the two RTL mends that follow release 1.2. A ring reset can
-no longer make a fast domain's registers strobe a repeated or torn request
-(2f23802, DR28 in the design review). The pilot search now counts the bins
-that a stop loses, so it no longer completes a symbol with the next one's
-bins (dd6ace3, DR27). Each mend has a test that fails on release 1.2's RTL
-and passes on main: `make check-ring-reset` (and `make check-ring-reset-bad`)
-and the pilot stop bench (`make check-pilot-stop`, also sign-off's extra
-bench). No ECO or metal patch was made for either: the mends are in this new
-layout, so no such script exists.
+**Run 29's layout is signed off.** It lays out the two RTL mends that follow
+release 1.2. A ring reset can no longer make a fast domain's registers
+strobe a repeated or torn request (2f23802, DR28 in the design review). The
+pilot search now counts the bins that a stop loses, so it no longer
+completes a symbol with the next one's bins (dd6ace3, DR27). Each mend has a
+test that fails on release 1.2's RTL and passes on main: `make
+check-ring-reset` (and `make check-ring-reset-bad`) and the pilot stop bench
+(`make check-pilot-stop`, also sign-off's extra bench). No ECO or metal
+patch was made for either: the mends are in this new layout, so no such
+script exists.
 
-The run is `make backend THREADS=12` in a clean clone of 5409ff2 with an
-empty build folder, then the clock skew round and the stages after it again
-at 3bb1305, and `make signoff THREADS=12` at 0be3d36 with every stage's
-inputs unchanged. The first pass left the decoder's latest registers at
-3.513 ns against the 3.5 ns limit, behind an overloaded satellite stage. The
-clock skew round now splits such a buffer (Clock skew round in Back end).
+Run 28 laid the mends out from an empty build folder at 5409ff2 and failed
+sign-off on seven open nets of the clock skew round's delay stages. Run 29
+mends the round (11cf42a: the incremental router starts before the round's
+first edit, and the round keeps no result whose wires miss a pin; 9244034:
+the cells below a split buffer keep their masters and get no delay stage),
+runs the finish stage, the functional round and the clock skew round again
+on run 28's detailed route in run 28's folder, where every earlier stage
+found its inputs unchanged, and signs the result off:
 
-It is not signed off. Sign-off ended `SIGNOFF FAIL cmmb_sync (not signed off): 28 passed;
-failed: routing, lvs, parasitics`, DRC clean and slack 111 of 111 among the
-passes. The three failures have one cause: seven of the clock skew round's 13
-delay stages are not joined to their leaves, so `parasitics` (7 nets
-without parasitics), `routing` (7 opens) and `lvs` (7 opens) fail. The
-delay stages were added in 13cda92 and meet sign-off here for the first
-time; their cause is not yet found (run 28's record). The tree figures below
-were measured with those seven nets open. CI at 0be3d36 passed (20 of 20
-steps). Release 1.2 (c7f2925) stays the signed-off release, and release 1.3
-is not cut.
+- `make signoff THREADS=12` at 9b03c1e: `SIGNOFF PASS cmmb_sync: 31
+  passed; not applicable: frozen, levels, record` and `make signoff: every
+  part passed` (SCAN, XPROP, CLOCK TREE, RESET ASSERTION, floorplan and
+  VIEWS READBACK, with each bad input failing).
+- `signoff run signoff/cmmb_sync.toml --release --out
+  build/signoff-release/cmmb_sync` at 0284882 on that build: `SIGNOFF PASS
+  cmmb_sync: 32 passed; not applicable: frozen, levels`. It adds the record
+  check (21 of 21 items) and refuses nothing, the project's own pending row
+  included. At the release the mutant bar counts the locked bench alone: 26
+  of 30 (86.7%).
+- CI at 0284882 (`.ci/run` in a clean clone, empty HOME): `ci: 20 passed, 0
+  failed`.
 
-Figures of run 28 against release 1.2 (run 24) and release 1.3's targets,
-from sign-off unless named; power and the RAM paths rest on the SRAMs'
-typical-only Liberty (estimate):
+Figures of run 29 against release 1.2 (run 24) and the targets set for
+release 1.3, from sign-off unless named; power and the RAM paths rest on the
+SRAMs' typical-only Liberty (estimate):
 
-| Figure | Release 1.2 (run 24) | Run 28 | Release 1.3 target |
+| Figure | Release 1.2 (run 24) | Run 29 | Release 1.3 target |
 |---|---|---|---|
-| Cells after synthesis | 57,579 | 38,257 | at most 46,000 |
-| Cells on the final layout, diodes among them | 75,657, 9,747 | 46,744, 1,818 | diodes at most 2,000 |
-| Cell area | 619,607 um2 | 557,607 um2 (flow) | at most 557,000 um2 (missed by 0.1%) |
-| Signal wire met1 / met2 / met3 / met4 | 1.389 / 1.085 / 0.652 / 0.190 m | 1.093 / 0.925 / 0.657 / 0.225 m (router) | |
-| Setup (func, ss) / hold (ff) | +0.841 / +0.051 ns | +0.334 / +0.050 ns (flow); sign-off slack 111 of 111 | met |
-| Decoder tree at ss, latest / skew | 3.471 / 0.534 ns | 3.481 / 0.547 ns (round's measure, seven nets open) | 50 ps of margin (not met) |
-| Sample tree at ss, latest / skew | 3.479 / 0.589 ns | 3.155 / 0.518 ns (round's measure) | 50 ps of margin |
-| DRC, LVS | clean | DRC clean (3 of 3); LVS 9 of 10 (7 opens) | clean |
+| Cells after synthesis | 57,579 | 38,247 | at most 46,000 |
+| Cells on the final layout, diodes among them | 75,657, 9,747 | 46,730, 1,807 | diodes at most 2,000 |
+| Cell area | 619,607 um2 | 557,617 um2 | at most 557,000 um2 (missed by 617 um2, 0.11%) |
+| Signal wire met1 / met2 / met3 / met4 | 1.389 / 1.085 / 0.652 / 0.190 m | 1.093 / 0.925 / 0.656 / 0.224 m | |
+| Setup (func, ss) / hold (ff) | +0.841 / +0.051 ns | +0.333 / +0.050 ns, slack 111 of 111 | met |
+| Power at ss on the workload: RAMs / the rest | 137.0 mW: 85.8 / 51.2 mW | 116.9 mW: 85.8 / 31.1 mW | at most 127 mW; the rest at most 41 mW |
+| Decoder tree at ss, latest / skew (tree check) | 3.471 / 0.534 ns | 3.452 / 0.518 ns | 50 ps of margin: 82 ps on skew, 48 ps on insertion (missed by 2 ps) |
+| Sample tree at ss, latest / skew (tree check) | 3.479 / 0.589 ns | 3.155 / 0.518 ns | 50 ps of margin (345 and 82 ps) |
+| DRC, LVS | clean | clean (3 of 3; 10 of 10) | clean |
 
-Power was not read: sign-off's power check passed, but the run was stopped
-before its report was written.
+Run 29's power splits into RAMs 85.8 mW, clock 10.3 mW, registers 10.2 mW,
+combinational logic 10.6 mW and leakage 0.5 mW (sign-off's power check).
 
-Open: the seven open delay-stage nets and a sign-off of the mended layout; the
-cell area, 607 um2 over release 1.3's target; the decoder's insertion margin
-(19 ps on the round's measure, against 50); detailed route's slow fill
-removal between its passes (about 15 minutes, with the router's callbacks
-on the `decap_8` fill). The pending list is unchanged: its one row,
-`reset_to_output`, is the project's own `tool:` row; sign-off 1.6d's timing
-scripts were not read again this time.
+Open:
 
-Release 1.2's status:
+- **Release 1.3 is not cut.** Two of its targets are missed, narrowly: cell
+  area, 617 um2 over 557,000, and the decoder's insertion-delay margin, 48
+  ps against 50 (its latest registers, the check-state RAM write address
+  registers, stay on satellite 12's third stage after the split). Release
+  1.2 (c7f2925) stays the last named release; it carries the two faults
+  that run 29's layout mends.
+- **`reset_to_output`**, the project's own `tool:` row in the pending list:
+  sign-off 1.6d's timing scripts of run 29's sign-off were read again, and
+  still set only `sta::set_recovery_removal_checks_enabled 1`, leaving the
+  preset and clear arcs off. `make check-reset-assertion` stands in and
+  passes on run 29's layout: the block takes 2.848 / 2.788 / 3.953 ns of
+  3.325 / 3.533 / 4.833 to `est_` / `byte_` / `sb_` at ss.
+- Detailed route's fill removal between its passes stays slow (about 15
+  minutes in run 28, one instance at a time with the router's callbacks on
+  the `decap_8` fill); not changed.
 
-**Release 1.2 (c7f2925) is signed off.** Its release run, run 24, is
-`make signoff THREADS=12` in a clean clone of 92cf94f with an empty build
-folder. Its make was stopped once, at the start of the shift-mode ECO round,
-to take in the clock skew round (697fb4a), and then ran on to the end at
-90b8544 with every earlier stage finding its inputs unchanged (run 24's
-record). It ended `SIGNOFF PASS cmmb_sync: 31 passed; not applicable:
-frozen, levels, record` and `make signoff: every part passed`. `signoff run
-signoff/cmmb_sync.toml --release` on that build ended `SIGNOFF PASS
-cmmb_sync: 32 passed; not applicable: frozen, levels`; it adds the record
-check (21 of 21 items) and refused nothing. Figures below come from this run unless the row names another.
-
-Release 1.2 closes reset assertion to the outputs at its cause: each fast
-reset clears its port registers over a short branch of its own (9552a5d),
-and `make check-reset-assertion` passes on run 24's final layout with the
-chip's 2.5 ns share, the block taking 2.938 ns of 3.325 to `est_`, 3.145 of
-3.533 to `byte_` and 3.922 of 4.833 to `sb_` at ss. Sign-off's timer does not
-time these paths (it leaves the clear arcs off; run 24's sign-off was checked
-for it again), so the pending row `reset_to_output` starts with `tool:` and
-names that check. It is the one open row, and the project's own: sign-off
-does not judge it, and the release bars did not refuse it.
-
-Run 22's two sign-off misses are closed: the tree stage gives far registers
-leaves of their own (ed6f022), and the worst clock-path slew at tt is now
-128 ps against 150; the ECO round's repeater list takes a 15% margin, and no
-pin is over the slew limit. The ECO round's router restarts in a new session
-after a pin without access point (41801bf). The clock skew round (697fb4a)
-took the sample domain's skew at ss from 0.615 to 0.589 ns against 0.6, by
-swapping 8 early leaf buffers for smaller ones on their own sites.
-
-Passing, with little margin, and listed: the sample domain keeps 11 ps of
-skew margin and 21 ps of insertion-delay margin (its latest leaves sit behind
-a tree buffer that the tree builder placed across the sync RAM from its
-loads, which the flow has not moved); four mutants survive sign-off's draw
-(86.7% against 85%), as the test plan gives (Verification, Known misses);
-the ring bridge's reset synchronizer in the sample domain has the least
-removal slack at sign-off, +0.097 ns at ff, and is not under the tree
-stage's removal margin.
+Release 1.2 (c7f2925) stays signed off on its own layout, run 24's
+(Releases below); its figures are in run 24's record.
 
 ## Targets and results
 
-The table gives release 1.2's figures, from run 24 unless the row names
-another run. Figures marked *estimate* rest on the SRAMs' typical-only
-Liberty. Flow figures are the flow's own extraction (OpenRCX) after the ECO
-rounds.
+The table gives the figures of run 29's signed-off layout, from sign-off
+unless the row names another check. Figures marked *estimate* rest on the
+SRAMs' typical-only Liberty. Release 1.2's figures are in run 24's record.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Outline (locked goal) | die area at most 10,060,000 um2 | 10,058,000 um2, the L in a 3,884.24 x 2,589.44 um box | 24 |
-| Utilization on the L | 46% at the start | 45.98% at the floorplan, 47.82% on the final layout | 24 |
-| Cells | about 38,000; sign-off allows 1.5 times the limits' 76,000 | 57,579 after synthesis (9,449 flops); 75,657 on the final layout, 9,747 of them antenna diodes | 24 |
-| Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | 24, bench workload |
-| Estimate latency | 40 sample cycles | 33 | 24, bench workload and edge |
-| Restart after the clock returns | 16 cycles | 3 | 24, bench workload |
-| Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | 24, bench workload |
-| Line and branch coverage | 90% each | 99.43% and 98.72% | 24 |
-| Mutants, all and control | 85% and 70% | 86.7% and 100% | 24 |
-| Setup, hold, recovery and removal, every mode and corner | met | 111 of 111 items; setup +0.841 ns (`byte_ready` to `byte_last`, func, ss), hold +0.051 ns (shift, ff) (estimate) | 24 |
-| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.479 sample, 3.471 decoder, 3.268 ring at ss (tree check) (estimate) | 24 |
-| Clock skew per domain | 0.6 ns | 0.589 sample, 0.534 decoder, 0.134 ring at ss (tree check, after the clock skew round) (estimate) | 24 |
-| Reset release at every flop | 6 ns | 4.137 sample, 4.062 decoder, 0.709 ring (estimate) | 24 |
-| Port registers within 0.5 ns of the domain's mean clock arrival | 0.5 ns | 0.240 sample, 0.214 decoder at ss; none of their 315 port registers over | 24 |
-| Clock-path slew | 150 ps at tt | 128 ps | 24 |
-| Slew and capacitance | Liberty and SDC | 46 of 46 items; worst slew 0.214 ns at ss | 24 |
-| Antennas | none | 0 nets | 24 |
-| IR drop, power | 3% per rail | 0.0565% on vccd1; 137.0 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | 24 |
-| DRC, LVS | clean | 0 markers; 10 of 10 LVS items | 24 |
-| Design faults | each caught | 3 of 3 | 24 |
-| Reset assertion to the outputs | chip 2.5 ns, block 3.325 / 3.533 / 4.833 ns (`est_`, `byte_`, `sb_`) | not timed by sign-off; `make check-reset-assertion` passes: 2.938 / 3.145 / 3.922 ns in the block at ss (slack +0.387 / +0.389 / +0.911 ns); release 1.1 took 6.08 and 5.44 ns (`est_`, `byte_`, run 20's probe) | 24 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks (record added) | 24 |
+| Outline (locked goal) | die area at most 10,060,000 um2 | 9,930,699 um2, the L in a 3,859.40 x 2,573.12 um box | 29 |
+| Utilization on the L | 46% at the start | 46.56% at the start, 47.57% with repair buffers (floorplan check) | 29 |
+| Cells | about 38,000; sign-off allows 1.5 times the limits' 76,000 | 38,247 after synthesis (9,482 flops); 46,730 on the final layout, 1,807 of them antenna diodes | 29 |
+| Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | 29, bench workload |
+| Estimate latency | 40 sample cycles | 33 | 29, bench workload and edge |
+| Restart after the clock returns | 16 cycles | 3 | 29, bench workload |
+| Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | 29, bench workload |
+| Line and branch coverage | 90% each | 99.44% and 98.57% | 29 |
+| Mutants, all and control | 85% and 70% | 90.0% and 100% with the pilot stop bench; 86.7% (26 of 30) and 100% by the locked bench alone, at the release run | 29 |
+| Setup, hold, recovery and removal, every mode and corner | met | 111 of 111 items; setup +0.333 ns (`u_pilot.window[5][1]` to `score_carry[59]`, func, ss), hold +0.050 ns (removal at `byte_data[3]`, func, ff) (estimate) | 29 |
+| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.155 sample, 3.452 decoder, 3.164 ring at ss (tree check) (estimate) | 29 |
+| Clock skew per domain | 0.6 ns | 0.518 sample, 0.518 decoder, 0.064 ring at ss (tree check) (estimate) | 29 |
+| Reset release at every flop | 6 ns | 3.810 sample, 4.415 decoder, 0.709 ring (tree check) (estimate) | 29 |
+| Port registers within 0.5 ns of the domain's mean clock arrival | 0.5 ns | 0.298 sample, 0.187 decoder at ss; none of their 331 port registers over | 29 |
+| Clock-path slew | 150 ps at tt | 131 ps | 29 |
+| Slew and capacitance | Liberty and SDC | 46 of 46 items; worst slew 0.159 ns at ss | 29 |
+| Antennas | none | 0 nets | 29 |
+| IR drop, power | 3% per rail | 0.054%; 116.9 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | 29 |
+| DRC, LVS | clean | 0 markers; 10 of 10 LVS items | 29 |
+| Design faults | each caught | 3 of 3 | 29 |
+| Reset assertion to the outputs | chip 2.5 ns, block 3.325 / 3.533 / 4.833 ns (`est_`, `byte_`, `sb_`) | not timed by sign-off; `make check-reset-assertion` passes: 2.848 / 2.788 / 3.953 ns in the block at ss (slack +0.477 / +0.745 / +0.880 ns) | 29 |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks (record added) | 29 |
 
 ## Building and handing off
 
@@ -179,6 +158,17 @@ pin map, resets, stop and restart protocol, supplies and the notch.
 
 ## Releases
 
+### After release 1.2: run 29's layout (not a named release)
+
+Main at 0284882 holds run 29's signed-off layout of the two RTL mends (2f23802,
+dd6ace3), with its views and picture (9b03c1e) and its sign-off record
+(0284882). It is the layout to hand off in place of release 1.2's, which
+carries the two faults. It is not named release 1.3, since that release's
+targets for cell area and the decoder's insertion margin are missed (Status).
+Its runs are run 28 (from an empty build folder at 5409ff2, to detailed
+route) and run 29 (finish, ECO rounds, views and sign-off at 9b03c1e;
+`--release` at 0284882: SIGNOFF PASS, 32 checks).
+
 ### Release 1.2
 
 Release 1.2 is commit c7f2925: the design of run 24, the reset split
@@ -201,7 +191,8 @@ Signed off: every check of sign-off, DRC and LVS among them, and every own
 check (scan shift, four-state reset, clock trees, reset assertion,
 floorplan, views read-back and their bad inputs). Open: the project's row
 `reset_to_output`, a `tool:` row that `make check-reset-assertion` stands in
-for and passes; the narrow sample-domain clock margins of Status above.
+for and passes; the narrow sample-domain clock margins (11 ps of skew
+margin, 21 ps of insertion-delay margin; run 24's record).
 
 Before it, run 22 built the reset split from an empty build folder and ended
 SIGNOFF FAIL on two small slew misses; run 23 carried their fixes and
