@@ -52,8 +52,12 @@ module ring_bridge_fast (
         .q    (request_seen)
     );
 
+    // Load the copy with 0 until ring_ready is up, on the clock and not by a reset
+    // The node's toggle is 0 after the ring reset, so the first toggle that
+    // the node sends after it is seen as a start, even one sent while this
+    // clock was stopped. A toggle still 0 shows no start.
     always_ff @(posedge clk) begin
-        request_taken <= request_seen;
+        request_taken <= request_seen && ring_ready[1];
     end
 
     // Take the held request on a new toggle
