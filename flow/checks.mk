@@ -199,44 +199,56 @@ check-clock-gates-bad:
 	    echo "check-clock-gates-bad: the bench failed, but not on the stored values"; tail -n 5 $(CLOCK_GATES_BAD)/extra/run.log; exit 1; fi
 	@echo "check-clock-gates-bad: the extra store edges fail, as they must"
 
-# Pilot search after a stop: the extra bench and its runs as signoff/cmmb_sync.toml lists them
+# Extra benches, built and run as signoff/cmmb_sync.toml lists them
 # Verilator prints its own lines, starting with "- ", after the bench's last one.
-PILOT_STOP_DIR := $(CHECK_DIR)/pilot_stop
-PILOT_STOP_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-PILOT_STOP_ENTRY := python3 -c "import sys, tomllib; \
+EXTRA_BENCH_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+EXTRA_BENCH_ENTRY := python3 -c "import sys, tomllib; \
     benches = tomllib.load(open('signoff/cmmb_sync.toml', 'rb')).get('extra_bench', []); \
-    entry = [bench for bench in benches if bench['top'] == 'pilot_stop_tb']; \
-    sys.exit('no pilot_stop_tb bench in signoff/cmmb_sync.toml') if not entry else print('\n'.join(entry[0][sys.argv[1]]))"
+    entry = [bench for bench in benches if bench['top'] == sys.argv[1]]; \
+    sys.exit('no %s bench in signoff/cmmb_sync.toml' % sys.argv[1]) if not entry else print('\n'.join(entry[0][sys.argv[2]]))"
+
+# Build one extra bench: target name, top module, check folder, RTL files
+define extra_bench_build
+@for tool in verilator python3 timeout; do \
+    command -v $$tool > /dev/null || { echo "$(1): $$tool is not installed"; exit 1; }; done
+@for file in $(EXTRA_BENCH_KIT)/primitives.v $(EXTRA_BENCH_KIT)/sky130_fd_sc_hd.v; do \
+    [ -r $$file ] || { echo "$(1): cannot read $$file"; exit 1; }; done
+rm -rf $(3)
+mkdir -p $(3)
+$(EXTRA_BENCH_ENTRY) $(2) files > $(3)/files.txt
+$(EXTRA_BENCH_ENTRY) $(2) plusargs > $(3)/runs.txt
+@echo "$(1): building $(2), log in $(3)/build.log"
+@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+    -j 4 --top-module $(2) --Mdir $(3)/obj -o $(2) \
+    $(4) $$(cat $(3)/files.txt) -v $(EXTRA_BENCH_KIT)/primitives.v -v $(EXTRA_BENCH_KIT)/sky130_fd_sc_hd.v \
+    > $(3)/build.log 2>&1 || { tail -n 20 $(3)/build.log; echo "$(1): the build failed"; exit 1; }
+endef
+
+# Run each listed run of a built bench, which passes on its last line alone: target name, top module, check folder
+define extra_bench_runs
+@failed=0; run=0; \
+while read -r arguments; do \
+    run=$$((run + 1)); log=$(3)/run$$run.log; \
+    echo "$(1): run $$run, $$arguments"; \
+    timeout 120 $(3)/obj/$(2) $$arguments > $$log 2>&1; status=$$?; \
+    sed 's/^/    /' $$log; \
+    last=$$(grep -v '^- ' $$log | tail -n 1); \
+    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error' $$log; then \
+        echo "$(1): run $$run failed (status $$status)"; failed=$$((failed + 1)); \
+    fi; \
+done < $(3)/runs.txt; \
+[ $$run -gt 0 ] || { echo "$(1): no runs listed"; exit 1; }; \
+[ $$failed -eq 0 ] || { echo "$(1): $$failed of $$run runs failed"; exit 1; }; \
+echo "$(1): $$run runs passed"
+endef
+
+# Pilot search after a stop
+PILOT_STOP_DIR := $(CHECK_DIR)/pilot_stop
 
 .PHONY: check-pilot-stop
 check-pilot-stop:
-	@for tool in verilator python3 timeout; do \
-	    command -v $$tool > /dev/null || { echo "check-pilot-stop: $$tool is not installed"; exit 1; }; done
-	@for file in $(PILOT_STOP_KIT)/primitives.v $(PILOT_STOP_KIT)/sky130_fd_sc_hd.v; do \
-	    [ -r $$file ] || { echo "check-pilot-stop: cannot read $$file"; exit 1; }; done
-	rm -rf $(PILOT_STOP_DIR)
-	mkdir -p $(PILOT_STOP_DIR)
-	$(PILOT_STOP_ENTRY) files > $(PILOT_STOP_DIR)/files.txt
-	$(PILOT_STOP_ENTRY) plusargs > $(PILOT_STOP_DIR)/runs.txt
-	@echo "check-pilot-stop: building pilot_stop_tb, log in $(PILOT_STOP_DIR)/build.log"
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	    -j 4 --top-module pilot_stop_tb --Mdir $(PILOT_STOP_DIR)/obj -o pilot_stop_tb \
-	    $(CHECK_RTL) $$(cat $(PILOT_STOP_DIR)/files.txt) -v $(PILOT_STOP_KIT)/primitives.v -v $(PILOT_STOP_KIT)/sky130_fd_sc_hd.v \
-	    > $(PILOT_STOP_DIR)/build.log 2>&1 || { tail -n 20 $(PILOT_STOP_DIR)/build.log; echo "check-pilot-stop: the build failed"; exit 1; }
-	@failed=0; run=0; \
-	while read -r arguments; do \
-	    run=$$((run + 1)); log=$(PILOT_STOP_DIR)/run$$run.log; \
-	    echo "check-pilot-stop: run $$run, $$arguments"; \
-	    timeout 120 $(PILOT_STOP_DIR)/obj/pilot_stop_tb $$arguments > $$log 2>&1; status=$$?; \
-	    sed 's/^/    /' $$log; \
-	    last=$$(grep -v '^- ' $$log | tail -n 1); \
-	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error' $$log; then \
-	        echo "check-pilot-stop: run $$run failed (status $$status)"; failed=$$((failed + 1)); \
-	    fi; \
-	done < $(PILOT_STOP_DIR)/runs.txt; \
-	[ $$run -gt 0 ] || { echo "check-pilot-stop: no runs listed"; exit 1; }; \
-	[ $$failed -eq 0 ] || { echo "check-pilot-stop: $$failed of $$run runs failed"; exit 1; }; \
-	echo "check-pilot-stop: $$run runs passed"
+	$(call extra_bench_build,check-pilot-stop,pilot_stop_tb,$(PILOT_STOP_DIR),$(CHECK_RTL))
+	$(call extra_bench_runs,check-pilot-stop,pilot_stop_tb,$(PILOT_STOP_DIR))
 
 # Same check on release 1.2's fast half, whose ring reset could strobe the registers
 # This target must fail: a pass means that the check no longer sees the skewed clears.
@@ -253,3 +265,46 @@ check-ring-reset-bad:
 	@if ! grep -m 2 "RING RESET CASE [12] FAIL" $(RING_RESET_BAD)/run.log; then \
 	    echo "check-ring-reset-bad: the check failed, but not on a strobe"; tail -n 5 $(RING_RESET_BAD)/run.log; exit 1; fi
 	@echo "check-ring-reset-bad: release 1.2's fast half fails, as it must"
+
+# Ring reset while a fast clock is halted, then an access before the clock returns and a stop after it
+RING_HALTED_DIR := $(CHECK_DIR)/ring_halted
+
+.PHONY: check-ring-halted
+check-ring-halted:
+	$(call extra_bench_build,check-ring-halted,ring_halted_reset_tb,$(RING_HALTED_DIR),$(CHECK_RTL))
+	$(call extra_bench_runs,check-ring-halted,ring_halted_reset_tb,$(RING_HALTED_DIR))
+
+# Same bench on the fast half before its request copy waited for ring_ready, the rest of the RTL as it is
+# Each run must fail on the hang, a BUSY answer or a missing stop acknowledge, and this target passes only when they all do.
+RING_HALTED_BAD := $(CHECK_DIR)/ring_halted_bad
+RING_HALTED_BAD_RTL := $(patsubst rtl/ring_bridge_fast.sv,$(RING_HALTED_BAD)/rtl/ring_bridge_fast.sv,$(CHECK_RTL))
+
+.PHONY: check-ring-halted-bad
+check-ring-halted-bad:
+	rm -rf $(RING_HALTED_BAD)
+	mkdir -p $(RING_HALTED_BAD)/rtl
+	git show 044fe13:rtl/ring_bridge_fast.sv > $(RING_HALTED_BAD)/rtl/ring_bridge_fast.sv
+	@if cmp -s rtl/ring_bridge_fast.sv $(RING_HALTED_BAD)/rtl/ring_bridge_fast.sv; then \
+	    echo "check-ring-halted-bad: the old fast half is the same as rtl/ring_bridge_fast.sv"; exit 1; fi
+	@case " $(RING_HALTED_BAD_RTL) " in *" $(RING_HALTED_BAD)/rtl/ring_bridge_fast.sv "*) ;; \
+	    *) echo "check-ring-halted-bad: no rtl/ring_bridge_fast.sv in the RTL list"; exit 1 ;; esac
+	$(call extra_bench_build,check-ring-halted-bad,ring_halted_reset_tb,$(RING_HALTED_BAD)/bench,$(RING_HALTED_BAD_RTL))
+	@hung=0; run=0; \
+	while read -r arguments; do \
+	    run=$$((run + 1)); log=$(RING_HALTED_BAD)/bench/run$$run.log; \
+	    echo "check-ring-halted-bad: run $$run, $$arguments"; \
+	    timeout 120 $(RING_HALTED_BAD)/bench/obj/ring_halted_reset_tb $$arguments > $$log 2>&1; status=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$status -eq 124 ]; then \
+	        echo "check-ring-halted-bad: run $$run timed out"; \
+	    elif [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	        echo "check-ring-halted-bad: run $$run passed the old fast half"; \
+	    elif grep -q '^BENCH FAIL hang:' $$log; then \
+	        grep -E '^BENCH FAIL at .*hang:' $$log | sed 's/^/    /'; hung=$$((hung + 1)); \
+	    else \
+	        tail -n 5 $$log | sed 's/^/    /'; echo "check-ring-halted-bad: run $$run failed, but not on the hang"; \
+	    fi; \
+	done < $(RING_HALTED_BAD)/bench/runs.txt; \
+	[ $$run -gt 0 ] || { echo "check-ring-halted-bad: no runs listed"; exit 1; }; \
+	[ $$hung -eq $$run ] || { echo "check-ring-halted-bad: $$hung of $$run runs failed on the hang"; exit 1; }; \
+	echo "check-ring-halted-bad: the old fast half hangs in all $$run runs, as it must"

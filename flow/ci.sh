@@ -63,6 +63,10 @@ step pilot-stop make --no-print-directory check-pilot-stop
 step ring-reset make --no-print-directory check-ring-reset
 step ring-reset-bad make --no-print-directory check-ring-reset-bad
 
+# Ring reset with a fast clock halted, and the same bench on the fast half before its mend
+step ring-halted make --no-print-directory check-ring-halted
+step ring-halted-bad make --no-print-directory check-ring-halted-bad
+
 # Flow through global placement, and the floorplan check on its database
 step place make --no-print-directory ci-place
 step floorplan-bad make --no-print-directory floorplan-check-bad

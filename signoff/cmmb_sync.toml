@@ -115,6 +115,14 @@ files = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/cmmb_sync_tb_pkg.s
 plusargs = ["+test=stop_request +seed=1", "+test=stop_closed +seed=2", "+test=stop_middle +seed=3"]
 timescale = "1ns/1ps"
 
+# Ring reset with a fast clock halted outside a stop, an access answered RESET, then the clock back and a stop:
+# each domain, its clock held low and high, after an even and an odd number of accesses to it
+[[extra_bench]]
+top = "ring_halted_reset_tb"
+files = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/cmmb_sync_tb_pkg.sv", "tb/byte_sink.sv", "tb/power_manager.sv", "tb/ring_master.sv", "tb/sample_source.sv", "tb/slot_buffer_model.sv", "tests/bench/ring_halted_reset_tb.sv"]
+plusargs = ["+domain=sample +level=low +accesses=2 +seed=1", "+domain=sample +level=low +accesses=3 +seed=2", "+domain=sample +level=high +accesses=4 +seed=3", "+domain=sample +level=high +accesses=5 +seed=4", "+domain=decoder +level=low +accesses=3 +seed=5", "+domain=decoder +level=low +accesses=4 +seed=6", "+domain=decoder +level=high +accesses=2 +seed=7", "+domain=decoder +level=high +accesses=5 +seed=8"]
+timescale = "1ns/1ps"
+
 # Design faults
 # A root gate that closes when closing rises freezes the domain with a ring access in flight
 [[fault]]
