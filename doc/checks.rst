@@ -653,6 +653,9 @@ would then settle to random values. The two cases run side by side, 30 seeds
 each, in about 35 seconds. The check fails when no flop ever settles at
 random, since the sweep then never reached a window.
 
+The clock runs through every trial. A ring reset while ``clk_X`` is halted
+is left to the ring halted reset bench (:doc:`verification`).
+
 The model cannot show metastability that lasts beyond the clock-to-Q delay,
 glitches on the reset tree or the clear nets, which gates without delay do not
 produce, or the effect of placement on the delays. It samples one set of

@@ -10,7 +10,8 @@ that changed the ring crossing and the resets after those reviews, and DR23 a
 fault that the testbench found in the ring node. DR24 and DR25 come from a
 review of the reset split that closes DR12 (Reset withdrawal in :doc:`plan`). DR26 is a case worked
 through for the register-bank clock gates (Register-bank clock gates in :doc:`plan`). DR27 and DR28 are
-faults found in the RTL of release 1.2 after its layout. The runs named below are the
+faults found in the RTL of release 1.2 after its layout, and DR29 a fault
+found in the fix of DR28. The runs named below are the
 top-level testbench's runs, which the Runs section of :doc:`verification`
 describes.
 
@@ -422,3 +423,26 @@ describes.
        across an edge, 30 delay draws a case (Ring reset timing in
        :doc:`checks`). ``make check-ring-reset-bad`` runs it on release
        1.2's fast half, which fails in both cases.
+   * - DR29
+     - The sample domain's clock stops outside a stop handshake, and the ring
+       is reset while it is stopped. Once the node has waited its guard, a
+       ring write to ``SMP_SCRATCH`` is answered RESET, and ``clk_sample``
+       then returns. The fast half's request copy still held its value from
+       before the reset. It either equalled the node's new toggle, or it saw
+       the change before ``ring_ready`` rose and let it pass untaken. The
+       write never reached the registers and its access never ended, so the
+       node answered BUSY to every later access to the domain and never
+       raised ``closed``, and a later stop request was never acknowledged.
+       The decoder domain failed in the same way.
+     - serious
+     - While ``ring_ready`` is low, the copy loads 0 at each edge of
+       ``clk_X``. It is a load, not a reset, so the fast half leaves the
+       ring reset with the node's cleared toggle as its reference and takes
+       the access when the clock returns (Minimum reset length in
+       :doc:`stop_and_reset`).
+     - The ring halted reset bench (``tests/bench/ring_halted_reset_tb.sv``,
+       ``make check-ring-halted`` and sign-off's extra bench): each domain,
+       its clock held low and high, after an even and an odd number of
+       accesses. ``make check-ring-halted-bad`` runs it on the fast half
+       before the fix, where every run hangs. ``make check-ring-reset``
+       still passes.

@@ -575,7 +575,10 @@ margin rather than a protocol limit (:doc:`stop_and_reset` gives the detail).
        reset the node answers STOPPED until it has seen closing low for a
        running domain and has waited four more ring cycles. An access whose
        byte 3 is taken at the tenth edge after the reset rises, or later, is
-       served.
+       served. ``clk_sample`` and ``clk_decoder`` may be stopped during the
+       reset. An access to a domain whose clock is still stopped is answered
+       RESET, and the domain's fast half takes it when the clock returns, so
+       the access ends and later accesses are served.
 
 Reset assertion at the outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -221,8 +221,12 @@ an access that was never done.
        own ``closing``, or for a stale one inside the guard.
    * - Fast half of the crossing
      - unchanged, ``reg_req`` held low
-     - cleared, except the request's synchronizer and held word
-     - Idle once it has answered.
+     - cleared, except the request's synchronizer, its copy, the held word
+       and the held answer. The copy loads 0 on ``clk_X`` until
+       ``ring_ready`` rises.
+     - Takes the node's first access after the reset, also one sent while
+       ``clk_X`` was stopped, once the clock runs. Idle once it has
+       answered.
    * - Node's ``closed`` and ``closing`` synchronizer
      - not reset, sees ``closing`` fall
      - 1
@@ -273,6 +277,16 @@ loads at that edge whatever the reset does, so the strobe always carries it
 whole. ``ring_ready`` also covers the node's request toggle, which the reset
 clears, until the change has passed the synchronizer, which takes at most four
 edges.
+
+While ``ring_ready`` is low, the copy loads 0 at each edge of ``clk_X``. This
+is a load on the clock, not a reset, so it cannot show a request for one edge.
+The copy therefore leaves the ring reset equal to the node's cleared toggle,
+whatever the toggle was before. If the node has sent no access since the
+reset, the fast half sees no request. If ``clk_X`` was stopped while the node
+sent one (`Ring timing`_), the toggle is already 1, so the fast half takes the
+access at the first edge after ``ring_ready`` has risen, the fifth edge
+after the clock returns. That access then ends, and
+the node serves later accesses and can raise ``closed`` again.
 
 Ring timing
 -----------

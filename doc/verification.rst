@@ -334,6 +334,60 @@ under a second each.
        whose bins pause through a stop, at its own last bin, with its
        offset compared. A count one bin short or one bin long fails here.
 
+Ring halted reset bench
+-----------------------
+
+``ring_halted_reset_tb`` (``tests/bench/ring_halted_reset_tb.sv``) drives
+the top level like ``cmmb_sync_tb`` and resets the ring while one fast clock
+is halted outside a stop (Resets in :doc:`interface`). Sign-off runs it as an
+extra bench in its coverage and mutant checks, but not at a release, and
+``make check-ring-halted`` builds it with Verilator and runs it in CI. Each
+run simulates about 16 us in well under a second.
+
+Each run writes the domain's scratch register (``SMP_SCRATCH`` or
+``DEC_SCRATCH``) and reads it back, and reads it again until the run's count
+of accesses is reached, so the node's request toggle is left at 0 or 1. The
+bench then holds the domain's clock low or high with its stop request low,
+pulls ``rst_ring_n`` low 1 to 5 ns after a ``clk_ring`` edge for 500 ns, and
+sends one write 10 ring edges after the release. That write must be answered
+RESET. The clock runs again after up to 500 ns. 2 us later a read must be
+answered OK with either the value before the reset or the written one, a
+write and its read-back must be answered OK, and ``pm_X_stop_ack`` must rise
+within 5 us of the stop request (about 0.6 us by Stopping and restarting in
+:doc:`stop_and_reset`; 330 to 340 ns measured). A BUSY answer or a missing
+acknowledge ends the run with ``BENCH FAIL hang:``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Domain
+     - Clock held
+     - Accesses before the reset
+     - Seeds
+   * - sample
+     - low
+     - 2 and 3
+     - 1 and 2
+   * - sample
+     - high
+     - 4 and 5
+     - 3 and 4
+   * - decoder
+     - low
+     - 3 and 4
+     - 5 and 6
+   * - decoder
+     - high
+     - 2 and 5
+     - 7 and 8
+
+``make check-ring-halted-bad`` runs the same bench on the fast half as it was
+before its request copy waited for ``ring_ready`` (044fe13), the rest of the
+RTL unchanged, and passes only when every run fails on the hang. There the
+write of the halted period is never taken, every later access is answered
+BUSY and the stop is never acknowledged (DR29 in :doc:`design_review`).
+
 Known misses
 ------------
 
@@ -418,6 +472,12 @@ Known misses
   why that bench misses it was not traced. The pilot stop bench catches it: in run 29 the mutant check read 27 of
   30 with that bench in ``make signoff`` and 26 of 30 (86.7%, against 85%) at
   the release, which counts the locked bench alone.
+* The top-level bench never resets the ring while a fast clock is halted,
+  and its ring model does not allow the value of a write answered RESET to
+  land later unless a domain reset is near. The ring halted reset bench
+  therefore widens the model's allowed scratch values itself. In its eight
+  runs the write answered RESET always landed once the clock returned, so
+  the outcome in which it does not land is accepted but never seen.
 * Scan (``scan_mode``, ``scan_en``, ``scan_in``) is tied low in every run.
   With ``scan_mode`` high the RAMs are deselected and the functional outputs
   have no defined value, and the chains exist only in the netlist, so a
