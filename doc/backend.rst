@@ -748,10 +748,13 @@ arrived at 3.513 ns behind satellite 12's third stage, which drove its ten
 leaves with 0.354 pF at 0.54 ns of slew and 0.668 ns of delay. A buffer is
 split only when its output slew at ss reaches ``CLOCK_SPLIT_SLEW`` (0.30
 ns): a copy of it, on the same input net, takes the half of its loads
-beyond their median on the axis along which they spread most, and stands
-beside the original. Placed at the centre of its loads instead, the copy's
-input wire hung on the stage above, and the decoder's latest register came
-out at 3.605 ns after routing on run 28's layout. On a copy of that layout a split of the leaf below the stage,
+farthest from it and stands beside the original. Placed at the centre of
+its loads instead, the copy's input wire hung on the stage above, and the
+decoder's latest register came out at 3.605 ns after routing on run 28's
+layout. A cut at the median of the axis along which the loads spread most
+served run 28's layout, but on run 30's it kept the leaf beside satellite
+7's third stage with the two RAM leaves 1 mm away, whose clock pins then
+came last at 3.539 ns. On a copy of that layout a split of the leaf below the stage,
 the buffer with the most loads, made the decoder's latest register 43 ps
 later instead. The split is taken back when a path from the registers below
 the copy would miss hold by ``HOLD_MARGIN`` with the derates set. Paths into

@@ -143,10 +143,9 @@ unset_timing_derate
 
 # Split the slowest buffer on the way to a domain's latest registers while the latest passes CLOCK_LATE_TARGET
 # Run 28: decoder satellite 12's third stage drove its leaves with 0.354 pF (0.54 ns slew, 0.668 ns), and
-# their registers came last at 3.513 ns against the 3.5 ns limit. A copy of the buffer beside the half of
-# its loads on one side of their median takes that half, from the same input net, and stands beside it:
-# at the centre of that half, its input wire hung on the stage above, and the latest register came out
-# at 3.605 ns after routing. Only a buffer whose
+# their registers came last at 3.513 ns against the 3.5 ns limit. A copy of the buffer takes the half of
+# its loads farthest from it, from the same input net, and stands beside it: at the centre of its loads,
+# its input wire hung on the stage above, and the latest register came out at 3.605 ns after routing. Only a buffer whose
 # output slew at ss reaches CLOCK_SPLIT_SLEW is split: splitting the leaf below that stage, the one with
 # the most loads, left the latest register 43 ps later on a copy of the layout. The split is taken back
 # when a path from the registers below it then misses hold by HOLD_MARGIN, with the derates set.
@@ -210,22 +209,18 @@ foreach {domain port} $domains {
     }
     set most [llength [clock_loads $busiest]]
 
-    # Cut the loads at the median of the axis on which they spread most, and move the far half
+    # Move the half of the loads that lies farthest from the buffer
+    # Run 30: satellite 7's third stage drove a leaf beside it and two RAM leaves 1 mm away. A cut at the
+    # median of the axis on which the loads spread most kept the near leaf with the far ones, and their RAM
+    # clock pins came last at 3.539 ns after routing. With the far leaves alone on the copy, a probe with
+    # placement parasitics read those pins 0.149 ns earlier.
     set loads [clock_loads $busiest]
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set sorted [lsort -integer -index 1 [lmap iterm $loads x $xs y $ys { list $iterm [expr {$axis ? $y : $x}] }]]
     lassign [$busiest getLocation] bx by
-    set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
-    if {abs([lindex $half 0 1] - ($axis ? $by : $bx)) < abs([lindex $sorted 0 1] - ($axis ? $by : $bx))} {
-        set half [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
-    }
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        list $iterm [expr {abs($x - $bx) + abs($y - $by)}]
+    }]]
+    set half [lrange $sorted [expr {([llength $sorted] + 1) / 2}] end]
     set name [$busiest getName]_split
     set copy [odb::dbInst_create $block [$busiest getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
