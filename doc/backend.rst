@@ -754,7 +754,9 @@ decoder's latest register came out at 3.605 ns after routing on run 28's
 layout. A cut at the median of the axis along which the loads spread most
 served run 28's layout, but on run 30's it kept the leaf beside satellite
 7's third stage with the two RAM leaves 1 mm away, whose clock pins then
-came last at 3.539 ns. On a copy of that layout a split of the leaf below the stage,
+came last at 3.539 ns. Each antenna diode on the buffer's net goes with the
+load nearest to it. Left on the original, the far leaves' diodes kept its
+net 1 mm long, and the near leaves' registers came last at 3.503 ns. On a copy of that layout a split of the leaf below the stage,
 the buffer with the most loads, made the decoder's latest register 43 ps
 later instead. The split is taken back when a path from the registers below
 the copy would miss hold by ``HOLD_MARGIN`` with the derates set. Paths into

@@ -221,6 +221,22 @@ foreach {domain port} $domains {
         list $iterm [expr {abs($x - $bx) + abs($y - $by)}]
     }]]
     set half [lrange $sorted [expr {([llength $sorted] + 1) / 2}] end]
+
+    # Move each antenna diode of the net with the load nearest to it
+    # Run 30: the two far leaves' diodes, left on the original, kept its net 1 mm long, and the stage
+    # still drove the near leaves at 0.38 ns of slew.
+    set moved [lmap entry $half { lindex $entry 0 }]
+    foreach iterm [[[$busiest findITerm X] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne $::env(DIODE_CELL)} continue
+        lassign [[$iterm getInst] getLocation] dx dy
+        set nearest ""
+        set distance 1e18
+        foreach load $loads {
+            lassign [[$load getInst] getLocation] x y
+            if {abs($x - $dx) + abs($y - $dy) < $distance} { set distance [expr {abs($x - $dx) + abs($y - $dy)}]; set nearest $load }
+        }
+        if {$nearest in $moved} { lappend half [list $iterm $distance] }
+    }
     set name [$busiest getName]_split
     set copy [odb::dbInst_create $block [$busiest getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -235,9 +251,9 @@ foreach {domain port} $domains {
     $copy setLocation $bx $by
     $copy setPlacementStatus PLACED
     lassign [latest_pin $port] new_pin new_late
-    dict set splits [$busiest getName] [list $name $domain $late $new_late [llength $half] $most]
-    puts $report [format "%s latest %.3f ns at %s: %s (%.3f ns of slew) splits %d of its %d loads to %s, latest %.3f ns at %s before routing" \
-        $domain $late $pin [$busiest getName] $slowest [llength $half] $most $name $new_late $new_pin]
+    dict set splits [$busiest getName] [list $name $domain $late $new_late [llength $moved] $most]
+    puts $report [format "%s latest %.3f ns at %s: %s (%.3f ns of slew) splits %d of its %d loads and %d diodes to %s, latest %.3f ns at %s before routing" \
+        $domain $late $pin [$busiest getName] $slowest [llength $moved] $most [expr {[llength $half] - [llength $moved]}] $name $new_late $new_pin]
 }
 # Hold from a register's outputs, scan inputs left out: the shift-mode round that follows repairs the
 # paths into scan inputs (on run 28's layout the split's worst was 10 ps, into a scan input below the
@@ -266,7 +282,7 @@ foreach original [dict keys $splits] {
     }
     if {$worst < $::env(HOLD_MARGIN)} {
         set net [[$copy findITerm X] getNet]
-        set loads [clock_loads $copy]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
         set output [[[$block findInst $original] findITerm X] getNet]
         foreach iterm $loads { $iterm disconnect; $iterm connect $output }
         odb::dbInst_destroy $copy
