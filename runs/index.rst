@@ -7,9 +7,9 @@ before the tree. Figures that include the SRAM paths rest on the SRAMs'
 typical-only Liberty and are estimates.
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff``) and
-holds the main figures of run 29, the sign-off of the mended layout (run 20,
-the first run to end SIGNOFF PASS, wrote it first; run 24, the release run of
-1.2, wrote it before run 29). Sign-off's
+holds the main figures of run 30, the sign-off of the halted-clock ring fix
+(run 20, the first run to end SIGNOFF PASS, wrote it first; run 24, the
+release run of 1.2, and run 29 wrote it before run 30). Sign-off's
 record check compares later runs with it. Run 18, the release run of 1.0, and
 the runs before it have their figures in their records.
 
@@ -287,3 +287,12 @@ the runs before it have their figures in their records.
      - 0
      - 0 (sign-off)
      - 557,617 (46,730 cells, 1,807 diodes)
+   * - 30
+     - :doc:`30-ring-halted-reset`
+     - layout of the fast half's request copy (440a036, DR29) from an empty folder at 440a036; clock skew round mended twice (6718537, 91807ce), the finish stage and ECO rounds run again on the same detailed route; ``make signoff`` at 1f00577: SIGNOFF PASS (31); ``--release`` not run
+     - global route -0.171; finish +0.282; ECO +0.282; sign-off +0.280
+     - 0
+     - finish +0.032; ECO +0.056; clock skew round +0.056; sign-off +0.054
+     - 0
+     - 0 (sign-off)
+     - 557,173 (46,619 cells, 1,726 diodes)

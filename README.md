@@ -14,82 +14,80 @@ is an L, a 3:2 rectangle less its north-east quarter.
 
 ![Final layout](doc/images/routed.png)
 
-The picture is the final layout of run 29
+The picture is the final layout of run 30
 (`flow/scripts/backend_picture.tcl`, then `make readme-picture`). The RAMs
 are pink and the notch is blue.
 
 ## Status
 
-Figures in this section come from run 29 (record: Sign-off of the mended
-layout), whose layout is committed with its views at 9b03c1e, with its
-sign-off figures in `runs/signoff.csv` at 0284882.
+Figures in this section come from run 30 (record: Layout of the halted-clock
+ring fix), whose layout is committed with its views at 1f00577, with its
+sign-off figures in `runs/signoff.csv` in the commit after 1f00577 that adds run 30's record.
 
-**Run 29's layout is signed off.** It lays out the two RTL mends that follow
-release 1.2. A ring reset can no longer make a fast domain's registers
-strobe a repeated or torn request (2f23802, DR28 in the design review). The
-pilot search now counts the bins that a stop loses, so it no longer
-completes a symbol with the next one's bins (dd6ace3, DR27). Each mend has a
-test that fails on release 1.2's RTL and passes on main: `make
-check-ring-reset` (and `make check-ring-reset-bad`) and the pilot stop bench
-(`make check-pilot-stop`, also sign-off's extra bench). No ECO or metal
-patch was made for either: the mends are in this new layout, so no such
-script exists.
+**Run 30's layout is signed off.** It lays out the fix of DR29 in the design
+review (440a036). After a ring reset with a fast clock halted, the first
+access that the node sends to that domain is now taken when the clock
+returns, so the access ends, later accesses are served and the domain can
+stop again. Before the fix the node answered BUSY to every later access to
+the domain and the domain never acknowledged a stop. The fix has a test
+that hangs on the fast half before it and passes on main: the ring halted
+reset bench (`make check-ring-halted` and `make check-ring-halted-bad`, also
+sign-off's extra bench). `make check-ring-reset` still passes. The layout
+also carries the two fixes that follow release 1.2: a ring reset can no
+longer make a fast domain's registers strobe a repeated or torn request
+(2f23802, DR28), and the pilot search counts the bins that a stop loses
+(dd6ace3, DR27). No ECO or metal patch was made for any of them: the fixes
+are in this new layout, so no such script exists.
 
-Run 28 laid the mends out from an empty build folder at 5409ff2 and failed
-sign-off on seven open nets of the clock skew round's delay stages. Run 29
-mends the round (11cf42a: the incremental router starts before the round's
-first edit, and the round keeps no result whose wires miss a pin; 9244034:
-the cells below a split buffer keep their masters and get no delay stage),
-runs the finish stage, the functional round and the clock skew round again
-on run 28's detailed route in run 28's folder, where every earlier stage
-found its inputs unchanged, and signs the result off:
+Run 30 was built from an empty build folder at 440a036. Its clock skew round
+left the decoder's latest RAM clock pins at 3.539 ns, over the 3.5 ns limit,
+and was mended twice (6718537: a split moves the half of the loads farthest
+from its buffer; 91807ce: each antenna diode goes with the load nearest to
+it). Each time the finish stage and the ECO rounds ran again on the same
+detailed route. The result was signed off:
 
-- `make signoff THREADS=12` at 9b03c1e: `SIGNOFF PASS cmmb_sync: 31
-  passed; not applicable: frozen, levels, record` and `make signoff: every
-  part passed` (SCAN, XPROP, CLOCK TREE, RESET ASSERTION, floorplan and
-  VIEWS READBACK, with each bad input failing).
-- `signoff run signoff/cmmb_sync.toml --release --out
-  build/signoff-release/cmmb_sync` at 0284882 on that build: `SIGNOFF PASS
-  cmmb_sync: 32 passed; not applicable: frozen, levels`. It adds the record
-  check (21 of 21 items) and refuses nothing, the project's own pending row
-  included. At the release the mutant bar counts the locked bench alone: 26
-  of 30 (86.7%).
-- CI at 0284882 (`.ci/run` in a clean clone, empty HOME): `ci: 20 passed, 0
-  failed`.
+- `make signoff THREADS=12` at 1f00577 (22:00 to 00:58, DRC 2,040 s):
+  `SIGNOFF PASS cmmb_sync: 31 passed; not applicable: frozen, levels,
+  record` and `make signoff: every part passed` (SCAN, XPROP, CLOCK TREE,
+  RESET ASSERTION, floorplan and VIEWS READBACK, with each bad input
+  failing).
+- `signoff run --release` was not run on run 30's layout: the session's
+  time ran out after `make signoff`. The last `--release` pass is run 29's
+  (SIGNOFF PASS, 32 checks, at 0284882).
+- CI at 34cd4a4 (`.ci/run` in a clean clone, empty HOME): `ci: 22 passed,
+  0 failed`. CI was not run again on the final commit.
 
-Figures of run 29 against release 1.2 (run 24) and the targets set for
+Figures of run 30 against release 1.2 (run 24) and the targets set for
 release 1.3, from sign-off unless named; power and the RAM paths rest on the
 SRAMs' typical-only Liberty (estimate):
 
-| Figure | Release 1.2 (run 24) | Run 29 | Release 1.3 target |
+| Figure | Release 1.2 (run 24) | Run 30 | Release 1.3 target |
 |---|---|---|---|
-| Cells after synthesis | 57,579 | 38,247 | at most 46,000 |
-| Cells on the final layout, diodes among them | 75,657, 9,747 | 46,730, 1,807 | diodes at most 2,000 |
-| Cell area | 619,607 um2 | 557,617 um2 | at most 557,000 um2 (missed by 617 um2, 0.11%) |
-| Signal wire met1 / met2 / met3 / met4 | 1.389 / 1.085 / 0.652 / 0.190 m | 1.093 / 0.925 / 0.656 / 0.224 m | |
-| Setup (func, ss) / hold (ff) | +0.841 / +0.051 ns | +0.333 / +0.050 ns, slack 111 of 111 | met |
-| Power at ss on the workload: RAMs / the rest | 137.0 mW: 85.8 / 51.2 mW | 116.9 mW: 85.8 / 31.1 mW | at most 127 mW; the rest at most 41 mW |
-| Decoder tree at ss, latest / skew (tree check) | 3.471 / 0.534 ns | 3.452 / 0.518 ns | 50 ps of margin: 82 ps on skew, 48 ps on insertion (missed by 2 ps) |
-| Sample tree at ss, latest / skew (tree check) | 3.479 / 0.589 ns | 3.155 / 0.518 ns | 50 ps of margin (345 and 82 ps) |
+| Cells after synthesis | 57,579 | 38,249 (sign-off), 38,259 (flow's Yosys report) | at most 46,000 |
+| Cells on the final layout, diodes among them | 75,657, 9,747 | 46,619, 1,726 | diodes at most 2,000 |
+| Cell area | 619,607 um2 | 557,173 um2 | at most 557,000 um2 (missed by 173 um2, 0.03%) |
+| Signal wire met1 / met2 / met3 / met4 (detailed route) | 1.389 / 1.085 / 0.652 / 0.190 m | 1.104 / 0.931 / 0.666 / 0.232 m | |
+| Setup (func, ss) / hold (ff) | +0.841 / +0.051 ns | +0.280 / +0.054 ns, slack 111 of 111 | met |
+| Power at ss on the workload | 137.0 mW | 116.6 mW | at most 127 mW |
+| Decoder tree at ss, latest / skew (tree check) | 3.471 / 0.534 ns | 3.448 / 0.473 ns | 50 ps of margin: 52 ps on insertion, 127 ps on skew |
+| Sample tree at ss, latest / skew (tree check) | 3.479 / 0.589 ns | 3.104 / 0.500 ns | 50 ps of margin (396 and 100 ps) |
+| IR drop | 0.0565% | 0.05% (0.861 mV) | 3% |
 | DRC, LVS | clean | clean (3 of 3; 10 of 10) | clean |
-
-Run 29's power splits into RAMs 85.8 mW, clock 10.3 mW, registers 10.2 mW,
-combinational logic 10.6 mW and leakage 0.5 mW (sign-off's power check).
 
 Open:
 
-- **Release 1.3 is not cut.** Two of its targets are missed, narrowly: cell
-  area, 617 um2 over 557,000, and the decoder's insertion-delay margin, 48
-  ps against 50 (its latest registers, the check-state RAM write address
-  registers, stay on satellite 12's third stage after the split). Release
-  1.2 (c7f2925) stays the last named release; it carries the two faults
-  that run 29's layout mends.
+- **Release 1.3 is not cut.** Its cell-area target is missed narrowly:
+  557,173 um2, 173 um2 over 557,000. Release 1.2 (c7f2925) stays the last
+  named release; it carries DR27 and DR28, which run 30's layout fixes.
+  Run 29's layout (main at 044fe13) carries DR29.
+- **Run 30's `--release` run** was not made (Status above).
 - **`reset_to_output`**, the project's own `tool:` row in the pending list:
-  sign-off 1.6d's timing scripts of run 29's sign-off were read again, and
-  still set only `sta::set_recovery_removal_checks_enabled 1`, leaving the
-  preset and clear arcs off. `make check-reset-assertion` stands in and
-  passes on run 29's layout: the block takes 2.848 / 2.788 / 3.953 ns of
-  3.325 / 3.533 / 4.833 to `est_` / `byte_` / `sb_` at ss.
+  sign-off is still 1.6d, whose timing scripts set only
+  `sta::set_recovery_removal_checks_enabled 1`, leaving the preset and
+  clear arcs off (read on run 29's sign-off; not read again on run 30's).
+  `make check-reset-assertion` stands in and passes on run 30's layout:
+  worst slack at ss +0.368 ns from `rst_sample_n`, +0.666 ns from
+  `rst_decoder_n`.
 - Detailed route's fill removal between its passes stays slow (about 15
   minutes in run 28, one instance at a time with the router's callbacks on
   the `decap_8` fill); not changed.
@@ -100,7 +98,9 @@ Release 1.2 (c7f2925) stays signed off on its own layout, run 24's
 ## Targets and results
 
 The table gives the figures of run 29's signed-off layout, from sign-off
-unless the row names another check. Figures marked *estimate* rest on the
+unless the row names another check. It was not brought to run 30's figures
+in this session: run 30's main figures are in Status above and in
+`runs/signoff.csv`. Figures marked *estimate* rest on the
 SRAMs' typical-only Liberty. Release 1.2's figures are in run 24's record.
 
 | Target (specification) | Limit | Result | Run |
@@ -158,7 +158,14 @@ pin map, resets, stop and restart protocol, supplies and the notch.
 
 ## Releases
 
-### After release 1.2: run 29's layout (not a named release)
+### After release 1.2: run 30's layout (not a named release)
+
+Main holds run 30's layout of the fixes of DR27, DR28 and DR29, with its
+views and picture (1f00577) and its sign-off record. `make signoff`
+passed on it (SIGNOFF PASS, 31 checks); its `--release` run was not made.
+It replaces run 29's layout, which carries DR29.
+
+### Run 29's layout (not a named release)
 
 Main at 0284882 holds run 29's signed-off layout of the two RTL mends (2f23802,
 dd6ace3), with its views and picture (9b03c1e) and its sign-off record
@@ -241,7 +248,10 @@ the divider with a quotient bit forced at start, which passes only when the
 bench fails there), the pilot stop bench (`make check-pilot-stop`, which
 checks the symbol scored after bins are lost to a stop), the ring reset check
 of the fast crossing half on a timed netlist (and the same check on release
-1.2's fast half, which passes only when the check fails there), the flow
+1.2's fast half, which passes only when the check fails there), the ring
+halted reset bench (`make check-ring-halted`, a ring reset while a fast clock
+is halted, and the same bench on the fast half of 044fe13, which passes only
+when every run hangs there), the flow
 through global placement with the floorplan check
 (and the same check on a wrong floorplan, which must fail), and `signoff run
 --early` on the placed database. It ends with a line `ci: N passed, M failed`.
@@ -251,12 +261,13 @@ place-report` (congestion and pictures), `make backend` (scan, clock trees,
 routing, finish, ECO, views and the layout picture), `make check-xprop`,
 `make check-tree`, `make check-reset-assertion`, `make check-scan`, `make
 check-decoder`, `make check-divider`, `make check-clock-gates`, `make
-check-pilot-stop`, `make check-ring-reset`, `make check-views`, and the bad-input
+check-pilot-stop`, `make check-ring-reset`, `make check-ring-halted`, `make check-views`, and the bad-input
 targets `make check-xprop-bad`, `make check-scan-bad`, `make
 check-tree-bad`, `make check-reset-assertion-bad`, `make check-decoder-bad`
 and `make check-views-bad`, each of which must fail.
-`make check-divider-bad`, `make check-clock-gates-bad` and `make
-check-ring-reset-bad` pass only when their checks fail on their bad inputs.
+`make check-divider-bad`, `make check-clock-gates-bad`, `make
+check-ring-reset-bad` and `make check-ring-halted-bad` pass only when their
+checks fail on their bad inputs.
 
 ## Tools
 
@@ -288,6 +299,8 @@ and cause, and the status at the top of this file lists them. The RTL was
 frozen at adc782c. The RTL changes after the freeze are the reset split
 (9552a5d), the clock gates on eight register banks (95dfd3a), the bank
 registers without a hold arm (d1d3e1c), the ring crossing's fast half that a
-ring reset can no longer make strobe (2f23802, DR28 in the design review) and
-the pilot search's counting of bins lost to a stop (dd6ace3, DR27). Each
-commit gives the case behind it.
+ring reset can no longer make strobe (2f23802, DR28 in the design review),
+the pilot search's counting of bins lost to a stop (dd6ace3, DR27) and the
+fast half's request copy that loads 0 until `ring_ready` rises, so that an
+access sent while its clock is halted after a ring reset ends (440a036,
+DR29). Each commit gives the case behind it.
