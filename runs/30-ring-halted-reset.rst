@@ -191,3 +191,56 @@ Seen and not done
 * Each clock skew round pass ran the functional ECO round again (about 17
   minutes), since the round overwrites the only copy of its input.
 * Cell area is 173 um2 over release 1.3's 557,000 um2; not worked on.
+
+Rebuild at 4f7637a
+------------------
+
+The build folder of run 30 was not kept, so the layout was built again to
+measure the hand-off figures that its sign-off had not been read for. ``make
+backend THREADS=12`` in a clean clone of 4f7637a with an empty build folder
+(03:29 to 05:08 on 2026-12-29) repeated run 30's stages: 38,259 cells after
+synthesis, -0.171 ns of setup at global route, +0.282 / +0.032 ns at the
+finish stage, and the same clock skew round:
+
+.. code-block:: text
+
+   7_grt.odb: done in 933 s
+   8_route.odb: done in 1637 s
+   eco.txt: done in 1245 s
+   eco_clock.txt: done in 418 s
+   eco_clock: after setup 0.2822515554612437 hold 0.05626255017432413 slew 0 capacitance 0 antennas 0 router 0
+
+The LEF and the three Liberty views equal the committed ones (1f00577) byte
+for byte (``cmp``). ``make signoff THREADS=12`` on that build (05:09 to
+06:13; DRC 2,941 s) ended ``SIGNOFF PASS cmmb_sync: 31 passed; not
+applicable: frozen, levels, record`` and ``make signoff: every part
+passed``, and its ``--record`` left ``runs/signoff.csv`` unchanged. The
+README's targets table, the integration notes and the pending list's
+``reset_to_output`` row now give the figures of this run, among them:
+
+.. code-block:: text
+
+   make insertion-report
+   ss_100C_1v60 clk_sample pins 4686 min 2.604 mean 2.819 max 3.104 ns
+   ss_100C_1v60 clk_decoder pins 4589 min 2.975 mean 3.125 max 3.448 ns
+   ss_100C_1v60 clk_ring pins 227 min 2.944 mean 3.054 max 3.075 ns
+   ff_n40C_1v95 clk_sample pins 4686 min 0.931 mean 1.022 max 1.139 ns
+   ff_n40C_1v95 clk_decoder pins 4589 min 1.068 mean 1.138 max 1.266 ns
+   ff_n40C_1v95 clk_ring pins 227 min 1.074 mean 1.126 max 1.136 ns
+
+   views read-back (make signoff)
+   Corner         Compared  Inputs (ns) Outputs (ns)  Worst output       Earliest output, not judged (ns)
+   ss_100C_1v60        273      +0.0000      -0.1301  ring_out_data[3]   +2.617
+   tt_025C_1v80        273      -0.0000      -0.0811  byte_data[3]       +1.387
+   ff_n40C_1v95        273      -0.0000      -0.0595  byte_data[3]       +0.890
+
+   reset assertion (make signoff), worst slack at ss over the functional modes
+   est_   +0.368 ns  rst_sample_n to est_timing[14]
+   byte_  +0.666 ns  rst_decoder_n to byte_data[0]
+   sb_    +0.807 ns  rst_decoder_n to sb_req_addr[2]
+
+The last block is a summary of ``build/checks/reset_assertion/*_ss.txt``,
+the lowest slack of each output group. Sign-off's timing scripts in this
+run set ``sta::set_recovery_removal_checks_enabled 1`` (20 scripts) and
+nothing for the preset and clear arcs. No ``--release`` run was made on
+this layout.

@@ -289,7 +289,7 @@ the runs before it have their figures in their records.
      - 557,617 (46,730 cells, 1,807 diodes)
    * - 30
      - :doc:`30-ring-halted-reset`
-     - layout of the fast half's request copy (440a036, DR29) from an empty folder at 440a036; clock skew round mended twice (6718537, 91807ce), the finish stage and ECO rounds run again on the same detailed route; ``make signoff`` at 1f00577: SIGNOFF PASS (31); ``--release`` not run
+     - layout of the fast half's request copy (440a036, DR29) from an empty folder at 440a036; clock skew round mended twice (6718537, 91807ce), the finish stage and ECO rounds run again on the same detailed route; ``make signoff`` at 1f00577: SIGNOFF PASS (31); rebuilt from an empty folder at 4f7637a with equal views and sign-off figures, ``make signoff`` SIGNOFF PASS (31) again; ``--release`` not run
      - global route -0.171; finish +0.282; ECO +0.282; sign-off +0.280
      - 0
      - finish +0.032; ECO +0.056; clock skew round +0.056; sign-off +0.054
