@@ -49,23 +49,23 @@ estimates. The ring's tree reaches no RAM.
      - ss_100C_1v60: min, mean, max
      - ff_n40C_1v95: min, mean, max
    * - ``clk_sample``
-     - 2.638, 2.858, 3.155 ns (estimate)
-     - 0.945, 1.037, 1.164 ns (estimate)
+     - 2.604, 2.819, 3.104 ns (estimate)
+     - 0.931, 1.022, 1.139 ns (estimate)
    * - ``clk_decoder``
-     - 2.934, 3.135, 3.452 ns (estimate)
-     - 1.070, 1.144, 1.266 ns (estimate)
+     - 2.975, 3.125, 3.448 ns (estimate)
+     - 1.068, 1.138, 1.266 ns (estimate)
    * - ``clk_ring``
-     - 3.100, 3.124, 3.164 ns
-     - 1.148, 1.160, 1.178 ns
+     - 2.944, 3.054, 3.075 ns
+     - 1.074, 1.126, 1.136 ns
 
-The figures are arrivals at every register and RAM clock pin of the final
-layout of run 29, from the views' SPEF of each corner, without OCV derates
-(``make insertion-report``). Release 1.2's layout (run 24) had 2.890, 3.070
+The figures are arrivals at every register and RAM clock pin of run 30's
+final layout, from the views' SPEF of each corner, without OCV derates
+(``make insertion-report``; run 30's record). Release 1.2's layout (run 24) had 2.890, 3.070
 and 3.479 ns for the sample root, 2.936, 3.255 and 3.471 ns for the decoder
 and 3.134, 3.243 and 3.268 ns for the ring at ss.
 Every domain meets the specification's 3.5 ns of insertion delay and 0.6 ns
-of skew there. The decoder has the least margin: 48 ps of insertion delay at
-the check-state RAM write address registers, with 0.518 ns of skew after the
+of skew there. The decoder has the least margin: 52 ps of insertion delay at
+the check-state RAM write data registers, with 0.473 ns of skew after the
 clock skew round of the back end.
 
 Pins and budgets
@@ -484,8 +484,8 @@ means from inside the notch as well.
 Sign-off holds the block's static drop within 3% of each rail, 48 mV at
 1.60 V, at ``ss_100C_1v60`` on the workload run, with ideal supplies on the
 met5 pins. It assumes 5 mW for each of the ten RAMs, so the drop rises if the
-RAMs draw more in your use. The check passes on run 29's final layout with
-0.054% of drop, 0.86 mV, while the block draws 116.9 mW on the workload
+RAMs draw more in your use. The check passes on run 30's final layout with
+0.054% of drop, 0.86 mV, while the block draws 116.6 mW on the workload
 (estimate); release 1.2's layout (run 24) read 0.0565% at 137.0 mW. The drop in your grid up to the straps
 adds to the block's, so share the limit between the two levels.
 
@@ -625,21 +625,22 @@ chip.
    * - ss_100C_1v60
      - 273
      - within 0.0001
-     - -0.131 (-0.415)
-     - 2.847
+     - -0.130 (-0.415)
+     - 2.617
    * - tt_025C_1v80
      - 273
      - within 0.0001
      - -0.081 (-0.333)
-     - 1.381
+     - 1.387
    * - ff_n40C_1v95
      - 273
      - within 0.0001
      - -0.060 (-0.279)
-     - 0.881
+     - 0.890
 
 The figures are differences of slack in ns, measured on the layout that the
-committed views were built from (run 29's layout; ``make signoff`` at 9b03c1e), so a negative difference means that the model
+committed views were built from (run 30's layout; the views' read-back check
+in ``make signoff``, run 30's record), so a negative difference means that the model
 reads the path later than the layout. At each corner the seven ``pm_*`` and
 ``rst_*`` ports are judged on their paths only. The RAM macros have a
 typical-only Liberty, so any figure that includes a RAM path, in the model
