@@ -20,113 +20,94 @@ are pink and the notch is blue.
 
 ## Status
 
-Figures in this section come from run 30 (record: Layout of the halted-clock
-ring fix), whose layout is committed with its views at 1f00577, with its
-sign-off figures in `runs/signoff.csv` in the commit after 1f00577 that adds run 30's record.
+Main holds run 30's layout (record: Layout of the halted-clock ring fix).
+Its layout, views and picture are committed at 1f00577, and its sign-off
+figures in `runs/signoff.csv` at 4f7637a. The figures in this section and
+in Targets and results are of that layout, from `make signoff` on it as built again from an empty build
+folder at 4f7637a: the rebuilt views equal the committed ones byte for byte,
+and the sign-off figures equal those recorded at 4f7637a (run 30's record,
+Rebuild at 4f7637a).
 
-**Run 30's layout is signed off.** It lays out the fix of DR29 in the design
-review (440a036). After a ring reset with a fast clock halted, the first
-access that the node sends to that domain is now taken when the clock
-returns, so the access ends, later accesses are served and the domain can
-stop again. Before the fix the node answered BUSY to every later access to
-the domain and the domain never acknowledged a stop. The fix has a test
-that hangs on the fast half before it and passes on main: the ring halted
-reset bench (`make check-ring-halted` and `make check-ring-halted-bad`, also
-sign-off's extra bench). `make check-ring-reset` still passes. The layout
-also carries the two fixes that follow release 1.2: a ring reset can no
-longer make a fast domain's registers strobe a repeated or torn request
-(2f23802, DR28), and the pilot search counts the bins that a stop loses
-(dd6ace3, DR27). No ECO or metal patch was made for any of them: the fixes
-are in this new layout, so no such script exists.
+**Run 30's layout is signed off.** `make signoff THREADS=12` ended
+`SIGNOFF PASS cmmb_sync: 31 passed; not applicable: frozen, levels,
+record` and `make signoff: every part passed`, at 1f00577 and again on the
+rebuild at 4f7637a. Closed with it: every check of sign-off, DRC and LVS
+among them, and every own check (scan shift, four-state reset, clock trees,
+reset assertion, floorplan and views read-back), each of which fails on its
+bad input. Targets and results below gives the figures.
 
-Run 30 was built from an empty build folder at 440a036. Its clock skew round
-left the decoder's latest RAM clock pins at 3.539 ns, over the 3.5 ns limit,
-and was mended twice (6718537: a split moves the half of the loads farthest
-from its buffer; 91807ce: each antenna diode goes with the load nearest to
-it). Each time the finish stage and the ECO rounds ran again on the same
-detailed route. The result was signed off:
-
-- `make signoff THREADS=12` at 1f00577 (22:00 to 00:58, DRC 2,040 s):
-  `SIGNOFF PASS cmmb_sync: 31 passed; not applicable: frozen, levels,
-  record` and `make signoff: every part passed` (SCAN, XPROP, CLOCK TREE,
-  RESET ASSERTION, floorplan and VIEWS READBACK, with each bad input
-  failing).
-- `signoff run --release` was not run on run 30's layout: the session's
-  time ran out after `make signoff`. The last `--release` pass is run 29's
-  (SIGNOFF PASS, 32 checks, at 0284882).
-- CI at 34cd4a4 (`.ci/run` in a clean clone, empty HOME): `ci: 22 passed,
-  0 failed`. CI was not run again on the final commit.
-
-Figures of run 30 against release 1.2 (run 24) and the targets set for
-release 1.3, from sign-off unless named; power and the RAM paths rest on the
-SRAMs' typical-only Liberty (estimate):
-
-| Figure | Release 1.2 (run 24) | Run 30 | Release 1.3 target |
-|---|---|---|---|
-| Cells after synthesis | 57,579 | 38,249 (sign-off), 38,259 (flow's Yosys report) | at most 46,000 |
-| Cells on the final layout, diodes among them | 75,657, 9,747 | 46,619, 1,726 | diodes at most 2,000 |
-| Cell area | 619,607 um2 | 557,173 um2 | at most 557,000 um2 (missed by 173 um2, 0.03%) |
-| Signal wire met1 / met2 / met3 / met4 (detailed route) | 1.389 / 1.085 / 0.652 / 0.190 m | 1.104 / 0.931 / 0.666 / 0.232 m | |
-| Setup (func, ss) / hold (ff) | +0.841 / +0.051 ns | +0.280 / +0.054 ns, slack 111 of 111 | met |
-| Power at ss on the workload | 137.0 mW | 116.6 mW | at most 127 mW |
-| Decoder tree at ss, latest / skew (tree check) | 3.471 / 0.534 ns | 3.448 / 0.473 ns | 50 ps of margin: 52 ps on insertion, 127 ps on skew |
-| Sample tree at ss, latest / skew (tree check) | 3.479 / 0.589 ns | 3.104 / 0.500 ns | 50 ps of margin (396 and 100 ps) |
-| IR drop | 0.0565% | 0.05% (0.861 mV) | 3% |
-| DRC, LVS | clean | clean (3 of 3; 10 of 10) | clean |
+The layout carries the fixes of three design faults. After a ring reset with
+a fast clock halted, the first access that the node sends to that domain is
+now taken when the clock returns (440a036, DR29 in the design review);
+before, the node answered BUSY to every later access to the domain and the
+domain never acknowledged a stop. A ring reset can no longer make a fast
+domain's registers strobe a repeated or torn request (2f23802, DR28), and
+the pilot search counts the bins that a stop loses (dd6ace3, DR27). Each
+fix has a test: the ring halted reset bench
+(`make check-ring-halted`, `make check-ring-halted-bad`), the ring reset
+check (`make check-ring-reset`, `make check-ring-reset-bad`) and the pilot
+stop bench (`make check-pilot-stop`). The first two also run on the RTL
+before their fixes, where they must fail. No ECO or metal patch was made for
+any of them: the fixes are in this layout, so no such script exists.
 
 Open:
 
-- **Release 1.3 is not cut.** Its cell-area target is missed narrowly:
-  557,173 um2, 173 um2 over 557,000. Release 1.2 (c7f2925) stays the last
-  named release; it carries DR27 and DR28, which run 30's layout fixes.
-  Run 29's layout (main at 044fe13) carries DR29.
-- **Run 30's `--release` run** was not made (Status above).
+- **Release 1.3 is not cut.** Its cell-area target is missed: 557,173 um2,
+  173 um2 over 557,000 um2. Release 1.2 (c7f2925) stays the last named
+  release; it carries DR27 and DR28. Run 29's layout (0284882) carries
+  DR29.
+- **No `signoff run --release` run was made on run 30's layout.** The last
+  one passed on run 29's layout (SIGNOFF PASS, 32 checks, at 0284882).
 - **`reset_to_output`**, the project's own `tool:` row in the pending list:
-  sign-off is still 1.6d, whose timing scripts set only
-  `sta::set_recovery_removal_checks_enabled 1`, leaving the preset and
-  clear arcs off (read on run 29's sign-off; not read again on run 30's).
-  `make check-reset-assertion` stands in and passes on run 30's layout:
-  worst slack at ss +0.368 ns from `rst_sample_n`, +0.666 ns from
-  `rst_decoder_n`.
+  sign-off 1.6d's timing scripts set only
+  `sta::set_recovery_removal_checks_enabled 1` and leave the preset and
+  clear arcs off, so sign-off times no path from a reset pin through a
+  register's asynchronous clear to an output. `make check-reset-assertion`
+  stands in and passes (Targets and results).
 - Detailed route's fill removal between its passes stays slow (about 15
   minutes in run 28, one instance at a time with the router's callbacks on
-  the `decap_8` fill); not changed.
+  the `decap_8` fill).
+
+CI (`.ci/run` in a clean clone of 4f7637a, empty HOME, CI_JOBS=3,
+THREADS=3) ended `ci: 22 passed, 0 failed`. The commits after 4f7637a
+change documents and the pending list's text only.
 
 Release 1.2 (c7f2925) stays signed off on its own layout, run 24's
 (Releases below); its figures are in run 24's record.
 
 ## Targets and results
 
-The table gives the figures of run 29's signed-off layout, from sign-off
-unless the row names another check. It was not brought to run 30's figures
-in this session: run 30's main figures are in Status above and in
-`runs/signoff.csv`. Figures marked *estimate* rest on the
-SRAMs' typical-only Liberty. Release 1.2's figures are in run 24's record.
+Figures of run 30's layout, from sign-off unless the row names another
+check. Figures marked *estimate* rest on the SRAMs' typical-only Liberty.
+Where release 1.3 sets a target beyond the specification's limit, the Limit
+column gives both. Release 1.2's figures are in run 24's record.
 
-| Target (specification) | Limit | Result | Run |
-|---|---|---|---|
-| Outline (locked goal) | die area at most 10,060,000 um2 | 9,930,699 um2, the L in a 3,859.40 x 2,573.12 um box | 29 |
-| Utilization on the L | 46% at the start | 46.56% at the start, 47.57% with repair buffers (floorplan check) | 29 |
-| Cells | about 38,000; sign-off allows 1.5 times the limits' 76,000 | 38,247 after synthesis (9,482 flops); 46,730 on the final layout, 1,807 of them antenna diodes | 29 |
-| Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword) | 29, bench workload |
-| Estimate latency | 40 sample cycles | 33 | 29, bench workload and edge |
-| Restart after the clock returns | 16 cycles | 3 | 29, bench workload |
-| Stops and restarts in the workload | 50 each | 87 sample, 99 decoder | 29, bench workload |
-| Line and branch coverage | 90% each | 99.44% and 98.57% | 29 |
-| Mutants, all and control | 85% and 70% | 90.0% and 100% with the pilot stop bench; 86.7% (26 of 30) and 100% by the locked bench alone, at the release run | 29 |
-| Setup, hold, recovery and removal, every mode and corner | met | 111 of 111 items; setup +0.333 ns (`u_pilot.window[5][1]` to `score_carry[59]`, func, ss), hold +0.050 ns (removal at `byte_data[3]`, func, ff) (estimate) | 29 |
-| Clock insertion delay per domain, RAM pins included | 3.5 ns | 3.155 sample, 3.452 decoder, 3.164 ring at ss (tree check) (estimate) | 29 |
-| Clock skew per domain | 0.6 ns | 0.518 sample, 0.518 decoder, 0.064 ring at ss (tree check) (estimate) | 29 |
-| Reset release at every flop | 6 ns | 3.810 sample, 4.415 decoder, 0.709 ring (tree check) (estimate) | 29 |
-| Port registers within 0.5 ns of the domain's mean clock arrival | 0.5 ns | 0.298 sample, 0.187 decoder at ss; none of their 331 port registers over | 29 |
-| Clock-path slew | 150 ps at tt | 131 ps | 29 |
-| Slew and capacitance | Liberty and SDC | 46 of 46 items; worst slew 0.159 ns at ss | 29 |
-| Antennas | none | 0 nets | 29 |
-| IR drop, power | 3% per rail | 0.054%; 116.9 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) | 29 |
-| DRC, LVS | clean | 0 markers; 10 of 10 LVS items | 29 |
-| Design faults | each caught | 3 of 3 | 29 |
-| Reset assertion to the outputs | chip 2.5 ns, block 3.325 / 3.533 / 4.833 ns (`est_`, `byte_`, `sb_`) | not timed by sign-off; `make check-reset-assertion` passes: 2.848 / 2.788 / 3.953 ns in the block at ss (slack +0.477 / +0.745 / +0.880 ns) | 29 |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release`: SIGNOFF PASS, 32 checks (record added) | 29 |
+| Target (specification) | Limit | Result (run 30) |
+|---|---|---|
+| Outline (locked goal) | die area at most 10,060,000 um2 | 9,930,699 um2, the L in a 3,859.40 x 2,573.12 um box |
+| Utilization on the L | 46% at the start | 46.55% at the start, 47.56% with repair buffers (floorplan check) |
+| Cells | about 38,000; sign-off allows 1.5 times the limits' 76,000; release 1.3: at most 46,000 after synthesis and 2,000 diodes | 38,249 after synthesis (9,482 flops); 46,619 on the final layout, 1,726 of them antenna diodes |
+| Cell area | release 1.3: at most 557,000 um2 | 557,173 um2, missed by 173 um2 (0.03%) |
+| Slot 0 decoded after its last soft bit | 9.5 ms | 8.95 ms (44,727 cycles a codeword), bench workload |
+| Estimate latency | 40 sample cycles | 33, bench workload and edge |
+| Restart after the clock returns | 16 cycles | 3, bench workload |
+| Stops and restarts in the workload | 50 each | 87 sample, 99 decoder, bench workload |
+| Line and branch coverage | 90% each | 99.44% and 98.57% with the extra benches; 99.3% and 98.4% by the locked bench alone |
+| Mutants, all and control | 85% and 70% | 90.0% (27 of 30) and 100% with the extra benches; 86.7% (26 of 30) and 100% by the locked bench alone |
+| Setup, hold, recovery and removal, every mode and corner | met | 111 of 111 items; setup +0.280 ns (`u_pilot.score_low[59][1]` to `score_carry[59]`, func, ss), hold +0.054 ns (`u_peak.magnitude_position[5]` to `peak_position[5]`, func, ff), removal +0.080 ns (at `byte_data[4]`, func, ff) (estimate) |
+| Clock insertion delay per domain, RAM pins included | 3.5 ns; release 1.3: 50 ps of margin | 3.104 sample, 3.448 decoder, 3.075 ring at ss (tree check) (estimate); margin 396 ps sample, 52 ps decoder |
+| Clock skew per domain | 0.6 ns; release 1.3: 50 ps of margin | 0.500 sample, 0.473 decoder, 0.132 ring at ss (tree check) (estimate); margin 100 ps sample, 127 ps decoder |
+| Reset release at every flop | 6 ns | 3.701 sample, 4.767 decoder, 0.701 ring (tree check) (estimate) |
+| Port registers within 0.5 ns of the domain's mean clock arrival | 0.5 ns | 0.285 sample, 0.189 decoder at ss; none of their 331 port registers over |
+| Clock-path slew | 150 ps at tt | 135 ps |
+| Slew and capacitance | Liberty and SDC | 46 of 46 items; worst slew 0.142 ns at ss |
+| Antennas | none | 0 nets |
+| IR drop, power | 3% per rail; release 1.3: at most 127 mW | 0.054% (0.861 mV); 116.6 mW at ss on the workload, 85.8 mW of it the RAMs (estimate) |
+| Signal wire met1 / met2 / met3 / met4 | none | 1.099 / 0.924 / 0.658 / 0.227 m |
+| DRC, LVS | clean | 0 markers (3 of 3 items); 10 of 10 LVS items |
+| Design faults | each caught | 3 of 3 |
+| Reset assertion to the outputs | chip 2.5 ns, block 3.325 / 3.533 / 4.833 ns (`est_`, `byte_`, `sb_`) | not timed by sign-off; `make check-reset-assertion` passes: 2.957 / 2.867 / 4.026 ns in the block at ss (slack +0.368 / +0.666 / +0.807 ns) |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks; no `--release` run on this layout |
 
 ## Building and handing off
 
@@ -162,16 +143,17 @@ pin map, resets, stop and restart protocol, supplies and the notch.
 
 Main holds run 30's layout of the fixes of DR27, DR28 and DR29, with its
 views and picture (1f00577) and its sign-off record. `make signoff`
-passed on it (SIGNOFF PASS, 31 checks); its `--release` run was not made.
+passed on it (SIGNOFF PASS, 31 checks). No `--release` run was made on it.
 It replaces run 29's layout, which carries DR29.
 
 ### Run 29's layout (not a named release)
 
 Main at 0284882 holds run 29's signed-off layout of the two RTL mends (2f23802,
 dd6ace3), with its views and picture (9b03c1e) and its sign-off record
-(0284882). It is the layout to hand off in place of release 1.2's, which
-carries the two faults. It is not named release 1.3, since that release's
-targets for cell area and the decoder's insertion margin are missed (Status).
+(0284882). It carries DR29, which run 30's layout fixes, so run 30's layout
+replaces it for hand-off. It is not named release 1.3, since that release's
+targets for cell area and the decoder's insertion margin are missed on it
+(run 29's record).
 Its runs are run 28 (from an empty build folder at 5409ff2, to detailed
 route) and run 29 (finish, ECO rounds, views and sign-off at 9b03c1e;
 `--release` at 0284882: SIGNOFF PASS, 32 checks).
