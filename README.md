@@ -52,8 +52,8 @@ any of them: the fixes are in this layout, so no such script exists.
 
 Open:
 
-- **Release 1.3 is not cut.** Its cell-area target is missed: 557,173 um2,
-  173 um2 over 557,000 um2. Release 1.2 (c7f2925) stays the last named
+- **Release 1.3 is not cut.** Its cell-area target is missed (Cell area in
+  Targets and results). Release 1.2 (c7f2925) stays the last named
   release; it carries DR27 and DR28. Run 29's layout (0284882) carries
   DR29.
 - **No `signoff run --release` run was made on run 30's layout.** The last
